@@ -1,0 +1,396 @@
+Prehnite-RAW interface specification
+====================================
+
+Prehnite-RAW takes the read-after-write byte stream of a 16-track tape drive, corrects each
+C1 codeword, stores the rows of a sub data set in eight banks, audits the set with the C2 code,
+and reports the margin it finds. This document gives everything that is seen at the chip's pins
+and through its registers. It is written so that a testbench can check the chip from it alone.
+
+Ports
+-----
+
+All signal pads are 3.3 V IO cells. Outputs use the 30 mA output pads and are specified into a
+10 pF board load.
+
+==============  =====  ======  ==================================================================
+Port            Dir    Side    Function
+==============  =====  ======  ==================================================================
+``core_clk``    in     north   Core clock, 115 MHz (8.695 ns)
+``rst_n``       in     south   Chip reset, active low, asynchronous assertion
+``scan_en``     in     south   Scan shift enable, 0 in functional use
+``test_mode``   in     south   Test mode, 0 in functional use
+``trk_clk``     in     west    Track byte clock, 100 MHz, forwarded with the data
+``trk_data``    in     west    Track byte, 8 bits, scan inputs 0 to 7 in test mode
+``trk_sof``     in     west    Start of codeword, with the first header byte
+``trk_valid``   in     west    Byte valid
+``spi_sclk``    in     north   SPI clock, 20 MHz at most, mode 0
+``spi_cs_n``    in     north   SPI chip select, active low
+``spi_mosi``    in     north   SPI data in
+``spi_miso``    out    north   SPI data out
+``spi_irq``     out    north   Interrupt, active high
+``rw_clk``      out    east    Rewrite clock, core_clk / 2 (57.5 MHz)
+``rw_data``     out    east    Rewrite byte, 8 bits, scan outputs 0 to 7 in test mode
+``rw_valid``    out    east    Rewrite byte valid
+``rw_hold``     in     east    Hold request from the formatter, asynchronous
+``rw_overflow`` out    east    A rewrite record was dropped, sticky
+==============  =====  ======  ==================================================================
+
+``core_clk``, ``trk_clk`` and ``spi_sclk`` are asynchronous to each other. ``rw_hold`` is
+asynchronous to every clock.
+
+Track input
+-----------
+
+The track input is sampled on the rising edge of ``trk_clk``. A byte is presented when
+``trk_valid`` is high and ignored otherwise, so the source may insert idle cycles anywhere.
+``trk_data`` and ``trk_sof`` are valid from 1.0 ns to 4.5 ns after the edge (input delay at the
+source) and the source may run ``trk_clk`` at up to 100 MHz plus 0.5% (9.95 ns).
+
+A codeword is 243 bytes: a three-byte header, then the 240-byte C1 codeword (the body).
+``trk_sof`` is high with the first header byte and low with every other byte.
+
+======  ==================  ================================================
+Byte    Bits                Content
+======  ==================  ================================================
+0       [7:4] = 0, [3:0]    track, 0 to 15
+1       [7:0]               set number, 0 to 255 (wraps)
+2       [7:6] = 0, [5:0]    row within the set, 0 to 63
+3-242                       body byte 0 to 239
+======  ==================  ================================================
+
+The chip drops a codeword and counts it in ``DROPS.stream`` when:
+
+- a header bit that must be zero is one (bad header), or
+- ``trk_sof`` arrives before its 243rd byte (short codeword). The new ``trk_sof`` starts the
+  next codeword, or
+- bytes arrive with no ``trk_sof`` ahead of them, after a reset, a drop or a complete codeword
+  (orphan bytes). One run of such bytes counts once.
+
+Each of these sets ``IRQ_STATUS.codeword_dropped``. A dropped codeword changes no set state, no
+histogram and no bank word, and gives no rewrite record.
+
+Codes and byte order
+--------------------
+
+Both codes are Reed-Solomon codes over GF(2^8) with the primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1 and alpha = 0x02. The generator polynomial of each has the roots
+alpha^0 to alpha^9, so each corrects up to five byte errors.
+
+The C1 code is RS(240,230) along a row. Body byte j (j = 0 first) is the coefficient of
+x^(239-j), so bytes 230 to 239 are the parity. The C2 code is RS(64,54) down a column. Byte c of
+row r is coefficient r of column c's codeword, with row r the coefficient of x^(63-r), so rows
+54 to 63 are the C2 parity rows. A set is 64 rows of 240 bytes.
+
+C1 decoding
+-----------
+
+The chip computes the syndromes of each body, solves the key equation and searches all 240
+positions before any byte of that codeword leaves the decoder. A codeword is correctable when
+the error locator's degree L is at most 5 and exactly L of the 240 positions are its roots. It
+is then written to its bank with the L bytes corrected, and its error count is L. Otherwise it
+is uncorrectable, and its raw bytes are written to the bank. No byte is ever changed in an
+uncorrectable codeword.
+
+Sets and buffers
+----------------
+
+The banks hold two sets. Set ``s`` uses buffer ``s mod 2``. Word ``w`` (0 to 29) of row ``r``
+of the set in buffer ``b`` is in bank ``r mod 8`` at address ``{b, r[5:3], w[4:0]}``. Byte
+``k`` of the word (bits [8k+7:8k]) is body byte ``8w + k`` of the row. Words 30 and 31 of each
+row are never written by the stream.
+
+A row lands when its 30th word has been written into its bank. Only landed rows count.
+
+Each buffer is free, open (rows are landing), or closed (waiting for its audit or being audited).
+The oldest open set is called O below. For a codeword of set S that leaves the C1 decoder, the
+first rule that applies is taken:
+
+1. S is open: the row is written into it. A row that has landed already is overwritten, and the
+   row keeps one entry in the row map. Its track is taken from the latest codeword.
+2. S is closed, or S is not later than the newest set accepted since the last reset (in the
+   signed 8-bit difference of set numbers): the codeword is dropped (closed set).
+3. S is later than the newest set, O exists and S - O is 2 or more (signed 8-bit), and the
+   previous codeword out of the C1 decoder did not also satisfy this rule: the codeword is
+   dropped (skipped set) and nothing else changes. A single damaged set byte therefore costs one
+   codeword.
+4. S - O is 2 or more as in rule 3, and the previous codeword did satisfy rule 3: every open set
+   X with S - X of 2 or more is closed, oldest first, and then the codeword is taken by rule 5.
+5. S is new and its buffer is free: S is opened in that buffer, with an empty row map, and the
+   row is written.
+6. S is new and its buffer is closed: the codeword is dropped (overrun).
+
+An open set is also closed when:
+
+- its 64th row lands (the set is complete),
+- 16 codewords of set O + 1 have landed while it is the oldest open set, or
+- no row has landed for ``IDLE_TIMEOUT`` core cycles, in which case every open set is closed,
+  oldest first.
+
+Every drop by rules 2, 3 and 6 counts in ``DROPS.set`` and sets ``IRQ_STATUS.set_overrun``.
+Such codewords give no histogram entry and no record. After any core reset (``rst_n`` or soft
+reset) there is no newest set, both buffers are free, and any open set is discarded unaudited.
+
+A closed set is audited once its buffer's turn comes. Sets are audited in the order they
+close. The buffer is free again when its audit ends.
+
+C2 audit
+--------
+
+The audit reads the set's 240 columns through LANES syndrome lanes (``CONFIG.lanes``, 4 or 8).
+With 8 lanes, it reads word g of rows 0 to 63 for g = 0 to 29, one bank read each core cycle,
+and lane k takes byte k of each word (column 8g + k). With 4 lanes each word is read twice, for
+bytes 0 to 3 and then 4 to 7. A row that has not landed is read as 240 zero bytes.
+
+For each column the chip finds the error locator degree L and its roots among the 64 rows:
+
+- L = 0: the column is clean.
+- 1 <= L <= 5 and exactly L roots: the column is corrected with L errors. Each root at a
+  landed row adds one to bin 7 of the track that carried that row. Roots at missing rows count
+  in the set's totals but in no track's bin.
+- otherwise: C2 cannot clear the column, and it gives a column record.
+
+Nothing is written back to the banks.
+
+The audit ends when the set's per-track counts have been added to the log, its missing-row
+records have been queued, and ``IRQ_STATUS.set_audited`` has been set. ``AUDIT_CYCLES`` then holds
+the core cycles from the landing of the set's last row to that point, and ``LAST_SET`` and
+``C2_COLUMNS`` hold the set's results. For a complete set with 8 lanes the audit takes about
+2,050 cycles, and the specification's bound is 1.25 x 15,360 / LANES cycles (2,400 with 8 lanes,
+4,800 with 4).
+
+Margin log
+----------
+
+The margin log keeps 16 bins of 32 bits for each track in the log SRAM, at log address
+``{track, bin}``.
+
+===  ==================================================================================
+Bin  Count
+===  ==================================================================================
+0-5  C1 codewords of the track that landed with 0 to 5 corrected bytes
+6    C1 codewords of the track that landed uncorrectable
+7    C2 roots at rows that the track carried, added when the set's audit ends
+8-15 Not used, always zero
+===  ==================================================================================
+
+A codeword counts when its row lands. Counts wrap modulo 2^32.
+
+After ``rst_n`` the chip writes zero to all 256 log words, which takes 256 core cycles. The
+track input accepts nothing until this has ended, and SPI log accesses are refused meanwhile.
+A soft reset keeps the log. Firmware may write any log word over SPI, for example to clear it.
+
+Rewrite records
+---------------
+
+A rewrite record is four bytes, sent in this order:
+
+====  =============================================================================
+Byte  Content
+====  =============================================================================
+0     [7:4] type, [3:0] track
+1     set number
+2     row (types 1, 2, 4) or column 0 to 239 (type 3)
+3     error count: L for type 1, 0 for type 2, the locator degree L for type 3, 0 for type 4
+====  =============================================================================
+
+====  =====================================  =============================================
+Type  Cause                                  Track field
+====  =====================================  =============================================
+1     C1 codeword landed with L >= WEAK      the codeword's track
+2     C1 codeword landed uncorrectable       the codeword's track
+3     Column that C2 cannot clear            0
+4     Row missing from a closed set          0
+====  =====================================  =============================================
+
+Type 1 records are made only when ``WEAK_THRESHOLD`` is not zero. Records wait in a queue of
+16 entries. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
+``IRQ_STATUS.record_dropped``. Column records leave in column order as the audit finds them. The
+missing-row records of a set follow its column records in row order, each queued only while the
+queue holds fewer than 8 records, so they never overflow the queue. The audit waits for them.
+
+Rewrite port
+------------
+
+The port sends one byte per ``rw_clk`` period. ``rw_data`` and ``rw_valid`` change 13.04 ns
+(1.5 core periods) before each rising edge of ``rw_clk``, and the formatter samples them on
+that edge. The output budget is 7.5 ns of setup and 2.0 ns of hold at the formatter.
+
+``rw_valid`` is high for the four bytes of each record. Records may follow each other with no
+gap, so the formatter counts bytes in fours from the first valid byte after ``rw_valid`` was low.
+When ``rw_data`` carries no record it holds its last value. The port starts no new record once
+``rw_hold`` has been high for 3 ``rw_clk`` periods. A record that has started always completes.
+
+``rw_overflow`` changes with ``rw_data`` and stays high until firmware writes ``OVERFLOW``.
+
+SPI port
+--------
+
+The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge), most
+significant bit first. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``.
+``spi_miso`` is launched on the rising edge of ``spi_sclk``, one full period before the master
+samples it on the next rising edge, and is held for at least the chip's minimum clock-to-output
+after that edge. With ``spi_cs_n`` high, ``spi_miso`` is driven high.
+
+Frames
+~~~~~~
+
+A frame starts when ``spi_cs_n`` falls and ends when it rises. Bits are counted from the first
+rising edge of the frame, bit 0 first.
+
+=========  ====================  ===========================================================
+Bits       Direction             Content
+=========  ====================  ===========================================================
+0-7        master to chip        command: 0x02 write, 0x03 read; other values are ignored
+8-23       master to chip        register address, bit 23 is the address's least significant
+24-55      master to chip        write: data, bit 55 is the least significant
+24-29      (ignored)             read: six dummy cycles
+30-37      chip to master        read: status byte (sampled by the master on edges 31 to 38)
+38-69      chip to master        read: data (sampled on edges 39 to 70)
+=========  ====================  ===========================================================
+
+The chip launches bit n of its answer on rising edge n and the master samples it on edge n + 1,
+counting edges from 1. A write takes effect only if all 56 bits were clocked. A read frame may
+end at any point after its last edge. A frame that is cut short does nothing, apart from a read
+that was issued into the core after bit 23.
+
+Status byte: 0x00 when the access was done. Bit 0 is set when the access was refused, because the
+unit behind it was in reset or the log was being cleared. While the chip is in reset ``spi_miso``
+stays high, so the master reads 0xFF. A refused write sets ``STATUS.write_refused``.
+
+Dummy cycles
+~~~~~~~~~~~~
+
+Every access crosses into core_clk on a request toggle, and a read's data comes back with an
+acknowledge toggle that the SCLK side synchronizes. Counting from the rising edge of bit 23 at
+20 MHz, the worst case is:
+
+======================================================  ============
+Step                                                    Time
+======================================================  ============
+Request synchronizer, two stages and alignment          3 cycles
+Wait for a bank slot (reader, then writer) or log slot  4 cycles
+Bank read, request to data                              7 cycles
+Data into the holding register, acknowledge toggle      1 cycle
+Total, at 8.695 ns                                      130.4 ns
+======================================================  ============
+
+The acknowledge must be stable before edge 24 + D - 2, since it passes two SCLK stages before
+the shift register loads on edge 24 + D. (D - 2) x 50 ns must exceed 130.4 ns, so D = 5 at
+least. We use D = 6, which leaves 69 ns of margin for the synchronizer's setup, the SCLK duty
+cycle and the register read path.
+
+Timing between frames
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``spi_cs_n`` must stay high for at least 100 ns between frames.
+- The first rising edge of ``spi_sclk`` must come at least 25 ns after ``spi_cs_n`` falls.
+- After ``rst_n`` rises, the first frame may start after 1 us.
+
+On the last bit of a write, the address, the data and a request toggle are loaded into holding
+registers that only ``rst_n`` clears. The core takes the write from them with no acknowledge, so
+``spi_cs_n`` may rise half a period after the last edge. The SCLK side holds only its shift
+register, bit counter and frame decode. These are reset while ``spi_cs_n`` is high or the chip is
+in reset. After a chip reset they stay in reset until the core has seen ``spi_cs_n`` high once,
+so a frame that was in progress when the reset ended is ignored to its end.
+
+Registers
+~~~~~~~~~
+
+Addresses are register numbers, each holding 32 bits. Bits not listed read as zero and ignore
+writes. A read of an unused address returns zero with status 0x00.
+
+==========  ================  ====  =========  ===============================================
+Address     Name              Type  Reset      Content
+==========  ================  ====  =========  ===============================================
+0x0000      ``ID``            RO    0x50520001 Chip identifier
+0x0001      ``CONFIG``        RO    see text   [7:0] lanes, [15:8] bank latency (7)
+0x0002      ``CONTROL``       RW    0x00000001 [0] track_enable, [1] soft_reset
+0x0003      ``WEAK``          RW    0x00000004 [2:0] weak threshold, 0 disables type 1 records
+0x0004      ``IDLE_TIMEOUT``  RW    0x00010000 [23:0] core cycles, 0 disables the idle rule
+0x0005      ``IRQ_STATUS``    W1C   0          [0] set_audited, [1] record_dropped,
+                                               [2] codeword_dropped, [3] set_overrun,
+                                               [4] fifo_overflow
+0x0006      ``IRQ_ENABLE``    RW    0          Same bits as IRQ_STATUS
+0x0007      ``STATUS``        RO*   0          [0] log_clearing, [1] soft_reset active,
+                                               [2] audit_busy, [3] write_refused (W1C)
+0x0008      ``AUDIT_CYCLES``  RO    0          Last set: core cycles from last landing to
+                                               audit end
+0x0009      ``LAST_SET``      RO    0          Last set: [7:0] set, [14:8] rows landed
+0x000A      ``C2_COLUMNS``    RO    0          Last set: [7:0] columns corrected, [15:8]
+                                               columns not cleared, [31:16] C2 roots
+0x000B      ``DROPS``         RC    0          [15:0] stream drops, [31:16] set drops
+0x000C      ``OVERFLOW``      W     0          Any write clears ``rw_overflow``
+0x0100-1FF  log words         RW    zero       Log word ``{track, bin}`` at 0x0100 + 16 x
+                                               track + bin
+0x2000-3FFF bank words        RW    —          See below
+==========  ================  ====  =========  ===============================================
+
+``DROPS`` counters saturate at 0xFFFF and are cleared when ``DROPS`` is read (RC). ``spi_irq`` is
+high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
+Bank window: address ``0x2000 + {bank[2:0], word[8:0], half}`` addresses half ``half`` (0 for
+bits [31:0], 1 for bits [63:32]) of word ``word`` of bank ``bank``. A read returns that half of
+the word. A write to half 0 only stores the data in the bank data register. A write to half 1
+writes ``{data, bank data register}`` to the whole word. Firmware should access only a buffer that
+is free, since the stream and the audit do not wait for it.
+
+Requests that meet
+------------------
+
+=========================================  ================================================
+Requests in one cycle                      Outcome
+=========================================  ================================================
+C2 reader, writer and SPI on one bank      The reader takes its fixed slot, the writer goes
+                                           next and SPI takes what is left.
+Writer and SPI writes on one write bus     Banks 0 and 2, 1 and 3, 4 and 6, 5 and 7 share a
+                                           write bus. At most one write per bus goes out in
+                                           a cycle, the writer's first.
+SPI write and the stream on one word       Both writes happen, in an order that is free.
+SPI or reader read of a word being         The read returns the old or the new word (free).
+written
+C1 update, audit update and SPI on the     SPI first, then C1, then the audit. An update is
+log                                        a read and a write of one word with nothing
+                                           between them, so an SPI write and an update to the
+                                           same word land in an order that is free.
+Two record sources in one cycle            Column records first, then C1, then missing rows.
+                                           Each waits at most two cycles for the queue.
+=========================================  ================================================
+
+Resets
+------
+
+Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
+reset.
+
+===============  =============================================  ==================================
+Reset            What it does alone                             Minimum length
+===============  =============================================  ==================================
+``rst_n`` low    Resets every register of the chip. Both FIFO    100 ns. Every register takes it
+                 pointers reset at once. After release the log   asynchronously, and its release
+                 is cleared (256 cycles). Track bytes count from passes each domain's own reset
+                 the first ``trk_sof`` after that. ``rw_valid``  synchronizer.
+                 and ``rw_overflow`` are low. SPI reads give
+                 0xFF.
+``soft_reset``   Resets the core datapath: C1 decoder, writer,  4 core cycles. Two SPI writes, one
+                 set state, audit, log updates and the record    to set and one to clear it, are
+                 queue. The record being sent completes. The     always further apart.
+                 FIFO stops taking bytes. Registers, the log,
+                 the FIFO pointers and the SPI side are kept.
+                 Bank and log accesses are refused.
+``track_enable`` The FIFO stops taking bytes at once. Bytes      3 ``trk_clk`` periods, always met
+cleared          already taken are delivered, so the codeword   by SPI writes.
+                 that was cut off is dropped as short or
+                 orphan. Taking resumes at the first
+                 ``trk_sof`` after the bit is set again.
+``spi_cs_n``     Resets the SPI shift register and bit counter  100 ns (the frame gap).
+high             only. Holding registers are kept.
+===============  =============================================  ==================================
+
+Test mode
+---------
+
+With ``test_mode`` high, every register is clocked from ``core_clk`` through the test clock
+muxes, the soft reset, the track enable and the ``spi_cs_n`` reset are forced inactive, and the
+reset synchronizers are bypassed, so only ``rst_n`` resets a register. With ``scan_en`` high as
+well, the eight scan chains shift at up to 25 MHz, in on ``trk_data[7:0]`` and out on
+``rw_data[7:0]``.
