@@ -1,0 +1,325 @@
+Prehnite-RAW design plan
+========================
+
+Prehnite-RAW checks what the tape drive has just written. The read-after-write heads return a
+byte stream of C1 codewords from 16 tracks. We correct each codeword with its C1 code, store the
+corrected rows of a sub data set (a set) in eight banks, and then run the C2 code down all 240
+columns of the set to measure how much margin is left. Nothing is written back. Weak C1 codewords
+and columns that C2 cannot clear leave as rewrite records on a byte port to the formatter, and
+per-track histograms of the error counts stay in a log that the drive firmware reads over SPI.
+
+The chip is one flat level, ``prehnite``, in IHP SG13G2 with a 64-pad ring. The core below the
+pads is ``prehnite_core``. What the chip does at its pins is specified in ``interface.rst``. This
+document describes how it is built and derives the sizes and margins.
+
+Units
+-----
+
+=================  ===========  ===============================================================
+Unit               Clock        Job
+=================  ===========  ===============================================================
+``track_fifo``     trk_clk to   Asynchronous FIFO of 16 entries (byte and start flag) with Gray
+                   core_clk     pointers
+``c1_decoder``     core_clk     Header check, syndromes, key equation, Chien search and Forney
+                                step, correction from the delay SRAM
+``c1_writer``      core_clk     Packs corrected bytes into 64-bit words, keeps the row map of each
+                                set, applies the set rules
+``bank_array``     core_clk     Crossbar, the eight bank wrappers and their pin registers
+``c2_audit``       core_clk     Column reader, LANES syndrome lanes, shared key-equation solvers
+                                and root search, per-set counts
+``margin_log``     core_clk     Log clear, histogram updates in the log SRAM, record queue
+``rewrite_port``   rw_clk_div   Byte serializer, hold synchronizer, overflow flag
+``spi_port``       spi_sclk     Shift register, bit counter, frame decode, holding registers
+``reg_file``       core_clk     Request handling, registers, interrupt
+``clock_reset``    all          Reset synchronizers, test clock muxes, divider, forwarded clock
+=================  ===========  ===============================================================
+
+The planned count is about 36,000 cells with LANES = 8 and about 27,000 with LANES = 4. One riBM
+solver alone is about 5,300 cells, 16 processing elements of two GF(2^8) multipliers of about 145
+cells each with their registers. The first synthesis counts the units, and LANES is set to the
+value whose count lies nearest 32,000 (see ``runs/``).
+
+C1 decoder
+----------
+
+The decoder takes one byte per cycle from the FIFO. It checks the header, then computes the ten
+syndromes while the body streams in. The key equation is solved by the reformulated
+inversionless Berlekamp-Massey algorithm (riBM) with 3t + 1 = 16 processing elements, one
+iteration per cycle. The longest path of an iteration is one GF(2^8) multiply, one add and one
+select. Ten iterations and the load take 12 cycles.
+
+The Chien search and Forney step then walk the 240 positions, one per cycle, with the GF inverse
+and the final multiply pipelined. The walk saves up to five positions and error values. Only when
+it has ended do we know whether the number of roots equals the locator's degree, so the output of
+the codeword starts after the walk. A codeword whose root count differs from its degree leaves
+raw. Releasing bytes during the walk would send false corrections to the banks for a codeword
+that later proves uncorrectable.
+
+Raw body bytes wait in the two-port 512 x 16 delay SRAM from arrival until output. At the
+fastest track rate a byte arrives every 9.95 ns, or every 1.144 core cycles, and a codeword of
+243 bytes takes 278 core cycles. Its output starts about 255 cycles after its last byte
+(12 solver cycles, the 240-cycle walk and a few pipeline stages). By then the 240 bytes of this
+codeword and about 255 / 1.144 - 3 = 220 body bytes of the next are stored, about 460 entries.
+During the output one entry is read per cycle and 0.87 are written, so the occupancy falls from
+there. The peak is about 465 of 512 entries.
+
+The output stage needs 240 of the 278 cycles of a codeword, and the walk 252 with the solver, so
+the decoder keeps up with the stream with about 10% to spare.
+
+Sets, banks and the writer
+--------------------------
+
+The writer packs eight bytes into a word and writes the 30 words of a row into bank ``row mod 8``
+at ``{set[0], row[5:3], word[4:0]}``. Two sets fit in the banks, one in each buffer. The writer
+keeps, for each buffer, the set number, the map of landed rows and the track of each row. The
+set rules of ``interface.rst`` run on each codeword as its first byte leaves the decoder.
+
+Each bank has three requesters. The C2 reader has a fixed slot, the writer comes next and SPI
+takes what is left. The reader uses a bank in one cycle of eight, so the writer waits at most two
+cycles and SPI a few more. The two banks of one channel half (0 and 2, 1 and 3, 4 and 6, 5 and 7)
+share a write bus, so each bus is arbitrated as one resource, the writer before SPI. All writes
+are whole words and the bit masks are tied high.
+
+Every bank has the same seven-stage read path:
+
+1. the issue register in the crossbar,
+2. the input register at the macro's address and data pins,
+3. the SRAM access,
+4. the output register at its DOUT pins,
+5. the return register at the spine end of its channel,
+6. the bank select register,
+7. the requester's input register.
+
+A read presented in cycle n is in the requester's register in cycle n + 7 for every bank. The C2
+lanes take words on that fixed schedule, so the latency is a constant of the design and not a
+handshake.
+
+C2 audit
+--------
+
+The audit starts when a set closes. With 8 lanes the reader issues one bank read every cycle, word
+``g`` of rows 0 to 63 for column groups ``g`` = 0 to 29, so consecutive reads visit the banks in
+rotation, and lane ``k`` takes byte ``k`` of each word. With 4 lanes each word is read twice.
+Rows that have not landed are replaced by zeros at the lane inputs, so stale words of an earlier
+set never reach the lanes.
+
+Each lane accumulates the ten syndromes of one column over 64 cycles. Every four lanes share one
+riBM solver of the C1 design, and each solver is followed by a root search that tests 8 of the 64
+positions per cycle. The lanes, solvers and root search sit behind a clock gate that is open only
+during an audit, which is about 11% of the time at full rate.
+
+Audit time for a complete set with 8 lanes:
+
+==============================================  ==========
+Step                                            Cycles
+==============================================  ==========
+Reads, 30 groups of 64                          1,920
+Bank latency                                    7
+Last group's solver (4 x 12) and root search    about 64
+Log flush, 16 tracks by read-modify-write       about 48
+Missing-row records (none for a complete set)   0
+Start and end                                   about 10
+Total                                           about 2,050
+==============================================  ==========
+
+The bound is 1.25 x 15,360 / 8 = 2,400 cycles. With 4 lanes the reads take 3,840 cycles and the
+total is about 3,970 of 4,800. A solver serves four columns of 12 cycles in each 64-cycle group
+(48 of 64), and a root search four columns of 8 cycles (32 of 64).
+
+Margin log and records
+----------------------
+
+The log SRAM (256 x 32) holds 16 bins for each track. After ``rst_n`` a clear sequence writes
+zero to every word, and the FIFO takes no bytes until it has ended. A C1 landing updates one word
+by read-modify-write. C2 results are counted per set in registers and added to the log when the
+set's audit ends, since one update per column would take more than the log's single port can
+give. SPI accesses, C1 updates and audit flushes share the port in that order.
+
+Records wait in a queue of 16 entries. The port sends one record in 8 core cycles. A set where
+every column fails gives one column record per 8 cycles, so the queue fills only while
+``rw_hold`` holds it or while C1 records arrive on top of such a set. Missing-row records come
+after the column records and only while the queue is less than half full, so a dropout never
+overflows the queue by itself.
+
+Clocks
+------
+
+==============  =================  ===========  =============================================
+Clock           Source             Period       Notes
+==============  =================  ===========  =============================================
+``core_clk``    pad, north         8.695 ns     Timed at slow 1.08 V 125 C, hold also at fast
+``trk_clk``     pad, west          10.0 ns,     Asynchronous to core_clk
+                                   timed at
+                                   9.95 ns
+``spi_sclk``    pad, north         50.0 ns      Asynchronous, runs only during a frame
+``rw_clk_div``  divider of         17.39 ns     Clocks the rewrite port registers
+                core_clk
+``rw_clk``      output pad, east   17.39 ns     Forwarded, rises 1.5 core cycles after each
+                                                data launch
+==============  =================  ===========  =============================================
+
+The rewrite data are launched on the rising edge of ``rw_clk_div``. The forwarded clock comes
+from a falling-edge register of core_clk that samples the divider's inverted output, so it rises
+13.04 ns after the launch. Against the 7.5 ns output delay and 2.0 ns hold this leaves 5.5 ns for
+clock-to-output and pad, and 17.39 - 13.04 - 2.0 = 2.35 ns of hold, before skew and uncertainty.
+Sampling the divider's true output instead would give a rising edge 4.35 ns after the launch and
+fail setup by 3 ns, which neither timing (the SDC declares the edges) nor a zero-delay
+simulation would show, so the testbench checks the phase.
+
+``trk_clk`` is timed at 9.95 ns because the workload runs the track input 0.5% above the
+specified 100 MB/s, and the power check allows no clock faster than its SDC period.
+
+Resets and modes
+----------------
+
+``rst_n`` asserts every reset at once and is released into core_clk, trk_clk and the rewrite
+clock through their own reset synchronizers. The SCLK side has no synchronizer, since SCLK runs
+only during a frame. Its bit counter and shift register are held in reset while ``spi_cs_n`` is
+high or the core is in reset, and are released when ``spi_cs_n`` falls, which is timed as
+recovery against the first rising edge of SCLK. After a core reset the SCLK side is released only
+once core_clk has sampled ``spi_cs_n`` high, so a frame in progress at the end of a reset is
+ignored.
+
+The soft reset bit resets the core datapath but not the SPI side or the registers that configure
+the chip. The FIFO pointers are reset only by ``rst_n``, on both sides at once. A soft reset or a
+cleared track enable only stops writes into the FIFO, and the C1 input discards bytes until the
+next ``trk_sof``, so no stale or partial entry is delivered.
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1,
+every register is clocked from ``core_clk`` at 25 MHz through the test clock muxes, and the shift
+SDC defines ``core_clk`` alone. The eight scan chains run from ``trk_data[7:0]`` to
+``rw_data[7:0]``. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
+enable tied to ``test_mode``. In test mode the soft reset, the track enable and the ``spi_cs_n``
+reset are forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a
+register and the chains shift undisturbed.
+
+Floorplan
+---------
+
+The core is square. Utilization is the area of standard cells (fill, tap and decap excepted)
+plus SRAMs, over the whole core, keep-out included, since the keep-out is core area held for the
+next revision.
+
+=========================================  =================================
+Item                                       Area
+=========================================  =================================
+8 banks, 784.48 x 191.34 um                1.2008 mm2
+Delay SRAM, 402.61 x 219.77 um             0.0885 mm2
+Log SRAM, 416.64 x 118.78 um               0.0495 mm2
+SRAMs                                      1.339 mm2
+Standard cells after scan, tree, repair    about 0.85 mm2
+Total at 52%                               4.21 mm2, a 2,052 um square
+=========================================  =================================
+
+The first floorplan takes a 2,050 um core. The outline is set again from the first routed cell
+area at RTL freeze.
+
+::
+
+     north pads: SPI, core_clk                                   y (um)
+    +-------------------------------------------------------+  2050
+    |  SPI, registers        C2 spill      margin log SRAM  |
+    |                                      log, rewrite  ---|-- east pads
+    | [bank 0, R0    ]  ~~~~ spine ~~~~  [bank 1, MY     ]  |  1573
+    |  ===== channel A: pin registers, buses to spine ====  |
+    | [bank 2, MX    ]   crossbar,       [bank 3, R180   ]  |
+    |                    C2 lanes,                          |  1025
+    | [bank 4, R0    ]   solvers,        [bank 5, MY     ]  |
+    |  ===== channel B: pin registers, buses to spine ====  |
+    | [bank 6, MX    ]                   [bank 7, R180   ]  |  478
+    |  track FIFO  C1 decoder   C1 writer         +--------|
+    |  [delay SRAM 2P]                            |keep-out|  400
+    |                                             | 400x400|
+    +-------------------------------------------------------+  0
+     west pads: track                 south pads: reset, scan
+
+The bank array is mirror-symmetric about both axes through the crossbar, which sits at the
+core's center. Every bank has its pins on one long edge. Rows 1 and 2 face channel A and rows 3
+and 4 face channel B, so every bank's pins face a channel that leads straight into the spine.
+Because the array is symmetric, no bank pair is pushed outward and all eight round trips are
+equal.
+
+==============================  ==============================================================
+Size                            Derivation
+==============================  ==============================================================
+Column margin                   30 um from the west and east core edges
+Spine width                     core side - 2 x 784.48 - 2 x 30, so 421 um at 2,050 um. Under
+                                300 um the crossbar and the C2 logic would not fit.
+Array height                    4 x 191.34 + 2 x 150 + 30 = 1,095.36 um
+Array position                  centered: y = 477.3 to 1,572.7 um at 2,050 um
+Keep-out clearance              477.3 - 400 = 77.3 um above the keep-out
+Channel tracks                  150 um / 0.42 um = 357 per horizontal layer, about 714 on
+                                Metal3 and Metal5 for about 280 signals a channel half
+==============================  ==============================================================
+
+A channel carries the shared write bus of each half and each bank's address and read bus. They
+run along the channel on Metal3 and Metal5, with Metal2 and Metal4 for pin access. Metal5 is the
+only signal layer over an SRAM.
+
+The SRAM read is the longest path on the chip. At the slow corner the macro's clock-to-output is
+6.42 to 6.60 ns, and with the 8.695 ns period, 5% derate and 0.261 ns of uncertainty about 1 ns is
+left for the wire and the capture register. The DOUT registers therefore sit at the pins, and the
+SRAM clock pins are balanced with them, with no early offset. The SRAM inputs need about 1.1 ns
+of hold at the slow corner, so each address, control and data input gets one or two delay cells
+beside its input register, about 1,200 cells in the channels. Every other stage spans at most
+1.3 mm of wire.
+
+Track pads are low on the west side, close to the FIFO and the C1 decoder in the bottom strip.
+The delay SRAM faces the C1 logic. The log SRAM and the rewrite logic sit in the top right, near
+the rewrite pads high on the east side. ``core_clk`` enters at the middle of the north side, and
+its tree is rooted near the crossbar. The keep-out is the 400 x 400 um square at the core's
+southeast corner, empty on every layer, fill and grid included.
+
+Pads
+----
+
+There are 16 pads on each side, evenly pitched for the 16 leads of each side of the QFN-64. The
+sides of the signals are fixed. Within a side the slot of each signal is chosen by its cost to
+the core pins it serves, and supply pads fill the other slots.
+
+======  =======================================================  ==========================
+Side    Signals                                                  VDD, VSS, IOVDD, IOVSS
+======  =======================================================  ==========================
+West    ``trk_clk``, ``trk_data[7:0]``, ``trk_sof``,             1, 1, 2, 1
+        ``trk_valid``
+East    ``rw_clk``, ``rw_data[7:0]``, ``rw_valid``,              1, 1, 1, 1
+        ``rw_hold``, ``rw_overflow``
+North   ``core_clk``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,  3, 3, 2, 2
+        ``spi_miso``, ``spi_irq``
+South   ``rst_n``, ``scan_en``, ``test_mode``                    3, 3, 3, 4
+======  =======================================================  ==========================
+
+Outputs drive 10 pF on the board, so they use the 30 mA output pads. The ten rewrite outputs
+switch together, so the IO supply pads at the east ends of the north and south sides stand next
+to the east corner.
+
+Power
+-----
+
+Standard cells take their rails on Metal1. The core grid runs TopMetal1 vertically and TopMetal2
+horizontally, with via stacks down to the rails. Over the SRAMs, Metal5 straps cross the macros'
+Metal4 supply pins (VDD, VDDARRAY and VSS) and join TopMetal1. The core ring lies on TopMetal1 and
+TopMetal2 between the core and the pads, and every core supply pad feeds it. Straps stop at the
+keep-out. Static IR drop must stay within 3% of the supply on each core rail, fed from the pads.
+
+Budgets
+-------
+
+==================  ===========================  ===============================================
+Figure              Budget                       Where it comes from
+==================  ===========================  ===============================================
+C1 output stage     252 of 278 cycles            243 bytes at 9.95 ns are 278 core cycles. The
+                    per codeword                 walk takes 240 and the solver 12.
+Delay SRAM          about 465 of 512 entries     Search before output, see C1 decoder
+Audit, 8 lanes      about 2,050 of 2,400 cycles  See C2 audit
+Solver load         48 of 64 cycles per group    Four columns of 12 cycles
+Root search load    32 of 64 cycles per group    Four columns of 8 cycles
+Rewrite port        one record per 8 core        Four bytes at 57.5 MHz
+                    cycles
+SRAM read path      about 1.3 ns of 8.695 ns     Clock-to-output 6.6 ns with 5% derate, 0.261 ns
+                                                 uncertainty, setup of the capture register
+SRAM input hold     1.1 ns at slow               One or two delay cells per input, about 1,200
+                                                 cells
+Standard-cell area  about 0.85 mm2               About 6,600 scan registers at 63.5 um2, 29,000
+                                                 other cells, 15 to 20% for the tree and repair
+==================  ===========================  ===============================================
