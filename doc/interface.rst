@@ -66,7 +66,10 @@ The chip drops a codeword and counts it in ``DROPS.stream`` when:
 - bytes arrive with no ``trk_sof`` ahead of them, after a reset, a drop or a complete codeword
   (orphan bytes). One run of such bytes counts once.
 
-Each of these sets ``IRQ_STATUS.codeword_dropped``. A dropped codeword changes no set state, no
+A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
+bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as
+orphan bytes. A run of orphan bytes ends only at a ``trk_sof``, so idle cycles do not split it.
+Each of these drops sets ``IRQ_STATUS.codeword_dropped``. A dropped codeword changes no set state, no
 histogram and no bank word, and gives no rewrite record.
 
 Codes and byte order
@@ -110,11 +113,14 @@ first rule that applies is taken:
 2. S is closed, or S is not later than the newest set accepted since the last reset (in the
    signed 8-bit difference of set numbers): the codeword is dropped (closed set).
 3. S is later than the newest set, O exists and S - O is 2 or more (signed 8-bit), and the
-   previous codeword out of the C1 decoder did not also satisfy this rule: the codeword is
+   previous codeword out of the C1 decoder did not also satisfy this rule (codewords dropped at
+   the header check never leave the decoder, so they do not count here): the codeword is
    dropped (skipped set) and nothing else changes. A single damaged set byte therefore costs one
    codeword.
 4. S - O is 2 or more as in rule 3, and the previous codeword did satisfy rule 3: every open set
-   X with S - X of 2 or more is closed, oldest first, and then the codeword is taken by rule 5.
+   X with S - X of 2 or more is closed, oldest first, and then the codeword is taken by rule 5
+   or 6. When S - O is exactly 2, S needs the buffer that O has just closed, so the codeword is
+   dropped by rule 6.
 5. S is new and its buffer is free: S is opened in that buffer, with an empty row map, and the
    row is written.
 6. S is new and its buffer is closed: the codeword is dropped (overrun).
@@ -141,7 +147,8 @@ With 8 lanes, it reads word g of rows 0 to 63 for g = 0 to 29, one bank read eac
 and lane k takes byte k of each word (column 8g + k). With 4 lanes each word is read twice, for
 bytes 0 to 3 and then 4 to 7. A row that has not landed is read as 240 zero bytes.
 
-For each column the chip finds the error locator degree L and its roots among the 64 rows:
+For each column the chip solves the key equation, which gives the locator length L (0 to 10,
+the Berlekamp-Massey register length), and finds the locator's roots among the 64 rows:
 
 - L = 0: the column is clean.
 - 1 <= L <= 5 and exactly L roots: the column is corrected with L errors. Each root at a
@@ -190,7 +197,7 @@ Byte  Content
 0     [7:4] type, [3:0] track
 1     set number
 2     row (types 1, 2, 4) or column 0 to 239 (type 3)
-3     error count: L for type 1, 0 for type 2, the locator degree L for type 3, 0 for type 4
+3     error count: L for type 1, 0 for type 2, the locator length L for type 3, 0 for type 4
 ====  =============================================================================
 
 ====  =====================================  =============================================
@@ -317,7 +324,8 @@ Address     Name              Type  Reset      Content
                                                audit end
 0x0009      ``LAST_SET``      RO    0          Last set: [7:0] set, [14:8] rows landed
 0x000A      ``C2_COLUMNS``    RO    0          Last set: [7:0] columns corrected, [15:8]
-                                               columns not cleared, [31:16] C2 roots
+                                               columns not cleared, [31:16] roots in the
+                                               corrected columns
 0x000B      ``DROPS``         RC    0          [15:0] stream drops, [31:16] set drops
 0x000C      ``OVERFLOW``      W     0          Any write clears ``rw_overflow``
 0x0100-1FF  log words         RW    zero       Log word ``{track, bin}`` at 0x0100 + 16 x
