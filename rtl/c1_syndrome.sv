@@ -1,0 +1,33 @@
+// C1 syndrome accumulators, S_i = r(alpha^i) by Horner as body bytes arrive
+module c1_syndrome (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+  input  logic        first,
+  input  logic [7:0]  data,
+  output logic [79:0] syndromes
+);
+
+  localparam logic [7:0] ROOT [10] = '{8'h01, 8'h02, 8'h04, 8'h08, 8'h10,
+                                       8'h20, 8'h40, 8'h80, 8'h1d, 8'h3a};
+
+  for (genvar i = 0; i < 10; i++) begin : g_syndrome
+    logic [7:0] scaled;
+
+    gf_mul u_step (
+      .a       (syndromes[8*i +: 8]),
+      .b       (ROOT[i]),
+      .product (scaled)
+    );
+
+    // The first body byte restarts the sum, so no clear cycle is needed
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        syndromes[8*i +: 8] <= 8'h00;
+      end else if (enable) begin
+        syndromes[8*i +: 8] <= (first ? 8'h00 : scaled) ^ data;
+      end
+    end
+  end
+
+endmodule
