@@ -398,7 +398,8 @@ Test mode
 ---------
 
 With ``test_mode`` high, every register is clocked from ``core_clk`` through the test clock
-muxes, the soft reset, the track enable and the ``spi_cs_n`` reset are forced inactive, and the
-reset synchronizers are bypassed, so only ``rst_n`` resets a register. With ``scan_en`` high as
+muxes, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the reset
+synchronizers are bypassed, so only ``rst_n`` resets a register. The track enable resets
+nothing (it only gates the FIFO's writes), so it needs no forcing. With ``scan_en`` high as
 well, the eight scan chains shift at up to 25 MHz, in on ``trk_data[7:0]`` and out on
 ``rw_data[7:0]``.
