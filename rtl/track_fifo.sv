@@ -1,0 +1,189 @@
+// Track input FIFO from trk_clk into core_clk.
+// Sixteen entries of {sof, byte} sit in trk_clk registers, and each side
+// passes its Gray-coded pointer through synchronizers to the other. The write
+// side takes bytes only while the synchronized write_enable is high, from the
+// first trk_sof after it rose. The read side pops every entry as soon as it
+// sees it, and a byte that finds the FIFO full is reported as a core pulse.
+module track_fifo (
+  input  logic       clk_trk,
+  input  logic       trk_rst_n,
+  input  logic [7:0] trk_data,
+  input  logic       trk_sof,
+  input  logic       trk_valid,
+  input  logic       write_enable,
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       out_valid,
+  output logic       out_sof,
+  output logic [7:0] out_data,
+  output logic       overflow
+);
+
+  localparam int DEPTH = 16;
+  localparam int AW = 4;
+
+  logic [8:0]  entry [DEPTH];
+
+  logic [7:0]  data_in;
+  logic        sof_in;
+  logic        valid_in;
+  logic        enable_core;
+  logic        enable_trk;
+  logic        taking;
+  logic        accept;
+  logic        full;
+  logic        write;
+  logic        overflow_toggle;
+  logic [AW:0] write_binary;
+  logic [AW:0] write_binary_next;
+  logic [AW:0] write_gray;
+  logic [AW:0] read_gray_trk;
+
+  logic [AW:0] read_binary;
+  logic [AW:0] read_binary_next;
+  logic [AW:0] read_gray;
+  logic [AW:0] write_gray_core;
+  logic        empty;
+  logic        overflow_seen;
+  logic        overflow_core;
+
+  // Write enable, registered in the core so that the synchronizer sees no glitch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_core <= 1'b0;
+    end else begin
+      enable_core <= write_enable;
+    end
+  end
+
+  sync_cell u_enable_sync (
+    .clk  (clk_trk),
+    .rst_n(trk_rst_n),
+    .d    (enable_core),
+    .q    (enable_trk)
+  );
+
+  // Input registers
+  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      data_in <= 8'h00;
+      sof_in <= 1'b0;
+      valid_in <= 1'b0;
+    end else begin
+      data_in <= trk_data;
+      sof_in <= trk_sof;
+      valid_in <= trk_valid;
+    end
+  end
+
+  // Start at a codeword boundary
+  assign accept = valid_in && enable_trk && (taking || sof_in);
+
+  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      taking <= 1'b0;
+    end else if (!enable_trk) begin
+      taking <= 1'b0;
+    end else if (valid_in && sof_in) begin
+      taking <= 1'b1;
+    end
+  end
+
+  // Write pointer
+  assign full = write_gray == {~read_gray_trk[AW:AW-1], read_gray_trk[AW-2:0]};
+  assign write = accept && !full;
+  assign write_binary_next = write_binary + (AW+1)'(write);
+
+  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // Storage
+  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry[i] <= 9'h000;
+      end
+    end else if (write) begin
+      entry[write_binary[AW-1:0]] <= {sof_in, data_in};
+    end
+  end
+
+  // Lost bytes
+  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (accept && full) begin
+      overflow_toggle <= !overflow_toggle;
+    end
+  end
+
+  // Pointer synchronizers
+  for (genvar i = 0; i <= AW; i++) begin : g_pointer_sync
+    sync_cell u_write_sync (
+      .clk  (clk),
+      .rst_n(rst_n),
+      .d    (write_gray[i]),
+      .q    (write_gray_core[i])
+    );
+
+    sync_cell u_read_sync (
+      .clk  (clk_trk),
+      .rst_n(trk_rst_n),
+      .d    (read_gray[i]),
+      .q    (read_gray_trk[i])
+    );
+  end
+
+  // Read side
+  assign empty = read_gray == write_gray_core;
+  assign read_binary_next = read_binary + (AW+1)'(!empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_sof <= 1'b0;
+      out_data <= 8'h00;
+    end else begin
+      out_valid <= !empty;
+      if (!empty) begin
+        {out_sof, out_data} <= entry[read_binary[AW-1:0]];
+      end
+    end
+  end
+
+  // Overflow pulse in the core
+  sync_cell u_overflow_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (overflow_toggle),
+    .q    (overflow_core)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_core;
+    end
+  end
+
+  assign overflow = overflow_core ^ overflow_seen;
+
+endmodule
