@@ -1,0 +1,30 @@
+# Clocks of the functional mode
+
+# Board clocks
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# The workload runs the track clock 0.5% above its 10 ns, so it is timed there too.
+create_clock -name trk_clk -period 9.95 [get_ports trk_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks trk_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks trk_clk]
+
+create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+set_clock_uncertainty -setup 1.50 [get_clocks spi_sclk]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
+
+# Rewrite clock
+# Defined on the test clock mux after the divider, because the tree builder
+# fails on a generated clock on the divider's own output.
+create_generated_clock -name rw_clk_div -source [get_ports core_clk] -master_clock core_clk \
+  -divide_by 2 [get_pins {u_core.u_clock_reset.u_rw_clock_mux.u_cell/X}]
+set_clock_uncertainty -setup 0.522 [get_clocks rw_clk_div]
+set_clock_uncertainty -hold 0.05 [get_clocks rw_clk_div]
+
+# The forwarded clock comes from a falling-edge register of core_clk, so its
+# rising edges are core_clk edges 4 and 8, 1.5 core periods after each data launch.
+create_generated_clock -name rw_clk -source [get_ports core_clk] -master_clock core_clk \
+  -edges {4 6 8} [get_ports rw_clk]
+set_clock_uncertainty -setup 0.522 [get_clocks rw_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks rw_clk]

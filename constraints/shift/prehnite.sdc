@@ -1,0 +1,45 @@
+# Scan shift mode of Prehnite-RAW
+
+# Clock
+# Test mode runs every register on core_clk through the test clock muxes, so
+# it is the only clock.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.20 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Mode
+# Shift holds test_mode high, which selects core_clk at every test clock mux,
+# bypasses the reset synchronizers and opens the clock gates. It holds scan_en
+# high as well, which selects the scan input of every register.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The clock network check ignores case analysis, so the functional input of each test clock mux is cut here.
+set_disable_timing -from A0 -to X [get_cells {u_core.u_clock_reset.u_*_clock_mux.u_cell}]
+
+# Board
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# Design rules
+set_max_fanout 8 [current_design]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Tester budgets
+set tester_inputs [get_ports {trk_clk trk_data[*] trk_sof trk_valid spi_sclk spi_cs_n spi_mosi rw_hold}]
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 1.0 $tester_inputs
+set_output_delay -clock core_clk -max 10.0 [all_outputs]
+set_output_delay -clock core_clk -min -2.0 [all_outputs]
+
+# Reset
+# The tester holds rst_n high through the shift, and it reaches every register
+# directly past the bypassed synchronizers, so only a bound is kept.
+set_input_delay -clock core_clk 0.0 [get_ports rst_n]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
