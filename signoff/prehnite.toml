@@ -30,3 +30,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Board drivers: the specification names none, so every input is taken as driven by a
+# four-drive buffer.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
