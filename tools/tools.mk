@@ -1,0 +1,27 @@
+# Tools of the flow and their command lines; everything else names only these variables
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Synthesis reads its settings from the environment (tools/synth.tcl)
+SYNTH_CMD = $(SYNTH) tools/synth.tcl
+
+# Layout scripts take OpenROAD's commands
+PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+
+# Equivalence of the synthesized netlist against the RTL (reference, job file and proof)
+EQUIV_RUN = $(PYTHON) tools/equiv.py
+
+# The four tools must be on the path; their versions go into the log
+.PHONY: tools_check
+tools_check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(SYNTH) --version 2>&1 | head -1
+	@$(PNR) --version 2>&1 | head -1
+	@$(SIM) --version 2>&1 | head -1
+	@$(EQUIV) --version 2>&1 | head -1
