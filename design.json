@@ -7,13 +7,21 @@
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
     "rtl/gf_mul.sv",
+    "rtl/gf_inverse.sv",
     "rtl/ribm_solver.sv",
     "rtl/delay_ram.sv",
+    "rtl/c1_syndrome.sv",
+    "rtl/c1_chien_forney.sv",
     "rtl/c1_decoder.sv",
     "rtl/track_fifo.sv",
     "rtl/bank_ram.sv",
     "rtl/bank_array.sv",
     "rtl/c1_writer.sv",
+    "rtl/c2_reader.sv",
+    "rtl/c2_syndrome_lane.sv",
+    "rtl/c2_root_search.sv",
+    "rtl/c2_column_group.sv",
+    "rtl/c2_counter.sv",
     "rtl/c2_audit.sv",
     "rtl/log_ram.sv",
     "rtl/margin_log.sv",
@@ -25,18 +33,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "trk_clk", "period_ns": 9.95, "target_ns": 9.95},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "trk_clk",
+      "period_ns": 9.95,
+      "target_ns": 9.95
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "prehnite_tb",
-    "files": ["tb/prehnite_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/prehnite_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/prehnite_model.py",
@@ -46,7 +78,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func/prehnite.sdc"]},
-  "goal": {"figure": "audit_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func/prehnite.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "audit_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,79 @@
+# Libraries, corners and wire values shared by the layout stages
+
+define_corners slow fast
+foreach lib $::env(LIB_SLOW) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(LIB_FAST) {
+  read_liberty -corner fast $lib
+}
+
+proc setting {name} {
+  return $::env($name)
+}
+
+proc stage_dir {} {
+  return $::env(STAGE_DIR)
+}
+
+# Wire values and routing layers, once a design is loaded
+proc load_wires {} {
+  source $::env(RC_SCRIPT)
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+}
+
+# Constraints and the derates that every report is timed with
+proc load_constraints {} {
+  read_sdc $::env(SDC)
+  set_timing_derate -early [expr {1.0 - $::env(DERATE)}]
+  set_timing_derate -late [expr {1.0 + $::env(DERATE)}]
+}
+
+# Worst slacks of a stage, setup at the slow corner and hold at both
+proc report_slacks {file} {
+  set handle [open $file w]
+  puts $handle "setup_wns [worst_slack -corner slow -max]"
+  puts $handle "setup_tns [total_negative_slack -corner slow -max]"
+  puts $handle "hold_wns_slow [worst_slack -corner slow -min]"
+  puts $handle "hold_wns_fast [worst_slack -corner fast -min]"
+  close $handle
+}
+
+proc save_stage {name} {
+  write_db [stage_dir]/$name.odb
+  write_def [stage_dir]/$name.def
+}
+
+# Supply nets of cells, SRAMs and pads
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VDD -pin_pattern {^vdd$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  add_global_connection -net VSS -pin_pattern {^vss$}
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}
+
+proc is_std_cell {inst} {
+  return [string match CORE* [[$inst getMaster] getType]]
+}
+
+# Cells that no step may choose: pads, clock gates (only where the RTL places them), fill and the like
+proc barred_cells {} {
+  set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_*}
+}
+
+proc find_master {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster $name]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  error "no master $name"
+}
