@@ -63,8 +63,12 @@ The chip drops a codeword and counts it in ``DROPS.stream`` when:
 - a header bit that must be zero is one (bad header), or
 - ``trk_sof`` arrives before its 243rd byte (short codeword). The new ``trk_sof`` starts the
   next codeword, or
-- bytes arrive with no ``trk_sof`` ahead of them, after a reset, a drop or a complete codeword
-  (orphan bytes). One run of such bytes counts once.
+- bytes arrive with no ``trk_sof`` ahead of them, after a drop or a complete codeword (orphan
+  bytes). One run of such bytes counts once.
+
+The FIFO takes bytes only from a ``trk_sof`` on. After ``rst_n``, after a soft reset and
+whenever the track enable is set again, the bytes ahead of the first ``trk_sof`` never enter the
+chip, so they are neither dropped nor counted.
 
 A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
 bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as

@@ -252,6 +252,7 @@ def case_headers(rng):
     sequence.append(("late", (set_number, 5)))
     sequence.append(("late", (set_number - 1, 0)))
 
+    # Bytes ahead of the first start of codeword never enter the chip and are not counted
     stream.orphan(4)
     for kind, value in sequence:
         if kind == "row":
@@ -276,7 +277,7 @@ def case_headers(rng):
             stream.idle(rng.randrange(1, 6), noise=True)
 
     def check(model):
-        require(model.drops_stream == 1 + len(inserts), f"stream drops {model.drops_stream}")
+        require(model.drops_stream == len(inserts), f"stream drops {model.drops_stream}")
         require(model.drops_set == 2, f"set drops {model.drops_set}")
         require(len(model.audits) == 1 and model.audits[0].rows_landed == ROWS, "set complete")
         require(model.log[second_track * 16 + 6] >= 1, "repeat counted on its own track")

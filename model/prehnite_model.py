@@ -84,6 +84,7 @@ class Prehnite:
         self.cycle = 0
         self.current = None
         self.in_orphan_run = False
+        self.started = False
 
         # set state
         self.buffers = [Buffer(), Buffer()]
@@ -107,6 +108,10 @@ class Prehnite:
             self.clock((word >> 15) & 1, (word >> 8) & 1, word & 0xFF)
 
     def _byte(self, sof, data):
+        # The FIFO takes nothing ahead of the first start of codeword after reset
+        if not self.started and not sof:
+            return
+        self.started = True
         if sof:
             if self.current is not None:
                 self._drop_stream("short", len(self.current))

@@ -193,7 +193,7 @@ def test_set_rules():
     stream.raw([0, 10, 3] + rows[3])
     model = run_model(stream.words)
     reasons = [e[2] for e in model.events if e[1] in ("drop_stream", "land")]
-    check(reasons == ["orphan", "short", "header", "rule5", "orphan", "rule1"],
+    check(reasons == ["short", "header", "rule5", "orphan", "rule1"],
           f"stream drops: {reasons}")
 
 
