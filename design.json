@@ -57,17 +57,24 @@
   "bench": {
     "top": "prehnite_tb",
     "files": [
+      "tb/prehnite_tb_pkg.sv",
       "tb/prehnite_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=c1",
+      "+test=c2",
+      "+test=sets",
+      "+test=spi",
+      "+test=rewrite",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,1849 @@
+// Self-checking top-level testbench of Prehnite-RAW
+`timescale 1ns/1ps
+
+module prehnite_tb;
+  import prehnite_tb_pkg::*;
+
+  // Register map
+  localparam bit [15:0] REG_ID           = 16'h0000;
+  localparam bit [15:0] REG_CONFIG       = 16'h0001;
+  localparam bit [15:0] REG_CONTROL      = 16'h0002;
+  localparam bit [15:0] REG_WEAK         = 16'h0003;
+  localparam bit [15:0] REG_IDLE_TIMEOUT = 16'h0004;
+  localparam bit [15:0] REG_IRQ_STATUS   = 16'h0005;
+  localparam bit [15:0] REG_IRQ_ENABLE   = 16'h0006;
+  localparam bit [15:0] REG_STATUS       = 16'h0007;
+  localparam bit [15:0] REG_AUDIT_CYCLES = 16'h0008;
+  localparam bit [15:0] REG_LAST_SET     = 16'h0009;
+  localparam bit [15:0] REG_C2_COLUMNS   = 16'h000A;
+  localparam bit [15:0] REG_DROPS        = 16'h000B;
+  localparam bit [15:0] REG_OVERFLOW     = 16'h000C;
+  localparam bit [15:0] LOG_BASE         = 16'h0100;
+  localparam bit [15:0] BANK_BASE        = 16'h2000;
+
+  localparam bit [31:0] ID_VALUE = 32'h50520001;
+
+  localparam int IRQ_SET_AUDITED      = 0;
+  localparam int IRQ_RECORD_DROPPED   = 1;
+  localparam int IRQ_CODEWORD_DROPPED = 2;
+  localparam int IRQ_SET_OVERRUN      = 3;
+
+  localparam int STATUS_LOG_CLEARING  = 0;
+  localparam int STATUS_WRITE_REFUSED = 3;
+
+  localparam int CODEWORD_BYTES = 243;
+  localparam int LOG_CLEAR_CYCLES = 256;
+
+  // Margins the specification leaves open: the time from the end of a reset, or from the
+  // write that ends it, until the track input must take a trk_sof
+  localparam real TRACK_START_MARGIN_NS = 200.0;
+  // Core cycles from the last byte of a set at the pins to its landing, at most
+  localparam int LANDING_LATENCY_MAX = 600;
+
+  // Run settings
+  string test_name;
+  int    seed;
+  real   core_period;
+  real   trk_period;
+  real   sclk_period;
+  real   track_launch;
+  int    errors;
+  int    lanes;
+
+  // Pins
+  logic       core_clk_drive;
+  logic       trk_clk_drive;
+  logic [7:0] trk_data_drive;
+  logic       trk_sof_drive;
+  logic       trk_valid_drive;
+  logic       sclk_drive;
+  logic       cs_n_drive;
+  logic       mosi_drive;
+  logic       rst_n_drive;
+  logic       rw_hold_drive;
+
+  wire       core_clk = core_clk_drive;
+  wire       trk_clk = trk_clk_drive;
+  wire [7:0] trk_data = trk_data_drive;
+  wire       trk_sof = trk_sof_drive;
+  wire       trk_valid = trk_valid_drive;
+  wire       spi_sclk = sclk_drive;
+  wire       spi_cs_n = cs_n_drive;
+  wire       spi_mosi = mosi_drive;
+  wire       rst_n = rst_n_drive;
+  wire       rw_hold = rw_hold_drive;
+  wire       scan_en = 1'b0;
+  wire       test_mode = 1'b0;
+  wire       spi_miso;
+  wire       spi_irq;
+  wire       rw_clk;
+  wire [7:0] rw_data;
+  wire       rw_valid;
+  wire       rw_overflow;
+
+  prehnite dut (
+    .core_clk   (core_clk),
+    .trk_clk    (trk_clk),
+    .trk_data   (trk_data),
+    .trk_sof    (trk_sof),
+    .trk_valid  (trk_valid),
+    .rw_clk     (rw_clk),
+    .rw_data    (rw_data),
+    .rw_valid   (rw_valid),
+    .rw_hold    (rw_hold),
+    .rw_overflow(rw_overflow),
+    .spi_sclk   (spi_sclk),
+    .spi_cs_n   (spi_cs_n),
+    .spi_mosi   (spi_mosi),
+    .spi_miso   (spi_miso),
+    .spi_irq    (spi_irq),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode)
+  );
+
+  // The bench keeps its own generator, so that a seed gives the same run in every simulator
+  bit [31:0] random_state;
+
+  function automatic bit [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int high, input int low = 0);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  // Failure reporting
+  task automatic fail(input string message);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    errors++;
+  endtask
+
+  always @(errors)
+    if (errors >= 40) begin
+      $display("BENCH FAIL: too many errors, stopping");
+      $finish;
+    end
+
+  task automatic expect_equal(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected)
+      fail($sformatf("%s is 0x%08x, expected 0x%08x", what, seen, expected));
+  endtask
+
+  task automatic wait_ns(input real delay);
+    if (delay > 0.0)
+      #(delay);
+  endtask
+
+  task automatic wait_until(input real when);
+    if (when > $realtime)
+      #(when - $realtime);
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk_drive);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Track source
+  //--------------------------------------------------------------------------
+  bit [15:0] track_queue [$];
+  bit        track_idle;
+
+  // Bytes change 2 ns after the edge, inside the source's window of 1.0 to 4.5 ns
+  task automatic track_driver();
+    bit [15:0] word;
+    forever begin
+      @(posedge trk_clk_drive);
+      #(track_launch);
+      if (track_queue.size() > 0) begin
+        word = track_queue.pop_front();
+        track_idle = 0;
+      end else begin
+        word = 16'h0000;
+        track_idle = 1;
+      end
+      trk_valid_drive = word[15];
+      trk_sof_drive = word[8];
+      trk_data_drive = word[7:0];
+    end
+  endtask
+
+  task automatic track_drain();
+    while (track_queue.size() > 0 || !track_idle)
+      @(posedge trk_clk_drive);
+  endtask
+
+  // Pin monitor: bytes presented, codeword ends per set
+  bit      track_measure;
+  longint  track_bytes;
+  real     track_first_edge;
+  real     track_last_edge;
+  int      track_byte_index;
+  bit [7:0] track_header [3];
+  real     set_last_byte_time [256];
+
+  always @(posedge trk_clk_drive) begin
+    if (trk_valid_drive === 1'b1) begin
+      if (trk_sof_drive === 1'b1)
+        track_byte_index = 0;
+      if (track_byte_index < 3)
+        track_header[track_byte_index] = trk_data_drive;
+      if (track_byte_index == CODEWORD_BYTES - 1)
+        set_last_byte_time[track_header[1]] = $realtime;
+      if (track_byte_index < CODEWORD_BYTES)
+        track_byte_index++;
+      if (track_measure) begin
+        if (track_bytes == 0)
+          track_first_edge = $realtime;
+        track_last_edge = $realtime;
+        track_bytes++;
+      end
+    end
+  end
+
+  task automatic push_codeword(input int track, input int set_number, input int row,
+                               input word_t body, input int length = CODEWORD_BYTES);
+    bit [7:0] value;
+    for (int i = 0; i < length; i++) begin
+      if (i == 0)
+        value = 8'(track);
+      else if (i == 1)
+        value = 8'(set_number);
+      else if (i == 2)
+        value = 8'(row);
+      else
+        value = body[i - 3];
+      track_queue.push_back({1'b1, 6'd0, (i == 0), value});
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // SPI master, mode 0
+  //--------------------------------------------------------------------------
+  bit          spi_busy;
+  real         spi_cs_rise_time;
+  int          spi_requests;
+  int          spi_served;
+  bit [69:0]   spi_request_bits;
+  int          spi_request_edges;
+  real         spi_request_cs_delay;
+  logic [69:0] spi_answer_bits;
+
+  // One process drives every frame. Bit 69 - i of the request is driven for edge i + 1, and
+  // bit 69 - i of the answer is sampled just before edge i + 1. The chip launches answer bit n
+  // on edge n, so the status byte is sampled on edges 31 to 38 and the data on 39 to 70.
+  // cs_delay runs from the last rising edge to the rise of spi_cs_n.
+  task automatic spi_server();
+    forever begin
+      wait (spi_requests != spi_served);
+      wait_until(spi_cs_rise_time + 100.0);
+      spi_answer_bits = 'x;
+
+      cs_n_drive = 0;
+      for (int e = 1; e <= spi_request_edges; e++) begin
+        mosi_drive = spi_request_bits[70 - e];
+        #(sclk_period / 2.0);
+        spi_answer_bits[70 - e] = spi_miso;
+        sclk_drive = 1;
+        if (e < spi_request_edges) begin
+          #(sclk_period / 2.0);
+          sclk_drive = 0;
+        end
+      end
+
+      if (spi_request_cs_delay >= sclk_period / 2.0) begin
+        #(sclk_period / 2.0);
+        sclk_drive = 0;
+        wait_ns(spi_request_cs_delay - sclk_period / 2.0);
+      end else begin
+        wait_ns(spi_request_cs_delay);
+        sclk_drive = 0;
+      end
+      cs_n_drive = 1;
+      mosi_drive = 0;
+      spi_cs_rise_time = $realtime;
+      spi_served = spi_requests;
+    end
+  endtask
+
+  // Frame fields: command in bits 0 to 7, address in 8 to 23, write data in 24 to 55
+  task automatic spi_transfer(input bit [7:0] command, input bit [15:0] address,
+                              input bit [31:0] data, input int edges, input real cs_delay,
+                              output logic [7:0] status, output logic [31:0] read_data);
+    while (spi_busy)
+      #1;
+    spi_busy = 1;
+    spi_request_bits = {command, address, data, 14'h0};
+    spi_request_edges = edges;
+    spi_request_cs_delay = cs_delay;
+    spi_requests++;
+    wait (spi_served == spi_requests);
+    status = spi_answer_bits[39:32];
+    read_data = spi_answer_bits[31:0];
+    spi_busy = 0;
+  endtask
+
+  task automatic spi_write_frame(input bit [15:0] address, input bit [31:0] data,
+                                 input int edges = 56, input real cs_delay = 25.0,
+                                 input bit [7:0] command = 8'h02);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    spi_transfer(command, address, data, edges, cs_delay, status, read_data);
+  endtask
+
+  task automatic spi_write(input bit [15:0] address, input bit [31:0] data);
+    spi_write_frame(address, data);
+  endtask
+
+  task automatic spi_read(input bit [15:0] address, output logic [7:0] status,
+                          output logic [31:0] data, input int edges = 70);
+    spi_transfer(8'h03, address, 32'h0, edges, 25.0, status, data);
+  endtask
+
+  // Read that must be accepted
+  task automatic read_register(input bit [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    spi_read(address, status, data);
+    if (status !== 8'h00)
+      fail($sformatf("read of 0x%04x gave status 0x%02x", address, status));
+  endtask
+
+  task automatic check_register(input bit [15:0] address, input logic [31:0] expected,
+                                input string what = "");
+    logic [31:0] data;
+    read_register(address, data);
+    expect_equal($sformatf("register 0x%04x %s", address, what), data, expected);
+  endtask
+
+  function automatic bit [15:0] log_address(input int track, input int bin);
+    return LOG_BASE + 16'(16 * track + bin);
+  endfunction
+
+  function automatic bit [15:0] bank_address(input int bank, input int word, input int half);
+    return BANK_BASE | 16'(bank << 10) | 16'(word << 1) | 16'(half);
+  endfunction
+
+  // Bank word of row r, word w in buffer b
+  function automatic int bank_word(input int buffer, input int row, input int word);
+    return (buffer << 8) | ((row >> 3) << 5) | word;
+  endfunction
+
+  task automatic bank_write(input int bank, input int word, input bit [63:0] data);
+    spi_write(bank_address(bank, word, 0), data[31:0]);
+    spi_write(bank_address(bank, word, 1), data[63:32]);
+  endtask
+
+  task automatic bank_read(input int bank, input int word, output logic [63:0] data);
+    logic [31:0] half;
+    read_register(bank_address(bank, word, 0), half);
+    data[31:0] = half;
+    read_register(bank_address(bank, word, 1), half);
+    data[63:32] = half;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Rewrite port monitor and the rw_clk phase check (R4)
+  //--------------------------------------------------------------------------
+  bit [31:0] records_seen [$];
+  real       record_start_times [$];
+  bit [7:0]  record_bytes [4];
+  int        record_index;
+  bit        rw_checking;
+  int        rw_phase_checks;
+  bit        rw_changed;
+  real       rw_change_time;
+  real       rw_hold_rise_time;
+  bit        rw_hold_checking;
+
+  // An event wait rather than a combinational block, which the simulator may schedule freely
+  initial
+    forever begin
+      @(rw_data or rw_valid or rw_overflow);
+      rw_change_time = $realtime;
+      rw_changed = 1;
+    end
+
+  always @(posedge rw_clk) begin
+    real delta;
+    if (rw_checking && rw_changed) begin
+      delta = $realtime - rw_change_time;
+      rw_phase_checks++;
+      assert (delta > 1.5 * core_period - 0.5 && delta < 1.5 * core_period + 0.5)
+        else fail($sformatf("rw_clk rose %0.3f ns after the rewrite outputs changed, expected %0.3f",
+                            delta, 1.5 * core_period));
+    end
+    rw_changed = 0;
+
+    if (rw_checking) begin
+      if (rw_valid === 1'b1) begin
+        if (record_index == 0 && rw_hold_checking && rw_hold_drive &&
+            $realtime - rw_hold_rise_time >= 3.0 * 2.0 * core_period)
+          fail("a record started after rw_hold had been high for 3 rw_clk periods");
+        if (record_index == 0)
+          record_start_times.push_back($realtime);
+        record_bytes[record_index] = rw_data;
+        record_index++;
+        if (record_index == 4) begin
+          records_seen.push_back({record_bytes[0], record_bytes[1], record_bytes[2], record_bytes[3]});
+          record_index = 0;
+        end
+      end else begin
+        if (rw_valid !== 1'b0)
+          fail("rw_valid is unknown");
+        if (record_index != 0)
+          fail($sformatf("record cut after %0d bytes", record_index));
+        record_index = 0;
+      end
+    end
+  end
+
+  always @(posedge rw_hold_drive)
+    rw_hold_rise_time = $realtime;
+
+  //--------------------------------------------------------------------------
+  // Interrupt edges
+  //--------------------------------------------------------------------------
+  real irq_rise_times [$];
+
+  always @(posedge spi_irq)
+    if (rst_n_drive === 1'b1)
+      irq_rise_times.push_back($realtime);
+
+  //--------------------------------------------------------------------------
+  // Resets and bring-up
+  //--------------------------------------------------------------------------
+  real         reset_release_time;
+  int unsigned expected_log [256];
+
+  task automatic assert_reset();
+    rw_checking = 0;
+    record_index = 0;
+    rst_n_drive = 0;
+  endtask
+
+  task automatic release_reset();
+    rst_n_drive = 1;
+    reset_release_time = $realtime;
+    for (int i = 0; i < 256; i++)
+      expected_log[i] = 0;
+  endtask
+
+  task automatic pulse_reset(input real low_time = 100.0);
+    assert_reset();
+    #1;
+    if (rw_valid !== 1'b0 || rw_overflow !== 1'b0)
+      fail("rw_valid or rw_overflow not low in reset");
+    wait_ns(low_time - 1.0);
+    release_reset();
+  endtask
+
+  // rw checking starts on the first rw_clk rise after the outputs have settled
+  task automatic start_rw_checking();
+    core_cycles(8);
+    @(posedge rw_clk);
+    #0.1;
+    rw_changed = 0;
+    record_index = 0;
+    rw_checking = 1;
+  endtask
+
+  task automatic wait_log_clear();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+      if (polls > 20) begin
+        fail("log clearing never ended");
+        break;
+      end
+    end while (status[STATUS_LOG_CLEARING] !== 1'b0);
+  endtask
+
+  task automatic bring_up(input real low_time = 200.0);
+    pulse_reset(low_time);
+    wait_until(reset_release_time + 1000.0);
+    check_register(REG_ID, ID_VALUE, "ID in the first frame after rst_n");
+    wait_log_clear();
+    start_rw_checking();
+  endtask
+
+  task automatic read_drops(output int stream_drops, output int set_drops);
+    logic [31:0] data;
+    read_register(REG_DROPS, data);
+    stream_drops = data[15:0];
+    set_drops = data[31:16];
+  endtask
+
+  task automatic check_log_bins(input int track, input int first_bin, input int last_bin,
+                                input string what = "");
+    logic [31:0] data;
+    for (int bin = first_bin; bin <= last_bin; bin++) begin
+      read_register(log_address(track, bin), data);
+      expect_equal($sformatf("log track %0d bin %0d %s", track, bin, what), data,
+                   expected_log[16 * track + bin]);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Generated traffic
+  //--------------------------------------------------------------------------
+  byte_t set_rows [64][240];
+
+  // A set whose rows are C1 codewords and whose columns are C2 codewords
+  task automatic build_set();
+    word_t column;
+    for (int r = 0; r < 54; r++)
+      for (int c = 0; c < 230; c++)
+        set_rows[r][c] = byte_t'(random_word());
+    for (int c = 0; c < 230; c++) begin
+      for (int r = 0; r < 64; r++)
+        column[r] = set_rows[r][c];
+      rs_encode(column, 64);
+      for (int r = 54; r < 64; r++)
+        set_rows[r][c] = column[r];
+    end
+    for (int r = 0; r < 64; r++) begin
+      word_t row;
+      for (int c = 0; c < 240; c++)
+        row[c] = set_rows[r][c];
+      rs_encode(row, 240);
+      for (int c = 230; c < 240; c++)
+        set_rows[r][c] = row[c];
+    end
+  endtask
+
+  function automatic word_t random_codeword();
+    word_t row;
+    for (int c = 0; c < 230; c++)
+      row[c] = byte_t'(random_word());
+    rs_encode(row, 240);
+    return row;
+  endfunction
+
+  function automatic word_t set_row(input int row);
+    word_t result;
+    for (int c = 0; c < 240; c++)
+      result[c] = set_rows[row][c];
+    return result;
+  endfunction
+
+  // Flips count distinct bytes
+  function automatic word_t add_errors(input word_t body, input int count);
+    bit [239:0] used;
+    int position;
+    used = '0;
+    for (int i = 0; i < count; i++) begin
+      do
+        position = random_range(239);
+      while (used[position]);
+      used[position] = 1;
+      body[position] = body[position] ^ byte_t'(random_range(255, 1));
+    end
+    return body;
+  endfunction
+
+  // Expected audit of a generated set: rows that did not land read as zero
+  typedef struct {
+    int corrected;
+    int not_cleared;
+    int roots;
+    bit [31:0] column_records [$];
+  } audit_t;
+
+  function automatic void predict_audit(input int set_number, input bit [63:0] landed,
+                                        input int row_track [64], output audit_t result);
+    word_t column;
+    decode_t decoded;
+    result.corrected = 0;
+    result.not_cleared = 0;
+    result.roots = 0;
+    result.column_records.delete();
+    for (int c = 0; c < 240; c++) begin
+      for (int r = 0; r < 64; r++)
+        column[r] = landed[r] ? set_rows[r][c] : 8'h00;
+      decoded = rs_check(column, 64);
+      if (decoded.correctable) begin
+        if (decoded.length > 0) begin
+          result.corrected++;
+          result.roots += decoded.length;
+          for (int r = 0; r < 64; r++)
+            if (decoded.root_map[r] && landed[r])
+              expected_log[16 * row_track[r] + 7]++;
+        end
+      end else begin
+        result.not_cleared++;
+        result.column_records.push_back({8'h30, 8'(set_number), 8'(c), 8'(decoded.length)});
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Record checks
+  //--------------------------------------------------------------------------
+  bit [31:0] no_records [$];
+
+  task automatic compare_records(input bit [31:0] expected [$], input string what);
+    bit [31:0] seen_of_type [$];
+    bit [31:0] expected_of_type [$];
+    for (int kind = 0; kind < 16; kind++) begin
+      seen_of_type.delete();
+      expected_of_type.delete();
+      foreach (records_seen[i])
+        if (records_seen[i][31:28] == kind)
+          seen_of_type.push_back(records_seen[i]);
+      foreach (expected[i])
+        if (expected[i][31:28] == kind)
+          expected_of_type.push_back(expected[i]);
+      if (seen_of_type.size() != expected_of_type.size())
+        fail($sformatf("%s: %0d records of type %0d, expected %0d", what, seen_of_type.size(),
+                       kind, expected_of_type.size()));
+      for (int i = 0; i < seen_of_type.size() && i < expected_of_type.size(); i++)
+        if (seen_of_type[i] != expected_of_type[i])
+          fail($sformatf("%s: record %0d of type %0d is %08x, expected %08x", what, i, kind,
+                         seen_of_type[i], expected_of_type[i]));
+    end
+  endtask
+
+  task automatic wait_records(input int count, input real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (records_seen.size() < count && $realtime < limit)
+      core_cycles(16);
+    core_cycles(64);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Cases from the reference model
+  //--------------------------------------------------------------------------
+  localparam int CASE_STREAM_MAX = 1 << 18;
+  localparam int CASE_RECORDS_MAX = 1 << 14;
+
+  bit [15:0] case_stream [CASE_STREAM_MAX];
+  bit [31:0] case_log [256];
+  bit [31:0] case_records [CASE_RECORDS_MAX];
+  bit [31:0] case_meta [16];
+
+  // Audits serviced from the interrupt
+  typedef struct {
+    real  irq_time;
+    logic [31:0] audit_cycles;
+    logic [31:0] last_set;
+    logic [31:0] c2_columns;
+  } audit_seen_t;
+
+  audit_seen_t audits_seen [$];
+  bit          irq_service_stop;
+  bit          irq_service_running;
+
+  task automatic irq_service();
+    audit_seen_t audit;
+    irq_service_running = 1;
+    while (!irq_service_stop) begin
+      if (spi_irq === 1'b1) begin
+        if (irq_rise_times.size() > 0)
+          audit.irq_time = irq_rise_times.pop_front();
+        else
+          audit.irq_time = $realtime;
+        read_register(REG_AUDIT_CYCLES, audit.audit_cycles);
+        read_register(REG_LAST_SET, audit.last_set);
+        read_register(REG_C2_COLUMNS, audit.c2_columns);
+        spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SET_AUDITED);
+        audits_seen.push_back(audit);
+        core_cycles(4);
+      end else begin
+        core_cycles(4);
+      end
+    end
+    irq_service_running = 0;
+  endtask
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name, output bit ok);
+    string base;
+    base = {"tests/cases/", name};
+    ok = 1;
+    foreach (case_meta[i])
+      case_meta[i] = 0;
+    foreach (case_log[i])
+      case_log[i] = 0;
+    if (!file_exists({base, ".in.hex"}) || !file_exists({base, ".log.hex"}) ||
+        !file_exists({base, ".rec.hex"}) || !file_exists({base, ".meta.hex"})) begin
+      fail($sformatf("case %s is missing from tests/cases", name));
+      ok = 0;
+      return;
+    end
+    $readmemh({base, ".meta.hex"}, case_meta);
+    if (case_meta[0] > CASE_STREAM_MAX || case_meta[1] > CASE_RECORDS_MAX) begin
+      fail($sformatf("case %s is larger than the bench takes", name));
+      ok = 0;
+      return;
+    end
+    $readmemh({base, ".in.hex"}, case_stream, 0, case_meta[0] - 1);
+    $readmemh({base, ".log.hex"}, case_log);
+    if (case_meta[1] > 0)
+      $readmemh({base, ".rec.hex"}, case_records, 0, case_meta[1] - 1);
+  endtask
+
+  // Streams one case from reset and checks the log, the records and the registers
+  task automatic run_case(input string name, input bit workload);
+    bit ok;
+    bit [31:0] expected [$];
+    logic [31:0] data;
+    int stream_drops;
+    int set_drops;
+    real limit;
+    real last_byte;
+    longint landed;
+    int audit_max;
+    int full_sets;
+    int pin_cycles;
+
+    load_case(name, ok);
+    if (!ok)
+      return;
+    $display("case %s: %0d stream words, %0d records, %0d audits", name, case_meta[0],
+             case_meta[1], case_meta[2]);
+
+    records_seen.delete();
+    audits_seen.delete();
+    irq_rise_times.delete();
+    foreach (set_last_byte_time[i])
+      set_last_byte_time[i] = 0.0;
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    irq_service_stop = 0;
+    fork
+      irq_service();
+    join_none
+
+    track_bytes = 0;
+    track_measure = 1;
+    @(posedge trk_clk_drive);
+    for (int i = 0; i < case_meta[0]; i++)
+      track_queue.push_back(case_stream[i]);
+    track_drain();
+    track_measure = 0;
+
+    // Audits and records still in flight
+    limit = $realtime + 200000.0;
+    while (audits_seen.size() < case_meta[2] && $realtime < limit)
+      core_cycles(64);
+    wait_records(case_meta[1], 50000.0);
+    irq_service_stop = 1;
+    while (irq_service_running)
+      core_cycles(4);
+    if (audits_seen.size() != case_meta[2])
+      fail($sformatf("%s: %0d audits seen, expected %0d", name, audits_seen.size(), case_meta[2]));
+
+    // Registers
+    read_drops(stream_drops, set_drops);
+    expect_equal({name, " DROPS.stream"}, stream_drops, case_meta[3]);
+    expect_equal({name, " DROPS.set"}, set_drops, case_meta[4]);
+    if (case_meta[2] > 0) begin
+      check_register(REG_LAST_SET, case_meta[5], {name, " LAST_SET"});
+      check_register(REG_C2_COLUMNS, case_meta[6], {name, " C2_COLUMNS"});
+    end
+
+    // Log, and the codewords that the histograms account for
+    landed = 0;
+    for (int track = 0; track < 16; track++)
+      for (int bin = 0; bin < (workload ? 16 : 8); bin++) begin
+        read_register(log_address(track, bin), data);
+        expect_equal($sformatf("%s log track %0d bin %0d", name, track, bin), data,
+                     case_log[16 * track + bin]);
+        if (bin < 7)
+          landed += data;
+      end
+
+    // Records
+    for (int i = 0; i < case_meta[1]; i++)
+      expected.push_back(case_records[i]);
+    compare_records(expected, name);
+
+    // Audit times at the pins
+    audit_max = 0;
+    full_sets = 0;
+    foreach (audits_seen[i]) begin
+      last_byte = set_last_byte_time[audits_seen[i].last_set[7:0]];
+      pin_cycles = int'((audits_seen[i].irq_time - last_byte) / core_period);
+      if (last_byte > 0.0 && (audits_seen[i].audit_cycles > pin_cycles ||
+                              pin_cycles > audits_seen[i].audit_cycles + LANDING_LATENCY_MAX))
+        fail($sformatf("%s: set %0d AUDIT_CYCLES %0d against %0d cycles at the pins", name,
+                       audits_seen[i].last_set[7:0], audits_seen[i].audit_cycles, pin_cycles));
+      $display("audit of set %0d: %0d rows, AUDIT_CYCLES %0d, %0d cycles from its last byte to spi_irq",
+               audits_seen[i].last_set[7:0], audits_seen[i].last_set[14:8],
+               audits_seen[i].audit_cycles, pin_cycles);
+      if (audits_seen[i].last_set[14:8] == 64) begin
+        full_sets++;
+        if (audits_seen[i].audit_cycles > audit_max)
+          audit_max = audits_seen[i].audit_cycles;
+      end
+    end
+
+    if (workload) begin
+      expect_equal("workload bytes of landed codewords", 32'(landed * CODEWORD_BYTES), case_meta[8]);
+      if (full_sets < 3 || full_sets != case_meta[7])
+        fail($sformatf("workload: %0d full sets audited, expected %0d", full_sets, case_meta[7]));
+      if (audit_max * lanes > 19200)
+        fail($sformatf("audit of a full set took %0d cycles with %0d lanes", audit_max, lanes));
+      $display("FIGURE track_mbytes_per_s %0.2f",
+               1000.0 * real'(landed * CODEWORD_BYTES) /
+               (track_last_edge - track_first_edge + trk_period));
+      $display("FIGURE audit_cycles %0d", audit_max);
+      $display("FIGURE lanes %0d", lanes);
+      if (landed * CODEWORD_BYTES != track_bytes)
+        $display("note: %0d bytes presented, %0d of them in landed codewords", track_bytes,
+                 landed * CODEWORD_BYTES);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Runs
+  //--------------------------------------------------------------------------
+  // Register values after rst_n, and the fields that ignore writes
+  task automatic check_reset_values();
+    logic [31:0] data;
+    read_register(REG_CONFIG, data);
+    lanes = data[7:0];
+    if (!(lanes inside {4, 8}) || data[15:8] !== 8'd7 || data[31:16] !== 16'h0)
+      fail($sformatf("CONFIG is 0x%08x", data));
+    check_register(REG_CONTROL, 32'h1, "CONTROL");
+    check_register(REG_WEAK, 32'h4, "WEAK");
+    check_register(REG_IDLE_TIMEOUT, 32'h10000, "IDLE_TIMEOUT");
+    check_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    check_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    check_register(REG_STATUS, 32'h0, "STATUS");
+    check_register(REG_AUDIT_CYCLES, 32'h0, "AUDIT_CYCLES");
+    check_register(REG_LAST_SET, 32'h0, "LAST_SET");
+    check_register(REG_C2_COLUMNS, 32'h0, "C2_COLUMNS");
+    check_register(REG_DROPS, 32'h0, "DROPS");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Set closing, overrun and a reset mid-set (R11)
+  //--------------------------------------------------------------------------
+  task automatic test_set_closing();
+    audit_t audit;
+    int row_track [64];
+    bit [63:0] landed;
+    bit [31:0] expected [$];
+    logic [31:0] data;
+    int stream_drops;
+    int set_drops;
+    int count;
+    int set_a;
+    real limit;
+
+    set_a = 8'h40 + seed;
+    spi_write(REG_IDLE_TIMEOUT, 32'd3000);
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    records_seen.delete();
+    audits_seen.delete();
+    irq_rise_times.delete();
+    irq_service_stop = 0;
+    fork
+      irq_service();
+    join_none
+
+    // Set A complete, with 0 to 5 errors in its rows
+    build_set();
+    for (int r = 0; r < 64; r++) begin
+      count = r % 6;
+      row_track[r] = r % 16;
+      push_codeword(r % 16, set_a, r, add_errors(set_row(r), count));
+      expected_log[16 * (r % 16) + count]++;
+      if (count >= 4)
+        expected.push_back({4'h1, 4'(r % 16), 8'(set_a), 8'(r), 8'(count)});
+    end
+
+    // Set A + 1 opens, A + 2 finds buffer 0 still in its audit, and A + 1 closes on idle
+    build_set();
+    push_codeword(0, set_a + 1, 0, set_row(0));
+    expected_log[0]++;
+    push_codeword(1, set_a + 2, 0, random_codeword());
+    landed = 64'h1;
+    for (int r = 1; r < 59; r++) begin
+      push_codeword(r % 16, set_a + 1, r, set_row(r));
+      expected_log[16 * (r % 16)]++;
+      landed[r] = 1;
+    end
+    track_drain();
+
+    limit = $realtime + 100000.0;
+    while (audits_seen.size() < 2 && $realtime < limit)
+      core_cycles(64);
+    predict_audit(set_a + 1, landed, row_track, audit);
+    wait_records(expected.size() + audit.column_records.size() + 5, 20000.0);
+    irq_service_stop = 1;
+    while (irq_service_running)
+      core_cycles(4);
+
+    if (audits_seen.size() != 2) begin
+      fail($sformatf("%0d audits after set closing, expected 2", audits_seen.size()));
+    end else begin
+      expect_equal("LAST_SET of the complete set", audits_seen[0].last_set, {17'd64, 8'(set_a)});
+      expect_equal("C2_COLUMNS of the complete set", audits_seen[0].c2_columns, 32'h0);
+      expect_equal("LAST_SET of the set closed on idle", audits_seen[1].last_set, {17'd59, 8'(set_a + 1)});
+      expect_equal("C2_COLUMNS of the set closed on idle", audits_seen[1].c2_columns,
+                   {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)});
+    end
+    foreach (audit.column_records[i])
+      expected.push_back(audit.column_records[i]);
+    for (int r = 59; r < 64; r++)
+      expected.push_back({8'h40, 8'(set_a + 1), 8'(r), 8'h00});
+
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS.stream after set closing", stream_drops, 0);
+    expect_equal("DROPS.set after the overrun", set_drops, 1);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_SET_OVERRUN] !== 1'b1)
+      fail("IRQ_STATUS.set_overrun not set by the overrun");
+    spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_SET_OVERRUN);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_SET_OVERRUN] !== 1'b0)
+      fail("IRQ_STATUS.set_overrun not cleared by writing one");
+
+    compare_records(expected, "set closing");
+    expected.delete();
+
+    // A reset discards the open set, and the next codeword of an older set is taken
+    records_seen.delete();
+    for (int r = 0; r < 3; r++) begin
+      push_codeword(2, set_a + 3, r, random_codeword());
+      expected_log[16 * 2]++;
+    end
+    track_drain();
+    core_cycles(400);
+    spi_write(REG_CONTROL, 32'h3);
+    spi_write(REG_CONTROL, 32'h1);
+    build_set();
+    wait_ns(TRACK_START_MARGIN_NS);
+    push_codeword(3, set_a + 1, 10, set_row(10));
+    expected_log[16 * 3]++;
+    track_drain();
+    landed = '0;
+    landed[10] = 1;
+    row_track[10] = 3;
+    predict_audit(set_a + 1, landed, row_track, audit);
+
+    audits_seen.delete();
+    irq_rise_times.delete();
+    irq_service_stop = 0;
+    fork
+      irq_service();
+    join_none
+    limit = $realtime + 60000.0;
+    while (audits_seen.size() < 1 && $realtime < limit)
+      core_cycles(64);
+    wait_records(63 + audit.column_records.size(), 20000.0);
+    irq_service_stop = 1;
+    while (irq_service_running)
+      core_cycles(4);
+    if (audits_seen.size() != 1) begin
+      fail($sformatf("%0d audits after the reset mid-set, expected 1", audits_seen.size()));
+    end else begin
+      expect_equal("LAST_SET after the reset mid-set", audits_seen[0].last_set, {17'd1, 8'(set_a + 1)});
+      expect_equal("C2_COLUMNS after the reset mid-set", audits_seen[0].c2_columns,
+                   {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)});
+    end
+    foreach (audit.column_records[i])
+      expected.push_back(audit.column_records[i]);
+    for (int r = 0; r < 64; r++)
+      if (r != 10)
+        expected.push_back({8'h40, 8'(set_a + 1), 8'(r), 8'h00});
+    compare_records(expected, "set closing after a reset");
+
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS after the reset mid-set", {set_drops[15:0], stream_drops[15:0]}, 0);
+    for (int track = 0; track < 16; track++)
+      check_log_bins(track, 0, 7, "after set closing");
+  endtask
+
+  // R19: a dropout of 40 rows, with every column and missing-row record received
+  task automatic test_row_dropout();
+    audit_t audit;
+    int row_track [64];
+    bit [63:0] landed;
+    bit [31:0] expected [$];
+    int set_number;
+    real limit;
+
+    set_number = 8'h90 + seed;
+    spi_write(REG_IDLE_TIMEOUT, 32'd3000);
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    records_seen.delete();
+    build_set();
+    landed = '0;
+    for (int r = 0; r < 64; r++) begin
+      row_track[r] = (r + 3) % 16;
+      if (r % 8 < 3) begin
+        push_codeword(row_track[r], set_number, r, set_row(r));
+        expected_log[16 * row_track[r]]++;
+        landed[r] = 1;
+      end
+    end
+    track_drain();
+    predict_audit(set_number, landed, row_track, audit);
+    expected = audit.column_records;
+    for (int r = 0; r < 64; r++)
+      if (!landed[r])
+        expected.push_back({8'h40, 8'(set_number), 8'(r), 8'h00});
+
+    limit = $realtime + 200000.0;
+    while (spi_irq !== 1'b1 && $realtime < limit)
+      core_cycles(64);
+    wait_records(expected.size(), 50000.0);
+    check_register(REG_LAST_SET, {17'd24, 8'(set_number)}, "after a dropout of 40 rows");
+    check_register(REG_C2_COLUMNS, {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)},
+                   "after a dropout of 40 rows");
+    compare_records(expected, "dropout of 40 rows");
+    if (rw_overflow !== 1'b0)
+      fail("rw_overflow set by the records of a dropout");
+    for (int track = 0; track < 16; track++)
+      check_log_bins(track, 0, 7, "after a dropout of 40 rows");
+  endtask
+
+  // R14: rows that C1 cannot correct stay raw in their bank, also at the locator's roots
+  task automatic check_raw_rows();
+    word_t body;
+    decode_t decoded;
+    bit [63:0] value;
+    logic [63:0] data;
+    bit [7:0] header [3];
+    int start;
+    int words_checked;
+    int rows_checked;
+
+    if (!file_exists("tests/cases/c1_errors.in.hex") || !file_exists("tests/cases/c1_errors.meta.hex"))
+      return;
+    $readmemh("tests/cases/c1_errors.meta.hex", case_meta);
+    $readmemh("tests/cases/c1_errors.in.hex", case_stream, 0, case_meta[0] - 1);
+    start = -1;
+    words_checked = 0;
+    rows_checked = 0;
+    for (int i = 0; i < case_meta[0] && rows_checked < 12; i++) begin
+      if (case_stream[i][15] && case_stream[i][8])
+        start = i;
+      if (start >= 0 && i - start == CODEWORD_BYTES - 1) begin
+        for (int k = 0; k < 3; k++)
+          header[k] = case_stream[start + k][7:0];
+        for (int j = 0; j < 240; j++)
+          body[j] = case_stream[start + 3 + j][7:0];
+        decoded = rs_check(body, 240);
+        if (!decoded.correctable) begin
+          rows_checked++;
+          for (int w = 0; w < 30; w++)
+            if (w == 0 || decoded.root_map[8 * w +: 8] != 0) begin
+              for (int k = 0; k < 8; k++)
+                value[8 * k +: 8] = body[8 * w + k];
+              bank_read(header[2] % 8, bank_word(header[1] % 2, header[2], w), data);
+              words_checked++;
+              if (data !== value)
+                fail($sformatf("uncorrectable row %0d word %0d is 0x%016x in its bank, raw 0x%016x",
+                               header[2], w, data, value));
+            end
+        end
+        start = -1;
+      end
+    end
+    if (rows_checked == 0)
+      fail("no uncorrectable row found in the c1_errors case");
+    $display("%0d words of %0d uncorrectable rows read back raw", words_checked, rows_checked);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // SPI: registers, frame ends (R1), cut frames, interrupt, bank traffic (R10)
+  //--------------------------------------------------------------------------
+  task automatic test_registers();
+    logic [7:0] status;
+    logic [31:0] data;
+    bit [15:0] unused [6] = '{16'h000D, 16'h00FF, 16'h0200, 16'h1FFF, 16'h4000, 16'hFFFF};
+
+    foreach (unused[i]) begin
+      spi_read(unused[i], status, data);
+      expect_equal($sformatf("status of unused address 0x%04x", unused[i]), status, 8'h00);
+      expect_equal($sformatf("unused address 0x%04x", unused[i]), data, 32'h0);
+    end
+
+    spi_write(REG_WEAK, 32'hFFFFFFFF);
+    check_register(REG_WEAK, 32'h7, "WEAK written with ones");
+    spi_write(REG_WEAK, 32'h4);
+    spi_write(REG_IDLE_TIMEOUT, 32'hFFFFFFFF);
+    check_register(REG_IDLE_TIMEOUT, 32'h00FFFFFF, "IDLE_TIMEOUT written with ones");
+    spi_write(REG_IDLE_TIMEOUT, 32'h10000);
+    spi_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
+    check_register(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE written with ones");
+    if (spi_irq !== 1'b0)
+      fail("spi_irq high with IRQ_STATUS clear");
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    spi_write(REG_ID, 32'h0);
+    spi_write(REG_CONFIG, 32'h0);
+    spi_write(REG_AUDIT_CYCLES, 32'h1234);
+    spi_write(REG_LAST_SET, 32'h1234);
+    check_register(REG_ID, ID_VALUE, "ID after a write");
+    check_register(REG_CONFIG, {16'h0, 8'd7, 8'(lanes)}, "CONFIG after a write");
+    check_register(REG_AUDIT_CYCLES, 32'h0, "AUDIT_CYCLES after a write");
+    check_register(REG_LAST_SET, 32'h0, "LAST_SET after a write");
+  endtask
+
+  // R1: spi_cs_n rises half a period after the last edge, at phases across core_clk
+  task automatic test_frame_end_phases(input int count);
+    bit [31:0] idle_value;
+    bit [31:0] log_value;
+    int track;
+    int bin;
+    for (int k = 0; k < count; k++) begin
+      idle_value = 32'h00A00000 | 32'(k * 4099 + seed);
+      log_value = {16'hC0DE, 16'(k)};
+      track = k % 16;
+      bin = k % 7;
+      @(posedge core_clk_drive);
+      wait_ns(core_period * real'(k % 13) / 13.0 + 0.05 * real'(k));
+      wait_until(spi_cs_rise_time + 100.0);
+      spi_write_frame(REG_IDLE_TIMEOUT, idle_value, 56, sclk_period / 2.0);
+      spi_write_frame(log_address(track, bin), log_value, 56, sclk_period / 2.0);
+      check_register(REG_IDLE_TIMEOUT, idle_value, "after a frame ending at the earliest time");
+      check_register(log_address(track, bin), log_value, "after a frame ending at the earliest time");
+      spi_write_frame(log_address(track, bin), 32'h0, 56, sclk_period / 2.0);
+    end
+    spi_write(REG_IDLE_TIMEOUT, 32'h10000);
+    check_register(REG_IDLE_TIMEOUT, 32'h10000);
+    for (int k = 0; k < count && k < 16; k++)
+      check_log_bins(k, k % 7, k % 7, "cleared after the frame end sweep");
+  endtask
+
+  // Frames cut short, and commands that are not 0x02 or 0x03, do nothing
+  task automatic test_cut_frames();
+    int cuts [6] = '{1, 8, 23, 24, 40, 55};
+    logic [7:0] status;
+    logic [31:0] data;
+    spi_write(REG_IDLE_TIMEOUT, 32'h00123456);
+    foreach (cuts[i]) begin
+      spi_write_frame(REG_IDLE_TIMEOUT, 32'h00ABCDEF, cuts[i], 25.0);
+      check_register(REG_IDLE_TIMEOUT, 32'h00123456, $sformatf("after a write cut at edge %0d", cuts[i]));
+    end
+    spi_write_frame(REG_IDLE_TIMEOUT, 32'h00ABCDEF, 56, 25.0, 8'h12);
+    spi_write_frame(REG_IDLE_TIMEOUT, 32'h00ABCDEF, 56, 25.0, 8'h82);
+    spi_write_frame(REG_IDLE_TIMEOUT, 32'h00ABCDEF, 56, 25.0, 8'h00);
+    check_register(REG_IDLE_TIMEOUT, 32'h00123456, "after frames with other commands");
+    spi_read(REG_ID, status, data, 40);
+    check_register(REG_ID, ID_VALUE, "after a cut read");
+    spi_write(REG_IDLE_TIMEOUT, 32'h10000);
+  endtask
+
+  // Drop counter, interrupt pin and write-one-to-clear
+  task automatic test_interrupt();
+    logic [31:0] data;
+    int stream_drops;
+    int set_drops;
+    word_t body;
+    body = random_codeword();
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CODEWORD_DROPPED);
+    push_codeword(32'h10 | 3, 8'h01, 0, body);
+    track_drain();
+    core_cycles(400);
+    if (spi_irq !== 1'b1)
+      fail("spi_irq low after a bad header with codeword_dropped enabled");
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_CODEWORD_DROPPED] !== 1'b1)
+      fail("IRQ_STATUS.codeword_dropped not set by a bad header");
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    core_cycles(8);
+    if (spi_irq !== 1'b0)
+      fail("spi_irq high with its bit disabled");
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CODEWORD_DROPPED);
+    core_cycles(8);
+    if (spi_irq !== 1'b1)
+      fail("spi_irq low after enabling a set bit again");
+    spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_CODEWORD_DROPPED);
+    core_cycles(8);
+    if (spi_irq !== 1'b0)
+      fail("spi_irq high after the bit was cleared");
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS.stream after a bad header", stream_drops, 1);
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS after being read", {set_drops[15:0], stream_drops[15:0]}, 0);
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // R10: SPI bank words in the free buffer while a set streams into the other one
+  task automatic test_bank_traffic();
+    bit [63:0] spi_words [$];
+    int spi_banks [$];
+    int spi_addresses [$];
+    bit [63:0] value;
+    logic [63:0] data;
+    int bank;
+    int address;
+    int set_number;
+    int row_track [64];
+    bit [63:0] reserved [8];
+    real limit;
+
+    set_number = 8'h11;
+    build_set();
+
+    // Words 30 of rows 0 to 7 in the stream's buffer are never written by the stream
+    for (int r = 0; r < 8; r++) begin
+      reserved[r] = {random_word(), random_word()};
+      bank_write(r, bank_word(1, r, 30), reserved[r]);
+    end
+
+    records_seen.delete();
+    audits_seen.delete();
+    irq_rise_times.delete();
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    for (int r = 0; r < 64; r++) begin
+      row_track[r] = (r + 5) % 16;
+      push_codeword(row_track[r], set_number, r, add_errors(set_row(r), r % 4));
+      expected_log[16 * row_track[r] + r % 4]++;
+    end
+
+    // Each write goes to the bank that shares a write bus with the row now streaming
+    while (track_queue.size() > 2000) begin
+      bank = (track_header[2] % 8) ^ 2;
+      address = (spi_words.size() * 37 + seed) % 256;
+      value = {random_word(), random_word()};
+      bank_write(bank, address, value);
+      spi_words.push_back(value);
+      spi_banks.push_back(bank);
+      spi_addresses.push_back(address);
+      bank_read(bank, address, data);
+      if (data !== value)
+        fail($sformatf("bank %0d word 0x%03x read 0x%016x during streaming, written 0x%016x",
+                       bank, address, data, value));
+    end
+    track_drain();
+
+    limit = $realtime + 60000.0;
+    while (spi_irq !== 1'b1 && $realtime < limit)
+      core_cycles(64);
+    check_register(REG_LAST_SET, {17'd64, 8'(set_number)}, "after the set streamed beside SPI");
+    check_register(REG_C2_COLUMNS, 32'h0, "after the set streamed beside SPI");
+    spi_write(REG_IRQ_STATUS, 32'h1);
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+
+    foreach (spi_words[i]) begin
+      bank_read(spi_banks[i], spi_addresses[i], data);
+      if (data !== spi_words[i])
+        fail($sformatf("bank %0d word 0x%03x read 0x%016x after streaming, written 0x%016x",
+                       spi_banks[i], spi_addresses[i], data, spi_words[i]));
+    end
+    $display("%0d SPI bank words written and read back beside the stream", spi_words.size());
+
+    for (int r = 0; r < 8; r++) begin
+      bank_read(r, bank_word(1, r, 30), data);
+      if (data !== reserved[r])
+        fail($sformatf("word 30 of row %0d changed by the stream", r));
+    end
+
+    // Byte order of stored rows
+    for (int r = 0; r < 64; r += 5) begin
+      int word;
+      word = (r * 7) % 30;
+      bank_read(r % 8, bank_word(1, r, word), data);
+      for (int k = 0; k < 8; k++)
+        value[8 * k +: 8] = set_rows[r][8 * word + k];
+      if (data !== value)
+        fail($sformatf("row %0d word %0d in its bank is 0x%016x, expected 0x%016x", r, word,
+                       data, value));
+    end
+
+    for (int track = 0; track < 16; track++)
+      check_log_bins(track, 0, 7, "after bank traffic");
+    compare_records(no_records, "bank traffic");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Rewrite port: records, rw_hold and overflow
+  //--------------------------------------------------------------------------
+  task automatic test_rewrite();
+    bit [31:0] expected [$];
+    logic [31:0] data;
+    int count;
+    int track;
+    int set_number;
+    real limit;
+
+    set_number = 8'h20;
+    spi_write(REG_WEAK, 32'h1);
+    spi_write(REG_IDLE_TIMEOUT, 32'h0);
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_RECORD_DROPPED);
+    records_seen.delete();
+
+    // Records with rw_hold low
+    for (int r = 0; r < 6; r++) begin
+      count = 1 + r % 5;
+      track = (r * 3) % 16;
+      push_codeword(track, set_number, r, add_errors(random_codeword(), count));
+      expected_log[16 * track + count]++;
+      expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+    end
+    track_drain();
+    wait_records(6, 5000.0);
+    compare_records(expected, "records with rw_hold low");
+
+    // The queue fills behind rw_hold and drops four records
+    records_seen.delete();
+    expected.delete();
+    @(posedge core_clk_drive);
+    wait_ns(real'(random_range(999)) / 100.0);
+    rw_hold_drive = 1;
+    core_cycles(8);
+    rw_hold_checking = 1;
+    for (int r = 6; r < 26; r++) begin
+      count = 1 + r % 5;
+      track = (r * 7) % 16;
+      push_codeword(track, set_number, r, add_errors(random_codeword(), count));
+      expected_log[16 * track + count]++;
+      if (r < 22)
+        expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+    end
+    track_drain();
+    core_cycles(600);
+    if (records_seen.size() != 0)
+      fail($sformatf("%0d records sent while rw_hold was high", records_seen.size()));
+    if (rw_overflow !== 1'b1)
+      fail("rw_overflow low after the queue overflowed");
+    if (spi_irq !== 1'b1)
+      fail("spi_irq low after a record was dropped");
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_RECORD_DROPPED] !== 1'b1)
+      fail("IRQ_STATUS.record_dropped not set");
+
+    // Drain with rw_hold pulsed at random phases
+    limit = $realtime + 20000.0;
+    while (records_seen.size() < 16 && $realtime < limit) begin
+      rw_hold_drive = 0;
+      wait_ns(real'(random_range(20000, 2000)) / 100.0);
+      rw_hold_drive = 1;
+      wait_ns(real'(random_range(20000, 2000)) / 100.0);
+    end
+    rw_hold_drive = 0;
+    wait_records(16, 2000.0);
+    rw_hold_checking = 0;
+    compare_records(expected, "records after rw_hold");
+
+    // rw_overflow stays until OVERFLOW is written
+    core_cycles(100);
+    if (rw_overflow !== 1'b1)
+      fail("rw_overflow fell before OVERFLOW was written");
+    spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_RECORD_DROPPED);
+    core_cycles(8);
+    if (spi_irq !== 1'b0)
+      fail("spi_irq high after record_dropped was cleared");
+    spi_write(REG_OVERFLOW, 32'h0);
+    core_cycles(16);
+    if (rw_overflow !== 1'b0)
+      fail("rw_overflow high after OVERFLOW was written");
+
+    // No record is lost while rw_hold toggles faster than the records come
+    records_seen.delete();
+    expected.delete();
+    rw_hold_checking = 1;
+    fork
+      begin
+        for (int r = 26; r < 34; r++) begin
+          count = 1 + r % 5;
+          track = r % 16;
+          push_codeword(track, set_number, r, add_errors(random_codeword(), count));
+          expected_log[16 * track + count]++;
+          expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+        end
+        track_drain();
+      end
+      begin
+        repeat (200) begin
+          wait_ns(real'(random_range(20000, 100)) / 100.0);
+          rw_hold_drive = ~rw_hold_drive;
+        end
+        rw_hold_drive = 0;
+      end
+    join
+    wait_records(8, 5000.0);
+    rw_hold_checking = 0;
+    compare_records(expected, "records with rw_hold toggling");
+    if (rw_overflow !== 1'b0)
+      fail("rw_overflow set without a dropped record");
+    for (int t = 0; t < 16; t++)
+      check_log_bins(t, 0, 6, "after the rewrite test");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  // Pushes into an idle track queue so that the first byte is sampled at or after sof_time
+  task automatic start_at(input real sof_time, output real sampled);
+    track_drain();
+    wait_until(sof_time - trk_period);
+    @(posedge trk_clk_drive);
+    sampled = $realtime + trk_period;
+  endtask
+
+  task automatic first_frame_after_reset(input bit log_read = 0);
+    logic [7:0] status;
+    logic [31:0] data;
+    wait_until(reset_release_time + 1000.0);
+    if (log_read) begin
+      // Its request reaches the core about 2.15 us after the release, inside the clear
+      spi_read(log_address(9, 2), status, data);
+      expect_equal("status of a log read during the log clear", status, 8'h01);
+    end else begin
+      check_register(REG_ID, ID_VALUE, "in the first frame after rst_n");
+    end
+  endtask
+
+  // rst_n mid-codeword, then the first codeword and record after the log clear
+  task automatic reset_chip_iteration(input int i, input int n);
+    int track;
+    int byte_index;
+    real t0;
+    real sof;
+    real clear_end;
+    bit must_land;
+    logic [7:0] status;
+    logic [31:0] data;
+    logic [31:0] bin4;
+
+    track = i % 16;
+    byte_index = 5 + (i * 53 + seed * 17) % 235;
+    track_drain();
+    @(posedge trk_clk_drive);
+    t0 = $realtime;
+    push_codeword(track, 8'h50, 1, random_codeword());
+    push_codeword(track, 8'h50, 2, random_codeword());
+    wait_until(t0 + real'(1 + byte_index) * trk_period + core_period * real'(i) / real'(n));
+
+    records_seen.delete();
+    assert_reset();
+    track_queue.delete();
+    #1;
+    if (rw_valid !== 1'b0 || rw_overflow !== 1'b0)
+      fail("rw_valid or rw_overflow not low in reset");
+    if (i == 0) begin
+      spi_read(REG_ID, status, data);
+      expect_equal("status read in reset", status, 8'hFF);
+      expect_equal("data read in reset", data, 32'hFFFFFFFF);
+    end else begin
+      #99;
+    end
+    release_reset();
+    fork
+      first_frame_after_reset(i % 2);
+      start_rw_checking();
+    join_none
+
+    // During the log clear nothing is taken, even when its trk_sof comes first
+    clear_end = reset_release_time + real'(LOG_CLEAR_CYCLES) * core_period;
+    if (i % 2 == 0) begin
+      start_at(reset_release_time + 50.0, sof);
+      push_codeword(track, 8'h50, 3, add_errors(random_codeword(), 3));
+      sof = sof + real'(CODEWORD_BYTES) * trk_period;
+    end else begin
+      start_at(clear_end + TRACK_START_MARGIN_NS * real'(i % 8) / 7.0, sof);
+    end
+    must_land = sof >= clear_end + TRACK_START_MARGIN_NS;
+    push_codeword(track, 8'h50, 4, add_errors(random_codeword(), 4));
+    push_codeword(track, 8'h50, 5, random_codeword());
+    track_drain();
+    core_cycles(400);
+    while (spi_busy)
+      #10;
+
+    expected_log[16 * track] = 1;
+    check_log_bins(track, 0, 0, "after rst_n");
+    check_register(log_address(track, 3), 32'h0, "bin 3 after rst_n");
+    read_register(log_address(track, 4), bin4);
+    check_register(log_address(track, 6), 32'h0, "bin 6 after rst_n");
+    check_register(log_address((track + 5) % 16, i % 16), 32'h0, "log word cleared by rst_n");
+    check_register(log_address((track + 11) % 16, 15 - i % 16), 32'h0, "log word cleared by rst_n");
+    if (bin4 > 1 || (must_land && bin4 != 1))
+      fail($sformatf("first codeword %0.1f ns after the log clear: bin 4 is %0d", sof - clear_end, bin4));
+    if (bin4 == 1)
+      compare_records('{{4'h1, 4'(track), 8'h50, 8'h04, 8'h04}}, "first record after rst_n");
+    else
+      compare_records(no_records, "records after rst_n");
+  endtask
+
+  // Soft reset or track enable cleared mid-codeword at a swept byte and phase (R5)
+  task automatic reset_core_iteration(input int i, input bit soft_reset);
+    int track;
+    int byte_index;
+    int row;
+    real edge_a;
+    real last_edge;
+    real sof;
+    real phase;
+    bit must_land;
+    bit write_done;
+    logic [31:0] bin0;
+    logic [31:0] data;
+    logic [7:0] status;
+    int low;
+    int high;
+
+    track = i % 16;
+    row = (3 * i) % 60;
+    byte_index = 2 + (i * 61 + seed * 7) % 238;
+    phase = trk_period * real'(i % 5) / 5.0 + core_period * real'(i % 3) / 3.0;
+    track_drain();
+    wait_until(spi_cs_rise_time + 100.0);
+    @(posedge trk_clk_drive);
+    edge_a = $realtime + 300.0 * trk_period;
+    last_edge = edge_a + real'(1 + byte_index) * trk_period + phase;
+    write_done = 0;
+    fork
+      begin
+        wait_until(last_edge - 55.5 * sclk_period);
+        spi_write(REG_CONTROL, soft_reset ? 32'h3 : 32'h0);
+        write_done = 1;
+      end
+    join_none
+    repeat (300)
+      @(posedge trk_clk_drive);
+    push_codeword(track, 8'h60, row, random_codeword());
+    while (!write_done)
+      core_cycles(1);
+
+    // Accesses while the datapath is in soft reset
+    if (soft_reset && i == 0) begin
+      spi_read(log_address(track, 0), status, data);
+      expect_equal("status of a log read in soft reset", status, 8'h01);
+      spi_read(bank_address(0, 0, 0), status, data);
+      expect_equal("status of a bank read in soft reset", status, 8'h01);
+      spi_write(bank_address(0, 0, 1), 32'h12345678);
+      read_register(REG_STATUS, data);
+      if (data[1] !== 1'b1 || data[STATUS_WRITE_REFUSED] !== 1'b1)
+        fail($sformatf("STATUS is 0x%08x in soft reset after a refused write", data));
+      check_register(REG_WEAK, 32'h1, "in soft reset");
+      spi_write(REG_STATUS, 32'h1 << STATUS_WRITE_REFUSED);
+    end
+
+    spi_write(REG_CONTROL, 32'h1);
+    start_at(spi_cs_rise_time + TRACK_START_MARGIN_NS * real'(i % 6) / 5.0, sof);
+    must_land = sof >= spi_cs_rise_time + TRACK_START_MARGIN_NS;
+    push_codeword(track, 8'h60, row + 1, random_codeword());
+    push_codeword(track, 8'h60, row + 2, random_codeword());
+    track_drain();
+    core_cycles(400);
+
+    if (soft_reset && i == 0)
+      check_register(REG_STATUS, 32'h0, "after soft reset");
+    read_register(log_address(track, 0), bin0);
+    low = expected_log[16 * track] + 1 + must_land;
+    high = expected_log[16 * track] + 3;
+    if (bin0 < low || bin0 > high)
+      fail($sformatf("%s at byte %0d: bin 0 of track %0d is %0d, expected %0d to %0d",
+                     soft_reset ? "soft reset" : "track enable", byte_index, track, bin0, low, high));
+    expected_log[16 * track] = bin0;
+  endtask
+
+  // spi_cs_n raised for 100 ns mid-frame, then a whole frame
+  task automatic reset_select_iteration(input int k);
+    bit [31:0] value;
+    logic [7:0] status;
+    logic [31:0] data;
+    int cut;
+    cut = 1 + (k * 7 + seed) % 55;
+    value = 32'h00900000 | 32'(k * 257 + seed);
+    spi_write_frame(REG_IDLE_TIMEOUT, value ^ 32'h00050505, cut, 25.0);
+    spi_write(REG_IDLE_TIMEOUT, value);
+    check_register(REG_IDLE_TIMEOUT, value, $sformatf("after a frame cut at edge %0d", cut));
+    spi_read(REG_ID, status, data, 1 + (k * 11 + seed) % 69);
+    check_register(REG_ID, ID_VALUE, "after a read cut short");
+  endtask
+
+  // rst_n around the end of a write, across the holding-register crossing
+  task automatic reset_holding_iteration(input int j, input int n);
+    real last_edge;
+    real offset;
+    offset = -60.0 + 120.0 * real'(j) / real'(n - 1) + core_period * real'(j % 4) / 4.0;
+    wait_until(spi_cs_rise_time + 100.0);
+    @(posedge core_clk_drive);
+    last_edge = $realtime + 55.5 * sclk_period;
+    fork
+      spi_write(REG_WEAK, 32'h6);
+    join_none
+    wait_until(last_edge + offset);
+    pulse_reset(100.0);
+    while (spi_busy)
+      #10;
+    wait_until(reset_release_time + 1000.0);
+    check_register(REG_WEAK, 32'h4, $sformatf("after rst_n %0.1f ns from the last edge of a write", offset));
+  endtask
+
+  // A frame that starts in rst_n and runs past its release is ignored to its end. The read
+  // carries a write of WEAK from bit 8 on, in case decoding started in the middle.
+  task automatic reset_frame_iteration(input int k);
+    logic [7:0] status;
+    logic [31:0] data;
+    wait_until(spi_cs_rise_time + 100.0);
+    assert_reset();
+    fork
+      if (k % 2 == 0)
+        spi_write(REG_WEAK, 32'h6);
+      else
+        spi_transfer(8'h03, 16'h0200, 32'h03000007, 70, 25.0, status, data);
+    join_none
+    wait_ns(25.0 + sclk_period * real'(1 + 2 * k) - 10.0);
+    release_reset();
+    while (spi_busy)
+      #10;
+    fork
+      start_rw_checking();
+    join_none
+    wait_until(reset_release_time + 1000.0);
+    check_register(REG_WEAK, 32'h4, $sformatf("after a frame released at edge %0d", 2 + 2 * k));
+    check_register(REG_CONTROL, 32'h1, "after a frame that started in reset");
+  endtask
+
+  // All four resets at once, mid-traffic
+  task automatic reset_together();
+    real sof;
+    spi_write(REG_CONTROL, 32'h2);
+    records_seen.delete();
+    @(posedge trk_clk_drive);
+    push_codeword(7, 8'h70, 0, random_codeword());
+    fork
+      spi_write_frame(REG_WEAK, 32'h6, 30, 25.0);
+    join_none
+    wait_ns(1200.0);
+    assert_reset();
+    #100;
+    release_reset();
+    track_queue.delete();
+    while (spi_busy)
+      #10;
+    fork
+      first_frame_after_reset();
+      start_rw_checking();
+    join_none
+    start_at(reset_release_time + real'(LOG_CLEAR_CYCLES) * core_period + TRACK_START_MARGIN_NS, sof);
+    push_codeword(7, 8'h70, 1, add_errors(random_codeword(), 5));
+    track_drain();
+    core_cycles(400);
+    while (spi_busy)
+      #10;
+    check_reset_values();
+    check_register(log_address(7, 5), 32'h1, "after all resets together");
+    wait_records(1, 2000.0);
+    compare_records('{{8'h17, 8'h70, 8'h01, 8'h05}}, "first record after all resets");
+  endtask
+
+  task automatic test_resets();
+    for (int i = 0; i < 8; i++)
+      fork
+        reset_chip_iteration(i, 8);
+      join
+
+    bring_up();
+    spi_write(REG_WEAK, 32'h1);
+    spi_write(REG_IDLE_TIMEOUT, 32'h0);
+    records_seen.delete();
+    for (int i = 0; i < 24; i++)
+      fork
+        reset_core_iteration(i, i < 12);
+      join
+
+    // spi_cs_n resets while clean codewords stream
+    @(posedge trk_clk_drive);
+    for (int r = 0; r < 8; r++)
+      push_codeword(15, 8'h61, r, random_codeword());
+    expected_log[16 * 15] += 8;
+    for (int k = 0; k < 10; k++)
+      fork
+        reset_select_iteration(k);
+      join
+    spi_write(REG_IDLE_TIMEOUT, 32'h0);
+    track_drain();
+    core_cycles(400);
+    check_log_bins(15, 0, 0, "after spi_cs_n resets mid-traffic");
+    compare_records(no_records, "soft reset, track enable and spi_cs_n");
+    for (int t = 0; t < 3; t++)
+      check_log_bins(t, 1, 6, "after soft reset and track enable");
+
+    for (int j = 0; j < 12; j++)
+      fork
+        reset_holding_iteration(j, 12);
+      join
+    for (int k = 0; k < 6; k++)
+      fork
+        reset_frame_iteration(k);
+      join
+
+    fork
+      reset_together();
+    join
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test selection
+  //--------------------------------------------------------------------------
+  // Every step runs in a fork of its own, because the simulator otherwise builds the whole
+  // run into one function that takes minutes to compile.
+  task automatic run_test(input string name);
+    string cases [$];
+    bring_up();
+    check_reset_values();
+    case (name)
+      "workload": cases = '{"workload"};
+      "c1": cases = '{"c1_errors", "records"};
+      "c2": cases = '{"c2_columns"};
+      "sets": cases = '{"headers", "missing_rows"};
+      "spi", "rewrite", "resets": ;
+      default: fail($sformatf("no test named %s", name));
+    endcase
+
+    foreach (cases[i]) begin
+      if (i > 0)
+        bring_up();
+      fork
+        run_case(cases[i], name == "workload");
+      join
+    end
+
+    if (name == "sets") begin
+      bring_up();
+      fork
+        test_set_closing();
+      join
+      bring_up();
+      fork
+        test_row_dropout();
+      join
+    end
+    if (name == "c1") begin
+      fork
+        check_raw_rows();
+      join
+    end
+    if (name == "spi") begin
+      fork
+        test_registers();
+      join
+      fork
+        test_frame_end_phases(24);
+      join
+      fork
+        test_cut_frames();
+      join
+      fork
+        test_interrupt();
+      join
+      fork
+        test_bank_traffic();
+      join
+    end
+    if (name == "rewrite") begin
+      fork
+        test_rewrite();
+      join
+    end
+    if (name == "resets") begin
+      fork
+        test_resets();
+      join
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Main
+  //--------------------------------------------------------------------------
+  initial begin
+    real watchdog_ns;
+    real trk_phase;
+
+    errors = 0;
+    core_clk_drive = 0;
+    trk_clk_drive = 0;
+    trk_data_drive = 0;
+    trk_sof_drive = 0;
+    trk_valid_drive = 0;
+    sclk_drive = 0;
+    cs_n_drive = 1;
+    mosi_drive = 0;
+    rw_hold_drive = 0;
+    spi_busy = 0;
+    spi_requests = 0;
+    spi_served = 0;
+    spi_cs_rise_time = -1000.0;
+    track_idle = 1;
+    track_measure = 0;
+    track_bytes = 0;
+    track_byte_index = CODEWORD_BYTES;
+    rw_checking = 0;
+    rw_phase_checks = 0;
+    rw_changed = 0;
+    rw_hold_checking = 0;
+    record_index = 0;
+    irq_service_running = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.695;
+    trk_period = 9.95;
+    sclk_period = 50.0;
+    track_launch = 2.0;
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+
+    // Clocks, trk_clk at a phase against core_clk that the seed picks
+    trk_phase = real'(random_range(999)) / 100.0;
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk_drive = ~core_clk_drive;
+      end
+      begin
+        #(trk_phase);
+        forever begin
+          #(trk_period / 2.0);
+          trk_clk_drive = ~trk_clk_drive;
+        end
+      end
+      track_driver();
+      spi_server();
+    join_none
+
+    watchdog_ns = 4.0e6;
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    $display("test %s, seed %0d, core_clk %0.3f ns, trk_clk %0.3f ns", test_name, seed,
+             core_period, trk_period);
+    // rst_n starts high and falls at 1 ns, so that every asynchronous reset sees its edge
+    rst_n_drive = 1;
+    #1;
+    run_test(test_name);
+
+    $display("rw_clk phase checked at %0d edges after a change of the rewrite outputs", rw_phase_checks);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
