@@ -1,0 +1,228 @@
+// Bank array: the eight 512 x 64 banks, their crossbar and a read path of fixed length.
+// Each cycle the C2 reader takes its bank, the writer takes its bank and write bus if the reader
+// left them, and SPI takes what is left, all granted in the request cycle. A read passes the issue
+// register, the pin register at the macro, the SRAM, the DOUT register, the return register at the
+// spine end of the channel, the bank select register and the requester's register, so its data
+// come out seven cycles after the request whatever the bank.
+module bank_array (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        c2_valid,
+  input  logic [2:0]  c2_bank,
+  input  logic [8:0]  c2_addr,
+  output logic        c2_data_valid,
+  output logic [63:0] c2_data,
+
+  input  logic        wr_valid,
+  input  logic [2:0]  wr_bank,
+  input  logic [8:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  output logic        wr_ready,
+
+  input  logic        spi_valid,
+  input  logic        spi_write,
+  input  logic [2:0]  spi_bank,
+  input  logic [8:0]  spi_addr,
+  input  logic [63:0] spi_wdata,
+  output logic        spi_ready,
+  output logic        spi_data_valid,
+  output logic [63:0] spi_data
+);
+
+  localparam int BANKS = 8;
+  localparam int BUSES = 4;
+  localparam int TAG_STAGES = 4;
+
+  // Grants
+  // Banks 0 and 2, 1 and 3, 4 and 6, 5 and 7 share a write bus, numbered {bank[2], bank[0]}.
+  logic spi_bank_taken;
+  logic spi_bus_taken;
+
+  assign wr_ready = wr_valid && !(c2_valid && (c2_bank == wr_bank));
+
+  assign spi_bank_taken = (c2_valid && (c2_bank == spi_bank)) || (wr_valid && (wr_bank == spi_bank));
+  assign spi_bus_taken = spi_write && wr_ready && (wr_bank[2] == spi_bank[2]) && (wr_bank[0] == spi_bank[0]);
+  assign spi_ready = spi_valid && !spi_bank_taken && !spi_bus_taken;
+
+  // Write buses
+  logic [63:0] bus_data [BUSES];
+
+  for (genvar k = 0; k < BUSES; k++) begin : g_bus
+    logic writer_on_bus;
+
+    assign writer_on_bus = wr_ready && ({wr_bank[2], wr_bank[0]} == k[1:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bus_data[k] <= '0;
+      end else begin
+        bus_data[k] <= writer_on_bus ? wr_data : spi_wdata;
+      end
+    end
+  end
+
+  // Banks
+  logic [63:0] return_data [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int BUS = 2 * (b / 4) + (b % 2);
+
+    logic        reader_hit;
+    logic        writer_hit;
+    logic        spi_hit;
+    logic        issue_en;
+    logic        issue_we;
+    logic [8:0]  issue_addr;
+    logic        pin_en;
+    logic        pin_we;
+    logic [8:0]  pin_addr;
+    logic [63:0] pin_wdata;
+    logic [63:0] ram_rdata;
+    logic [63:0] dout_data;
+
+    assign reader_hit = c2_valid && (c2_bank == b[2:0]);
+    assign writer_hit = wr_ready && (wr_bank == b[2:0]);
+    assign spi_hit = spi_ready && (spi_bank == b[2:0]);
+
+    // Issue register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_en <= 1'b0;
+        issue_we <= 1'b0;
+        issue_addr <= '0;
+      end else begin
+        issue_en <= reader_hit || writer_hit || spi_hit;
+        issue_we <= writer_hit || (spi_hit && spi_write);
+        if (reader_hit) begin
+          issue_addr <= c2_addr;
+        end else if (writer_hit) begin
+          issue_addr <= wr_addr;
+        end else begin
+          issue_addr <= spi_addr;
+        end
+      end
+    end
+
+    // Pin register
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pin_en <= 1'b0;
+        pin_we <= 1'b0;
+        pin_addr <= '0;
+        pin_wdata <= '0;
+      end else begin
+        pin_en <= issue_en;
+        pin_we <= issue_we;
+        pin_addr <= issue_addr;
+        pin_wdata <= bus_data[BUS];
+      end
+    end
+
+    bank_ram u_ram (
+      .clk   (clk),
+      .en    (pin_en),
+      .we    (pin_we),
+      .addr  (pin_addr),
+      .wdata (pin_wdata),
+      .rdata (ram_rdata)
+    );
+
+    // DOUT and return registers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dout_data <= '0;
+        return_data[b] <= '0;
+      end else begin
+        dout_data <= ram_rdata;
+        return_data[b] <= dout_data;
+      end
+    end
+  end
+
+  // Read tags
+  // A tag follows each granted read to the return stage, where it becomes a one-hot bank select.
+  logic                  spi_read;
+  logic [TAG_STAGES-1:0] reader_tag_valid;
+  logic [TAG_STAGES-1:0] spi_tag_valid;
+  logic [2:0]            reader_tag_bank [TAG_STAGES];
+  logic [2:0]            spi_tag_bank [TAG_STAGES];
+  logic [BANKS-1:0]      reader_select;
+  logic [BANKS-1:0]      spi_select;
+
+  assign spi_read = spi_ready && !spi_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_tag_valid <= '0;
+      spi_tag_valid <= '0;
+      for (int i = 0; i < TAG_STAGES; i++) begin
+        reader_tag_bank[i] <= '0;
+        spi_tag_bank[i] <= '0;
+      end
+      reader_select <= '0;
+      spi_select <= '0;
+    end else begin
+      reader_tag_valid <= {reader_tag_valid[TAG_STAGES-2:0], c2_valid};
+      spi_tag_valid <= {spi_tag_valid[TAG_STAGES-2:0], spi_read};
+      reader_tag_bank[0] <= c2_bank;
+      spi_tag_bank[0] <= spi_bank;
+      for (int i = 1; i < TAG_STAGES; i++) begin
+        reader_tag_bank[i] <= reader_tag_bank[i-1];
+        spi_tag_bank[i] <= spi_tag_bank[i-1];
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        reader_select[b] <= reader_tag_valid[TAG_STAGES-1] && (reader_tag_bank[TAG_STAGES-1] == b[2:0]);
+        spi_select[b] <= spi_tag_valid[TAG_STAGES-1] && (spi_tag_bank[TAG_STAGES-1] == b[2:0]);
+      end
+    end
+  end
+
+  // Bank select
+  logic [63:0] reader_picked;
+  logic [63:0] spi_picked;
+
+  always_comb begin
+    reader_picked = '0;
+    spi_picked = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      reader_picked = reader_picked | (return_data[b] & {64{reader_select[b]}});
+      spi_picked = spi_picked | (return_data[b] & {64{spi_select[b]}});
+    end
+  end
+
+  logic        reader_select_valid;
+  logic        spi_select_valid;
+  logic [63:0] reader_select_data;
+  logic [63:0] spi_select_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_select_valid <= 1'b0;
+      spi_select_valid <= 1'b0;
+      reader_select_data <= '0;
+      spi_select_data <= '0;
+    end else begin
+      reader_select_valid <= |reader_select;
+      spi_select_valid <= |spi_select;
+      reader_select_data <= reader_picked;
+      spi_select_data <= spi_picked;
+    end
+  end
+
+  // Requester input registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_data_valid <= 1'b0;
+      spi_data_valid <= 1'b0;
+      c2_data <= '0;
+      spi_data <= '0;
+    end else begin
+      c2_data_valid <= reader_select_valid;
+      spi_data_valid <= spi_select_valid;
+      c2_data <= reader_select_data;
+      spi_data <= spi_select_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,490 @@
+// C1 writer: packs the corrected body bytes into bank words and keeps the state of the two set
+// buffers. A codeword's set rules are applied once every earlier accepted codeword has landed, so
+// the decision sees the row map, the closes and the 16-codeword count that those landings caused.
+// Words wait in a two-entry queue for their bank slot, and a row lands two cycles after its 30th
+// word is granted. Closes leave one per cycle, oldest first, with the age of the set's last landing.
+module c1_writer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [7:0]   in_data,
+  input  logic [3:0]   in_track,
+  input  logic [7:0]   in_set,
+  input  logic [5:0]   in_row,
+  input  logic [2:0]   in_errors,
+  input  logic         in_uncorrectable,
+
+  input  logic [23:0]  idle_timeout,
+
+  output logic         wr_valid,
+  output logic [2:0]   wr_bank,
+  output logic [8:0]   wr_addr,
+  output logic [63:0]  wr_data,
+  input  logic         wr_ready,
+
+  output logic         land_valid,
+  output logic [3:0]   land_track,
+  output logic [7:0]   land_set,
+  output logic [5:0]   land_row,
+  output logic [2:0]   land_errors,
+  output logic         land_uncorrectable,
+
+  output logic         close_valid,
+  output logic         close_buffer,
+  output logic [7:0]   close_set,
+  output logic [15:0]  close_age,
+  output logic [63:0]  row_map0,
+  output logic [63:0]  row_map1,
+  output logic [255:0] row_track0,
+  output logic [255:0] row_track1,
+
+  input  logic         audit_done,
+  input  logic         audit_buffer,
+
+  output logic         drop_set
+);
+
+  // Word assembly
+  // Bytes shift in from the top, so after eight bytes byte k sits in bits [8k+7:8k].
+  logic [7:0]  byte_count;
+  logic [55:0] word_bytes;
+  logic        word_done;
+
+  assign word_done = in_valid && !in_first && (byte_count[2:0] == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_count <= '0;
+      word_bytes <= '0;
+    end else if (in_valid) begin
+      byte_count <= (in_first ? 8'd0 : byte_count) + 8'd1;
+      word_bytes <= {in_data, word_bytes[55:8]};
+    end
+  end
+
+  // The decoder holds the header fields from in_first through in_last, and both the decision and
+  // every word push fall inside that span, so the header is used straight from the inputs.
+
+  // Buffer state
+  logic [1:0] buffer_open;
+  logic [1:0] buffer_closed;
+  logic [6:0] buffer_high [2];   // set number bits [7:1]; bit 0 is the buffer
+  logic       older;             // buffer opened first while both are open
+  logic       newest_valid;
+  logic [7:0] newest_set;
+  logic       previous_skipped;
+  logic       in_flight;         // an accepted codeword has not landed yet
+  logic       decide_pending;
+  logic       codeword_keep;
+  logic       second_pending;
+  logic       second_buffer;
+  logic [3:0] newer_landings;
+  logic [23:0] idle_count;
+  logic [23:0] idle_count_plus;
+  logic        idle_expired;      // idle_count has reached idle_timeout
+  logic [15:0] age [2];
+  logic [63:0] row_map [2];
+  logic [255:0] row_track [2];
+
+  logic oldest;
+  logic any_open;
+
+  assign oldest = buffer_open[older] ? older : !older;
+  assign any_open = |buffer_open;
+
+  // Set rules
+  // Set S always lives in buffer S[0], so rules 1, 2, 5 and 6 only look at that buffer.
+  logic       target;
+  logic [7:0] ahead_of_newest;
+  logic       later_than_newest;
+  logic [7:0] ahead [2];
+  logic [1:0] far_ahead;
+  logic       in_target;
+  logic       rule_open;
+  logic       rule_closed;
+  logic       skip_zone;
+  logic       rule_skip;
+  logic       rule_catch_up;
+  logic       target_free;
+  logic       rule_new;
+  logic       accept;
+
+  assign target = in_set[0];
+  assign ahead_of_newest = in_set - newest_set;
+  assign later_than_newest = !newest_valid || (!ahead_of_newest[7] && (ahead_of_newest != 8'd0));
+
+  for (genvar b = 0; b < 2; b++) begin : g_ahead
+    assign ahead[b] = in_set - {buffer_high[b], b[0]};
+    assign far_ahead[b] = buffer_open[b] && !ahead[b][7] && (ahead[b][6:1] != 6'd0);
+  end
+
+  assign in_target = (buffer_high[target] == in_set[7:1]);
+  assign rule_open = buffer_open[target] && in_target;
+  assign rule_closed = !rule_open && ((buffer_closed[target] && in_target) || !later_than_newest);
+  assign skip_zone = !rule_open && !rule_closed && far_ahead[oldest];
+  assign rule_skip = skip_zone && !previous_skipped;
+  assign rule_catch_up = skip_zone && previous_skipped;
+  assign rule_new = !rule_open && !rule_closed && !rule_skip;
+
+  // Closing for rule 4 never frees the target buffer, so the state before it decides rules 5 and 6.
+  assign target_free = !buffer_open[target] && !buffer_closed[target];
+  assign accept = rule_open || (rule_new && target_free);
+
+  // The rules are registered every cycle and a decision takes them only when nothing they read
+  // changed at the last edge, which keeps the set compares off the paths into the buffer state.
+  logic       rules_fresh;
+  logic       fresh_accept;
+  logic       fresh_opens;
+  logic       fresh_skip;
+  logic [1:0] fresh_catch_up;
+
+  // Write queue
+  // Two entries in a ring: words are written at write_slot and leave from read_slot. The read
+  // pointer is duplicated so that the 73 data and address muxes do not load the grant path.
+  logic [1:0]  q_valid;
+  logic [1:0]  q_decided;
+  logic [1:0]  q_keep;
+  logic [1:0]  q_last;
+  logic [2:0]  q_bank [2];
+  logic [8:0]  q_addr [2];
+  logic [63:0] q_data [2];
+  logic        read_slot;
+  logic        read_slot_data;   // copy of read_slot for the address and data muxes
+  logic        write_slot;
+
+  logic head_valid;
+  logic head_decided;
+  logic head_keep;
+  logic head_last;
+  logic pop;
+  logic last_granted;
+  logic land_go;      // the row lands at this edge
+
+  assign head_valid = q_valid[read_slot];
+  assign head_decided = q_decided[read_slot];
+  assign head_keep = q_keep[read_slot];
+  assign head_last = q_last[read_slot];
+
+  assign wr_valid = head_valid && head_decided && head_keep;
+  assign wr_bank = q_bank[read_slot];
+  assign wr_addr = q_addr[read_slot_data];
+  assign wr_data = q_data[read_slot_data];
+
+  assign pop = head_valid && head_decided && (!head_keep || wr_ready);
+  assign last_granted = wr_valid && wr_ready && head_last;
+
+  // Landing context, taken with the last word
+  logic [3:0] landing_track;
+  logic [7:0] landing_set;
+  logic [5:0] landing_row;
+  logic [2:0] landing_errors;
+  logic       landing_uncorrectable;
+  logic       landing_buffer;
+
+  assign landing_buffer = landing_set[0];
+
+  // Event arbitration
+  // A landing only comes while a codeword is in flight, and decisions and the idle close wait
+  // for the landing, so at most one of the three events closes sets in a cycle.
+  logic       idle_fire;
+  logic       decide_go;
+  logic [1:0] landing_close;
+  logic [1:0] close_now;
+  logic       first_close;
+  logic [1:0] open_now;
+  logic       newer_landing;
+  logic [63:0] landing_map;
+  logic [15:0] age_next [2];
+
+  assign idle_fire = idle_expired && any_open && !in_flight && !second_pending;
+  assign decide_go = decide_pending && rules_fresh && !in_flight && !second_pending && !idle_fire;
+
+  assign landing_map = row_map[landing_buffer] | (64'd1 << landing_row);
+  assign newer_landing = buffer_open[!landing_buffer] && (older != landing_buffer);
+
+  always_comb begin
+    landing_close = 2'b00;
+    if (land_go) begin
+      landing_close[landing_buffer] = &landing_map;
+      landing_close[!landing_buffer] = newer_landing && (newer_landings == 4'd15);
+    end
+  end
+
+  assign close_now = landing_close | (buffer_open & {2{idle_fire}}) | (fresh_catch_up & {2{decide_go}});
+  assign first_close = (&close_now) ? oldest : close_now[1];
+  assign open_now[0] = decide_go && fresh_opens && !target;
+  assign open_now[1] = decide_go && fresh_opens && target;
+
+  for (genvar b = 0; b < 2; b++) begin : g_age
+    always_comb begin
+      if (land_go && (landing_buffer == b[0])) begin
+        age_next[b] = '0;
+      end else if (age[b] == 16'hffff) begin
+        age_next[b] = age[b];
+      end else begin
+        age_next[b] = age[b] + 16'd1;
+      end
+    end
+  end
+
+  // Decision and buffer state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rules_fresh <= 1'b0;
+      fresh_accept <= 1'b0;
+      fresh_opens <= 1'b0;
+      fresh_skip <= 1'b0;
+      fresh_catch_up <= '0;
+    end else begin
+      rules_fresh <= decide_pending && !(|close_now) && !audit_done;
+      fresh_accept <= accept;
+      fresh_opens <= rule_new && target_free;
+      fresh_skip <= rule_skip;
+      fresh_catch_up <= far_ahead & {2{rule_catch_up}};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_pending <= 1'b0;
+      codeword_keep <= 1'b0;
+      in_flight <= 1'b0;
+      previous_skipped <= 1'b0;
+      newest_valid <= 1'b0;
+      newest_set <= '0;
+      buffer_open <= '0;
+      buffer_closed <= '0;
+      buffer_high[0] <= '0;
+      buffer_high[1] <= '0;
+      older <= 1'b0;
+      drop_set <= 1'b0;
+    end else begin
+      if (in_valid && in_first) begin
+        decide_pending <= 1'b1;
+      end else if (decide_go) begin
+        decide_pending <= 1'b0;
+      end
+
+      if (decide_go) begin
+        codeword_keep <= fresh_accept;
+        previous_skipped <= fresh_skip;
+      end
+
+      if (decide_go && fresh_accept) begin
+        in_flight <= 1'b1;
+      end else if (land_go) begin
+        in_flight <= 1'b0;
+      end
+
+      if (|open_now) begin
+        newest_valid <= 1'b1;
+        newest_set <= in_set;
+        buffer_high[target] <= in_set[7:1];
+        older <= (buffer_open[!target] && !close_now[!target]) ? !target : target;
+      end
+
+      for (int b = 0; b < 2; b++) begin
+        buffer_open[b] <= (buffer_open[b] && !close_now[b]) || open_now[b];
+        buffer_closed[b] <= (buffer_closed[b] && !(audit_done && (audit_buffer == b[0]))) || close_now[b];
+      end
+
+      drop_set <= decide_go && !fresh_accept;
+    end
+  end
+
+  // Row maps
+  for (genvar b = 0; b < 2; b++) begin : g_map
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_map[b] <= '0;
+        row_track[b] <= '0;
+      end else begin
+        if (open_now[b]) begin
+          row_map[b] <= '0;
+        end else if (land_go && (landing_buffer == b[0])) begin
+          row_map[b][landing_row] <= 1'b1;
+        end
+        if (land_go && (landing_buffer == b[0])) begin
+          row_track[b][4*landing_row +: 4] <= landing_track;
+        end
+      end
+    end
+  end
+
+  assign row_map0 = row_map[0];
+  assign row_map1 = row_map[1];
+  assign row_track0 = row_track[0];
+  assign row_track1 = row_track[1];
+
+  // Timers
+  // idle_count is the number of cycles since the last landing, the landing cycle included, so the
+  // idle close appears exactly idle_timeout cycles after the last land_valid. The compare is made
+  // on the next count and registered, to keep it off the decision path.
+  assign idle_count_plus = (idle_count == 24'hffffff) ? idle_count : idle_count + 24'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= '0;
+      idle_expired <= 1'b0;
+      newer_landings <= '0;
+      age[0] <= '0;
+      age[1] <= '0;
+    end else begin
+      idle_count <= land_go ? 24'd1 : idle_count_plus;
+      idle_expired <= (idle_timeout != 24'd0) && (land_go ? (idle_timeout == 24'd1) : (idle_count_plus >= idle_timeout));
+
+      if (|close_now) begin
+        newer_landings <= '0;
+      end else if (land_go && newer_landing) begin
+        newer_landings <= newer_landings + 4'd1;
+      end
+
+      age[0] <= age_next[0];
+      age[1] <= age_next[1];
+    end
+  end
+
+  // Close notices
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_valid <= 1'b0;
+      close_buffer <= 1'b0;
+      close_set <= '0;
+      close_age <= '0;
+      second_pending <= 1'b0;
+      second_buffer <= 1'b0;
+    end else begin
+      second_pending <= &close_now;
+      second_buffer <= !oldest;
+      if (|close_now) begin
+        close_valid <= 1'b1;
+        close_buffer <= first_close;
+        close_set <= {buffer_high[first_close], first_close};
+        close_age <= age_next[first_close];
+      end else if (second_pending) begin
+        close_valid <= 1'b1;
+        close_buffer <= second_buffer;
+        close_set <= {buffer_high[second_buffer], second_buffer};
+        close_age <= age_next[second_buffer];
+      end else begin
+        close_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Queue update
+  // Words that complete before their codeword is decided wait undecided and take the decision
+  // when it comes; the queue never issues an undecided head.
+  logic push_decided;
+  logic push_keep;
+
+  assign push_decided = !decide_pending || decide_go;
+  assign push_keep = decide_pending ? fresh_accept : codeword_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= 1'b0;
+      read_slot_data <= 1'b0;
+      write_slot <= 1'b0;
+      q_valid <= '0;
+      q_decided <= '0;
+      q_keep <= '0;
+      q_last <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (!q_decided[i]) begin
+          q_decided[i] <= decide_go;
+          q_keep[i] <= fresh_accept;
+        end
+      end
+
+      if (pop) begin
+        q_valid[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
+        read_slot_data <= !read_slot;
+      end
+
+      if (word_done) begin
+        q_valid[write_slot] <= 1'b1;
+        q_decided[write_slot] <= push_decided;
+        q_keep[write_slot] <= push_keep;
+        q_last[write_slot] <= in_last;
+        write_slot <= !write_slot;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        q_bank[i] <= '0;
+        q_addr[i] <= '0;
+        q_data[i] <= '0;
+      end else if (word_done && (write_slot == i[0])) begin
+        q_bank[i] <= in_row[2:0];
+        q_addr[i] <= {in_set[0], in_row[5:3], byte_count[7:3]};
+        q_data[i] <= {in_data, word_bytes};
+      end
+    end
+  end
+
+  // Landing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      landing_track <= '0;
+      landing_set <= '0;
+      landing_row <= '0;
+      landing_errors <= '0;
+      landing_uncorrectable <= 1'b0;
+    end else if (word_done && in_last) begin
+      landing_track <= in_track;
+      landing_set <= in_set;
+      landing_row <= in_row;
+      landing_errors <= in_errors;
+      landing_uncorrectable <= in_uncorrectable;
+    end
+  end
+
+  // The grant of the last word is registered before the landing takes effect, to keep the
+  // bank grant off the paths into the row maps and the close notices.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_go <= 1'b0;
+    end else begin
+      land_go <= last_granted;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      land_track <= '0;
+      land_set <= '0;
+      land_row <= '0;
+      land_errors <= '0;
+      land_uncorrectable <= 1'b0;
+    end else begin
+      land_valid <= land_go;
+      if (land_go) begin
+        land_track <= landing_track;
+        land_set <= landing_set;
+        land_row <= landing_row;
+        land_errors <= landing_errors;
+        land_uncorrectable <= landing_uncorrectable;
+      end
+    end
+  end
+
+  // Invariants
+  // The queue holds two words, which covers a word every eight cycles against a wait of at most
+  // two cycles for the reader's slot.
+  assert property (@(posedge clk) disable iff (!rst_n) !word_done || !q_valid[write_slot] || (pop && (read_slot == write_slot)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(word_done && in_last && decide_pending && !decide_go));
+  assert property (@(posedge clk) disable iff (!rst_n) !land_go || in_flight);
+  assert property (@(posedge clk) disable iff (!rst_n) !second_pending || (close_now == 2'b00));
+  assert property (@(posedge clk) disable iff (!rst_n) (buffer_open & buffer_closed) == 2'b00);
+
+endmodule
