@@ -133,8 +133,10 @@ An open set is also closed when:
 
 - its 64th row lands (the set is complete),
 - 16 codewords of set O + 1 have landed while it is the oldest open set, or
-- no row has landed for ``IDLE_TIMEOUT`` core cycles, in which case every open set is closed,
-  oldest first.
+- no row has landed for ``IDLE_TIMEOUT`` core cycles while no accepted codeword was on its way
+  to the banks, in which case every open set is closed, oldest first.
+
+Every landing of set O + 1 counts toward the 16, an overwritten row too.
 
 Every drop by rules 2, 3 and 6 counts in ``DROPS.set`` and sets ``IRQ_STATUS.set_overrun``.
 Such codewords give no histogram entry and no record. After any core reset (``rst_n`` or soft

@@ -137,7 +137,7 @@ module tb_bank_array;
       fail($sformatf("spi_ready %b, expected %b", spi_ready, expect_spi_ready));
     end
 
-    // Independent check of the shared write buses
+    // Independent check of the write buses
     if (wr_ready && spi_ready && spi_write && same_bus(wr_bank, spi_bank)) begin
       fail("two writes on one write bus");
     end
