@@ -70,6 +70,10 @@ The FIFO takes bytes only from a ``trk_sof`` on. After ``rst_n``, after a soft r
 whenever the track enable is set again, the bytes ahead of the first ``trk_sof`` never enter the
 chip, so they are neither dropped nor counted.
 
+A ``trk_sof`` that comes 200 ns or more after the end of the log clear, or after the SPI write
+that ends a soft reset or sets the track enable, is taken. A codeword lands about 270 core cycles
+after its last byte at the pins, and never more than 600.
+
 A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
 bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as
 orphan bytes. A run of orphan bytes ends only at a ``trk_sof``, so idle cycles do not split it.
@@ -183,7 +187,7 @@ Bin  Count
 0-5  C1 codewords of the track that landed with 0 to 5 corrected bytes
 6    C1 codewords of the track that landed uncorrectable
 7    C2 roots at rows that the track carried, added when the set's audit ends
-8-15 Not used, always zero
+8-15 Not used, never written by the chip
 ===  ==================================================================================
 
 A codeword counts when its row lands. Counts wrap modulo 2^32.
@@ -216,7 +220,7 @@ Type  Cause                                  Track field
 ====  =====================================  =============================================
 
 Type 1 records are made only when ``WEAK_THRESHOLD`` is not zero. Records wait in a queue of
-16 entries. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
+16 entries. A record leaves the queue when the port starts to send it. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
 ``IRQ_STATUS.record_dropped``. Column records leave in column order as the audit finds them. The
 missing-row records of a set follow its column records in row order, each queued only while the
 queue holds fewer than 8 records, so they never overflow the queue. The audit waits for them.
@@ -230,8 +234,8 @@ that edge. The output budget is 7.5 ns of setup and 2.0 ns of hold at the format
 
 ``rw_valid`` is high for the four bytes of each record. Records may follow each other with no
 gap, so the formatter counts bytes in fours from the first valid byte after ``rw_valid`` was low.
-When ``rw_data`` carries no record it holds its last value. The port starts no new record once
-``rw_hold`` has been high for 3 ``rw_clk`` periods. A record that has started always completes.
+When ``rw_data`` carries no record it holds its last value. The port launches no first byte of a new
+record once ``rw_hold`` has been high for 3 ``rw_clk`` periods. A record that has started always completes.
 
 ``rw_overflow`` changes with ``rw_data`` and stays high until firmware writes ``OVERFLOW``.
 
@@ -242,7 +246,8 @@ The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge)
 significant bit first. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``.
 ``spi_miso`` is launched on the rising edge of ``spi_sclk``, one full period before the master
 samples it on the next rising edge, and is held for at least the chip's minimum clock-to-output
-after that edge. With ``spi_cs_n`` high, ``spi_miso`` is driven high.
+after that edge. ``spi_miso`` is high at all times except while the status byte and the data of a read are
+sent, and so also with ``spi_cs_n`` high and during a frame with an unknown command.
 
 Frames
 ~~~~~~
@@ -264,7 +269,8 @@ Bits       Direction             Content
 The chip launches bit n of its answer on rising edge n and the master samples it on edge n + 1,
 counting edges from 1. A write takes effect only if all 56 bits were clocked. A read frame may
 end at any point after its last edge. A frame that is cut short does nothing, apart from a read
-that was issued into the core after bit 23.
+that was issued into the core after bit 23, which has its effect (a read of ``DROPS`` clears
+it).
 
 Status byte: 0x00 when the access was done. Bit 0 is set when the access was refused, because the
 unit behind it was in reset or the log was being cleared. While the chip is in reset ``spi_miso``
