@@ -43,8 +43,9 @@ Track input
 
 The track input is sampled on the rising edge of ``trk_clk``. A byte is presented when
 ``trk_valid`` is high and ignored otherwise, so the source may insert idle cycles anywhere.
-``trk_data`` and ``trk_sof`` are valid from 1.0 ns to 4.5 ns after the edge (input delay at the
-source) and the source may run ``trk_clk`` at up to 100 MHz plus 0.5% (9.95 ns).
+``trk_data``, ``trk_sof`` and ``trk_valid`` change between 1.0 ns and 4.5 ns after a rising edge
+(the source's output delay) and are stable for the rest of the period. The source may run
+``trk_clk`` at up to 100 MHz plus 0.5% (9.95 ns), with a duty cycle of 40 to 60%.
 
 A codeword is 243 bytes: a three-byte header, then the 240-byte C1 codeword (the body).
 ``trk_sof`` is high with the first header byte and low with every other byte.
@@ -380,7 +381,8 @@ Resets
 ------
 
 Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
-reset.
+reset. Any clock may be stopped while ``rst_n`` is low. Each clock domain leaves reset on the
+second rising edge of its own clock after ``rst_n`` rises.
 
 ===============  =============================================  ==================================
 Reset            What it does alone                             Minimum length
