@@ -172,13 +172,17 @@ specified 100 MB/s, and the power check allows no clock faster than its SDC peri
 Resets and modes
 ----------------
 
-``rst_n`` asserts every reset at once and is released into core_clk, trk_clk and the rewrite
-clock through their own reset synchronizers. The SCLK side has no synchronizer, since SCLK runs
+``rst_n`` asserts every reset at once and is released into core_clk and trk_clk through their
+own reset synchronizers. The rewrite registers take ``rst_n`` directly, since their clock comes
+from the divider, which is held in reset, so its first edge comes two core cycles after the core
+domain is released. The SCLK side has no synchronizer, since SCLK runs
 only during a frame. Its bit counter and shift register are held in reset while ``spi_cs_n`` is
 high or the core is in reset, and are released when ``spi_cs_n`` falls, which is timed as
 recovery against the first rising edge of SCLK. After a core reset the SCLK side is released only
 once core_clk has sampled ``spi_cs_n`` high, so a frame in progress at the end of a reset is
-ignored.
+ignored. In the two core cycles in which the core's reset synchronizer releases, the SCLK side's
+reset is lifted briefly, so that its reset net falls again after a start from an unknown state.
+A frame in progress then is still ignored, because the core has not yet seen ``spi_cs_n`` high.
 
 The soft reset bit resets the core datapath but not the SPI side or the registers that configure
 the chip. The FIFO pointers are reset only by ``rst_n``, on both sides at once. A soft reset or a

@@ -307,8 +307,13 @@ module c1_writer (
         end else if (land_go && (landing_buffer == b[0])) begin
           row_map[b][landing_row] <= 1'b1;
         end
-        if (land_go && (landing_buffer == b[0])) begin
-          row_track[b][4*landing_row +: 4] <= landing_track;
+        // One compare per row. Synthesis turns a part-select at a variable offset into one with a
+        // negative base, which Verilator takes as offset 0, so the netlist lost the track of every
+        // row but row 0.
+        for (int row = 0; row < 64; row++) begin
+          if (land_go && (landing_buffer == b[0]) && (landing_row == 6'(row))) begin
+            row_track[b][4*row +: 4] <= landing_track;
+          end
         end
       end
     end

@@ -71,6 +71,9 @@ module c2_audit #(
   logic [7:0]   audit_set;
   logic [63:0]  landed;
   logic [255:0] row_track;
+  logic         in_reset;
+  logic         gate_enable;
+  logic         hold_enable;
   logic         gated_clk;
   logic         hold_clk;
 
@@ -228,10 +231,24 @@ module c2_audit #(
     .rows_landed   (rows_landed)
   );
 
-  // Lanes, solvers and root search run only during an audit
+  // Lanes, solvers and root search run only during an audit. Both gates are also open in reset,
+  // so that the registers behind them take the reset level on a clock edge when their reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets opens
+  // them, which keeps the reset net out of the enable logic.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  assign gate_enable = audit_busy || in_reset;
+  assign hold_enable = word_last || in_reset;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (audit_busy),
+    .enable      (gate_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -240,7 +257,7 @@ module c2_audit #(
   // so an audit gives no valid result in test mode.
   clock_gate u_hold_gate (
     .clk         (gated_clk),
-    .enable      (word_last),
+    .enable      (hold_enable),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );

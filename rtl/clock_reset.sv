@@ -1,9 +1,9 @@
 // Clocks and resets of the core.
-// Each clock domain releases its reset through a synchronizer of its own, and
-// the rewrite clock divides core_clk by two. The forwarded rw_clk is a
-// falling-edge register of the inverted divider and rises 1.5 core periods
-// after each rewrite data launch. In test mode every clock is core_clk and
-// every reset is the pad reset.
+// The core and track domains release their resets through synchronizers of
+// their own, and the rewrite clock divides core_clk by two. The forwarded
+// rw_clk is a falling-edge register of the inverted divider and rises 1.5 core
+// periods after each rewrite data launch. In test mode every clock is core_clk
+// and every reset is the pad reset.
 module clock_reset (
   input  logic core_clk,
   input  logic trk_clk,
@@ -28,6 +28,7 @@ module clock_reset (
 
   logic rw_divider;
   logic datapath_release;
+  logic datapath_rst_n;
   logic spi_release;
 
   assign clk_core = core_clk;
@@ -49,8 +50,12 @@ module clock_reset (
     end
   end
 
+  // The core reset joins the flop's output, so the datapath is held in reset
+  // whenever the core is, with no core_clk edge needed.
+  assign datapath_rst_n = datapath_release && core_rst_n;
+
   sg13g2_mux2_1 u_datapath_bypass (
-    .A0(datapath_release),
+    .A0(datapath_rst_n),
     .A1(core_rst_n),
     .S (test_mode),
     .X (dp_rst_n)
@@ -101,7 +106,7 @@ module clock_reset (
     .clk_out    (clk_rw)
   );
 
-  // Track and rewrite resets
+  // Track reset
   reset_sync u_trk_reset (
     .clk      (clk_trk),
     .rst_n    (rst_n),
@@ -109,18 +114,24 @@ module clock_reset (
     .rst_n_out(trk_rst_n)
   );
 
-  reset_sync u_rw_reset (
-    .clk      (clk_rw),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(rw_rst_n)
-  );
+  // Rewrite reset
+  // The rewrite clock stands still while the core is in reset, because the
+  // divider is held, and its first edge comes two core cycles or more after
+  // rst_n rises. The rewrite side therefore takes rst_n itself, which also
+  // puts rw_valid and rw_overflow low as soon as rst_n falls. A synchronizer
+  // on the stopped clock would pass that edge on only if it had been released
+  // before.
+  assign rw_rst_n = rst_n;
 
   // SPI reset
   // The SCLK side has no synchronizer, since SCLK runs only in a frame. It is
   // held while spi_cs_n is high and released by the fall of spi_cs_n, which
   // the constraints time as recovery against the first SCLK edge.
-  assign spi_release = core_rst_n && !spi_cs_n && spi_armed;
+  // Between the rise of rst_n and the core reset's release it is let go for
+  // two core cycles, so that its reset net falls once more while spi_cs_n is
+  // high. A simulation from an unknown state needs that edge, since SCLK does
+  // not run in reset. No frame can act in two core cycles.
+  assign spi_release = rst_n && ((spi_armed && !spi_cs_n) || !core_rst_n);
 
   sg13g2_mux2_1 u_spi_bypass (
     .A0(spi_release),

@@ -382,9 +382,12 @@ module prehnite_core #(
   );
 
   // SPI side and registers
+  // The holding registers take rst_n itself rather than the core reset. SCLK
+  // does not run in reset, so from an unknown start they are cleared only by
+  // an edge on their reset net, and the core reset may start low.
   spi_port u_spi_port (
     .clk        (clk_spi),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .spi_rst_n  (spi_rst_n),
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
