@@ -13,7 +13,7 @@ PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
 
 # Four-state simulation: sources and options follow, the top by --top
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
 # Equivalence of the synthesized netlist against the RTL (reference, job file and proof)
 EQUIV_RUN = $(PYTHON) tools/equiv.py
