@@ -1,0 +1,121 @@
+# Checks of our own, each with a test that it fails on a bad input
+
+CHECKS := build/checks
+CHECK_TARGETS := fourstate test_fourstate scan_shift test_scan_shift bank_paths test_bank_paths \
+  floorplan_note test_floorplan_note
+.PHONY: checks $(CHECK_TARGETS)
+
+checks: fourstate scan_shift bank_paths floorplan_note
+
+# Simulation models of the kit: cells, pads and SRAMs
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
+
+# Netlist simulation runs the same simulator. The timing checks of the cell models are harmless
+# at zero delay, so no option of its own is needed yet.
+SIM_NETLIST_RUN ?= $(SIM_RUN)
+
+# Reset from unknown values
+# The bad input is the RTL with the reset of rw_data taken out, which must leave rw_data unknown.
+FOURSTATE_BAD := $(CHECKS)/fourstate/bad_rtl
+define fourstate_run
+	@mkdir -p $(CHECKS)/fourstate
+	@$(SIM_RUN) -DFUNCTIONAL --top fourstate_tb $(KIT_MODELS) $(1) checks/fourstate_tb.sv \
+	  > $(CHECKS)/fourstate/$(2).log 2>&1; echo $$? > $(CHECKS)/fourstate/$(2).status
+	@grep -E "^(PASS|FAIL)" $(CHECKS)/fourstate/$(2).log
+endef
+
+fourstate:
+	$(call fourstate_run,$(RTL_FILES),fourstate)
+	@test "$$(cat $(CHECKS)/fourstate/fourstate.status)" = 0 && grep -qx "PASS fourstate" $(CHECKS)/fourstate/fourstate.log
+
+test_fourstate:
+	@$(PYTHON) checks/drop_reset.py --file rtl/rewrite_port.sv --register rw_data --out $(FOURSTATE_BAD)
+	$(call fourstate_run,$(patsubst rtl/rewrite_port.sv,$(FOURSTATE_BAD)/rewrite_port.sv,$(RTL_FILES)),bad)
+	@if test "$$(cat $(CHECKS)/fourstate/bad.status)" != 0 && grep -q "^FAIL rw_data is unknown" \
+	  $(CHECKS)/fourstate/bad.log; then echo "PASS test_fourstate: the check fails without the reset of rw_data"; \
+	  else echo "FAIL test_fourstate: the check passed a design without the reset of rw_data"; exit 1; fi
+
+# Scan shift through every chain
+# The final netlist once the layout is finished, else one written from the stitched database.
+SCAN_CHAINS_CSV := $(FLOW)/scan/chains.csv
+SCAN_NETLIST := $(firstword $(wildcard $(FLOW)/final/$(DESIGN).v) $(CHECKS)/scan_shift/scanned.v)
+
+$(CHECKS)/scan_shift/scanned.v: $(FLOW)/scan/scanned.odb
+	@mkdir -p $(dir $@)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(PNR_CMD) checks/write_netlist.tcl > $(CHECKS)/scan_shift/write_netlist.log
+
+define scan_shift_run
+	@mkdir -p $(CHECKS)/scan_shift
+	@echo "netlist $(1)"
+	@$(SIM_NETLIST_RUN) -DFUNCTIONAL --top scan_shift_tb $$($(PYTHON) checks/scan_chains.py $(SCAN_CHAINS_CSV)) \
+	  $(KIT_MODELS) $(1) checks/scan_shift_tb.sv > $(CHECKS)/scan_shift/$(2).log 2>&1; \
+	  echo $$? > $(CHECKS)/scan_shift/$(2).status
+	@grep -E "^(PASS|FAIL)" $(CHECKS)/scan_shift/$(2).log
+endef
+
+scan_shift: $(SCAN_NETLIST)
+	$(call scan_shift_run,$(SCAN_NETLIST),scan_shift)
+	@test "$$(cat $(CHECKS)/scan_shift/scan_shift.status)" = 0 && grep -qx "PASS scan_shift" $(CHECKS)/scan_shift/scan_shift.log
+
+test_scan_shift: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS)/scan_shift
+	@$(PYTHON) checks/scan_chains.py $(SCAN_CHAINS_CSV) --cut $(SCAN_NETLIST) --chain 3 --out $(CHECKS)/scan_shift/cut.v
+	$(call scan_shift_run,$(CHECKS)/scan_shift/cut.v,cut)
+	@if test "$$(cat $(CHECKS)/scan_shift/cut.status)" != 0 && grep -q "^FAIL chain 3:" $(CHECKS)/scan_shift/cut.log \
+	  && ! grep -q "^FAIL chain [0-24-7]:" $(CHECKS)/scan_shift/cut.log; then \
+	  echo "PASS test_scan_shift: the check fails chain 3 alone with one link cut"; \
+	  else echo "FAIL test_scan_shift: the cut link was not found on chain 3 alone"; exit 1; fi
+
+# Bank read paths: flat timing of the seven stages and the unit bench's latency
+# Sign-off's slow corner parasitics are used when they were extracted from the final DEF as it is.
+FINAL_ODB ?= $(FLOW)/final/$(DESIGN).odb
+FINAL_DEF ?= $(FLOW)/final/$(DESIGN).def
+BANK_PATHS_STAGES := $(CHECKS)/bank_paths/stages.csv
+BANK_LATENCY := build/bank_latency/latency.txt
+SIGNOFF_TIMING := build/signoff/timing
+
+$(BANK_PATHS_STAGES): $(FINAL_ODB) $(SDC_INPUTS) checks/bank_paths.tcl \
+  $(wildcard $(SIGNOFF_TIMING)/parasitics/slow_1p08V_125C.spef)
+	@mkdir -p $(dir $@)
+	@spef=""; if cmp -s $(FINAL_DEF) $(SIGNOFF_TIMING)/layout/final.def \
+	  && test -f $(SIGNOFF_TIMING)/parasitics/slow_1p08V_125C.spef; then \
+	  spef=$(SIGNOFF_TIMING)/parasitics/slow_1p08V_125C.spef; fi; \
+	  BANK_PATHS_DB=$(FINAL_ODB) BANK_PATHS_SPEF=$$spef BANK_PATHS_OUT=$@ SDC=constraints/func/$(DESIGN).sdc \
+	  $(PNR_CMD) checks/bank_paths.tcl > $(CHECKS)/bank_paths/timing.log 2>&1 \
+	  || { tail -20 $(CHECKS)/bank_paths/timing.log; exit 1; }
+
+bank_paths: $(BANK_PATHS_STAGES) bank_latency
+	$(PYTHON) checks/bank_paths.py --stages $(BANK_PATHS_STAGES) --latency $(BANK_LATENCY)
+
+test_bank_paths: $(BANK_PATHS_STAGES) bank_latency
+	@sed -E 's/^bank 5 read latency: 7 cycles/bank 5 read latency: 8 cycles/' $(BANK_LATENCY) \
+	  > $(CHECKS)/bank_paths/latency_bad.txt
+	@if $(PYTHON) checks/bank_paths.py --stages $(BANK_PATHS_STAGES) --latency $(CHECKS)/bank_paths/latency_bad.txt \
+	  > $(CHECKS)/bank_paths/bad.log; then cat $(CHECKS)/bank_paths/bad.log; \
+	  echo "FAIL test_bank_paths: a latency of 8 on bank 5 passed"; exit 1; fi
+	@grep "^FAIL bank 5" $(CHECKS)/bank_paths/bad.log
+	@echo "PASS test_bank_paths: the check fails a latency of 8 on bank 5"
+
+# Floorplan note of the hand-off
+WORKLOAD_LOG := build/signoff/function/bench/run.test=workload.log
+
+floorplan_note: bank_latency
+	$(PYTHON) checks/floorplan_note.py --workload $(WORKLOAD_LOG) --latency $(BANK_LATENCY) \
+	  --stages $(BANK_PATHS_STAGES) --def $(FINAL_DEF) --out doc/floorplan_note.rst
+
+test_floorplan_note: bank_latency
+	@mkdir -p $(CHECKS)/floorplan_note
+	@sed -E 's/^FIGURE audit_cycles .*/FIGURE audit_cycles 4801/' $(WORKLOAD_LOG) > $(CHECKS)/floorplan_note/workload_bad.log
+	@if $(PYTHON) checks/floorplan_note.py --workload $(CHECKS)/floorplan_note/workload_bad.log \
+	  --latency $(BANK_LATENCY) --stages $(BANK_PATHS_STAGES) --def $(FINAL_DEF) --out $(CHECKS)/floorplan_note/note.rst \
+	  > $(CHECKS)/floorplan_note/bad.log; then cat $(CHECKS)/floorplan_note/bad.log; \
+	  echo "FAIL test_floorplan_note: an audit of 4,801 cycles passed"; exit 1; fi
+	@grep "^FAIL" $(CHECKS)/floorplan_note/bad.log
+	@echo "PASS test_floorplan_note: the note's check fails an audit of 4,801 cycles"
+
+# Every step of the checks keeps to four threads
+$(CHECK_TARGETS) $(CHECKS)/scan_shift/scanned.v $(BANK_PATHS_STAGES): THREADS := 4

@@ -1,0 +1,4 @@
+# Netlist of the stitched database, for the scan shift simulation
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
