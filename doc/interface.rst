@@ -72,8 +72,9 @@ whenever the track enable is set again, the bytes ahead of the first ``trk_sof``
 chip, so they are neither dropped nor counted.
 
 A ``trk_sof`` that comes 200 ns or more after the end of the log clear, or after the SPI write
-that ends a soft reset or sets the track enable, is taken. A codeword lands about 270 core cycles
-after its last byte at the pins, and never more than 600.
+that ends a soft reset or sets the track enable, is taken. A codeword lands about 510 core cycles
+after its last byte at the pins (the search of all 240 positions comes before its output), and
+never more than 600.
 
 A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
 bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as
@@ -381,8 +382,9 @@ Resets
 ------
 
 Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
-reset. Any clock may be stopped while ``rst_n`` is low. Each clock domain leaves reset on the
-second rising edge of its own clock after ``rst_n`` rises.
+reset. Any clock may be stopped while ``rst_n`` is low, and ``core_clk`` must run once it is
+high. Each clock domain is out of reset after the second rising edge of its own clock that
+follows the rise of ``rst_n``, so a ``trk_clk`` that starts late delays only the track domain.
 
 ===============  =============================================  ==================================
 Reset            What it does alone                             Minimum length

@@ -45,8 +45,8 @@ module prehnite_tb;
   int    seed;
   real   core_period;
   real   trk_period;
+  real   trk_high;
   real   sclk_period;
-  real   track_launch;
   int    errors;
   int    lanes;
 
@@ -143,6 +143,9 @@ module prehnite_tb;
       #(when - $realtime);
   endtask
 
+  // Set only while rst_n is low. Each clock finishes its high phase and then stays low.
+  bit clocks_stopped;
+
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk_drive);
   endtask
@@ -152,13 +155,24 @@ module prehnite_tb;
   //--------------------------------------------------------------------------
   bit [15:0] track_queue [$];
   bit        track_idle;
+  bit [31:0] launch_state;
 
-  // Bytes change 2 ns after the edge, inside the source's window of 1.0 to 4.5 ns
+  // Output delay of each byte, anywhere in the source's window of 1.0 to 4.5 ns. It has a
+  // generator of its own, so that the traffic of a seed does not depend on it.
+  function automatic real launch_delay();
+    launch_state = launch_state ^ (launch_state << 13);
+    launch_state = launch_state ^ (launch_state >> 17);
+    launch_state = launch_state ^ (launch_state << 5);
+    return 1.0 + real'(launch_state % 36) / 10.0;
+  endfunction
+
+  // At a 40% duty cycle trk_clk falls 3.98 ns after its rise, inside the window, so a byte
+  // taken on the falling edge would be seen twice or missed where the delay moves across it
   task automatic track_driver();
     bit [15:0] word;
     forever begin
       @(posedge trk_clk_drive);
-      #(track_launch);
+      #(launch_delay());
       if (track_queue.size() > 0) begin
         word = track_queue.pop_front();
         track_idle = 0;
@@ -622,7 +636,8 @@ module prehnite_tb;
   // Cases from the reference model
   //--------------------------------------------------------------------------
   localparam int CASE_STREAM_MAX = 1 << 18;
-  localparam int CASE_RECORDS_MAX = 1 << 14;
+  // Record files are padded with zero words to this length
+  localparam int CASE_RECORDS_MAX = 512;
 
   bit [15:0] case_stream [CASE_STREAM_MAX];
   bit [31:0] case_log [256];
@@ -694,8 +709,7 @@ module prehnite_tb;
     end
     $readmemh({base, ".in.hex"}, case_stream, 0, case_meta[0] - 1);
     $readmemh({base, ".log.hex"}, case_log);
-    if (case_meta[1] > 0)
-      $readmemh({base, ".rec.hex"}, case_records, 0, case_meta[1] - 1);
+    $readmemh({base, ".rec.hex"}, case_records);
   endtask
 
   // Streams one case from reset and checks the log, the records and the registers
@@ -1088,15 +1102,31 @@ module prehnite_tb;
     check_register(REG_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE written with ones");
     if (spi_irq !== 1'b0)
       fail("spi_irq high with IRQ_STATUS clear");
-    spi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Writes to the other registers leave IRQ_ENABLE alone
+    spi_write(REG_IRQ_ENABLE, 32'h0A);
     spi_write(REG_ID, 32'h0);
     spi_write(REG_CONFIG, 32'h0);
+    spi_write(REG_CONTROL, 32'h1);
+    spi_write(REG_WEAK, 32'h15);
+    spi_write(REG_IDLE_TIMEOUT, 32'h10015);
+    spi_write(REG_IRQ_STATUS, 32'h0);
+    spi_write(REG_STATUS, 32'h10);
     spi_write(REG_AUDIT_CYCLES, 32'h1234);
     spi_write(REG_LAST_SET, 32'h1234);
+    spi_write(REG_C2_COLUMNS, 32'h1F);
+    spi_write(REG_OVERFLOW, 32'h0);
+    spi_write(16'h000D, 32'h1F);
+    check_register(REG_IRQ_ENABLE, 32'h0A, "after writes to the other registers");
     check_register(REG_ID, ID_VALUE, "ID after a write");
     check_register(REG_CONFIG, {16'h0, 8'd7, 8'(lanes)}, "CONFIG after a write");
     check_register(REG_AUDIT_CYCLES, 32'h0, "AUDIT_CYCLES after a write");
     check_register(REG_LAST_SET, 32'h0, "LAST_SET after a write");
+    check_register(REG_C2_COLUMNS, 32'h0, "C2_COLUMNS after a write");
+    check_register(REG_WEAK, 32'h5, "WEAK written with 0x15");
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    spi_write(REG_WEAK, 32'h4);
+    spi_write(REG_IDLE_TIMEOUT, 32'h10000);
   endtask
 
   // R1: spi_cs_n rises half a period after the last edge, at phases across core_clk
@@ -1179,6 +1209,48 @@ module prehnite_tb;
     spi_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // Time from the last byte of a row at the pins to the start of its type 1 record, which is
+  // queued as the row lands
+  real landing_delay;
+
+  // Aim of an SPI access at the cycles in which the writer puts row r of a set that streams at
+  // full rate from first_byte into its bank. The words of a row go out in the cycles before it
+  // lands, so the aim is 120 core cycles ahead of the landing. The step moves it by one core
+  // cycle from one access to the next, which puts about one access in eight on a cycle with a
+  // word for that bank.
+  function automatic real writer_aim(input real first_byte, input int row, input int step);
+    return first_byte + real'(CODEWORD_BYTES * (row + 1) - 1) * trk_period + landing_delay -
+           real'(120 - step % 8) * core_period;
+  endfunction
+
+  // A read is requested on edge 24 of its frame. A bank write takes two frames, and the second
+  // requests it on edge 56.
+  localparam real READ_LEAD = 23.5;
+  localparam real WRITE_LEAD = 113.5;
+
+  // First row after row whose aim is still ahead by lead SCLK periods
+  function automatic int next_aimed_row(input real first_byte, input int row, input int step,
+                                        input real lead);
+    real start;
+    start = spi_cs_rise_time + 100.0 > $realtime ? spi_cs_rise_time + 100.0 : $realtime;
+    row++;
+    while (row < 64 && writer_aim(first_byte, row, step) - lead * sclk_period < start)
+      row++;
+    return row;
+  endfunction
+
+  task automatic aimed_read(input real aim, input int bank, input int word, input int half,
+                            output logic [31:0] data);
+    wait_until(aim - READ_LEAD * sclk_period);
+    read_register(bank_address(bank, word, half), data);
+  endtask
+
+  task automatic aimed_write(input real aim, input int bank, input int word, input bit [63:0] value);
+    wait_until(aim - WRITE_LEAD * sclk_period);
+    spi_write(bank_address(bank, word, 0), value[31:0]);
+    spi_write(bank_address(bank, word, 1), value[63:32]);
+  endtask
+
   // R10: SPI bank words in the free buffer while a set streams into the other one
   task automatic test_bank_traffic();
     bit [63:0] spi_words [$];
@@ -1186,12 +1258,19 @@ module prehnite_tb;
     int spi_addresses [$];
     bit [63:0] value;
     logic [63:0] data;
+    logic [31:0] half_data;
     int bank;
     int address;
     int set_number;
     int row_track [64];
     bit [63:0] reserved [8];
     real limit;
+    real first_byte;
+    int row;
+    int step;
+    int word;
+    int errors_of_row;
+    int reads_aimed;
 
     set_number = 8'h11;
     build_set();
@@ -1202,22 +1281,42 @@ module prehnite_tb;
       bank_write(r, bank_word(1, r, 30), reserved[r]);
     end
 
+    // Row 0 carries four errors, so its record gives the landing delay
     records_seen.delete();
+    record_start_times.delete();
     audits_seen.delete();
     irq_rise_times.delete();
     spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    @(posedge trk_clk_drive);
+    first_byte = $realtime + trk_period;
     for (int r = 0; r < 64; r++) begin
       row_track[r] = (r + 5) % 16;
-      push_codeword(row_track[r], set_number, r, add_errors(set_row(r), r % 4));
-      expected_log[16 * row_track[r] + r % 4]++;
+      errors_of_row = r == 0 ? 4 : r % 4;
+      push_codeword(row_track[r], set_number, r, add_errors(set_row(r), errors_of_row));
+      expected_log[16 * row_track[r] + errors_of_row]++;
     end
+    limit = $realtime + 20000.0;
+    while (record_start_times.size() == 0 && $realtime < limit)
+      core_cycles(1);
+    if (record_start_times.size() == 0) begin
+      fail("no record from row 0 of the set streamed beside SPI");
+      landing_delay = real'(LANDING_LATENCY_MAX) * core_period;
+    end else begin
+      landing_delay = record_start_times[0] - first_byte - real'(CODEWORD_BYTES - 1) * trk_period;
+    end
+    $display("row 0 record %0.1f core cycles after its last byte", landing_delay / core_period);
 
-    // Each write goes to the bank that shares a write bus with the row now streaming
-    while (track_queue.size() > 2000) begin
-      bank = (track_header[2] % 8) ^ 2;
+    // Each write goes to the bank that shares a write bus with the bank the writer is filling
+    row = -1;
+    step = 0;
+    forever begin
+      row = next_aimed_row(first_byte, row, step, WRITE_LEAD);
+      if (row >= 64)
+        break;
+      bank = (row % 8) ^ 2;
       address = (spi_words.size() * 37 + seed) % 256;
       value = {random_word(), random_word()};
-      bank_write(bank, address, value);
+      aimed_write(writer_aim(first_byte, row, step), bank, address, value);
       spi_words.push_back(value);
       spi_banks.push_back(bank);
       spi_addresses.push_back(address);
@@ -1225,6 +1324,7 @@ module prehnite_tb;
       if (data !== value)
         fail($sformatf("bank %0d word 0x%03x read 0x%016x during streaming, written 0x%016x",
                        bank, address, data, value));
+      step++;
     end
     track_drain();
 
@@ -1252,7 +1352,6 @@ module prehnite_tb;
 
     // Byte order of stored rows
     for (int r = 0; r < 64; r += 5) begin
-      int word;
       word = (r * 7) % 30;
       bank_read(r % 8, bank_word(1, r, word), data);
       for (int k = 0; k < 8; k++)
@@ -1264,7 +1363,86 @@ module prehnite_tb;
 
     for (int track = 0; track < 16; track++)
       check_log_bins(track, 0, 7, "after bank traffic");
-    compare_records(no_records, "bank traffic");
+    compare_records('{{4'h1, 4'(row_track[0]), 8'(set_number), 8'h00, 8'h04}}, "bank traffic");
+
+    // The same rows as the next set into buffer 0, while SPI reads the set in buffer 1 and
+    // writes its words 31, on the bank that the writer is filling
+    set_number = 8'h12;
+    spi_words.delete();
+    spi_banks.delete();
+    spi_addresses.delete();
+    records_seen.delete();
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    @(posedge trk_clk_drive);
+    first_byte = $realtime + trk_period;
+    for (int r = 0; r < 64; r++) begin
+      push_codeword(row_track[r], set_number, r, set_row(r));
+      expected_log[16 * row_track[r]]++;
+    end
+
+    // Reads and writes step their aims apart, so that each sweeps all eight cycles
+    row = -1;
+    reads_aimed = 0;
+    for (int i = 0; row < 64; i++) begin
+      if (i % 4 == 3) begin
+        step = spi_words.size();
+        row = next_aimed_row(first_byte, row, step, WRITE_LEAD);
+        if (row >= 64)
+          break;
+        bank = row % 8;
+        address = bank_word(1, row, 31);
+        value = {random_word(), random_word()};
+        aimed_write(writer_aim(first_byte, row, step), bank, address, value);
+        spi_words.push_back(value);
+        spi_banks.push_back(bank);
+        spi_addresses.push_back(address);
+      end else begin
+        step = reads_aimed;
+        row = next_aimed_row(first_byte, row, step, READ_LEAD);
+        if (row >= 64)
+          break;
+        word = (i * 7) % 30;
+        aimed_read(writer_aim(first_byte, row, step), row % 8, bank_word(1, row, word), i % 2,
+                   half_data);
+        reads_aimed++;
+        for (int k = 0; k < 4; k++)
+          value[8 * k +: 8] = set_rows[row][8 * word + 4 * (i % 2) + k];
+        if (half_data !== value[31:0])
+          fail($sformatf("row %0d word %0d half %0d of the audited set read 0x%08x beside the writer, expected 0x%08x",
+                         row, word, i % 2, half_data, value[31:0]));
+      end
+    end
+    track_drain();
+
+    limit = $realtime + 60000.0;
+    while (spi_irq !== 1'b1 && $realtime < limit)
+      core_cycles(64);
+    check_register(REG_LAST_SET, {17'd64, 8'(set_number)}, "after the second set streamed beside SPI");
+    check_register(REG_C2_COLUMNS, 32'h0, "after the second set streamed beside SPI");
+    spi_write(REG_IRQ_STATUS, 32'h1);
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+
+    foreach (spi_words[i]) begin
+      bank_read(spi_banks[i], spi_addresses[i], data);
+      if (data !== spi_words[i])
+        fail($sformatf("bank %0d word 0x%03x read 0x%016x after the second set, written 0x%016x",
+                       spi_banks[i], spi_addresses[i], data, spi_words[i]));
+    end
+    for (int r = 2; r < 64; r += 5) begin
+      word = (r * 11) % 30;
+      bank_read(r % 8, bank_word(0, r, word), data);
+      for (int k = 0; k < 8; k++)
+        value[8 * k +: 8] = set_rows[r][8 * word + k];
+      if (data !== value)
+        fail($sformatf("row %0d word %0d of the second set is 0x%016x, expected 0x%016x", r, word,
+                       data, value));
+    end
+    $display("%0d half words read and %0d words written on the bank the writer was filling",
+             reads_aimed, spi_words.size());
+
+    for (int track = 0; track < 16; track++)
+      check_log_bins(track, 0, 7, "after the second set");
+    compare_records(no_records, "second set beside SPI");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1438,6 +1616,12 @@ module prehnite_tb;
       spi_read(REG_ID, status, data);
       expect_equal("status read in reset", status, 8'hFF);
       expect_equal("data read in reset", data, 32'hFFFFFFFF);
+    end else if (i % 2 == 1) begin
+      // Both clocks stand still for most of the reset
+      clocks_stopped = 1;
+      #249;
+      clocks_stopped = 0;
+      #50;
     end else begin
       #99;
     end
@@ -1550,6 +1734,48 @@ module prehnite_tb;
       fail($sformatf("%s at byte %0d: bin 0 of track %0d is %0d, expected %0d to %0d",
                      soft_reset ? "soft reset" : "track enable", byte_index, track, bin0, low, high));
     expected_log[16 * track] = bin0;
+  endtask
+
+  // A codeword sent while the FIFO is shut by a soft reset or a cleared track enable never
+  // enters. The write that opens the FIFO again ends in the middle of the next codeword, whose
+  // tail is then ahead of the first trk_sof, so it is neither taken nor counted as a drop.
+  task automatic reset_gate_iteration(input bit soft_reset);
+    int track;
+    int stream_drops;
+    int set_drops;
+    real first_byte;
+
+    track = soft_reset ? 12 : 13;
+    track_drain();
+    core_cycles(400);
+    read_drops(stream_drops, set_drops);
+    records_seen.delete();
+    spi_write(REG_CONTROL, soft_reset ? 32'h3 : 32'h0);
+    wait_ns(TRACK_START_MARGIN_NS);
+
+    @(posedge trk_clk_drive);
+    first_byte = $realtime + trk_period;
+    fork
+      begin
+        wait_until(first_byte + real'(CODEWORD_BYTES + 120) * trk_period - 55.5 * sclk_period);
+        spi_write(REG_CONTROL, 32'h1);
+      end
+    join_none
+    for (int r = 0; r < 4; r++)
+      push_codeword(track, 8'h62, 4 * soft_reset + r, random_codeword());
+    expected_log[16 * track] += 2;
+    track_drain();
+    while (spi_busy)
+      #10;
+    core_cycles(LANDING_LATENCY_MAX);
+
+    check_log_bins(track, 0, 6, soft_reset ? "after codewords sent in soft reset" :
+                   "after codewords sent with the track enable cleared");
+    read_drops(stream_drops, set_drops);
+    expect_equal(soft_reset ? "DROPS after codewords sent in soft reset" :
+                 "DROPS after codewords sent with the track enable cleared",
+                 {set_drops[15:0], stream_drops[15:0]}, 32'h0);
+    compare_records(no_records, "codewords sent while the FIFO was shut");
   endtask
 
   // spi_cs_n raised for 100 ns mid-frame, then a whole frame
@@ -1675,6 +1901,12 @@ module prehnite_tb;
     compare_records(no_records, "soft reset, track enable and spi_cs_n");
     for (int t = 0; t < 3; t++)
       check_log_bins(t, 1, 6, "after soft reset and track enable");
+    fork
+      reset_gate_iteration(1);
+    join
+    fork
+      reset_gate_iteration(0);
+    join
 
     for (int j = 0; j < 12; j++)
       fork
@@ -1777,6 +2009,7 @@ module prehnite_tb;
     cs_n_drive = 1;
     mosi_drive = 0;
     rw_hold_drive = 0;
+    clocks_stopped = 0;
     spi_busy = 0;
     spi_requests = 0;
     spi_served = 0;
@@ -1799,22 +2032,26 @@ module prehnite_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
     trk_period = 9.95;
+    trk_high = (seed % 2 == 0 ? 0.6 : 0.4) * trk_period;
     sclk_period = 50.0;
-    track_launch = 2.0;
     random_state = 32'h9E3779B9 ^ 32'(seed);
+    launch_state = 32'h85EBCA6B ^ 32'(seed);
 
     // Clocks, trk_clk at a phase against core_clk that the seed picks
     trk_phase = real'(random_range(999)) / 100.0;
     fork
       forever begin
         #(core_period / 2.0);
-        core_clk_drive = ~core_clk_drive;
+        if (core_clk_drive || !clocks_stopped)
+          core_clk_drive = ~core_clk_drive;
       end
       begin
         #(trk_phase);
         forever begin
-          #(trk_period / 2.0);
-          trk_clk_drive = ~trk_clk_drive;
+          trk_clk_drive = !clocks_stopped;
+          #(trk_high);
+          trk_clk_drive = 0;
+          #(trk_period - trk_high);
         end
       end
       track_driver();
@@ -1831,8 +2068,8 @@ module prehnite_tb;
       end
     join_none
 
-    $display("test %s, seed %0d, core_clk %0.3f ns, trk_clk %0.3f ns", test_name, seed,
-             core_period, trk_period);
+    $display("test %s, seed %0d, core_clk %0.3f ns, trk_clk %0.3f ns high for %0.3f ns", test_name,
+             seed, core_period, trk_period, trk_high);
     // rst_n starts high and falls at 1 ns, so that every asynchronous reset sees its edge
     rst_n_drive = 1;
     #1;
