@@ -1,0 +1,70 @@
+# Back-end targets: scan stitching, clock trees, routing, finishing, GDS and sign-off
+
+include flow/backend_settings.mk
+
+BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/backend.tcl flow/backend_settings.mk
+
+.PHONY: scan cts route finish gds density backend final_picture signoff signoff_timing
+
+backend: gds
+
+# Scan chains, lockup latches, chain outputs and the scan enable tree
+SCANNED := $(FLOW)/scan/scanned.odb
+scan: place
+	@$(STAGE) scan --dir $(FLOW)/scan --inputs $(FLOW)/place/stamp $(SDC_INPUTS) flow/scan_stitch.tcl \
+	  flow/scan_plan.py $(BACKEND_SCRIPTS) --outputs $(SCANNED) $(FLOW)/scan/chains.csv $(SCAN_EXCEPTIONS) -- \
+	  STAGE_DIR=$(FLOW)/scan $(PNR_CMD) flow/scan_stitch.tcl
+	@cat $(FLOW)/scan/timing.txt
+
+# Clock trees, timing and hold repair
+CTS_DB := $(FLOW)/cts/cts.odb
+cts: scan
+	@$(STAGE) cts --dir $(FLOW)/cts --inputs $(FLOW)/scan/stamp $(SDC_INPUTS) $(SHIFT_SDC) flow/cts.tcl \
+	  flow/shift_hold.tcl $(BACKEND_SCRIPTS) --outputs $(CTS_DB) -- STAGE_DIR=$(FLOW)/cts $(PNR_CMD) flow/cts.tcl \
+	  '&&' STAGE_DIR=$(FLOW)/cts $(PNR_CMD) flow/shift_hold.tcl
+	@cat $(FLOW)/cts/timing.txt $(FLOW)/cts/shift_timing.txt
+
+# Global route, antenna repair and detailed route
+ROUTED := $(FLOW)/route/routed.odb
+route: cts
+	@$(STAGE) route --dir $(FLOW)/route --inputs $(FLOW)/cts/stamp $(SDC_INPUTS) flow/route.tcl $(BACKEND_SCRIPTS) \
+	  --outputs $(ROUTED) -- STAGE_DIR=$(FLOW)/route $(PNR_CMD) flow/route.tcl
+	@cat $(FLOW)/route/timing.txt
+
+# Filler cells, final database, DEF and netlist
+finish: route
+	@$(STAGE) finish --dir $(FLOW)/final --inputs $(FLOW)/route/stamp $(SDC_INPUTS) flow/finish.tcl \
+	  $(BACKEND_SCRIPTS) --outputs $(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) -- STAGE_DIR=$(FLOW)/final \
+	  $(PNR_CMD) flow/finish.tcl
+	@cat $(FLOW)/final/timing.txt
+
+# GDS with bond pads, seal ring and fill, and the pad and bond list
+gds: finish
+	@$(STAGE) gds --dir $(FLOW)/gds --inputs $(FLOW)/final/stamp flow/gds.py flow/bond_list.py \
+	  flow/backend_settings.mk --outputs $(FINAL_GDS) $(FLOW)/gds/bond_list.csv -- \
+	  $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lefs $(LEF_FILES) --layer-map $(LAYER_MAP) \
+	  --cell-gds $(GDS_CELLS) --bond-pad-gds $(BOND_PAD_GDS) \
+	  --bond-offset $(wordlist 1,2,$(BOND_PAD_BOX)) --seal-ring-script $(SEAL_RING_SCRIPT) \
+	  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(FLOW)/gds --out $(FINAL_GDS) '&&' \
+	  $(PYTHON) flow/bond_list.py $(FINAL_DEF) --lefs $(LEF_FILES) --bond-pad $(BOND_PAD_BOX) \
+	  --out $(FLOW)/gds/bond_list.csv
+
+# Picture of the routed chip
+final_picture: finish
+	$(PYTHON) flow/picture.py $(FINAL_DEF) --lefs $(LEF_FILES) --out $(FLOW)/final/final.png
+
+# Sign-off from a clean checkout: every stage to GDS, then every check
+signoff: gds
+	$(SIGNOFF) run $(CONFIG)
+
+# Timing and electrical checks only, for comparing layouts
+signoff_timing: finish
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
+
+# Density rules of the kit on the filled GDS
+DENSITY_DIR := $(FLOW)/gds/density
+density: gds
+	rm -rf $(DENSITY_DIR)
+	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FINAL_GDS) --topcell=$(DESIGN) \
+	  --run_dir=$(DENSITY_DIR) --density_only --density_thr=$(THREADS) > $(FLOW)/gds/density.log 2>&1
+	@markers=$$(cat $(DENSITY_DIR)/*.lyrdb | grep -c '<item>'); echo "density: $$markers markers"; test $$markers -eq 0

@@ -1,0 +1,63 @@
+# Back-end settings of Prehnite-RAW, by stage
+
+# Scan
+# Eight chains, in on trk_data and out on rw_data. The enable tree keeps to the kit's fanout limit.
+SCAN_CHAINS := 8
+SCAN_FANOUT := 8
+SCAN_ENABLE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+SCAN_ORDER_SECONDS := 120
+SCAN_LOCKUP := sg13g2_dllrq_1
+SCAN_EXCEPTIONS := $(FLOW)/scan/scan_exceptions.sdc
+
+# Clock trees
+# Leaves keep to the kit's fanout limit of 8.
+CTS_ROOT_BUFFER := sg13g2_buf_16
+CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_SETUP_MARGIN := 0.05
+
+# Hold repair
+# IHP's SRAM inputs need about 0.1 ns in hand after the tree to pass at sign-off.
+HOLD_MARGIN := 0.1
+HOLD_BUFFER_PERCENT := 30
+
+# The shift mode gets its own hold repair after the functional one
+SHIFT_SDC := constraints/shift/prehnite.sdc
+
+# Routing
+# Global-route adjustments take capacity off the lower layers for pin access. The start of 0.65,
+# 0.5 and 0.15 overflowed at the channel mouths, and so did 0.5, 0.4 and 0.1 with a site of
+# padding, so these are lower. Detailed routing starts only without overflow and with timing
+# within the floors.
+PLACE_PADDING := 1
+ROUTE_ADJUST := Metal2 0.3 Metal3 0.25 Metal4 0.0 Metal5 0.05
+ROUTE_ADJUST_RETRY := Metal2 0.2 Metal3 0.15 Metal4 0.0 Metal5 0.0
+ROUTE_SETUP_MARGIN := 0.0
+ROUTE_SETUP_FLOOR := -0.1
+ROUTE_HOLD_FLOOR := -0.05
+ROUTE_ITERATIONS := 64
+ROUTE_CONGESTION_ITERATIONS := 100
+ANTENNA_DIODE := sg13g2_antennanp
+ANTENNA_MARGIN := 10
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+
+# Finish
+# Plain filler cells only: the kit's decap cells break M1.b.
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+FINAL_ODB := $(FLOW)/final/$(DESIGN).odb
+FINAL_DEF := $(FLOW)/final/$(DESIGN).def
+FINAL_NETLIST := $(FLOW)/final/$(DESIGN).v
+
+# GDS
+# Each pad gets the kit's 70 um bond pad against its outer edge, in the 140 um between the pads
+# and the die edge, which leaves 70 um for the seal ring.
+GDS_CELLS := $(call view,gds,$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds) \
+  $(call view,gds,$(KIT)/sg13g2_io/gds/sg13g2_io.gds) \
+  $(foreach m,$(SRAMS),$(call view,gds,$(KIT)/sg13g2_sram/gds/$(m).gds))
+BOND_PAD := bondpad_70x70
+BOND_PAD_GDS := $(PLATFORM)/gds/$(BOND_PAD).gds
+BOND_PAD_BOX := 5.0 -70.0 75.0 0.0
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+SEAL_RING_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+FINAL_GDS := $(FLOW)/final/$(DESIGN).gds

@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+"""GDS of the chip: the final DEF with the kit's layouts, bond pads, seal ring and fill."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as db
+
+# GDS layers of the kit as (layer, datatype)
+ACTIV, GATPOLY, TRANS, NO_METAL_FILL, EDGE_SEAL = (1, 0), (5, 0), (26, 0), (160, 0), (39, 0)
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+FILLER, NO_FILL, SLIT = 22, 23, 24
+
+# Kit layers by the names that the fill expressions use
+KIT_LAYERS = {"trans": TRANS, "no_metal_fill": NO_METAL_FILL}
+for _name, _number in METALS.items():
+    KIT_LAYERS[_name.lower()] = (_number, 0)
+    KIT_LAYERS[f"{_name.lower()}_nofill"] = (_number, NO_FILL)
+    KIT_LAYERS[f"{_name.lower()}_slit"] = (_number, SLIT)
+
+
+def log(message):
+    print(f"gds: {message}", flush=True)
+
+
+def read_design(def_path, lefs, layer_map, cell_gds):
+    """The DEF with every macro taken from the kit's GDS, and its vias from the technology LEF."""
+    macros = []
+    for path in cell_gds:
+        layout = db.Layout()
+        layout.read(path)
+        macros.append(layout)
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = [str(Path(lef).resolve()) for lef in lefs]
+    config.map_file = str(Path(layer_map).resolve())
+    config.macro_layouts = macros
+    config.produce_cell_outlines = False
+    config.dbu = 0.001
+    layout = db.Layout()
+    layout.read(def_path, options)
+    return layout
+
+
+def merged(layout, cell, layer):
+    index = layout.find_layer(*layer)
+    result = db.Region() if index is None else db.Region(cell.begin_shapes_rec(index))
+    result.merge()
+    return result
+
+
+def core_box(def_path, um):
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [(int(x), int(y), int(n) * int(step)) for x, y, n, step in
+            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    heights = sorted({y for _x, y, _w in rows})
+    scale = um / units
+    return db.Box(int(min(x for x, _y, _w in rows) * scale), int(heights[0] * scale),
+                  int(max(x + w for x, _y, w in rows) * scale), int((2 * heights[-1] - heights[-2]) * scale))
+
+
+def add_flat(layout, top, source, trans):
+    """Copies a layout's top cell into the top cell as plain shapes."""
+    index = layout.add_cell(source.top_cell().name)
+    layout.cell(index).copy_tree(source.top_cell())
+    for one in trans:
+        top.insert(db.CellInstArray(index, one)).flatten()
+    layout.prune_cell(index, -1)
+
+
+def fill_area(layout, top, free, expression, threads, tile, regions=None):
+    """Area open to one fill layer, worked out in tiles in parallel; the expression names the kit
+    layers, or the regions given, to keep clear of, in dbu. The area stays cut at the tile edges,
+    since fill of one merged polygon with its many holes takes hours."""
+    processor = db.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = threads
+    processor.tile_size(tile, tile)
+    processor.tile_border(8, 8)
+    for name, layer in KIT_LAYERS.items():
+        if re.search(rf"\b{name}\b", expression):
+            processor.input(name, top.begin_shapes_rec(layout.layer(*layer)))
+    for name, shapes in (regions or {}).items():
+        processor.input(name, shapes)
+    processor.input("free", free)
+    area = db.Region()
+    processor.output("area", area)
+    processor.queue(f"_output(area, (_tile & free) - ({expression}))")
+    processor.execute("fill area")
+    area.merged_semantics = False
+    return area
+
+
+def fill(layout, top, area, target, patterns):
+    """Fills an area with boxes on a raster fixed to the origin, large ones first, as plain
+    shapes of the top cell. Each pattern is a width, height and space in dbu."""
+    count = 0
+    for number, (width, height, space) in enumerate(patterns):
+        # The fill cell draws on a scratch layer, which is read back flat in one pass: flattening
+        # the instances one by one rebuilds the top cell's index each time.
+        scratch = layout.insert_layer(db.LayerInfo())
+        cell = layout.create_cell(f"fill_{target[0]}_{number}")
+        cell.shapes(scratch).insert(db.Box(0, 0, width, height))
+        left = db.Region()
+        top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
+                        db.Vector(0, height + space), db.Point(0, 0), left, db.Vector(space, space), None)
+        boxes = db.Region(top.begin_shapes_rec(scratch))
+        boxes.merged_semantics = False
+        count += boxes.count()
+        layout.delete_cell(cell.cell_index())
+        layout.delete_layer(scratch)
+        top.shapes(layout.layer(*target)).insert(boxes)
+        left.merged_semantics = False
+        area = left
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--cell-gds", nargs="+", required=True)
+    parser.add_argument("--bond-pad-gds", required=True)
+    parser.add_argument("--bond-offset", nargs=2, type=float, required=True,
+                        help="bond pad origin in the pad cell's own coordinates, um")
+    parser.add_argument("--seal-ring-script", required=True)
+    parser.add_argument("--keepout", type=float, required=True, help="side of the southeast core keep-out, um")
+    parser.add_argument("--tile", type=float, default=200.0, help="fill tile side, um")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+
+    layout = read_design(args.def_path, args.lefs, args.layer_map, args.cell_gds)
+    top = layout.cell(args.top)
+    um = int(round(1 / layout.dbu))
+    die = top.bbox()
+    empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name.startswith("sg13g2")]
+    if empty:
+        sys.exit(f"gds: cells with no layout: {' '.join(sorted(empty)[:10])}")
+    core = core_box(args.def_path, um)
+    side = int(args.keepout * um)
+    keepout = db.Box(core.right - side, core.bottom, core.right, core.bottom + side)
+    log(f"design read, die {die.width() / um:.1f} um, keep-out {keepout}, {time.time() - start:.0f} s")
+
+    # Bond pads against the outer edge of every pad
+    bond = db.Layout()
+    bond.read(args.bond_pad_gds)
+    offset = db.Trans(db.Vector(int(args.bond_offset[0] * um), int(args.bond_offset[1] * um)))
+    pads = [instance.trans * offset for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
+    add_flat(layout, top, bond, pads)
+    log(f"{len(pads)} bond pads")
+
+    # Seal ring on the die edge, by the kit's own script
+    seal_gds = work / "seal_ring.gds"
+    kit = Path(args.seal_ring_script).resolve().parents[2]
+    environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit))
+    subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", args.seal_ring_script,
+                    "-rd", f"width={die.width() / um}", "-rd", f"height={die.height() / um}",
+                    "-rd", f"output={seal_gds}"], check=True, env=environment)
+    seal = db.Layout()
+    seal.read(str(seal_gds))
+    add_flat(layout, top, seal, [db.Trans(db.Vector(die.left, die.bottom))])
+    inner = merged(layout, top, EDGE_SEAL).holes()
+    if inner.is_empty():
+        sys.exit("gds: the seal ring leaves no inner area")
+    log(f"seal ring, inner area {inner.bbox()}")
+
+    # Fill
+    # Fill stays inside the seal ring, off the keep-out and off the SRAMs, whose own layouts are
+    # dense and must not change under their timing views.
+    outside = db.Region(keepout)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("RM_IHPSG13"):
+            outside.insert(instance.bbox())
+    free = inner - outside
+    summary = []
+
+    # Activ and GatPoly fill
+    # Fill of these sizes cannot fit between the well edges of a cell row, so it goes only outside
+    # the core and clear of the pad ring's cells and bond pads by 2 um. That saves the flat search
+    # of millions of device shapes. GatPoly fill may lie over Activ fill, as in the kit's own fill.
+    ring_cells = db.Region(core)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("sg13g2_") and not instance.cell.name.startswith("sg13g2_fill"):
+            box = instance.bbox()
+            if not box.inside(core):
+                ring_cells.insert(box)
+    for trans in pads:
+        ring_cells.insert(bond.top_cell().bbox().transformed(trans))
+    front_area = free - ring_cells.sized(2 * um)
+    for layer, patterns in ((ACTIV, [(3.4, 3.4, 1.2), (1.5, 1.5, 1.2)]), (GATPOLY, [(5.0, 2.0, 0.8)])):
+        target = (layer[0], FILLER)
+        sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
+        count = fill(layout, top, front_area, target, sizes)
+        summary.append(f"{target[0]}/{target[1]} {count}")
+        log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
+
+    # Metal fill, clear of each layer's own shapes
+    # The kit's own spaces of 1.5 and 2 um left Metal1 to Metal5 at 16 to 31% against the 35% of
+    # the global density rule, so the squares stand 0.8 um apart, above the 0.42 um that the
+    # fill rules ask of fill beside metal.
+    plans = []
+    for name, number in METALS.items():
+        clear = f" + no_metal_fill + trans + {name.lower()}_nofill + {name.lower()}_slit"
+        if name.startswith("TopMetal"):
+            plans.append(((number, 0), f"{name.lower()}.sized(3000) + trans.sized(4900)" + clear,
+                          [(5.0, 10.0, 3.05)]))
+        else:
+            plans.append(((number, 0), f"{name.lower()}.sized(420) + trans.sized(1000)" + clear,
+                          [(3.0, 3.0, 0.8), (1.0, 1.0, 0.8)]))
+    for layer, expression, patterns in plans:
+        target = (layer[0], FILLER)
+        area = fill_area(layout, top, free, expression, args.threads, args.tile)
+        sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
+        count = fill(layout, top, area, target, sizes)
+        summary.append(f"{target[0]}/{target[1]} {count}")
+        log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
+    (work / "fill.txt").write_text("\n".join(summary) + "\n")
+
+    extra = [cell.name for cell in layout.top_cells() if cell.name != args.top]
+    if extra:
+        sys.exit(f"gds: cells above or beside the top cell: {' '.join(extra)}")
+    layout.write(args.out)
+    log(f"wrote {args.out} in {time.time() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,299 @@
+# Scan chains stitched by location after placement
+
+source flow/common.tcl
+source flow/backend.tcl
+read_db $::env(PLACED)
+barred_cells
+
+set block [ord::get_db_block]
+set reports [stage_dir]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Core side pin of a port's pad
+proc pad_pin {port} {
+  set outer [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$outer getITerms] {
+    set pad [$iterm getInst]
+    foreach pin {p2c c2p} {
+      set inner [$pad findITerm $pin]
+      if {$inner ne "NULL"} {
+        return $inner
+      }
+    }
+  }
+  error "port $port has no pad"
+}
+
+# Clock tree of a flop
+# The clock pin is traced back through buffers, inverters and clock gates to its tree's root:
+# the core_clk pad or one of the test clock muxes. Gated clocks belong to their source's tree.
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set edge rise
+  while {1} {
+    set driver [driver_of $net]
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match PAD* [[$cell getMaster] getType]]} {
+      return [list core_clk $edge]
+    }
+    foreach {pattern clock} {*u_trk_clock_mux* trk_clk *u_spi_clock_mux* spi_sclk *u_rw_clock_mux* rw_clk_div} {
+      if {[string match $pattern [$cell getName]]} {
+        return [list $clock $edge]
+      }
+    }
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_inv* $master]} {
+      set net [[$cell findITerm A] getNet]
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "clock of [$inst getName] passes $master [$cell getName]"
+    }
+  }
+}
+
+# Flops, clocks and synchronizer pairs
+set flop_file $reports/flops.txt
+set handle [open $flop_file w]
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![is_std_cell $inst] || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lappend scan_flops $inst
+  lassign [clock_of $inst] clock edge
+  puts $handle "flop [$inst getName] [join [centre $inst]] $clock $edge"
+  if {[string match *meta* [lindex [split [$inst getName] .] end]]} {
+    set next {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        lappend next [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $next] != 1} {
+      error "synchronizer [$inst getName] feeds [llength $next] flops"
+    }
+    puts $handle "pair [$inst getName] [lindex $next 0]"
+  }
+}
+close $handle
+puts "scan: [llength $scan_flops] scan flops"
+
+# Chain ports: in on the track data pads, out through a test mode mux on the rewrite data pads
+set chains [setting SCAN_CHAINS]
+set port_file $reports/ports.txt
+set handle [open $port_file w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts $handle "in $chain [join [centre [[pad_pin trk_data\[$chain\]] getInst]]]"
+  puts $handle "out $chain [join [centre [[pad_pin rw_data\[$chain\]] getInst]]]"
+}
+close $handle
+
+set enable_pin [pad_pin scan_en]
+set enable_root [centre [$enable_pin getInst]]
+puts [exec $::env(PYTHON) flow/scan_plan.py --flops $flop_file --ports $port_file --chains $chains \
+  --fanout [setting SCAN_FANOUT] --enable-root {*}$enable_root --plan $reports/plan.txt \
+  --list $reports/chains.csv --tree $reports/enable_tree.txt --seconds [setting SCAN_ORDER_SECONDS]]
+
+# Stitching
+set test_pin [pad_pin test_mode]
+set core [$block getCoreArea]
+set handle [open $reports/plan.txt]
+set plan [split [read $handle] "\n"]
+close $handle
+
+proc chain_input {chain} {
+  return [[pad_pin trk_data\[$chain\]] getNet]
+}
+
+set last_flop {}
+set tail {}
+foreach line $plan {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields]} {
+    continue
+  }
+  lassign $fields kind chain name
+  if {![dict exists $tail $chain]} {
+    dict set tail $chain [chain_input $chain]
+  }
+  set feed [dict get $tail $chain]
+  if {$kind eq "flop"} {
+    set inst [$block findInst $name]
+    set scan_in [$inst findITerm SCD]
+    $scan_in disconnect
+    $scan_in connect $feed
+    set out [[$inst findITerm Q] getNet]
+    if {$out eq "NULL"} {
+      set out [odb::dbNet_create $block "${name}_scan"]
+      [$inst findITerm Q] connect $out
+    }
+    dict set tail $chain $out
+    dict set last_flop $chain $inst
+  } else {
+    # Lockup latch: transparent while the launching tree's clock is low, so the next tree's
+    # flops take the bit half a period later whatever the skew between the trees.
+    set source [dict get $last_flop $chain]
+    lassign [centre $source] x y
+    set latch [new_cell [setting SCAN_LOCKUP] $name $x $y]
+    set tie [new_cell sg13g2_tiehi ${name}_tie $x $y]
+    set tie_net [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $feed
+    [$latch findITerm GATE_N] connect [[$source findITerm CLK] getNet]
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    dict set tail $chain $out
+  }
+}
+
+# Functional exceptions of the scan paths across clocks
+# Written as an SDC of its own, which names the pins that this stitching chose.
+set exceptions [open $reports/scan_exceptions.sdc w]
+puts $exceptions "# Scan paths in functional use, generated by flow/scan_stitch.tcl"
+puts $exceptions ""
+puts $exceptions "# The scan enable is 0 in functional use, so no scan data pin takes anything, but the timer"
+puts $exceptions "# checks them all the same. Each chain's first flop takes its track data pad, timed on trk_clk,"
+puts $exceptions "# and each lockup latch hands a bit from one clock's tree to the next, so both read as crossings."
+puts $exceptions "# The shift mode times every one of these paths on its single clock."
+set first {}
+set after_lockup {}
+set previous_kind {}
+foreach line $plan {
+  set fields [regexp -all -inline {\S+} $line]
+  if {![llength $fields]} {
+    continue
+  }
+  lassign $fields kind chain name
+  if {$kind eq "flop" && ![dict exists $first $chain]} {
+    dict set first $chain $name
+    puts $exceptions "# Chain $chain input"
+    puts $exceptions "set_false_path -from \[get_ports {trk_data\[$chain\]}\] -to \[get_pins {$name/SCD}\]"
+  }
+  if {$kind eq "flop" && [dict exists $after_lockup $chain]} {
+    set latch [dict get $after_lockup $chain]
+    puts $exceptions "# Chain $chain lockup latch"
+    puts $exceptions "set_false_path -from \[get_cells {$latch}\] -to \[get_pins {$name/SCD}\]"
+    dict unset after_lockup $chain
+  }
+  if {$kind eq "lockup"} {
+    dict set after_lockup $chain $name
+  }
+}
+close $exceptions
+
+# Test mode muxes in front of the rewrite data pads, with one buffer for their selects
+set select_net [odb::dbNet_create $block scan_out_select]
+set east_x [expr {[ord::dbu_to_microns [$core xMax]] - 20.0}]
+set sum_y 0.0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set sum_y [expr {$sum_y + [lindex [centre [[pad_pin rw_data\[$chain\]] getInst]] 1]}]
+}
+set select_buffer [new_cell sg13g2_buf_2 scan_out_select_buffer $east_x [expr {$sum_y / $chains}]]
+[$select_buffer findITerm A] connect [$test_pin getNet]
+[$select_buffer findITerm X] connect $select_net
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set pad_input [pad_pin rw_data\[$chain\]]
+  set functional [$pad_input getNet]
+  set y [lindex [centre [$pad_input getInst]] 1]
+  set mux [new_cell sg13g2_mux2_2 scan_out_mux_$chain $east_x $y]
+  set out [odb::dbNet_create $block scan_out_$chain]
+  $pad_input disconnect
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect [dict get $tail $chain]
+  [$mux findITerm S] connect $select_net
+  [$mux findITerm X] connect $out
+  $pad_input connect $out
+}
+
+# Scan enable tree
+# Every scan enable pin is taken off whatever net it had and hung on the tree's leaves.
+set handle [open $reports/enable_tree.txt]
+set tree [split [read $handle] "\n"]
+close $handle
+set buffer_cells [setting SCAN_ENABLE_BUFFERS]
+set nets {}
+foreach line $tree {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "buffer"} {
+    lassign $fields kind name level x y
+    set cell [lindex $buffer_cells [expr {min($level, [llength $buffer_cells] - 1)}]]
+    set buffer [new_cell $cell $name $x $y]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm X] connect $net
+    dict set nets $name $net
+    foreach load [lrange $fields 5 end] {
+      if {[dict exists $nets $load]} {
+        [[$block findInst $load] findITerm A] connect $net
+      } else {
+        set pin [[$block findInst $load] findITerm SCE]
+        $pin disconnect
+        $pin connect $net
+      }
+    }
+  } elseif {[lindex $fields 0] eq "root"} {
+    set root_net [$enable_pin getNet]
+    if {$root_net eq "NULL"} {
+      set root_net [odb::dbNet_create $block scan_en_core]
+      $enable_pin connect $root_net
+    }
+    foreach load [lrange $fields 1 end] {
+      [[$block findInst $load] findITerm A] connect $root_net
+    }
+  }
+}
+
+# Nets left with no pin by the stitching
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "scan: $removed empty nets removed"
+
+connect_supplies
+load_constraints
+scan_exceptions
+load_wires
+
+# Re-legalize, then long scan wires get buffers
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_timing $reports/timing.txt
+report_design_area
+
+save_stage scanned
