@@ -6,6 +6,8 @@ CONFIG := signoff/prehnite.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/backend.mk
+include checks/checks.mk
 
 .PHONY: ci model cases bench bank_latency early signoff_function clean
 
