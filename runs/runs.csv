@@ -7,3 +7,12 @@ place_pin_registers_chained,03_place_pin_registers.rst,place,4,,,,-2.903,-131.97
 place_pin_registers_trees,03_place_pin_registers.rst,place,4,39790,0.748,49.7,0.218,0.00,,486,not run
 trial_cts,04_trial_route.rst,trial_cts,4,,,,0.540,0.00,-1.086,,not run
 trial_grt,04_trial_route.rst,trial_grt,4,,,,1.313,0.00,-0.961,486,not run
+scan_first,05_scan_chains.rst,scan,4,,,,-8.339,-113.52,-0.713,,not run
+cts_first,06_clock_tree.rst,cts,4,,,,0.781,0.00,0.100,,not run
+cts_sram_leaves,06_clock_tree.rst,cts,4,,,,0.686,0.00,0.101,,not run
+route_first_grt,07_route.rst,route,4,,,,,,,179,not run
+route_padded,07_route.rst,route,4,44627,0.809,51.2,0.857,0.00,0.073,0,0
+signoff_timing_first,08_signoff_timing.rst,final,4,,,,-7.154,,-0.928,,not run
+signoff_timing_fixed,08_signoff_timing.rst,final,4,44627,0.809,51.2,0.726,0.00,0.053,0,0
+route_retry_no_skew_bound,07_route.rst,final,4,44159,0.803,51.0,0.526,0.00,0.068,0,0
+gds_first_fill,09_gds.rst,gds,4,44627,0.809,51.2,,,,0,126
