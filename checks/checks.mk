@@ -76,7 +76,7 @@ FINAL_ODB ?= $(FLOW)/final/$(DESIGN).odb
 FINAL_DEF ?= $(FLOW)/final/$(DESIGN).def
 BANK_PATHS_STAGES := $(CHECKS)/bank_paths/stages.csv
 BANK_LATENCY := build/bank_latency/latency.txt
-SIGNOFF_TIMING := build/signoff/timing
+SIGNOFF_TIMING ?= build/signoff/full
 
 $(BANK_PATHS_STAGES): $(FINAL_ODB) $(SDC_INPUTS) checks/bank_paths.tcl \
   $(wildcard $(SIGNOFF_TIMING)/parasitics/slow_1p08V_125C.spef)
@@ -101,7 +101,7 @@ test_bank_paths: $(BANK_PATHS_STAGES) bank_latency
 	@echo "PASS test_bank_paths: the check fails a latency of 8 on bank 5"
 
 # Floorplan note of the hand-off
-WORKLOAD_LOG := build/signoff/function/bench/run.test=workload.log
+WORKLOAD_LOG ?= build/signoff/full/bench/run.test=workload.log
 
 floorplan_note: bank_latency
 	$(PYTHON) checks/floorplan_note.py --workload $(WORKLOAD_LOG) --latency $(BANK_LATENCY) \

@@ -54,8 +54,13 @@ final_picture: finish
 	$(PYTHON) flow/picture.py $(FINAL_DEF) --lefs $(LEF_FILES) --out $(FLOW)/final/final.png
 
 # Sign-off from a clean checkout: every stage to GDS, then every check
+# The project's own checks run on the same layout whatever the verdict, and make fails with it.
+SIGNOFF_FULL := build/signoff/full
 signoff: gds
-	$(SIGNOFF) run $(CONFIG)
+	@mkdir -p build/signoff
+	-$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS); echo $$? > build/signoff/full.status
+	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note check_floorplan test_check_floorplan
+	@exit $$(cat build/signoff/full.status)
 
 # Timing and electrical checks only, for comparing layouts
 signoff_timing: finish

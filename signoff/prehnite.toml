@@ -110,3 +110,15 @@ model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
 [[timing.macro_pin]]
 name = ["u_pad_rw_clk/pad", "u_pad_rw_valid/pad", "u_pad_rw_overflow/pad", "u_pad_spi_miso/pad", "u_pad_spi_irq/pad", "g_rw_data[*].u_pad/pad"]
 reason = "the board load of 10 pF lies past the output pads' own limits, within their tables"
+
+# Scan is stitched after placement: compared in functional use, with the scan enable and the
+# test mode at 0, which also selects the functional data at the eight rw_data output muxes.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chains, their output muxes and lockup latches are added by the scan stage after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to the next"
