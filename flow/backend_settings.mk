@@ -22,6 +22,10 @@ CTS_SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 HOLD_BUFFER_PERCENT := 30
 
+# A chain's input and lockup paths cross clocks in functional use, where the scan enable is 0.
+# They keep a bound, as every crossing does, of a little more than a core period.
+SCAN_CROSSING_BOUND := 10.0
+
 # The shift mode gets its own hold repair after the functional one
 SHIFT_SDC := constraints/shift/prehnite.sdc
 

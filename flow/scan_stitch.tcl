@@ -192,13 +192,19 @@ foreach line $plan {
   lassign $fields kind chain name
   if {$kind eq "flop" && ![dict exists $first $chain]} {
     dict set first $chain $name
-    puts $exceptions "# Chain $chain input"
-    puts $exceptions "set_false_path -from \[get_ports {trk_data\[$chain\]}\] -to \[get_pins {$name/SCD}\]"
+    set path "-from \[get_ports {trk_data\[$chain\]}\] -to \[get_pins {$name/SCD}\]"
+    puts $exceptions "# Chain $chain input, unused while the scan enable is 0, bounded as a crossing"
+    puts $exceptions "set_max_delay -ignore_clock_latency [setting SCAN_CROSSING_BOUND] $path"
+    puts $exceptions "set_false_path -hold $path"
+    puts $exceptions "# No hold check on chain $chain input in functional use"
   }
   if {$kind eq "flop" && [dict exists $after_lockup $chain]} {
     set latch [dict get $after_lockup $chain]
-    puts $exceptions "# Chain $chain lockup latch"
-    puts $exceptions "set_false_path -from \[get_cells {$latch}\] -to \[get_pins {$name/SCD}\]"
+    set path "-from \[get_cells {$latch}\] -to \[get_pins {$name/SCD}\]"
+    puts $exceptions "# Chain $chain lockup latch, unused while the scan enable is 0, bounded as a crossing"
+    puts $exceptions "set_max_delay -ignore_clock_latency [setting SCAN_CROSSING_BOUND] $path"
+    puts $exceptions "set_false_path -hold $path"
+    puts $exceptions "# No hold check on chain $chain lockup latch in functional use"
     dict unset after_lockup $chain
   }
   if {$kind eq "lockup"} {
