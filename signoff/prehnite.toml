@@ -37,79 +37,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = ["*"]
 driver = "sg13g2_buf_4"
 
-# The pad ring's cells: the kit's IO library, with the flow platform's abstract that the layout
-# was made with
-[[macro]]
-name = "sg13g2_IOPadIn"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_IOPadOut30mA"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_IOPadVdd"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_IOPadVss"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Corner"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler10000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler4000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler2000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler1000"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler400"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
-[[macro]]
-name = "sg13g2_Filler200"
-lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+# The flow platform's views, the pad library's included, which the layout was made with. The
+# pad cells stay kit cells for simulation.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
 
 # Every output pad drives 10 pF on the board, past the output pads' own capacitance limits
 # (0.7 to 2.6 pF) though within their delay tables.
@@ -128,3 +60,51 @@ reason = "the scan chains, their output muxes and lockup latches are added by th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock tree to the next"
+
+# Crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rw_hold"]
+reason = "the formatter's hold request is asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "the chip select is sampled into core_clk to arm the SPI side after a reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_reg_file.ack_toggle", "u_core.u_spi_port.req_toggle", "u_core.u_track_fifo.enable_core", "u_core.u_track_fifo.overflow_toggle", "u_core.u_track_fifo.read_gray", "u_core.u_track_fifo.write_gray"]
+reason = "request and acknowledge toggles, the FIFO enable and overflow toggle, and Gray pointers, each changing one bit at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset reaches each domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so that only rst_n resets a register while the chains shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_track_fifo.entry"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.req_write", "u_core.u_spi_port.req_wdata", "u_core.u_spi_port.req_addr"]
+reason = "the SPI holding registers are read only after the request toggle has been synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_reg_file.rsp_data", "u_core.u_reg_file.rsp_refused"]
+reason = "the SPI answer is held until the SCLK side has synchronized the acknowledge toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reg_file.spi_armed", "u_core.u_clock_reset.u_core_reset.released"]
+reason = "they release the SCLK side's asynchronous reset only while spi_cs_n is high or before the first frame, when SCLK does not run"
