@@ -59,8 +59,13 @@ SIGNOFF_FULL := build/signoff/full
 signoff: gds
 	@mkdir -p build/signoff
 	-$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS); echo $$? > build/signoff/full.status
-	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note check_floorplan test_check_floorplan
+	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note check_final_floorplan \
+	  test_check_floorplan
 	@exit $$(cat build/signoff/full.status)
+
+# The floorplan and layer targets on the finished layout, scan chains stitched
+check_final_floorplan: finish
+	SCAN_STITCHED=1 $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --lefs $(LEF_FILES)
 
 # Timing and electrical checks only, for comparing layouts
 signoff_timing: finish

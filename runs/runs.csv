@@ -16,3 +16,5 @@ signoff_timing_first,08_signoff_timing.rst,final,4,,,,-7.154,,-0.928,,not run
 signoff_timing_fixed,08_signoff_timing.rst,final,4,44627,0.809,51.2,0.726,0.00,0.053,0,0
 route_retry_no_skew_bound,07_route.rst,final,4,44159,0.803,51.0,0.526,0.00,0.068,0,0
 gds_first_fill,09_gds.rst,gds,4,44627,0.809,51.2,,,,0,126
+signoff_full_first,11_signoff.rst,final,4,44159,0.805,51.1,0.913,0.00,0.068,0,see record
+route_frozen_rtl,11_signoff.rst,global route,4,,,,-0.160,-0.16,0.100,2,not run

@@ -8,25 +8,34 @@ rewrite records to the formatter. Per-track histograms stay in a log that the dr
 reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, ten SRAMs and a
 64-pad ring.
 
-<img src="runs/placed.png" width="360" alt="Placed design: eight banks mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
+<img src="runs/routed.png" width="360" alt="Routed chip: eight banks mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-The chip is **not signed off**. The design has been carried through placement; the state of
-each target is in the table below and the open sign-off items are in `signoff/pending`.
+The chip is **not signed off**. It has been carried to a routed, filled and sealed GDS, and the
+sign-off command has run on that GDS in both modes (`runs/11_signoff.rst`); each miss stands in
+`signoff/pending`. That layout was built from the RTL as it stood before the last two RTL changes
+of the freeze (`runs/10_rtl_freeze.rst`); the layout of the frozen RTL stops at global routing
+with one track of overflow at the west mouth of channel A, so `make signoff` does not yet reach a
+GDS from a clean checkout.
+
+The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
+ten SRAMs 1.339 mm2, so a square core of 2,030 um gives 52% utilization by the plan's definition,
+and the pad ring then makes a 2,816 um die. From now on an RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C | placed: setup WNS +0.218 ns, TNS 0, with scan flops, 5% OCV and 3% uncertainty | `runs/03_place_pin_registers.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.913 ns at slow, hold +0.068 ns at fast, both modes | `runs/08_signoff_timing.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks, reader and SPI, in simulation | `make bank_latency` |
-| Utilization | square core at 52% | 49.7% on a 2,048.6 um core (placed) | `runs/03_place_pin_registers.rst` |
-| Keep-out | 400 x 400 um, empty on all layers | empty at placement, 76.7 um below the bank array | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | checked at placement only | `make check_floorplan` |
-| Static IR drop | at most 3% per core rail | not yet run | |
-| Sign-off | SIGNOFF PASS | not reached | `make signoff` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing, tightest 0.871 ns (bank 7's SRAM read) | `make bank_latency`, `runs/check_bank_paths.rst` |
+| Utilization | square core at 52% | 51.1% on the 2,048.6 um core; 52% needs a 2,030 um core | `runs/10_rtl_freeze.rst` |
+| Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | no Metal1 to Metal4 wire over an SRAM; the pad pins stand on TopMetal2 | `runs/07_route.rst` |
+| Static IR drop | at most 3% per core rail | see the sign-off record | `runs/11_signoff.rst` |
+| Sign-off | SIGNOFF PASS | not reached | `runs/11_signoff.rst` |
 
 ## Use
 
@@ -37,7 +46,10 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the flow through placement
 with its checks and the equivalence proof of the synthesized netlist, and the early sign-off on
-the placed design. It takes about 20 minutes on 8 cores.
+the placed design. It takes about 15 minutes on 8 cores. `make signoff` rebuilds the chip to GDS, runs the
+whole sign-off into `build/signoff/full` and then the project's own checks (`checks/README.rst`):
+the four-state reset simulation, the scan shift through every chain, each bank's read path in
+flat timing, the floorplan note and the floorplan check, each with its test on a bad input.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), the
 four tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 and GNU
@@ -52,6 +64,7 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `constraints/` | SDC of the functional and shift modes, by clock and interface |
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+| `checks/` | The project's own checks of what sign-off does not judge |
 | `signoff/` | The sign-off configuration, the locked limits of the specification and the open items |
 | `runs/` | The run table, a record of each run that decided something, and pictures |
 
