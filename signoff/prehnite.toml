@@ -18,7 +18,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func/prehnite.sdc", "build/flow/scan/scan_exceptions.sdc"]
+sdc = ["constraints/func/prehnite.sdc"]
 
 [[mode]]
 name = "shift"

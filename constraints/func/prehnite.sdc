@@ -28,3 +28,11 @@ source constraints/func/track.sdc
 source constraints/func/spi.sdc
 source constraints/func/rewrite.sdc
 source constraints/func/crossings.sdc
+
+# Scan paths
+# The scan stage writes these exceptions once it has stitched the chains by location, since only
+# then are the chains' first flops and lockup latches known. Before that the design holds no
+# lockup latch and there is nothing to except.
+if {[llength [get_cells -quiet scan_lockup_*]] > 0} {
+  source build/flow/scan/scan_exceptions.sdc
+}
