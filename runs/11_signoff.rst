@@ -10,7 +10,7 @@ What passed
 -----------
 
 lock, size, structure, placement, antenna, parasitics, electrical, slack, equiv, corners,
-clocks and sdc. Slack is as in ``08_signoff_timing.rst``: every setup, hold, recovery and removal
+clocks, sdc and lvs. Slack is as in ``08_signoff_timing.rst``: every setup, hold, recovery and removal
 item of both modes at all three corners is positive.
 
 What failed, and why
@@ -39,8 +39,10 @@ routing        ``32 nets above Metal5: core_clk on TopMetal2 ...``: the shapes a
                own pins, on nets that carry no routing.
 =============  =================================================================================
 
-The DRC and LVS decks of this run are in the sign-off report's ``decks`` section; their result
-is taken from the run's log below when it ended.
+LVS passed, 24 of 24 items in 2,515 s, with the SRAMs and the pad cells as black boxes. The DRC
+decks had not finished when this record was written, after about 50 minutes, so the run's
+verdict on DRC is not recorded here. The density rules failed on the first fill
+(``09_gds.rst``), and the denser fill that followed has not been checked.
 
 The frozen RTL's route
 ----------------------
