@@ -34,7 +34,7 @@ report, a review or a failing test.
 | Utilization | square core at 52% | 51.1% on the 2,048.6 um core; 52% needs a 2,030 um core | `runs/10_rtl_freeze.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
 | Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | no Metal1 to Metal4 wire over an SRAM; the pad pins stand on TopMetal2 | `runs/07_route.rst` |
-| Static IR drop | at most 3% per core rail | see the sign-off record | `runs/11_signoff.rst` |
+| Static IR drop | at most 3% per core rail | no verdict yet: the whole run did not reach the power check | `runs/11_signoff.rst` |
 | Sign-off | SIGNOFF PASS | not reached | `runs/11_signoff.rst` |
 
 ## Use
