@@ -181,9 +181,17 @@ puts $exceptions "# The scan enable is 0 in functional use, so no scan data pin 
 puts $exceptions "# checks them all the same. Each chain's first flop takes its track data pad, timed on trk_clk,"
 puts $exceptions "# and each lockup latch hands a bit from one clock's tree to the next, so both read as crossings."
 puts $exceptions "# The shift mode times every one of these paths on its single clock."
+set clock_of_flop {}
+set handle [open $flop_file]
+foreach line [split [read $handle] "\n"] {
+  if {[lindex $line 0] eq "flop"} {
+    dict set clock_of_flop [lindex $line 1] [lindex $line 4]
+  }
+}
+close $handle
 set first {}
 set after_lockup {}
-set previous_kind {}
+set previous_flop {}
 foreach line $plan {
   set fields [regexp -all -inline {\S+} $line]
   if {![llength $fields]} {
@@ -206,6 +214,25 @@ foreach line $plan {
     puts $exceptions "set_false_path -hold $path"
     puts $exceptions "# No hold check on chain $chain lockup latch in functional use"
     dict unset after_lockup $chain
+  }
+  # A falling-edge flop hands its bit to another clock's tree without a lockup latch, since
+  # shift gives it half a period. In functional use that link crosses clocks all the same.
+  if {$kind eq "flop" && [dict exists $previous_flop $chain]} {
+    set source [dict get $previous_flop $chain]
+    set from_clock [dict get $clock_of_flop [regsub -all {\\} $source {}]]
+    set to_clock [dict get $clock_of_flop [regsub -all {\\} $name {}]]
+    if {$from_clock ne $to_clock} {
+      set path "-from \[get_cells {$source}\] -to \[get_pins {$name/SCD}\]"
+      puts $exceptions "# Chain $chain from $from_clock to $to_clock, unused while the scan enable is 0, bounded as a crossing"
+      puts $exceptions "set_max_delay -ignore_clock_latency [setting SCAN_CROSSING_BOUND] $path"
+      puts $exceptions "set_false_path -hold $path"
+      puts $exceptions "# No hold check from $from_clock to $to_clock on chain $chain in functional use"
+    }
+  }
+  if {$kind eq "flop"} {
+    dict set previous_flop $chain $name
+  } else {
+    dict unset previous_flop $chain
   }
   if {$kind eq "lockup"} {
     dict set after_lockup $chain $name

@@ -53,11 +53,13 @@ SUPPLY_SOUTH := 3 3 3 4
 
 # Macros
 # Bank columns stand off the west and east core edges, channels run between facing bank rows,
-# and the two middle rows stand back to back.
+# and the two middle rows stand back to back. With a halo of 4 um the pin registers, ties and hold
+# buffers packed the routing cells at the banks' inner corners, which overflowed there by one or
+# two tracks. A halo of 8 um keeps the whole routing cell beside each SRAM edge free for wires.
 MACRO_EDGE := 30
 CHANNEL_HEIGHT := 150
 ROW_GAP := 30
-MACRO_HALO := 4
+MACRO_HALO := 8
 KEEPOUT_SIDE := 400
 BANK_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 DELAY_MACRO := RM_IHPSG13_2P_512x16_c2_bm_bist
