@@ -56,7 +56,7 @@ io: macros
 # Power grid
 PDN := $(FLOW)/pdn/pdn.odb
 pdn: io
-	@$(STAGE) pdn --dir $(FLOW)/pdn --inputs $(FLOW)/io/stamp flow/pdn.tcl $(LAYOUT_SCRIPTS) \
+	@$(STAGE) pdn --dir $(FLOW)/pdn --inputs $(FLOW)/io/stamp flow/pdn.tcl flow/pad_links.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(PDN) -- STAGE_DIR=$(FLOW)/pdn $(PNR_CMD) flow/pdn.tcl
 
 # Placement

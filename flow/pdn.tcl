@@ -7,9 +7,9 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2} -connect_to_pads
+define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths [setting RING_WIDTH] \
-  -spacings [setting RING_SPACING] -core_offsets [setting RING_SPACING] -connect_to_pads
+  -spacings [setting RING_SPACING] -core_offsets [setting RING_SPACING]
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width [setting STRAP_WIDTH] -pitch [setting STRAP_PITCH] \
   -offset [expr {[setting STRAP_PITCH] / 4.0}] -extend_to_core_ring
@@ -38,5 +38,7 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 # The keep-out's routing obstructions stop every strap and rail at its edge
 pdngen
+
+source flow/pad_links.tcl
 
 save_stage pdn

@@ -72,6 +72,8 @@ STRAP_WIDTH := 6
 STRAP_PITCH := 100
 MACRO_STRAP_WIDTH := 3
 MACRO_STRAP_PITCH := 40
+PAD_LINK_WIDTH := 20
+PAD_LINK_CLEARANCE := 3
 
 # Placement
 # Pin registers stand in the first rows in front of their SRAM pin, sliding along the row at most

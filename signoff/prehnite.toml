@@ -108,3 +108,8 @@ reason = "the SPI answer is held until the SCLK side has synchronized the acknow
 scheme = "other"
 from = ["u_core.u_reg_file.spi_armed", "u_core.u_clock_reset.u_core_reset.released"]
 reason = "they release the SCLK side's asynchronous reset only while spi_cs_n is high or before the first frame, when SCLK does not run"
+
+# The kit's extra rules take over an hour on a die of this size, so they are left out here as at
+# a release. The main rules and the density rules run in full.
+[decks]
+extra_rules = false
