@@ -78,6 +78,20 @@ from = ["u_core.u_reg_file.ack_toggle", "u_core.u_spi_port.req_toggle", "u_core.
 reason = "request and acknowledge toggles, the FIFO enable and overflow toggle, and Gray pointers, each changing one bit at a time"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_rewrite_port.*"]
+modes = ["func"]
+reason = "the rewrite registers take rst_n directly, because their divided clock is held in reset and first rises two core cycles after the core reset's release"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_port.*"]
+modes = ["func"]
+reason = "the SCLK side has no reset synchronizer, because SCLK runs only within a frame, so rst_n and the chip select hold and release it while SCLK stands still"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
