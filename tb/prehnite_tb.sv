@@ -318,6 +318,11 @@ module prehnite_tb;
     spi_transfer(8'h03, address, 32'h0, edges, 25.0, status, data);
   endtask
 
+  task automatic wait_spi_idle();
+    while (spi_busy)
+      #10;
+  endtask
+
   // Read that must be accepted
   task automatic read_register(input bit [15:0] address, output logic [31:0] data);
     logic [7:0] status;
@@ -344,6 +349,14 @@ module prehnite_tb;
   // Bank word of row r, word w in buffer b
   function automatic int bank_word(input int buffer, input int row, input int word);
     return (buffer << 8) | ((row >> 3) << 5) | word;
+  endfunction
+
+  // Word w of a row, with body byte 8w + k in bits [8k+7:8k]
+  function automatic bit [63:0] row_word(input word_t body, input int word);
+    bit [63:0] value;
+    for (int k = 0; k < 8; k++)
+      value[8 * k +: 8] = body[8 * word + k];
+    return value;
   endfunction
 
   task automatic bank_write(input int bank, input int word, input bit [63:0] data);
@@ -446,11 +459,16 @@ module prehnite_tb;
       expected_log[i] = 0;
   endtask
 
-  task automatic pulse_reset(input real low_time = 100.0);
+  // rw_valid and rw_overflow must be low 1 ns into a reset
+  task automatic enter_reset();
     assert_reset();
     #1;
     if (rw_valid !== 1'b0 || rw_overflow !== 1'b0)
       fail("rw_valid or rw_overflow not low in reset");
+  endtask
+
+  task automatic pulse_reset(input real low_time = 100.0);
+    enter_reset();
     wait_ns(low_time - 1.0);
     release_reset();
   endtask
@@ -562,6 +580,13 @@ module prehnite_tb;
     return body;
   endfunction
 
+  // A codeword that must land with count corrected bytes, counted in the expected log
+  task automatic push_landing(input int track, input int set_number, input int row,
+                              input word_t body, input int count = 0);
+    push_codeword(track, set_number, row, add_errors(body, count));
+    expected_log[16 * track + count]++;
+  endtask
+
   // Expected audit of a generated set: rows that did not land read as zero
   typedef struct {
     int corrected;
@@ -597,10 +622,23 @@ module prehnite_tb;
     end
   endfunction
 
+  function automatic bit [31:0] expected_c2_columns(input audit_t audit);
+    return {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)};
+  endfunction
+
   //--------------------------------------------------------------------------
   // Record checks
   //--------------------------------------------------------------------------
   bit [31:0] no_records [$];
+
+  function automatic bit [31:0] weak_record(input int track, input int set_number, input int row,
+                                            input int count);
+    return {4'h1, 4'(track), 8'(set_number), 8'(row), 8'(count)};
+  endfunction
+
+  function automatic bit [31:0] missing_record(input int set_number, input int row);
+    return {8'h40, 8'(set_number), 8'(row), 8'h00};
+  endfunction
 
   task automatic compare_records(input bit [31:0] expected [$], input string what);
     bit [31:0] seen_of_type [$];
@@ -678,6 +716,35 @@ module prehnite_tb;
     irq_service_running = 0;
   endtask
 
+  task automatic start_irq_service();
+    audits_seen.delete();
+    irq_rise_times.delete();
+    irq_service_stop = 0;
+    fork
+      irq_service();
+    join_none
+  endtask
+
+  // Audits and records still in flight, then the service stops
+  task automatic finish_irq_service(input int audits, input real audit_timeout, input int records,
+                                    input real record_timeout);
+    real limit;
+    limit = $realtime + audit_timeout;
+    while (audits_seen.size() < audits && $realtime < limit)
+      core_cycles(64);
+    wait_records(records, record_timeout);
+    irq_service_stop = 1;
+    while (irq_service_running)
+      core_cycles(4);
+  endtask
+
+  task automatic wait_irq(input real timeout);
+    real limit;
+    limit = $realtime + timeout;
+    while (spi_irq !== 1'b1 && $realtime < limit)
+      core_cycles(64);
+  endtask
+
   function automatic bit file_exists(input string path);
     int fd;
     fd = $fopen(path, "r");
@@ -719,7 +786,6 @@ module prehnite_tb;
     logic [31:0] data;
     int stream_drops;
     int set_drops;
-    real limit;
     real last_byte;
     longint landed;
     int audit_max;
@@ -733,15 +799,10 @@ module prehnite_tb;
              case_meta[1], case_meta[2]);
 
     records_seen.delete();
-    audits_seen.delete();
-    irq_rise_times.delete();
     foreach (set_last_byte_time[i])
       set_last_byte_time[i] = 0.0;
     spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
-    irq_service_stop = 0;
-    fork
-      irq_service();
-    join_none
+    start_irq_service();
 
     track_bytes = 0;
     track_measure = 1;
@@ -751,14 +812,7 @@ module prehnite_tb;
     track_drain();
     track_measure = 0;
 
-    // Audits and records still in flight
-    limit = $realtime + 200000.0;
-    while (audits_seen.size() < case_meta[2] && $realtime < limit)
-      core_cycles(64);
-    wait_records(case_meta[1], 50000.0);
-    irq_service_stop = 1;
-    while (irq_service_running)
-      core_cycles(4);
+    finish_irq_service(case_meta[2], 200000.0, case_meta[1], 50000.0);
     if (audits_seen.size() != case_meta[2])
       fail($sformatf("%s: %0d audits seen, expected %0d", name, audits_seen.size(), case_meta[2]));
 
@@ -859,51 +913,36 @@ module prehnite_tb;
     int set_drops;
     int count;
     int set_a;
-    real limit;
 
     set_a = 8'h40 + seed;
     spi_write(REG_IDLE_TIMEOUT, 32'd3000);
     spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
     records_seen.delete();
-    audits_seen.delete();
-    irq_rise_times.delete();
-    irq_service_stop = 0;
-    fork
-      irq_service();
-    join_none
+    start_irq_service();
 
     // Set A complete, with 0 to 5 errors in its rows
     build_set();
     for (int r = 0; r < 64; r++) begin
       count = r % 6;
       row_track[r] = r % 16;
-      push_codeword(r % 16, set_a, r, add_errors(set_row(r), count));
-      expected_log[16 * (r % 16) + count]++;
+      push_landing(r % 16, set_a, r, set_row(r), count);
       if (count >= 4)
-        expected.push_back({4'h1, 4'(r % 16), 8'(set_a), 8'(r), 8'(count)});
+        expected.push_back(weak_record(r % 16, set_a, r, count));
     end
 
     // Set A + 1 opens, A + 2 finds buffer 0 still in its audit, and A + 1 closes on idle
     build_set();
-    push_codeword(0, set_a + 1, 0, set_row(0));
-    expected_log[0]++;
+    push_landing(0, set_a + 1, 0, set_row(0));
     push_codeword(1, set_a + 2, 0, random_codeword());
     landed = 64'h1;
     for (int r = 1; r < 59; r++) begin
-      push_codeword(r % 16, set_a + 1, r, set_row(r));
-      expected_log[16 * (r % 16)]++;
+      push_landing(r % 16, set_a + 1, r, set_row(r));
       landed[r] = 1;
     end
     track_drain();
 
-    limit = $realtime + 100000.0;
-    while (audits_seen.size() < 2 && $realtime < limit)
-      core_cycles(64);
     predict_audit(set_a + 1, landed, row_track, audit);
-    wait_records(expected.size() + audit.column_records.size() + 5, 20000.0);
-    irq_service_stop = 1;
-    while (irq_service_running)
-      core_cycles(4);
+    finish_irq_service(2, 100000.0, expected.size() + audit.column_records.size() + 5, 20000.0);
 
     if (audits_seen.size() != 2) begin
       fail($sformatf("%0d audits after set closing, expected 2", audits_seen.size()));
@@ -912,12 +951,12 @@ module prehnite_tb;
       expect_equal("C2_COLUMNS of the complete set", audits_seen[0].c2_columns, 32'h0);
       expect_equal("LAST_SET of the set closed on idle", audits_seen[1].last_set, {17'd59, 8'(set_a + 1)});
       expect_equal("C2_COLUMNS of the set closed on idle", audits_seen[1].c2_columns,
-                   {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)});
+                   expected_c2_columns(audit));
     end
     foreach (audit.column_records[i])
       expected.push_back(audit.column_records[i]);
     for (int r = 59; r < 64; r++)
-      expected.push_back({8'h40, 8'(set_a + 1), 8'(r), 8'h00});
+      expected.push_back(missing_record(set_a + 1, r));
 
     read_drops(stream_drops, set_drops);
     expect_equal("DROPS.stream after set closing", stream_drops, 0);
@@ -935,49 +974,35 @@ module prehnite_tb;
 
     // A reset discards the open set, and the next codeword of an older set is taken
     records_seen.delete();
-    for (int r = 0; r < 3; r++) begin
-      push_codeword(2, set_a + 3, r, random_codeword());
-      expected_log[16 * 2]++;
-    end
+    for (int r = 0; r < 3; r++)
+      push_landing(2, set_a + 3, r, random_codeword());
     track_drain();
     core_cycles(400);
     spi_write(REG_CONTROL, 32'h3);
     spi_write(REG_CONTROL, 32'h1);
     build_set();
     wait_ns(TRACK_START_MARGIN_NS);
-    push_codeword(3, set_a + 1, 10, set_row(10));
-    expected_log[16 * 3]++;
+    push_landing(3, set_a + 1, 10, set_row(10));
     track_drain();
     landed = '0;
     landed[10] = 1;
     row_track[10] = 3;
     predict_audit(set_a + 1, landed, row_track, audit);
 
-    audits_seen.delete();
-    irq_rise_times.delete();
-    irq_service_stop = 0;
-    fork
-      irq_service();
-    join_none
-    limit = $realtime + 60000.0;
-    while (audits_seen.size() < 1 && $realtime < limit)
-      core_cycles(64);
-    wait_records(63 + audit.column_records.size(), 20000.0);
-    irq_service_stop = 1;
-    while (irq_service_running)
-      core_cycles(4);
+    start_irq_service();
+    finish_irq_service(1, 60000.0, 63 + audit.column_records.size(), 20000.0);
     if (audits_seen.size() != 1) begin
       fail($sformatf("%0d audits after the reset mid-set, expected 1", audits_seen.size()));
     end else begin
       expect_equal("LAST_SET after the reset mid-set", audits_seen[0].last_set, {17'd1, 8'(set_a + 1)});
       expect_equal("C2_COLUMNS after the reset mid-set", audits_seen[0].c2_columns,
-                   {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)});
+                   expected_c2_columns(audit));
     end
     foreach (audit.column_records[i])
       expected.push_back(audit.column_records[i]);
     for (int r = 0; r < 64; r++)
       if (r != 10)
-        expected.push_back({8'h40, 8'(set_a + 1), 8'(r), 8'h00});
+        expected.push_back(missing_record(set_a + 1, r));
     compare_records(expected, "set closing after a reset");
 
     read_drops(stream_drops, set_drops);
@@ -993,7 +1018,6 @@ module prehnite_tb;
     bit [63:0] landed;
     bit [31:0] expected [$];
     int set_number;
-    real limit;
 
     set_number = 8'h90 + seed;
     spi_write(REG_IDLE_TIMEOUT, 32'd3000);
@@ -1004,8 +1028,7 @@ module prehnite_tb;
     for (int r = 0; r < 64; r++) begin
       row_track[r] = (r + 3) % 16;
       if (r % 8 < 3) begin
-        push_codeword(row_track[r], set_number, r, set_row(r));
-        expected_log[16 * row_track[r]]++;
+        push_landing(row_track[r], set_number, r, set_row(r));
         landed[r] = 1;
       end
     end
@@ -1014,15 +1037,12 @@ module prehnite_tb;
     expected = audit.column_records;
     for (int r = 0; r < 64; r++)
       if (!landed[r])
-        expected.push_back({8'h40, 8'(set_number), 8'(r), 8'h00});
+        expected.push_back(missing_record(set_number, r));
 
-    limit = $realtime + 200000.0;
-    while (spi_irq !== 1'b1 && $realtime < limit)
-      core_cycles(64);
+    wait_irq(200000.0);
     wait_records(expected.size(), 50000.0);
     check_register(REG_LAST_SET, {17'd24, 8'(set_number)}, "after a dropout of 40 rows");
-    check_register(REG_C2_COLUMNS, {16'(audit.roots), 8'(audit.not_cleared), 8'(audit.corrected)},
-                   "after a dropout of 40 rows");
+    check_register(REG_C2_COLUMNS, expected_c2_columns(audit), "after a dropout of 40 rows");
     compare_records(expected, "dropout of 40 rows");
     if (rw_overflow !== 1'b0)
       fail("rw_overflow set by the records of a dropout");
@@ -1061,8 +1081,7 @@ module prehnite_tb;
           rows_checked++;
           for (int w = 0; w < 30; w++)
             if (w == 0 || decoded.root_map[8 * w +: 8] != 0) begin
-              for (int k = 0; k < 8; k++)
-                value[8 * k +: 8] = body[8 * w + k];
+              value = row_word(body, w);
               bank_read(header[2] % 8, bank_word(header[1] % 2, header[2], w), data);
               words_checked++;
               if (data !== value)
@@ -1174,6 +1193,12 @@ module prehnite_tb;
     spi_write(REG_IDLE_TIMEOUT, 32'h10000);
   endtask
 
+  task automatic check_irq_pin(input bit level, input string message);
+    core_cycles(8);
+    if (spi_irq !== level)
+      fail(message);
+  endtask
+
   // Drop counter, interrupt pin and write-one-to-clear
   task automatic test_interrupt();
     logic [31:0] data;
@@ -1191,17 +1216,11 @@ module prehnite_tb;
     if (data[IRQ_CODEWORD_DROPPED] !== 1'b1)
       fail("IRQ_STATUS.codeword_dropped not set by a bad header");
     spi_write(REG_IRQ_ENABLE, 32'h0);
-    core_cycles(8);
-    if (spi_irq !== 1'b0)
-      fail("spi_irq high with its bit disabled");
+    check_irq_pin(0, "spi_irq high with its bit disabled");
     spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CODEWORD_DROPPED);
-    core_cycles(8);
-    if (spi_irq !== 1'b1)
-      fail("spi_irq low after enabling a set bit again");
+    check_irq_pin(1, "spi_irq low after enabling a set bit again");
     spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_CODEWORD_DROPPED);
-    core_cycles(8);
-    if (spi_irq !== 1'b0)
-      fail("spi_irq high after the bit was cleared");
+    check_irq_pin(0, "spi_irq high after the bit was cleared");
     read_drops(stream_drops, set_drops);
     expect_equal("DROPS.stream after a bad header", stream_drops, 1);
     read_drops(stream_drops, set_drops);
@@ -1251,11 +1270,49 @@ module prehnite_tb;
     spi_write(bank_address(bank, word, 1), value[63:32]);
   endtask
 
+  // Bank words written over SPI beside the stream
+  typedef struct {
+    int bank;
+    int word;
+    bit [63:0] value;
+  } spi_word_t;
+
+  // A set streamed beside SPI must be audited clean, and every word that SPI wrote must read back
+  task automatic finish_set_beside_spi(input int set_number, input spi_word_t written [$],
+                                       input string what);
+    logic [63:0] data;
+    wait_irq(60000.0);
+    check_register(REG_LAST_SET, {17'd64, 8'(set_number)}, {"after ", what});
+    check_register(REG_C2_COLUMNS, 32'h0, {"after ", what});
+    spi_write(REG_IRQ_STATUS, 32'h1);
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    foreach (written[i]) begin
+      bank_read(written[i].bank, written[i].word, data);
+      if (data !== written[i].value)
+        fail($sformatf("bank %0d word 0x%03x read 0x%016x after %s, written 0x%016x",
+                       written[i].bank, written[i].word, data, what, written[i].value));
+    end
+  endtask
+
+  // Byte order of every fifth row of the generated set, from first_row on
+  task automatic check_stored_rows(input int buffer, input int first_row, input int word_step,
+                                   input string what);
+    logic [63:0] data;
+    bit [63:0] value;
+    int word;
+    for (int r = first_row; r < 64; r += 5) begin
+      word = (r * word_step) % 30;
+      bank_read(r % 8, bank_word(buffer, r, word), data);
+      value = row_word(set_row(r), word);
+      if (data !== value)
+        fail($sformatf("row %0d word %0d %s is 0x%016x, expected 0x%016x", r, word, what, data,
+                       value));
+    end
+  endtask
+
   // R10: SPI bank words in the free buffer while a set streams into the other one
   task automatic test_bank_traffic();
-    bit [63:0] spi_words [$];
-    int spi_banks [$];
-    int spi_addresses [$];
+    spi_word_t spi_words [$];
     bit [63:0] value;
     logic [63:0] data;
     logic [31:0] half_data;
@@ -1292,8 +1349,7 @@ module prehnite_tb;
     for (int r = 0; r < 64; r++) begin
       row_track[r] = (r + 5) % 16;
       errors_of_row = r == 0 ? 4 : r % 4;
-      push_codeword(row_track[r], set_number, r, add_errors(set_row(r), errors_of_row));
-      expected_log[16 * row_track[r] + errors_of_row]++;
+      push_landing(row_track[r], set_number, r, set_row(r), errors_of_row);
     end
     limit = $realtime + 20000.0;
     while (record_start_times.size() == 0 && $realtime < limit)
@@ -1317,9 +1373,7 @@ module prehnite_tb;
       address = (spi_words.size() * 37 + seed) % 256;
       value = {random_word(), random_word()};
       aimed_write(writer_aim(first_byte, row, step), bank, address, value);
-      spi_words.push_back(value);
-      spi_banks.push_back(bank);
-      spi_addresses.push_back(address);
+      spi_words.push_back('{bank, address, value});
       bank_read(bank, address, data);
       if (data !== value)
         fail($sformatf("bank %0d word 0x%03x read 0x%016x during streaming, written 0x%016x",
@@ -1327,21 +1381,7 @@ module prehnite_tb;
       step++;
     end
     track_drain();
-
-    limit = $realtime + 60000.0;
-    while (spi_irq !== 1'b1 && $realtime < limit)
-      core_cycles(64);
-    check_register(REG_LAST_SET, {17'd64, 8'(set_number)}, "after the set streamed beside SPI");
-    check_register(REG_C2_COLUMNS, 32'h0, "after the set streamed beside SPI");
-    spi_write(REG_IRQ_STATUS, 32'h1);
-    spi_write(REG_IRQ_ENABLE, 32'h0);
-
-    foreach (spi_words[i]) begin
-      bank_read(spi_banks[i], spi_addresses[i], data);
-      if (data !== spi_words[i])
-        fail($sformatf("bank %0d word 0x%03x read 0x%016x after streaming, written 0x%016x",
-                       spi_banks[i], spi_addresses[i], data, spi_words[i]));
-    end
+    finish_set_beside_spi(set_number, spi_words, "the set streamed beside SPI");
     $display("%0d SPI bank words written and read back beside the stream", spi_words.size());
 
     for (int r = 0; r < 8; r++) begin
@@ -1350,35 +1390,21 @@ module prehnite_tb;
         fail($sformatf("word 30 of row %0d changed by the stream", r));
     end
 
-    // Byte order of stored rows
-    for (int r = 0; r < 64; r += 5) begin
-      word = (r * 7) % 30;
-      bank_read(r % 8, bank_word(1, r, word), data);
-      for (int k = 0; k < 8; k++)
-        value[8 * k +: 8] = set_rows[r][8 * word + k];
-      if (data !== value)
-        fail($sformatf("row %0d word %0d in its bank is 0x%016x, expected 0x%016x", r, word,
-                       data, value));
-    end
-
+    check_stored_rows(1, 0, 7, "in its bank");
     for (int track = 0; track < 16; track++)
       check_log_bins(track, 0, 7, "after bank traffic");
-    compare_records('{{4'h1, 4'(row_track[0]), 8'(set_number), 8'h00, 8'h04}}, "bank traffic");
+    compare_records('{weak_record(row_track[0], set_number, 0, 4)}, "bank traffic");
 
     // The same rows as the next set into buffer 0, while SPI reads the set in buffer 1 and
     // writes its words 31, on the bank that the writer is filling
     set_number = 8'h12;
     spi_words.delete();
-    spi_banks.delete();
-    spi_addresses.delete();
     records_seen.delete();
     spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
     @(posedge trk_clk_drive);
     first_byte = $realtime + trk_period;
-    for (int r = 0; r < 64; r++) begin
-      push_codeword(row_track[r], set_number, r, set_row(r));
-      expected_log[16 * row_track[r]]++;
-    end
+    for (int r = 0; r < 64; r++)
+      push_landing(row_track[r], set_number, r, set_row(r));
 
     // Reads and writes step their aims apart, so that each sweeps all eight cycles
     row = -1;
@@ -1393,9 +1419,7 @@ module prehnite_tb;
         address = bank_word(1, row, 31);
         value = {random_word(), random_word()};
         aimed_write(writer_aim(first_byte, row, step), bank, address, value);
-        spi_words.push_back(value);
-        spi_banks.push_back(bank);
-        spi_addresses.push_back(address);
+        spi_words.push_back('{bank, address, value});
       end else begin
         step = reads_aimed;
         row = next_aimed_row(first_byte, row, step, READ_LEAD);
@@ -1405,38 +1429,15 @@ module prehnite_tb;
         aimed_read(writer_aim(first_byte, row, step), row % 8, bank_word(1, row, word), i % 2,
                    half_data);
         reads_aimed++;
-        for (int k = 0; k < 4; k++)
-          value[8 * k +: 8] = set_rows[row][8 * word + 4 * (i % 2) + k];
-        if (half_data !== value[31:0])
+        value = row_word(set_row(row), word);
+        if (half_data !== value[32 * (i % 2) +: 32])
           fail($sformatf("row %0d word %0d half %0d of the audited set read 0x%08x beside the writer, expected 0x%08x",
-                         row, word, i % 2, half_data, value[31:0]));
+                         row, word, i % 2, half_data, value[32 * (i % 2) +: 32]));
       end
     end
     track_drain();
-
-    limit = $realtime + 60000.0;
-    while (spi_irq !== 1'b1 && $realtime < limit)
-      core_cycles(64);
-    check_register(REG_LAST_SET, {17'd64, 8'(set_number)}, "after the second set streamed beside SPI");
-    check_register(REG_C2_COLUMNS, 32'h0, "after the second set streamed beside SPI");
-    spi_write(REG_IRQ_STATUS, 32'h1);
-    spi_write(REG_IRQ_ENABLE, 32'h0);
-
-    foreach (spi_words[i]) begin
-      bank_read(spi_banks[i], spi_addresses[i], data);
-      if (data !== spi_words[i])
-        fail($sformatf("bank %0d word 0x%03x read 0x%016x after the second set, written 0x%016x",
-                       spi_banks[i], spi_addresses[i], data, spi_words[i]));
-    end
-    for (int r = 2; r < 64; r += 5) begin
-      word = (r * 11) % 30;
-      bank_read(r % 8, bank_word(0, r, word), data);
-      for (int k = 0; k < 8; k++)
-        value[8 * k +: 8] = set_rows[r][8 * word + k];
-      if (data !== value)
-        fail($sformatf("row %0d word %0d of the second set is 0x%016x, expected 0x%016x", r, word,
-                       data, value));
-    end
+    finish_set_beside_spi(set_number, spi_words, "the second set streamed beside SPI");
+    check_stored_rows(0, 2, 11, "of the second set");
     $display("%0d half words read and %0d words written on the bank the writer was filling",
              reads_aimed, spi_words.size());
 
@@ -1466,9 +1467,8 @@ module prehnite_tb;
     for (int r = 0; r < 6; r++) begin
       count = 1 + r % 5;
       track = (r * 3) % 16;
-      push_codeword(track, set_number, r, add_errors(random_codeword(), count));
-      expected_log[16 * track + count]++;
-      expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+      push_landing(track, set_number, r, random_codeword(), count);
+      expected.push_back(weak_record(track, set_number, r, count));
     end
     track_drain();
     wait_records(6, 5000.0);
@@ -1485,10 +1485,9 @@ module prehnite_tb;
     for (int r = 6; r < 26; r++) begin
       count = 1 + r % 5;
       track = (r * 7) % 16;
-      push_codeword(track, set_number, r, add_errors(random_codeword(), count));
-      expected_log[16 * track + count]++;
+      push_landing(track, set_number, r, random_codeword(), count);
       if (r < 22)
-        expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+        expected.push_back(weak_record(track, set_number, r, count));
     end
     track_drain();
     core_cycles(600);
@@ -1520,9 +1519,7 @@ module prehnite_tb;
     if (rw_overflow !== 1'b1)
       fail("rw_overflow fell before OVERFLOW was written");
     spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_RECORD_DROPPED);
-    core_cycles(8);
-    if (spi_irq !== 1'b0)
-      fail("spi_irq high after record_dropped was cleared");
+    check_irq_pin(0, "spi_irq high after record_dropped was cleared");
     spi_write(REG_OVERFLOW, 32'h0);
     core_cycles(16);
     if (rw_overflow !== 1'b0)
@@ -1537,9 +1534,8 @@ module prehnite_tb;
         for (int r = 26; r < 34; r++) begin
           count = 1 + r % 5;
           track = r % 16;
-          push_codeword(track, set_number, r, add_errors(random_codeword(), count));
-          expected_log[16 * track + count]++;
-          expected.push_back({4'h1, 4'(track), 8'(set_number), 8'(r), 8'(count)});
+          push_landing(track, set_number, r, random_codeword(), count);
+          expected.push_back(weak_record(track, set_number, r, count));
         end
         track_drain();
       end
@@ -1607,11 +1603,8 @@ module prehnite_tb;
     wait_until(t0 + real'(1 + byte_index) * trk_period + core_period * real'(i) / real'(n));
 
     records_seen.delete();
-    assert_reset();
     track_queue.delete();
-    #1;
-    if (rw_valid !== 1'b0 || rw_overflow !== 1'b0)
-      fail("rw_valid or rw_overflow not low in reset");
+    enter_reset();
     if (i == 0) begin
       spi_read(REG_ID, status, data);
       expect_equal("status read in reset", status, 8'hFF);
@@ -1645,8 +1638,7 @@ module prehnite_tb;
     push_codeword(track, 8'h50, 5, random_codeword());
     track_drain();
     core_cycles(400);
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
 
     expected_log[16 * track] = 1;
     check_log_bins(track, 0, 0, "after rst_n");
@@ -1658,7 +1650,7 @@ module prehnite_tb;
     if (bin4 > 1 || (must_land && bin4 != 1))
       fail($sformatf("first codeword %0.1f ns after the log clear: bin 4 is %0d", sof - clear_end, bin4));
     if (bin4 == 1)
-      compare_records('{{4'h1, 4'(track), 8'h50, 8'h04, 8'h04}}, "first record after rst_n");
+      compare_records('{weak_record(track, 8'h50, 4, 4)}, "first record after rst_n");
     else
       compare_records(no_records, "records after rst_n");
   endtask
@@ -1765,8 +1757,7 @@ module prehnite_tb;
       push_codeword(track, 8'h62, 4 * soft_reset + r, random_codeword());
     expected_log[16 * track] += 2;
     track_drain();
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
     core_cycles(LANDING_LATENCY_MAX);
 
     check_log_bins(track, 0, 6, soft_reset ? "after codewords sent in soft reset" :
@@ -1806,8 +1797,7 @@ module prehnite_tb;
     join_none
     wait_until(last_edge + offset);
     pulse_reset(100.0);
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
     wait_until(reset_release_time + 1000.0);
     check_register(REG_WEAK, 32'h4, $sformatf("after rst_n %0.1f ns from the last edge of a write", offset));
   endtask
@@ -1827,8 +1817,7 @@ module prehnite_tb;
     join_none
     wait_ns(25.0 + sclk_period * real'(1 + 2 * k) - 10.0);
     release_reset();
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
     fork
       start_rw_checking();
     join_none
@@ -1852,8 +1841,7 @@ module prehnite_tb;
     #100;
     release_reset();
     track_queue.delete();
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
     fork
       first_frame_after_reset();
       start_rw_checking();
@@ -1862,12 +1850,11 @@ module prehnite_tb;
     push_codeword(7, 8'h70, 1, add_errors(random_codeword(), 5));
     track_drain();
     core_cycles(400);
-    while (spi_busy)
-      #10;
+    wait_spi_idle();
     check_reset_values();
     check_register(log_address(7, 5), 32'h1, "after all resets together");
     wait_records(1, 2000.0);
-    compare_records('{{8'h17, 8'h70, 8'h01, 8'h05}}, "first record after all resets");
+    compare_records('{weak_record(7, 8'h70, 1, 5)}, "first record after all resets");
   endtask
 
   task automatic test_resets();
