@@ -131,4 +131,28 @@ connect_by_abutment
 remove_io_rows
 place_io_terminals */pad
 
+# Signal ports on Metal5
+# The terminals land on the pad pin's top layer, TopMetal2, which is kept for the grid and ring.
+# The pad pin has the same shape on every layer from Metal2 up, so each signal port takes its
+# Metal5 shape instead.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $metal5 {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 save_stage io
