@@ -303,8 +303,13 @@ Power
 Standard cells take their rails on Metal1. The core grid runs TopMetal1 vertically and TopMetal2
 horizontally, with via stacks down to the rails. Over the SRAMs, Metal5 straps cross the macros'
 Metal4 supply pins (VDD, VDDARRAY and VSS) and join TopMetal1. The core ring lies on TopMetal1 and
-TopMetal2 between the core and the pads, and every core supply pad feeds it. Straps stop at the
-keep-out. Static IR drop must stay within 3% of the supply on each core rail, fed from the pads.
+TopMetal2 between the core and the pads, VDD outside and VSS inside, and every core supply pad
+feeds it through a 20 um link. A VDD pad's link runs on TopMetal2 from the pad's own TopMetal2
+pin into the VDD ring. A VSS pad's link leaves the pad's TopMetal1 rail and crosses the VDD ring
+on the other top layer (TopMetal1 under the north and south rings, TopMetal2 over the east and
+west ones). Straps stop at the keep-out. Static IR drop must stay within 3% of the supply on
+each core rail, fed from the pads, so each supply net has its pins on the bond edges of its own
+pads and nowhere else.
 
 Budgets
 -------
