@@ -67,7 +67,7 @@ corners by the spine, or the 2,030 um core of the freeze with the array placed a
 ========================  ==============  ==============
 Figure                    09_gds layout   Frozen RTL
 ========================  ==============  ==============
-Setup, slow (ns)          +0.913          -0.160 after the tree, on estimates
+Setup, slow (ns)          +0.913          +0.183 after the tree, on estimates (shift: -0.159)
 Hold, fast (ns)           +0.068          +0.100 after the tree, on estimates
 Global route overflow     0               2 tracks
 Standard cells            44,159          not finished

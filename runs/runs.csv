@@ -17,4 +17,9 @@ signoff_timing_fixed,08_signoff_timing.rst,final,4,44627,0.809,51.2,0.726,0.00,0
 route_retry_no_skew_bound,07_route.rst,final,4,44159,0.803,51.0,0.526,0.00,0.068,0,0
 gds_first_fill,09_gds.rst,gds,4,44627,0.809,51.2,,,,0,126
 signoff_full_first,11_signoff.rst,final,4,44159,0.805,51.1,0.913,0.00,0.068,0,see record
-route_frozen_rtl,11_signoff.rst,global route,4,,,,-0.160,-0.16,0.100,2,not run
+route_frozen_rtl,11_signoff.rst,global route,4,,,,0.183,0.00,0.100,2,not run
+route_frozen_2030_halo4,12_frozen_route.rst,global route,4,,,,,,,2,not run
+route_frozen_halo8,12_frozen_route.rst,route,4,,,,0.897,0.00,0.089,0,0
+route_frozen_2030_halo8,12_frozen_route.rst,global route,4,,,,,,,1,not run
+route_pad_links,12_frozen_route.rst,route,4,,,,0.900,0.00,0.089,0,0
+signoff_full_frozen,13_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,see record
