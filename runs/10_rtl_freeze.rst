@@ -42,3 +42,7 @@ bottom bank row then clears the keep-out by 67 um. The next layout takes the 2,0
 
 Not run: the layout of the frozen RTL past global routing (see ``11_signoff.rst``), and a
 layout at the new outline.
+
+The 2,030 um core was tried later on the frozen RTL and overflowed at the banks' inner corners
+by one track even with the wider SRAM halo (``12_frozen_route.rst``), so the layout keeps the
+2,050 um core and the 2,848 um die, at 51.0% utilization.
