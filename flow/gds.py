@@ -109,12 +109,14 @@ def fill(layout, top, area, target, patterns):
         left = db.Region()
         top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
                         db.Vector(0, height + space), db.Point(0, 0), left, db.Vector(space, space), None)
+        # The region reads the scratch layer lazily, so its boxes go in before that layer and the
+        # fill cell are deleted.
         boxes = db.Region(top.begin_shapes_rec(scratch))
         boxes.merged_semantics = False
         count += boxes.count()
+        top.shapes(layout.layer(*target)).insert(boxes)
         layout.delete_cell(cell.cell_index())
         layout.delete_layer(scratch)
-        top.shapes(layout.layer(*target)).insert(boxes)
         left.merged_semantics = False
         area = left
     return count
