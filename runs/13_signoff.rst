@@ -64,6 +64,15 @@ The output budgets of R3 and R4 hold at the ports (``timing/func/*/setup.rpt`` a
 
 The forwarded ``rw_clk`` rises 13.04 ns after its data launch, 1.5 core cycles, as R4 asks.
 
+Second run
+----------
+
+With the crossing entries, the signal ports on Metal5 and the stale pending rows removed, the
+whole run was repeated on the rebuilt layout with ``--record``, which wrote
+``runs/signoff.csv``. Placement, route and every timing figure came out as in the first run.
+The verdict was SIGNOFF OPEN: 28 checks pass (record among them), and drc, with the same 1,116
+markers, is the one open item. The project's own checks passed again after it.
+
 DRC
 ---
 
@@ -91,6 +100,24 @@ with no exit metal, break the recommended exit length of 7 um (``Pad.fR``, 64 to
 layer). Sign-off notes and leaves out these markers only for a bond pad of the kit's own, and
 this one comes from the flow platform. Both stay open in ``signoff/pending``. The density deck
 alone took 36 minutes, so neither fix was tried in this run.
+
+A count of the merged metal and fill in the GDS by region (a KLayout script, not kept) shows
+where the density is lost:
+
+==========  =====  ===================  ========  ==============
+Layer       Die    Core without SRAMs   SRAMs     Outside core
+==========  =====  ===================  ========  ==============
+Metal1      26.5%  18.7%                38.4%     32.0%
+Metal2      15.5%  5.2%                 38.1%     17.6%
+Metal5      26.3%  5.3%                 15.9%     51.7%
+==========  =====  ===================  ========  ==============
+
+The metal fill hardly reaches the standard-cell area, although the cells' layouts carry no TRANS
+shape. The GDS turned out to hold no fill layer at all (no datatype 22 on any layer): ``flow/gds.py``
+read the fill boxes from a scratch layer through a region that reads lazily, and deleted that
+layer before inserting them, so ``fill.txt`` counted boxes that never reached the file. This has
+been so since the first GDS (``09_gds.rst``). With the boxes inserted first, the GDS grows from
+152 to 259 MB. Its DRC is in the last section.
 
 Own checks
 ----------
