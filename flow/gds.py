@@ -200,7 +200,8 @@ def main():
                 ring_cells.insert(box)
     for trans in pads:
         ring_cells.insert(bond.top_cell().bbox().transformed(trans))
-    front_area = free - ring_cells.sized(2 * um)
+    # The seal ring has Activ and GatPoly of its own, so the front-end fill keeps 2 um from it too.
+    front_area = (free & inner.sized(-2 * um)) - ring_cells.sized(2 * um)
     for layer, patterns in ((ACTIV, [(3.4, 3.4, 1.2), (1.5, 1.5, 1.2)]), (GATPOLY, [(5.0, 2.0, 0.8)])):
         target = (layer[0], FILLER)
         sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
@@ -221,9 +222,14 @@ def main():
         else:
             plans.append(((number, 0), f"{name.lower()}.sized(420) + trans.sized(1000)" + clear,
                           [(3.0, 3.0, 0.8), (1.0, 1.0, 0.8)]))
+    # Metal5 is the one signal layer over the SRAMs, and their own layouts stop at Metal4, so
+    # Metal5 fill covers them too. Without it the 800 um windows over the bank array stay under
+    # the 25% that the window rule asks.
+    over_srams = inner - db.Region(keepout)
     for layer, expression, patterns in plans:
         target = (layer[0], FILLER)
-        area = fill_area(layout, top, free, expression, args.threads, args.tile)
+        area = fill_area(layout, top, over_srams if layer[0] == METALS["Metal5"] else free, expression,
+                         args.threads, args.tile)
         sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
         count = fill(layout, top, area, target, sizes)
         summary.append(f"{target[0]}/{target[1]} {count}")

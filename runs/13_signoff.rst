@@ -144,3 +144,15 @@ IR drop, VDD (%)                    no verdict            0.30
 LVS                                 pass                  pass
 DRC                                 unfinished            density and Pad.fR only
 ==================================  ====================  ======================
+
+DRC of the filled GDS
+---------------------
+
+Two GDS files with the fill written were built from the same final DEF and checked with
+``signoff run --only drc`` alone. With the fill as it was, the global densities all passed
+(Metal2 45.8%, Activ 38.9%, GatPoly 22.7%, TopMetal2 39.7%), but Activ and GatPoly fill stood
+too close to the seal ring (``AFil.c1`` 1,196, ``GFil.d`` 485) and 6 windows over the bank array
+stayed under 25% on Metal5. Keeping the front-end fill 2 um inside the seal ring and letting
+Metal5 fill cover the SRAMs, whose layouts stop at Metal4, cleared both. What is left is 2
+windows of Metal1 over SRAMs (``M1Fil.h``) and the bond pads' exit metal (``Pad.fR``, 990
+markers). LVS and the whole run were not repeated on the filled GDS.
