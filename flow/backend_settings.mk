@@ -54,14 +54,17 @@ FINAL_DEF := $(FLOW)/final/$(DESIGN).def
 FINAL_NETLIST := $(FLOW)/final/$(DESIGN).v
 
 # GDS
-# Each pad gets the kit's 70 um bond pad against its outer edge, in the 140 um between the pads
-# and the die edge, which leaves 70 um for the seal ring.
+# Each pad gets the kit's 70 um bond pad in the 140 um between the pads and the die edge. It
+# stands 8 um off the pad, joined to the pad's pin by exit metal, for the kit's recommended 7 um
+# exit, and its opening keeps 27.7 um from the seal ring against the 25 um recommended for wire
+# bonding.
 GDS_CELLS := $(call view,gds,$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds) \
   $(call view,gds,$(KIT)/sg13g2_io/gds/sg13g2_io.gds) \
   $(foreach m,$(SRAMS),$(call view,gds,$(KIT)/sg13g2_sram/gds/$(m).gds))
 BOND_PAD := bondpad_70x70
 BOND_PAD_GDS := $(PLATFORM)/gds/$(BOND_PAD).gds
-BOND_PAD_BOX := 5.0 -70.0 75.0 0.0
+BOND_PAD_BOX := 5.0 -78.0 75.0 -8.0
+BOND_EXIT_BOX := 5.0 -8.0 75.0 3.0
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 SEAL_RING_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 FINAL_GDS := $(FLOW)/final/$(DESIGN).gds

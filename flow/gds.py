@@ -53,15 +53,18 @@ def merged(layout, cell, layer):
     return result
 
 
-def core_box(def_path, um):
+def core_rows(def_path, um):
+    """The core box and the row pitch, from the DEF's rows."""
     text = Path(def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = [(int(x), int(y), int(n) * int(step)) for x, y, n, step in
             re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     heights = sorted({y for _x, y, _w in rows})
     scale = um / units
-    return db.Box(int(min(x for x, _y, _w in rows) * scale), int(heights[0] * scale),
-                  int(max(x + w for x, _y, w in rows) * scale), int((2 * heights[-1] - heights[-2]) * scale))
+    pitch = heights[1] - heights[0]
+    box = db.Box(int(min(x for x, _y, _w in rows) * scale), int(heights[0] * scale),
+                 int(max(x + w for x, _y, w in rows) * scale), int((heights[-1] + pitch) * scale))
+    return box, int(pitch * scale)
 
 
 def add_flat(layout, top, source, trans):
@@ -71,6 +74,11 @@ def add_flat(layout, top, source, trans):
     for one in trans:
         top.insert(db.CellInstArray(index, one)).flatten()
     layout.prune_cell(index, -1)
+
+
+def raster(width, height, space, um, origin=db.Point(0, 0)):
+    """A fill pattern of boxes on a square raster, from sizes in um."""
+    return (int(width * um), int(height * um), int((width + space) * um), int((height + space) * um), origin)
 
 
 def fill_area(layout, top, free, expression, threads, tile, regions=None):
@@ -97,18 +105,21 @@ def fill_area(layout, top, free, expression, threads, tile, regions=None):
 
 
 def fill(layout, top, area, target, patterns):
-    """Fills an area with boxes on a raster fixed to the origin, large ones first, as plain
-    shapes of the top cell. Each pattern is a width, height and space in dbu."""
+    """Fills an area with boxes, large ones first, as plain shapes of the top cell. Each pattern is
+    a width, height, column pitch, row pitch and raster origin in dbu. The raster is fixed, so that
+    boxes from the two sides of a tile edge keep the pattern's space."""
     count = 0
-    for number, (width, height, space) in enumerate(patterns):
+    for number, (width, height, pitch_x, pitch_y, origin) in enumerate(patterns):
         # The fill cell draws on a scratch layer, which is read back flat in one pass: flattening
         # the instances one by one rebuilds the top cell's index each time.
         scratch = layout.insert_layer(db.LayerInfo())
         cell = layout.create_cell(f"fill_{target[0]}_{number}")
         cell.shapes(scratch).insert(db.Box(0, 0, width, height))
         left = db.Region()
-        top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height), db.Vector(width + space, 0),
-                        db.Vector(0, height + space), db.Point(0, 0), left, db.Vector(space, space), None)
+        untouched = db.Region()
+        space = min(pitch_x - width, pitch_y - height)
+        top.fill_region(area, cell.cell_index(), db.Box(0, 0, width, height), db.Vector(pitch_x, 0),
+                        db.Vector(0, pitch_y), origin, left, db.Vector(space, space), untouched)
         # The region reads the scratch layer lazily, so its boxes go in before that layer and the
         # fill cell are deleted.
         boxes = db.Region(top.begin_shapes_rec(scratch))
@@ -117,8 +128,10 @@ def fill(layout, top, area, target, patterns):
         top.shapes(layout.layer(*target)).insert(boxes)
         layout.delete_cell(cell.cell_index())
         layout.delete_layer(scratch)
-        left.merged_semantics = False
-        area = left
+        # Polygons that took no box at all come back apart from the parts left beside boxes, and
+        # both go on to the next pattern.
+        area = left + untouched
+        area.merged_semantics = False
     return count
 
 
@@ -131,6 +144,8 @@ def main():
     parser.add_argument("--bond-pad-gds", required=True)
     parser.add_argument("--bond-offset", nargs=2, type=float, required=True,
                         help="bond pad origin in the pad cell's own coordinates, um")
+    parser.add_argument("--bond-exit", nargs=4, type=float, required=True,
+                        help="exit metal from the bond pad to the pad cell's pin, box in the pad cell's coordinates, um")
     parser.add_argument("--seal-ring-script", required=True)
     parser.add_argument("--keepout", type=float, required=True, help="side of the southeast core keep-out, um")
     parser.add_argument("--tile", type=float, default=200.0, help="fill tile side, um")
@@ -150,18 +165,29 @@ def main():
     empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name.startswith("sg13g2")]
     if empty:
         sys.exit(f"gds: cells with no layout: {' '.join(sorted(empty)[:10])}")
-    core = core_box(args.def_path, um)
+    core, row_pitch = core_rows(args.def_path, um)
     side = int(args.keepout * um)
     keepout = db.Box(core.right - side, core.bottom, core.right, core.bottom + side)
     log(f"design read, die {die.width() / um:.1f} um, keep-out {keepout}, {time.time() - start:.0f} s")
 
-    # Bond pads against the outer edge of every pad
+    # Bond pads outside every pad
     bond = db.Layout()
     bond.read(args.bond_pad_gds)
     offset = db.Trans(db.Vector(int(args.bond_offset[0] * um), int(args.bond_offset[1] * um)))
-    pads = [instance.trans * offset for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
+    pad_cells = [instance.trans for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
+    pads = [trans * offset for trans in pad_cells]
     add_flat(layout, top, bond, pads)
-    log(f"{len(pads)} bond pads")
+
+    # Exit metal
+    # The pad cell's pin stops 4 um short of its own ring buses, so a bond pad against the cell
+    # leaves its metal less than the 7 um exit that the kit's pad rules recommend. The bond pad
+    # stands off the cell instead, and a strip of every layer of the pin joins the two.
+    exit_box = db.Box(*[int(value * um) for value in args.bond_exit])
+    exits = db.Region([exit_box.transformed(trans) for trans in pad_cells])
+    for name, number in METALS.items():
+        if name != "Metal1":
+            top.shapes(layout.layer(number, 0)).insert(exits)
+    log(f"{len(pads)} bond pads with exit metal")
 
     # Seal ring on the die edge, by the kit's own script
     seal_gds = work / "seal_ring.gds"
@@ -200,12 +226,13 @@ def main():
                 ring_cells.insert(box)
     for trans in pads:
         ring_cells.insert(bond.top_cell().bbox().transformed(trans))
+    ring_cells += exits
     # The seal ring has Activ and GatPoly of its own, so the front-end fill keeps 2 um from it too.
     front_area = (free & inner.sized(-2 * um)) - ring_cells.sized(2 * um)
-    for layer, patterns in ((ACTIV, [(3.4, 3.4, 1.2), (1.5, 1.5, 1.2)]), (GATPOLY, [(5.0, 2.0, 0.8)])):
+    for layer, patterns in ((ACTIV, [raster(3.4, 3.4, 1.2, um), raster(1.5, 1.5, 1.2, um)]),
+                            (GATPOLY, [raster(5.0, 2.0, 0.8, um)])):
         target = (layer[0], FILLER)
-        sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
-        count = fill(layout, top, front_area, target, sizes)
+        count = fill(layout, top, front_area, target, patterns)
         summary.append(f"{target[0]}/{target[1]} {count}")
         log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
 
@@ -213,15 +240,20 @@ def main():
     # The kit's own spaces of 1.5 and 2 um left Metal1 to Metal5 at 16 to 31% against the 35% of
     # the global density rule, so the squares stand 0.8 um apart, above the 0.42 um that the
     # fill rules ask of fill beside metal.
+    # Between the rails of a filler cell only a 2.5 um band is open to Metal1 fill, where the square
+    # raster often fits nothing, so Metal1 takes a first pattern of 2 um high boxes in the middle of
+    # every row.
+    row_boxes = (3 * um, 2 * um, int(3.8 * um), row_pitch, db.Point(0, core.bottom + (row_pitch - 2 * um) // 2))
     plans = []
     for name, number in METALS.items():
         clear = f" + no_metal_fill + trans + {name.lower()}_nofill + {name.lower()}_slit"
         if name.startswith("TopMetal"):
             plans.append(((number, 0), f"{name.lower()}.sized(3000) + trans.sized(4900)" + clear,
-                          [(5.0, 10.0, 3.05)]))
+                          [raster(5.0, 10.0, 3.05, um)]))
         else:
+            squares = [raster(3.0, 3.0, 0.8, um), raster(1.0, 1.0, 0.8, um)]
             plans.append(((number, 0), f"{name.lower()}.sized(420) + trans.sized(1000)" + clear,
-                          [(3.0, 3.0, 0.8), (1.0, 1.0, 0.8)]))
+                          [row_boxes] + squares if name == "Metal1" else squares))
     # Metal5 is the one signal layer over the SRAMs, and their own layouts stop at Metal4, so
     # Metal5 fill covers them too. Without it the 800 um windows over the bank array stay under
     # the 25% that the window rule asks.
@@ -230,8 +262,7 @@ def main():
         target = (layer[0], FILLER)
         area = fill_area(layout, top, over_srams if layer[0] == METALS["Metal5"] else free, expression,
                          args.threads, args.tile)
-        sizes = [(int(w * um), int(h * um), int(d * um)) for w, h, d in patterns]
-        count = fill(layout, top, area, target, sizes)
+        count = fill(layout, top, area, target, patterns)
         summary.append(f"{target[0]}/{target[1]} {count}")
         log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
     (work / "fill.txt").write_text("\n".join(summary) + "\n")
