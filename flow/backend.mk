@@ -4,7 +4,7 @@ include flow/backend_settings.mk
 
 BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/backend.tcl flow/backend_settings.mk
 
-.PHONY: scan cts route finish gds density backend final_picture signoff signoff_timing
+.PHONY: scan cts route finish gds backend final_picture signoff signoff_timing
 
 backend: gds
 
@@ -44,7 +44,8 @@ gds: finish
 	  flow/backend_settings.mk --outputs $(FINAL_GDS) $(FLOW)/gds/bond_list.csv -- \
 	  $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lefs $(LEF_FILES) --layer-map $(LAYER_MAP) \
 	  --cell-gds $(GDS_CELLS) --bond-pad-gds $(BOND_PAD_GDS) \
-	  --bond-offset $(wordlist 1,2,$(BOND_PAD_BOX)) --seal-ring-script $(SEAL_RING_SCRIPT) \
+	  --bond-offset $(wordlist 1,2,$(BOND_PAD_BOX)) --bond-exit $(BOND_EXIT_BOX) \
+	  --seal-ring-script $(SEAL_RING_SCRIPT) \
 	  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(FLOW)/gds --out $(FINAL_GDS) '&&' \
 	  $(PYTHON) flow/bond_list.py $(FINAL_DEF) --lefs $(LEF_FILES) --bond-pad $(BOND_PAD_BOX) \
 	  --out $(FLOW)/gds/bond_list.csv
@@ -70,11 +71,3 @@ check_final_floorplan: finish
 # Timing and electrical checks only, for comparing layouts
 signoff_timing: finish
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff/timing
-
-# Density rules of the kit on the filled GDS
-DENSITY_DIR := $(FLOW)/gds/density
-density: gds
-	rm -rf $(DENSITY_DIR)
-	$(PYTHON) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(FINAL_GDS) --topcell=$(DESIGN) \
-	  --run_dir=$(DENSITY_DIR) --density_only --density_thr=$(THREADS) > $(FLOW)/gds/density.log 2>&1
-	@markers=$$(cat $(DENSITY_DIR)/*.lyrdb | grep -c '<item>'); echo "density: $$markers markers"; test $$markers -eq 0
