@@ -244,6 +244,9 @@ foreach {master name} $pad_kinds {
   }
   $bterm setIoType INOUT
   $bterm setSigType [$net getSigType]
+  # A special net's pin is special too, as DEF reads it back, so that a DEF written again from
+  # this database is the same file.
+  $bterm setSpecial
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
