@@ -56,10 +56,11 @@ final_picture: finish
 
 # Sign-off from a clean checkout: every stage to GDS, then every check
 # The project's own checks run on the same layout whatever the verdict, and make fails with it.
+# The run's figures go to runs/signoff.csv.
 SIGNOFF_FULL := build/signoff/full
 signoff: gds
 	@mkdir -p build/signoff
-	-$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS); echo $$? > build/signoff/full.status
+	-$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) --record; echo $$? > build/signoff/full.status
 	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note check_final_floorplan \
 	  test_check_floorplan
 	@exit $$(cat build/signoff/full.status)
