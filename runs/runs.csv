@@ -23,3 +23,5 @@ route_frozen_halo8,12_frozen_route.rst,route,4,,,,0.897,0.00,0.089,0,0
 route_frozen_2030_halo8,12_frozen_route.rst,global route,4,,,,,,,1,not run
 route_pad_links,12_frozen_route.rst,route,4,,,,0.900,0.00,0.089,0,0
 signoff_full_frozen,13_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,see record
+drc_exit_metal_fill,14_signoff.rst,drc only,4,44496,0.802,51.0,,,,0,0
+signoff_full_filled,14_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,0

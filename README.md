@@ -10,10 +10,11 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-The chip is **not signed off**. The frozen RTL has been carried to a routed, filled and sealed
-GDS, and the whole sign-off has run on it in both modes (`runs/13_signoff.rst`). Every check but
-DRC passes; the DRC deck's main rules pass, and what fails is the fill density and the exit metal
-of the bond pads. Each miss stands in `signoff/pending`.
+The chip is **signed off**: `make signoff` rebuilt it from a clean checkout to a routed, filled
+and sealed GDS, the whole sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast
+corners, and the project's own checks passed (`runs/14_signoff.rst`). Nothing is pending. The
+SRAMs and pad cells are black boxes in DRC and LVS, and the kit's extra DRC rules were not run,
+which sign-off allows above 10,000 cells.
 
 The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.802 mm2 and the
 ten SRAMs 1.339 mm2. A square core of 2,030 um would give 52% utilization by the plan's
@@ -25,18 +26,18 @@ RTL change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.925 ns at slow, hold +0.068 ns at fast; shift setup +0.631 ns, hold +0.009 ns | `runs/13_signoff.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.925 ns at slow, hold +0.068 ns at fast; shift setup +0.631 ns, hold +0.009 ns | `runs/14_signoff.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing, tightest 0.900 ns (bank 1's SRAM read, on global route estimates) | `make bank_latency`, `runs/13_signoff.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.924 ns (bank 1's SRAM read) | `make bank_latency`, `runs/14_signoff.rst` |
 | Utilization | square core at 52% | 51.0% on the 2,048.6 um core; the 2,030 um core that gives 52% overflowed | `runs/12_frozen_route.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/13_signoff.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.30% on VDD, 0.25% on VSS, fed at the supply pads' bond edges | `runs/13_signoff.rst` |
-| Power | (no limit) | 47.2 mW on the workload, typical corner | `runs/13_signoff.rst` |
-| DRC and LVS | no violation | LVS passes; DRC fails the density rules and the bond pads' exit metal (`Pad.fR`) | `runs/13_signoff.rst` |
-| Sign-off | SIGNOFF PASS | not reached: DRC | `runs/13_signoff.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/14_signoff.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.30% on VDD, 0.25% on VSS, fed at the supply pads' bond edges | `runs/14_signoff.rst` |
+| Power | (no limit) | 47.2 mW on the workload, typical corner | `runs/14_signoff.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/14_signoff.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, own checks pass | `runs/14_signoff.rst` |
 
 ## Use
 
@@ -66,7 +67,7 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | The project's own checks of what sign-off does not judge |
-| `signoff/` | The sign-off configuration, the locked limits of the specification and the open items |
+| `signoff/` | The sign-off configuration and the locked limits of the specification |
 | `runs/` | The run table, a record of each run that decided something, and pictures |
 
 `build/` holds every result and is never committed. Each stage saves its database and reruns
