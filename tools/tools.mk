@@ -10,6 +10,7 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl
 
 # Layout scripts take OpenROAD's commands
 PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 
 # Four-state simulation: sources and options follow, the top by --top
