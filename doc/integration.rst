@@ -45,3 +45,27 @@ Test
 
 With ``test_mode`` and ``scan_en`` high the eight scan chains shift at 25 MHz from ``trk_data``
 to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of the signed-off layout into ``build/handoff``:
+
+=======================  ========================================================================
+File                     Content
+=======================  ========================================================================
+``prehnite.gds``         The die with pad ring, bond pads, seal ring and fill
+``bond_list.csv``        Pad, side, slot, signal, bond pad centre and package lead of every pad
+``prehnite.v``           The routed netlist, filler cells left out
+``prehnite.lef``         Abstract of the die, with the signal pins on the pads' Metal5 shapes and
+                         the supply pins on the pads' bond edges
+``prehnite.spef``        Extracted parasitics, from the kit's nominal extraction rules
+``prehnite_slow.lib``    Timing model at slow 1.08 V 125 C, without on-chip variation
+``prehnite_fast.lib``    Timing model at fast 1.32 V -40 C, without on-chip variation
+``prehnite.func.sdc``    Constraints of the functional mode on the built clock tree
+``prehnite.shift.sdc``   Constraints of scan shift
+=======================  ========================================================================
+
+The bond pads stand 8 um outside the pad cells and join them by exit metal, and their openings
+keep 27.7 um from the seal ring. The timing models carry the board loads and drivers of the
+constraints at their ports.

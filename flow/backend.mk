@@ -4,7 +4,7 @@ include flow/backend_settings.mk
 
 BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/backend.tcl flow/backend_settings.mk
 
-.PHONY: scan cts route finish gds backend final_picture signoff signoff_timing
+.PHONY: scan cts route finish gds handoff backend final_picture signoff signoff_timing
 
 backend: gds
 
@@ -49,6 +49,19 @@ gds: finish
 	  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(FLOW)/gds --out $(FINAL_GDS) '&&' \
 	  $(PYTHON) flow/bond_list.py $(FINAL_DEF) --lefs $(LEF_FILES) --bond-pad $(BOND_PAD_BOX) \
 	  --out $(FLOW)/gds/bond_list.csv
+
+# Hand-off views: GDS, netlist, pad and bond list, abstract, parasitics, a timing model for each
+# corner and the constraints of each mode
+HANDOFF := build/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(PNR_CMD) flow/handoff.tcl
+handoff: gds
+	@$(STAGE) handoff --dir $(HANDOFF) --inputs $(FLOW)/gds/stamp flow/handoff.tcl $(PNR_HOOKS) $(SDC_INPUTS) $(SHIFT_SDC) \
+	  --outputs $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .spef _slow.lib _fast.lib .func.sdc .shift.sdc) -- \
+	  cp $(FINAL_GDS) $(FINAL_NETLIST) $(FLOW)/gds/bond_list.csv $(HANDOFF) '&&' \
+	  HANDOFF_CORNER=slow HANDOFF_MODE=func HANDOFF_SDC=$(SDC) $(HANDOFF_RUN) '&&' \
+	  HANDOFF_CORNER=fast HANDOFF_MODE=func HANDOFF_SDC=$(SDC) $(HANDOFF_RUN) '&&' \
+	  HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_SDC=$(SHIFT_SDC) $(HANDOFF_RUN)
+	@ls $(HANDOFF)
 
 # Picture of the routed chip
 final_picture: finish

@@ -52,6 +52,8 @@ the placed design. It takes about 15 minutes on 8 cores. `make signoff` rebuilds
 whole sign-off into `build/signoff/full` and then the project's own checks (`checks/README.rst`):
 the four-state reset simulation, the scan shift through every chain, each bank's read path in
 flat timing, the floorplan note and the floorplan check, each with its test on a bad input.
+`make handoff` writes the hand-off views (GDS, bond list, netlist, LEF, SPEF, Liberty and SDC)
+into `build/handoff` (`doc/integration.rst`).
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), the
 four tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 and GNU
