@@ -31,7 +31,7 @@ RC_SCRIPT := $(PLATFORM)/setRC.tcl
 # The die follows from the core, the ring space, the pad depth and the room that the bond pads and
 # the seal ring take outside the pads at the hand-off. It is rounded up so that the 16 pads of a
 # side sit on an even micron pitch.
-CORE_SIDE := 2030
+CORE_SIDE := 2050
 RING_SPACE := 70
 IO_DEPTH := 180
 IO_OUTSIDE := 140
