@@ -122,3 +122,6 @@ Bank 1 DOUT stage slack (ns)        0.900, estimated    0.924, extracted
 Setup, slow (ns)                    +0.925              +0.925
 Hold, fast (ns)                     +0.068              +0.068
 ==================================  ==================  ==================
+
+The specification's 52% utilization is still missed on this layout (51.0%). The third try of the
+2,030 um core that would meet it is in ``15_core_2030.rst``.

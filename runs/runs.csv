@@ -25,3 +25,6 @@ route_pad_links,12_frozen_route.rst,route,4,,,,0.900,0.00,0.089,0,0
 signoff_full_frozen,13_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,see record
 drc_exit_metal_fill,14_signoff.rst,drc only,4,44496,0.802,51.0,,,,0,0
 signoff_full_filled,14_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,0
+route_2030_third,15_core_2030.rst,route,4,44203,0.801,51.9,0.676,0.00,0.067,0,0
+signoff_full_2030,15_core_2030.rst,final,4,44203,0.801,51.9,0.891,0.00,0.042,0,1
+route_2030_test_mode_buffer,15_core_2030.rst,global route,4,,,,,,,3,not run

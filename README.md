@@ -10,16 +10,19 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-The chip is **signed off**: `make signoff` rebuilt it from a clean checkout to a routed, filled
-and sealed GDS, the whole sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast
-corners, and the project's own checks passed (`runs/14_signoff.rst`). Nothing is pending. The
-SRAMs and pad cells are black boxes in DRC and LVS, and the kit's extra DRC rules were not run,
-which sign-off allows above 10,000 cells.
+The chip is **not signed off**, for one target that the sign-off command does not judge: the
+core is at 51.0% utilization against the specification's 52%. `make signoff` rebuilt the chip
+from a clean checkout to a routed, filled and sealed GDS, the whole sign-off gave SIGNOFF PASS in
+both modes at the slow, typical and fast corners, and the project's own checks passed
+(`runs/14_signoff.rst`). The 2,030 um core that gives 52% was tried three times and failed each
+time (`runs/15_core_2030.rst`), so the miss stands in `signoff/pending` and the hand-off is built
+from the 2,050 um layout. The SRAMs and pad cells are black boxes in DRC and LVS, and the kit's
+extra DRC rules were not run, which sign-off allows above 10,000 cells.
 
 The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.802 mm2 and the
 ten SRAMs 1.339 mm2. A square core of 2,030 um would give 52% utilization by the plan's
-definition, but it overflowed at the banks' inner corners (`runs/12_frozen_route.rst`), so the
-layout keeps the 2,050 um core (2,048.6 um of rows) at 51.0% and the 2,848 um die. From now on an
+definition, but it missed in three tries (`runs/12_frozen_route.rst`, `runs/15_core_2030.rst`), so
+the layout keeps the 2,050 um core (2,048.6 um of rows) at 51.0% and the 2,848 um die. From now on an
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
@@ -31,13 +34,13 @@ RTL change needs a reason from a report, a review or a failing test.
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
 | Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.924 ns (bank 1's SRAM read) | `make bank_latency`, `runs/14_signoff.rst` |
-| Utilization | square core at 52% | 51.0% on the 2,048.6 um core; the 2,030 um core that gives 52% overflowed | `runs/12_frozen_route.rst` |
+| Utilization | square core at 52% | 51.0% on the 2,048.6 um core (missed); the 2,030 um core that gives 51.9% failed three tries | `runs/15_core_2030.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
 | Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/14_signoff.rst` |
 | Static IR drop | at most 3% per core rail, fed from the pads | 0.30% on VDD, 0.25% on VSS, fed at the supply pads' bond edges | `runs/14_signoff.rst` |
 | Power | (no limit) | 47.2 mW on the workload, typical corner | `runs/14_signoff.rst` |
 | DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/14_signoff.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, own checks pass | `runs/14_signoff.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass; not signed off for the utilization miss | `runs/14_signoff.rst` |
 
 ## Use
 
@@ -69,7 +72,7 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | The project's own checks of what sign-off does not judge |
-| `signoff/` | The sign-off configuration and the locked limits of the specification |
+| `signoff/` | The sign-off configuration, the locked limits of the specification and the open items |
 | `runs/` | The run table, a record of each run that decided something, and pictures |
 
 `build/` holds every result and is never committed. Each stage saves its database and reruns
