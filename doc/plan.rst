@@ -216,7 +216,9 @@ Total at 52%                               4.21 mm2, a 2,052 um square
 =========================================  =================================
 
 The first floorplan takes a 2,050 um core. The outline is set again from the first routed cell
-area at RTL freeze.
+area at RTL freeze. At freeze that gave a 2,030 um core for 52%, but it did not route
+reliably at bank 2's corner by the spine and put one 800 um Activ window under the kit's 25%,
+so the layout keeps the 2,050 um core at 51.0% (``runs/15_core_2030.rst``).
 
 ::
 
