@@ -94,3 +94,9 @@ min = 100.0
 figure = "audit_lane_cycles"        # 1.25 x 15,360 core cycles over the lanes
 value = "bench_audit_cycles * bench_lanes"
 max = 19200
+
+# Outline at RTL freeze: a square core of 2,030 um at 52% utilization (standard cells without
+# fill, tap and decap, plus the ten SRAMs, over the whole core), inside the 64-pad ring
+[[goal]]
+figure = "die_area_um2"             # 2,816 um square die
+max = 7929856
