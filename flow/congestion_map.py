@@ -96,6 +96,35 @@ def main():
             part = grid[j1:j2, i1:i2]
             lines.append(f"{region:<10} {layer:<10} {part.mean():6.2f} {np.percentile(part, 95):6.2f} "
                          f"{part.max():6.2f} {int((part > 1).sum()):>9}")
+
+    # Cuts: wires of the guides that cross each edge of the spine and each channel mouth, against
+    # the tracks of the free layers there before adjustment
+    if len(rows) == 4:
+        bank_w = sizes[settings["BANK_MACRO"]][0]
+        xs = sorted({round(c[1], 2) for c in design["components"].values() if c[0] == settings["BANK_MACRO"]})
+        spine = (xs[0] + bank_w, xs[-1])
+        tops = [y + bank_h for y in rows]
+        cuts = [("array top", tops[3]), ("channel A top", rows[3]), ("channel A bottom", tops[2]),
+                ("array middle", (tops[1] + rows[2]) / 2), ("channel B top", rows[1]),
+                ("channel B bottom", tops[0]), ("array bottom", rows[0])]
+        i1, i2 = int(spine[0] / args.gcell), int(np.ceil(spine[1] / args.gcell))
+        tracks = 2 * (spine[1] - spine[0]) / LAYERS["Metal2"][1]
+        lines.append(f"# Spine {spine[1] - spine[0]:.1f} um wide: vertical wires (Metal2, Metal4) across each cut")
+        lines.append(f"{'cut':<18} {'y_um':>8} {'wires':>6} {'tracks':>6} {'share':>6}")
+        for name, y in cuts:
+            j = min(int(y / args.gcell), cells - 1)
+            wires = int(max(demand["Metal2"][jj, i1:i2].sum() + demand["Metal4"][jj, i1:i2].sum()
+                            for jj in (max(j - 1, 0), j)))
+            lines.append(f"{name:<18} {y:8.1f} {wires:6d} {tracks:6.0f} {wires / tracks:6.2f}")
+        lines.append("# Channel mouths: horizontal wires (Metal3, Metal5) across each spine edge")
+        lines.append(f"{'mouth':<18} {'x_um':>8} {'wires':>6} {'tracks':>6} {'share':>6}")
+        for region, (low, high) in channels.items():
+            j1, j2 = int(low / args.gcell), int(np.ceil(high / args.gcell))
+            tracks = 2 * (high - low) / LAYERS["Metal3"][1]
+            for side, x in (("west", spine[0]), ("east", spine[1])):
+                i = min(int(x / args.gcell), cells - 1)
+                wires = int(demand["Metal3"][j1:j2, i].sum() + demand["Metal5"][j1:j2, i].sum())
+                lines.append(f"{region + ' ' + side:<18} {x:8.1f} {wires:6d} {tracks:6.0f} {wires / tracks:6.2f}")
     Path(args.out + ".txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
