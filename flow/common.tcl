@@ -77,3 +77,38 @@ proc find_master {name} {
   }
   error "no master $name"
 }
+
+# The nearest point on a row to x and y, in um, with room for a cell of up to 10 um and clear of
+# every placement blockage (the keep-out keeps its rows). Returns x, y and the row's orientation.
+proc row_spot {x y} {
+  set block [ord::get_db_block]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [ord::dbu_to_microns [$box xMin]]
+    set high [expr {[ord::dbu_to_microns [$box xMax]] - 10.0}]
+    if {$high < $low} {
+      continue
+    }
+    set spot_x [expr {min(max($x, $low), $high)}]
+    set spot_y [ord::dbu_to_microns [$box yMin]]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      set spot [ord::microns_to_dbu $spot_x]
+      if {$spot + [ord::microns_to_dbu 10.0] > [$area xMin] && $spot < [$area xMax] \
+        && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set cost [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $spot_x $spot_y [$row getOrient]]
+    }
+  }
+  return [lrange $best 1 3]
+}

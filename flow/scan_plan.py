@@ -3,9 +3,13 @@
 import argparse
 import csv
 import itertools
+import sys
 import time
 from collections import defaultdict
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+from buffer_tree import buffer_tree, distance, write_tree  # noqa: E402
 
 
 class Unit:
@@ -119,10 +123,6 @@ def expand(part):
     return units
 
 
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
-
-
 def path_order(units, start, seconds):
     """Open path through the units from a start point: nearest neighbour, then 2-opt."""
     left = list(units)
@@ -154,49 +154,6 @@ def path_order(units, start, seconds):
             if time.time() > deadline:
                 break
     return order
-
-
-def hilbert_index(x, y, box, bits=16):
-    side = 1 << bits
-    xi = min(side - 1, max(0, int((x - box[0]) / (box[2] - box[0] + 1e-9) * side)))
-    yi = min(side - 1, max(0, int((y - box[1]) / (box[3] - box[1] + 1e-9) * side)))
-    index = 0
-    step = side >> 1
-    while step:
-        rx = 1 if xi & step else 0
-        ry = 1 if yi & step else 0
-        index += step * step * ((3 * rx) ^ ry)
-        if ry == 0:
-            if rx == 1:
-                xi, yi = side - 1 - xi, side - 1 - yi
-            xi, yi = yi, xi
-        step >>= 1
-    return index
-
-
-def enable_tree(flops, fanout, root):
-    """Buffers of the scan enable: sinks in runs of the Hilbert order, level by level up to the pad."""
-    xs = [value[0] for value in flops.values()] + [root[0]]
-    ys = [value[1] for value in flops.values()] + [root[1]]
-    box = (min(xs), min(ys), max(xs), max(ys))
-    loads = [(name, x, y) for name, (x, y, _clock, _edge) in flops.items()]
-    buffers = []
-    level = 0
-    while len(loads) > fanout:
-        loads.sort(key=lambda load: hilbert_index(load[1], load[2], box))
-        drivers = []
-        for index in range(0, len(loads), fanout):
-            group = loads[index:index + fanout]
-            cx = sum(load[1] for load in group) / len(group)
-            cy = sum(load[2] for load in group) / len(group)
-            # The buffer stands on its nearest load, which lies on a legal spot already
-            near = min(group, key=lambda load: distance((cx, cy), (load[1], load[2])))
-            name = f"scan_enable_buffer_{level}_{index // fanout}"
-            buffers.append((name, level, near[1], near[2], [load[0] for load in group]))
-            drivers.append((name, near[1], near[2]))
-        loads = drivers
-        level += 1
-    return buffers, [load[0] for load in loads], level
 
 
 def main():
@@ -290,11 +247,9 @@ def main():
         for chain, order, instance, clock, edge in rows:
             writer.writerow([chain, order, instance.replace("\\", ""), clock, edge])
 
-    buffers, top, levels = enable_tree(flops, args.fanout, args.enable_root)
-    with open(args.tree, "w") as handle:
-        for name, level, x, y, loads in buffers:
-            handle.write(f"buffer {name} {level} {x:.3f} {y:.3f} {' '.join(loads)}\n")
-        handle.write(f"root {' '.join(top)}\n")
+    loads = [(name, x, y) for name, (x, y, _clock, _edge) in flops.items()]
+    buffers, top, levels = buffer_tree(loads, args.fanout, args.enable_root, "scan_enable_buffer")
+    write_tree(args.tree, buffers, top)
     summary.append(f"scan enable: {len(buffers)} buffers in {levels} levels, fanout {args.fanout} at most")
     print("\n".join(summary))
 

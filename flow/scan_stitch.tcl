@@ -240,21 +240,14 @@ foreach line $plan {
 }
 close $exceptions
 
-# Test mode muxes in front of the rewrite data pads, with one buffer for their selects
-set select_net [odb::dbNet_create $block scan_out_select]
+# Test mode muxes in front of the rewrite data pads; their selects join the test mode tree below
 set east_x [expr {[ord::dbu_to_microns [$core xMax]] - 20.0}]
-set sum_y 0.0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set sum_y [expr {$sum_y + [lindex [centre [[pad_pin rw_data\[$chain\]] getInst]] 1]}]
-}
-set select_buffer [new_cell sg13g2_buf_2 scan_out_select_buffer $east_x [expr {$sum_y / $chains}]]
-[$select_buffer findITerm A] connect [$test_pin getNet]
-[$select_buffer findITerm X] connect $select_net
+set select_net [[pad_pin test_mode] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set pad_input [pad_pin rw_data\[$chain\]]
   set functional [$pad_input getNet]
   set y [lindex [centre [$pad_input getInst]] 1]
-  set mux [new_cell sg13g2_mux2_2 scan_out_mux_$chain $east_x $y]
+  set mux [new_cell sg13g2_mux2_2 scan_out_mux_$chain {*}[lrange [row_spot $east_x $y] 0 1]]
   set out [odb::dbNet_create $block scan_out_$chain]
   $pad_input disconnect
   [$mux findITerm A0] connect $functional
@@ -300,6 +293,100 @@ foreach line $tree {
     }
   }
 }
+
+# Test mode tree
+# test_mode is held constant in both modes, so timing repair never sees its net, and the pad alone
+# once drove 0.3 pF to loads on three sides of the core. Its loads (clock and reset bypass muxes,
+# clock gate test enables, the scan output muxes) are taken off the buffers and inverter pairs
+# that synthesis and placement left, and get a tree from a strong buffer beside the pad.
+proc constant_loads {net inverted} {
+  global removed_cells
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master all kind] && ![string match scan_enable_buffer* [$inst getName]]} {
+      lappend removed_cells $inst
+      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      lappend loads {*}[constant_loads $out [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+    } else {
+      if {$inverted} {
+        error "test mode: [$inst getName] takes the inverted net"
+      }
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set removed_cells {}
+set test_loads [constant_loads [$test_pin getNet] 0]
+foreach inst $removed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      if {[$net getName] ne [[$test_pin getNet] getName] && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach iterm $test_loads {
+  $iterm disconnect
+}
+
+set sinks [open $reports/test_mode_sinks.txt w]
+set index 0
+foreach iterm $test_loads {
+  lassign [centre [$iterm getInst]] x y
+  puts $sinks "load_$index $x $y"
+  dict set test_sinks load_$index $iterm
+  incr index
+}
+close $sinks
+lassign [centre [$test_pin getInst]] pad_x pad_y
+set root_spot [lrange [row_spot [expr {min(max($pad_x, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}] \
+  [expr {min(max($pad_y, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]] 0 1]
+puts [exec $::env(PYTHON) flow/buffer_tree.py --sinks $reports/test_mode_sinks.txt --root {*}$root_spot \
+  --fanout [setting SCAN_FANOUT] --prefix test_mode_buffer --tree $reports/test_mode_tree.txt]
+
+set root_buffer [new_cell [lindex [setting SCAN_ENABLE_BUFFERS] end] test_mode_buffer_root {*}$root_spot]
+[$root_buffer findITerm A] connect [$test_pin getNet]
+set test_core [odb::dbNet_create $block test_mode_core]
+[$root_buffer findITerm X] connect $test_core
+set handle [open $reports/test_mode_tree.txt]
+set tree [split [read $handle] "\n"]
+close $handle
+set test_nets {}
+foreach line $tree {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] eq "buffer"} {
+    lassign $fields kind name level x y
+    set buffer [new_cell [lindex $buffer_cells [expr {min($level, [llength $buffer_cells] - 1)}]] $name $x $y]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm X] connect $net
+    dict set test_nets $name $net
+    set loads [lrange $fields 5 end]
+  } elseif {[lindex $fields 0] eq "root"} {
+    set net $test_core
+    set loads [lrange $fields 1 end]
+  } else {
+    continue
+  }
+  foreach load $loads {
+    if {[dict exists $test_nets $load]} {
+      [[$block findInst $load] findITerm A] connect $net
+    } else {
+      [dict get $test_sinks $load] connect $net
+    }
+  }
+}
+puts "test mode: [llength $test_loads] loads, [llength $removed_cells] old buffers removed"
 
 # Nets left with no pin by the stitching
 set removed 0
