@@ -12,7 +12,7 @@ backend: gds
 SCANNED := $(FLOW)/scan/scanned.odb
 scan: place
 	@$(STAGE) scan --dir $(FLOW)/scan --inputs $(FLOW)/place/stamp $(SDC_INPUTS) flow/scan_stitch.tcl \
-	  flow/scan_plan.py $(BACKEND_SCRIPTS) --outputs $(SCANNED) $(FLOW)/scan/chains.csv $(SCAN_EXCEPTIONS) -- \
+	  flow/scan_plan.py flow/buffer_tree.py $(BACKEND_SCRIPTS) --outputs $(SCANNED) $(FLOW)/scan/chains.csv $(SCAN_EXCEPTIONS) -- \
 	  STAGE_DIR=$(FLOW)/scan $(PNR_CMD) flow/scan_stitch.tcl
 	@cat $(FLOW)/scan/timing.txt
 
@@ -27,7 +27,7 @@ cts: scan
 # Global route, antenna repair and detailed route
 ROUTED := $(FLOW)/route/routed.odb
 route: cts
-	@$(STAGE) route --dir $(FLOW)/route --inputs $(FLOW)/cts/stamp $(SDC_INPUTS) flow/route.tcl $(BACKEND_SCRIPTS) \
+	@$(STAGE) route --dir $(FLOW)/route --inputs $(FLOW)/cts/stamp $(SDC_INPUTS) flow/route.tcl flow/decap_fill.tcl $(BACKEND_SCRIPTS) \
 	  --outputs $(ROUTED) -- STAGE_DIR=$(FLOW)/route $(PNR_CMD) flow/route.tcl
 	@cat $(FLOW)/route/timing.txt
 

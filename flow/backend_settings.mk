@@ -43,6 +43,9 @@ ROUTE_HOLD_FLOOR := -0.05
 ROUTE_ITERATIONS := 64
 ROUTE_CONGESTION_ITERATIONS := 100
 ANTENNA_DIODE := sg13g2_antennanp
+# Decap cells take the free sites of the rows within this reach of the keep-out, for Activ density
+DECAP_CELLS := sg13g2_decap_8 sg13g2_decap_4
+DECAP_REACH := 400
 ANTENNA_MARGIN := 10
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 

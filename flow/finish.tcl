@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
   set kind [$master getType]
   if {[string match sg13g2_fill* [$master getName]]} {
     set kind FILL
+  } elseif {[string match sg13g2_decap* [$master getName]]} {
+    set kind DECAP
   } elseif {[string match sg13g2_antenna* [$master getName]]} {
     set kind ANTENNA
   }

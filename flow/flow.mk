@@ -50,7 +50,7 @@ macros: floorplan
 # Pad ring
 IO := $(FLOW)/io/io.odb
 io: macros
-	@$(STAGE) io --dir $(FLOW)/io --inputs $(FLOW)/macros/stamp flow/io.tcl flow/pad_slots.py \
+	@$(STAGE) io --dir $(FLOW)/io --inputs $(FLOW)/macros/stamp flow/io.tcl flow/pad_slots.py flow/crossbar_region.tcl \
 	  flow/settings.py $(LAYOUT_SCRIPTS) --outputs $(IO) -- STAGE_DIR=$(FLOW)/io $(PNR_CMD) flow/io.tcl
 
 # Power grid
@@ -64,7 +64,7 @@ PLACED := $(FLOW)/place/placed.odb
 PLACED_DEF := $(FLOW)/place/placed.def
 place: pdn
 	@$(STAGE) place --dir $(FLOW)/place --inputs $(FLOW)/pdn/stamp $(SDC_INPUTS) flow/place.tcl \
-	  flow/scan_swap.tcl flow/pin_registers.tcl flow/fanout_trees.tcl flow/path_units.py $(LAYOUT_SCRIPTS) \
+	  flow/scan_swap.tcl flow/pin_registers.tcl flow/crossbar_region.tcl flow/pad_registers.tcl flow/fanout_trees.tcl flow/path_units.py $(LAYOUT_SCRIPTS) \
 	  --outputs $(PLACED) $(PLACED_DEF) -- STAGE_DIR=$(FLOW)/place $(PNR_CMD) flow/place.tcl
 	@cat $(FLOW)/place/timing.txt
 

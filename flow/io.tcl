@@ -66,6 +66,7 @@ foreach inst $signal_pads {
   $inst setLocation [ord::microns_to_dbu [lindex $spot 0]] [ord::microns_to_dbu [lindex $spot 1]]
   $inst setPlacementStatus FIRM
 }
+source flow/crossbar_region.tcl
 load_wires
 global_placement -skip_io -density [setting PLACE_DENSITY] -overflow 0.3
 

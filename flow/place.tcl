@@ -14,17 +14,39 @@ load_wires
 # Synthesis buffered the wide nets before any cell had a place; they are built again from the placement.
 remove_buffers
 source flow/pin_registers.tcl
+source flow/crossbar_region.tcl
 
 global_placement -density [setting PLACE_DENSITY]
+
+# Crossbar registers
+# The region fences out every cell that is not a member, the registers' own logic too, so it serves
+# only this first placement. The registers are legalized and held where it put them, the region is
+# lifted, and the timing-driven placement brings the logic to its registers.
+detailed_placement
+set crossbar_registers {}
+foreach group [$block getGroups] {
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+    $inst setPlacementStatus FIRM
+  }
+  lappend crossbar_registers {*}$members
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+puts "crossbar region: [llength $crossbar_registers] registers held"
+
 source flow/fanout_trees.tcl
 connect_supplies
 global_placement -timing_driven -density [setting PLACE_DENSITY]
 
 estimate_parasitics -placement
 repair_design
+source flow/pad_registers.tcl
 
 detailed_placement
-foreach flop $placed_registers {
+foreach flop [concat $placed_registers $crossbar_registers] {
   $flop setPlacementStatus PLACED
 }
 foreach net [$block getNets] {

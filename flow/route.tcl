@@ -89,6 +89,8 @@ if {$setup < [setting ROUTE_SETUP_FLOOR] || $hold < [setting ROUTE_HOLD_FLOOR]} 
   exit 1
 }
 
+source flow/decap_fill.tcl
+
 detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer [setting MIN_LAYER] \
   -top_routing_layer [setting MAX_LAYER] -droute_end_iter [setting ROUTE_ITERATIONS] -verbose 1
 

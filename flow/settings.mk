@@ -31,7 +31,7 @@ RC_SCRIPT := $(PLATFORM)/setRC.tcl
 # The die follows from the core, the ring space, the pad depth and the room that the bond pads and
 # the seal ring take outside the pads at the hand-off. It is rounded up so that the 16 pads of a
 # side sit on an even micron pitch.
-CORE_SIDE := 2050
+CORE_SIDE := 2030
 RING_SPACE := 70
 IO_DEPTH := 180
 IO_OUTSIDE := 140
@@ -52,11 +52,12 @@ SUPPLY_NORTH := 3 3 2 2
 SUPPLY_SOUTH := 3 3 3 4
 
 # Macros
-# Bank columns stand off the west and east core edges, channels run between facing bank rows,
-# and the two middle rows stand back to back. With a halo of 4 um the pin registers, ties and hold
+# Bank columns stand on the west and east core edges, with only their halo between, so that all
+# the width that two banks leave goes to the spine. Channels run between facing bank rows, and the
+# two middle rows stand back to back. With a halo of 4 um the pin registers, ties and hold
 # buffers packed the routing cells at the banks' inner corners, which overflowed there by one or
 # two tracks. A halo of 8 um keeps the whole routing cell beside each SRAM edge free for wires.
-MACRO_EDGE := 30
+MACRO_EDGE := 8
 CHANNEL_HEIGHT := 150
 ROW_GAP := 30
 MACRO_HALO := 8

@@ -1,0 +1,52 @@
+# Output registers at their pads, once the logic is placed
+# A flop that drives an output pad, with any buffers in between, is moved to the row nearest its pad, and the legalizer finds it
+# a site there. The bank columns reach the core edges, so the placer can leave one hundreds of
+# microns away, and the forwarded rw_clk flop so lost 0.5 ns into its pad in the shift mode.
+set core [$block getCoreArea]
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match PAD* [[$inst getMaster] getType]]} {
+    continue
+  }
+  set pin [$inst findITerm c2p]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  # The driver, through the buffers that repair put in front of the pad
+  set flop "NULL"
+  set chain {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[[$driver getMaster] isSequential]} {
+      set flop $driver
+      break
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$flop eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  lassign [row_spot [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] spot_x spot_y orient
+  foreach cell [concat $flop $chain] {
+    $cell setOrient $orient
+    $cell setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+  }
+  incr count
+}
+puts "pad registers: $count output registers moved to their pads"
