@@ -86,7 +86,7 @@ Every bank has the same seven-stage read path:
 2. the input register at the macro's address and data pins,
 3. the SRAM access,
 4. the output register at its DOUT pins,
-5. the return register at the spine end of its channel,
+5. the return register in the crossbar,
 6. the bank select register,
 7. the requester's input register.
 
@@ -215,27 +215,31 @@ Standard cells after scan, tree, repair    about 0.85 mm2
 Total at 52%                               4.21 mm2, a 2,052 um square
 =========================================  =================================
 
-The first floorplan takes a 2,050 um core. The outline is set again from the first routed cell
-area at RTL freeze. At freeze that gave a 2,030 um core for 52%, but it did not route
-reliably at bank 2's corner by the spine and put one 800 um Activ window under the kit's 25%,
-so the layout keeps the 2,050 um core at 51.0% (``runs/15_core_2030.rst``).
+The first floorplan took a 2,050 um core, and the outline was set again from the first routed
+cell area at RTL freeze, which gave a 2,030 um core for 52%. On the first floorplan that core did
+not route reliably. The banks then stood 30 um off the core edges, so all that the smaller core
+lost came out of the spine, and the crossbar's bank select sat at channel A's level, so the return
+buses of banks 4 to 7 ran north past bank 2's pin corner into channel A's mouth
+(``runs/12_frozen_route.rst``, ``runs/15_core_2030.rst``). The floorplan below is planned for the
+2,030 um core and the layout takes it (``runs/16_floorplan_2030.rst``).
 
 ::
 
      north pads: SPI, core_clk                                   y (um)
-    +-------------------------------------------------------+  2050
-    |  SPI, registers        C2 spill      margin log SRAM  |
-    |                                      log, rewrite  ---|-- east pads
-    | [bank 0, R0    ]  ~~~~ spine ~~~~  [bank 1, MY     ]  |  1573
-    |  ===== channel A: pin registers, buses to spine ====  |
-    | [bank 2, MX    ]   crossbar,       [bank 3, R180   ]  |
-    |                    C2 lanes,                          |  1025
-    | [bank 4, R0    ]   solvers,        [bank 5, MY     ]  |
-    |  ===== channel B: pin registers, buses to spine ====  |
-    | [bank 6, MX    ]                   [bank 7, R180   ]  |  478
-    |  track FIFO  C1 decoder   C1 writer         +--------|
-    |  [delay SRAM 2P]                            |keep-out|  400
-    |                                             | 400x400|
+    +-------------------------------------------------------+  2,030
+    |  C2 audit, C1 writer, SPI, registers   margin log SRAM |
+    |                                     rewrite    -------|-- east pads
+    |[bank 0, R0      ]  ~~ spine ~~  [bank 1, MY      ]    |  1,562.6
+    |  ===== channel A: pin registers, buses to spine =====  |
+    |[bank 2, MX      ]   crossbar:   [bank 3, R180    ]    |
+    |                     issue, bus,                       |  1,015
+    |[bank 4, R0      ]   return and  [bank 5, MY      ]    |
+    |                     bank select                       |
+    |  ===== channel B: pin registers, buses to spine =====  |
+    |[bank 6, MX      ]               [bank 7, R180    ]    |  467.3
+    |  track FIFO  C1 decoder                     +---------|
+    |  [delay SRAM 2P]                            |keep-out |  400
+    |                                             | 400x400 |
     +-------------------------------------------------------+  0
      west pads: track                 south pads: reset, scan
 
@@ -248,19 +252,54 @@ equal.
 ==============================  ==============================================================
 Size                            Derivation
 ==============================  ==============================================================
-Column margin                   30 um from the west and east core edges
-Spine width                     core side - 2 x 784.48 - 2 x 30, so 421 um at 2,050 um. Under
+Column margin                   8 um, the SRAM halo, so the columns stand on the core edges
+Spine width                     2,029.9 - 2 x 784.48 - 2 x 8 = 444.9 um at the 2,030 um core
+                                (401 um with the 30 um margins of the first floorplan). Under
                                 300 um the crossbar and the C2 logic would not fit.
 Array height                    4 x 191.34 + 2 x 150 + 30 = 1,095.36 um
-Array position                  centered: y = 477.3 to 1,572.7 um at 2,050 um
-Keep-out clearance              477.3 - 400 = 77.3 um above the keep-out
-Channel tracks                  150 um / 0.42 um = 357 per horizontal layer, about 714 on
-                                Metal3 and Metal5 for about 280 signals a channel half
+Array position                  centered: y = 467.3 to 1,562.6 um
+Keep-out clearance              467.3 - 400 = 67.3 um above the keep-out
+Crossbar region                 the spine between the mouths, 428.9 x 412.7 um beside the back
+                                edges of rows 2 and 3
 ==============================  ==============================================================
 
-A channel carries the shared write bus of each half and each bank's address and read bus. They
-run along the channel on Metal3 and Metal5, with Metal2 and Metal4 for pin access. Metal5 is the
-only signal layer over an SRAM.
+The crossbar stands in the spine between the two channel mouths, on the array's mirror axis.
+There the spine runs beside the back edges of rows 2 and 3, where no bank has pins. The issue,
+write bus, return and bank select registers of all eight banks and the requester registers stand
+in that region, so each bank's return bus runs along its own channel, turns into the spine at its
+own mouth and goes straight on to the bank select. No bus passes another bank's pin corner. The
+placement holds these registers to the region for its first pass and lets the logic follow them.
+The wire from a DOUT register to its return register is then up to 784 + 230 um long, which is
+within the 1.3 mm that any stage but the SRAM read may span.
+
+Only the crossbar is held to a region. Fences for the audit, the C1 path and the registers
+packed their cells at the edge of the top strip where it meets the spine and overflowed there by
+thousands of tracks, since a fence keeps out every other cell, the registers' own logic too
+(``runs/16_floorplan_2030.rst``).
+
+Wires that cross each cut, counted from the RTL's buses (a channel half: two 64-bit return
+buses, one 64-bit write bus and two 11-bit issue buses):
+
+====================================  =========  ============================  =======
+Cut                                   Wires      Free tracks                   Share
+====================================  =========  ============================  =======
+Mouth of a channel half (spine edge)  214        150 um, Metal3 and Metal5:     30%
+                                                 714
+Spine at a channel's crossbar edge    428 from   444.9 um, Metal2 and Metal4:   23%
+                                      the        1,855
+                                      channel
+Spine at channel A's crossbar edge,   about 650  1,855                          35%
+with the reads and writes of C2 and
+SPI (65 + 13 + 142) going north
+Spine where the C1 writer meets the   up to 640  1,855                          35%
+audit (row maps and tracks of both
+buffers)
+====================================  =========  ============================  =======
+
+Measured on the global routes, the busiest cut of the spine is at channel A's crossbar edge
+(``runs/16_floorplan_2030.rst``). A channel carries the shared write bus of each half and each
+bank's address and read bus. They run along the channel on Metal3 and Metal5, with Metal2 and
+Metal4 for pin access. Metal5 is the only signal layer over an SRAM.
 
 The SRAM read is the longest path on the chip. At the slow corner the macro's clock-to-output is
 6.42 to 6.60 ns, and with the 8.695 ns period, 5% derate and 0.261 ns of uncertainty about 1 ns is
@@ -272,9 +311,16 @@ beside its input register, about 1,200 cells in the channels. Every other stage 
 
 Track pads are low on the west side, close to the FIFO and the C1 decoder in the bottom strip.
 The delay SRAM faces the C1 logic. The log SRAM and the rewrite logic sit in the top right, near
-the rewrite pads high on the east side. ``core_clk`` enters at the middle of the north side, and
-its tree is rooted near the crossbar. The keep-out is the 400 x 400 um square at the core's
-southeast corner, empty on every layer, fill and grid included.
+the rewrite pads high on the east side. Since the columns reach the core edges, a pad beside a
+bank reaches the core through the ring space, and a flop that drives an output pad is moved to
+the row nearest its pad once the logic is placed. ``core_clk`` enters at the middle of the north
+side, and its tree is rooted near the crossbar. The keep-out is the 400 x 400 um square at the
+core's southeast corner, empty on every layer, fill and grid included.
+
+The keep-out holds no Activ, and on the 2,816 um die one 800 um window of the kit's density rule
+holds the keep-out, bank 7 and rows that are mostly filler cells. Filler cells carry about 30% of
+their area as Activ and decap cells about 50%, so the free sites of the rows within 400 um of the
+keep-out take decap cells before detailed routing, and that window stays above the rule's 25%.
 
 Pads
 ----
