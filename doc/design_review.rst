@@ -12,6 +12,12 @@ The budgets were recomputed and found sound: the C1 output stage, the delay SRAM
 audit at 8 and at 4 lanes, the solver and root search loads, the rewrite queue peak, the SRAM read
 path, the spans of the seven bank stages, the pad and supply counts and the SRAM area.
 
+The floorplan of the 2,030 um core (``plan.rst``, Floorplan) changed the plan, so it was reviewed
+the same way, from the requirements and the plan alone. That review recomputed the spine, the
+array position, the keep-out clearance, the crossbar region's size and fill, the mouth and spine
+counts, the pad and supply counts and the forwarded clock's margins and found them sound. Its
+cases are R20 to R26.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -167,3 +173,59 @@ path, the spans of the seven bank stages, the pad and supply counts and the SRAM
      - Missing-row records follow the column records and are queued only while the queue holds
        fewer than 8 records. The audit waits for them.
      - ``test=sets``: a set with 40 missing rows, every record received.
+   * - R20
+     - Two codewords with errors back to back: the next codeword's walk writes its positions
+       while the last 205 bytes of the one before are still leaving, so those bytes would take
+       the wrong corrections if the walk and the output shared one store.
+     - high
+     - No fault in the design: the walk's positions and values move to the output stage's own
+       registers when the walk ends. The plan now says so.
+     - ``test=c1``: the 64 rows of a set carry 0 to 10 errors each, back to back, and the C1
+       counts, the audit and the log are checked against the reference model, where a wrong
+       correction would show as C2 errors.
+   * - R21
+     - The DOUT to return wire of a far bank's far bit runs the bank, its channel and the spine
+       to the select, 1.35 to 1.77 mm by the region's bounds, over the 1.3 mm that the plan
+       allowed any stage but the SRAM read.
+     - medium
+     - The plan's figure was wrong. The stage starts and ends at registers with most of the
+       period, so the plan drops the length rule and the flat timing of every bank stage on the
+       extracted layout bounds it. Measured on the layout: up to 1,685 um (bank 0).
+     - ``make signoff``: bank paths in flat timing (``checks/README.rst``),
+       ``runs/16_floorplan_2030.rst``.
+   * - R22
+     - The 800 um density window at the southeast die corner holds the whole keep-out but not
+       bank 7, and is mostly corner cell, pads and ring space, which the decap cells around the
+       keep-out cannot raise.
+     - medium
+     - The ring space and the gaps between pads already take Activ fill. Every window of the
+       rule's grid is read on the GDS, and sign-off's DRC judges them.
+     - ``make signoff``: DRC (AFil.g2), ``runs/16_floorplan_2030.rst``.
+   * - R23
+     - The plan put the track pads low on the west side, but 11 signals need 11 of its 16
+       slots, and the 12 rewrite signals spread over 1.7 mm of the east side, beside the banks.
+     - medium
+     - The plan gives the real slots. Output registers move to the row nearest their pad, the
+       rewrite outputs are timed against the forwarded ``rw_clk`` at every pad, and the IO
+       supplies at the east ends of the north and south sides stay.
+     - ``make signoff``: port timing of the rewrite outputs in both modes.
+   * - R24
+     - The cut table left out the C1 writer's bank writes (77 wires) and the decoder's bytes
+       (about 20) at channel A's crossbar edge: about 745 wires, 40%, not 650 and 35%.
+     - low
+     - The table is recounted, and the wires are measured on the global routes.
+     - ``runs/16_floorplan_2030.rst``: cut table of the global routes.
+   * - R25
+     - Decap cells in every free site within 400 um of the keep-out, with channel B's pin
+       registers and hold cells there, would leave no site for a later hold repair or antenna
+       diode.
+     - low
+     - No fault in the flow: the decap cells go in after the last repair and the antenna
+       diodes, just before detailed routing. The plan now says so.
+     - ``make signoff``: hold at both corners, antenna check.
+   * - R26
+     - Stale figures: the area table gave only the planned 0.85 mm2 (53.1% on the 2,030 um
+       core), and the SRAM read left "about 1 ns" where the budget gives 1.5 ns before setup.
+     - low
+     - The table gives the routed 0.805 mm2 and the text 1.5 ns, about 1.3 ns after setup.
+     - ``make signoff``: floorplan check (utilization), setup at slow.

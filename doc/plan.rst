@@ -49,11 +49,12 @@ iteration per cycle. The longest path of an iteration is one GF(2^8) multiply, o
 select. Ten iterations and the load take 12 cycles.
 
 The Chien search and Forney step then walk the 240 positions, one per cycle, with the GF inverse
-and the final multiply pipelined. The walk saves up to five positions and error values. Only when
-it has ended do we know whether the number of roots equals the locator's degree, so the output of
-the codeword starts after the walk. A codeword whose root count differs from its degree leaves
-raw. Releasing bytes during the walk would send false corrections to the banks for a codeword
-that later proves uncorrectable.
+and the final multiply pipelined. The walk saves up to five positions and error values, which move
+to the output stage's own registers when the walk ends, so the next codeword's walk never changes
+the corrections of one that is still leaving. Only when it has ended do we know whether the number
+of roots equals the locator's degree, so the output of the codeword starts after the walk. A
+codeword whose root count differs from its degree leaves raw. Releasing bytes during the walk would
+send false corrections to the banks for a codeword that later proves uncorrectable.
 
 Raw body bytes wait in the two-port 512 x 16 delay SRAM from arrival until output. At the
 fastest track rate a byte arrives every 9.95 ns, or every 1.144 core cycles, and a codeword of
@@ -211,8 +212,9 @@ Item                                       Area
 Delay SRAM, 402.61 x 219.77 um             0.0885 mm2
 Log SRAM, 416.64 x 118.78 um               0.0495 mm2
 SRAMs                                      1.339 mm2
-Standard cells after scan, tree, repair    about 0.85 mm2
-Total at 52%                               4.21 mm2, a 2,052 um square
+Standard cells after scan, tree, repair    about 0.85 mm2 planned, 0.805 mm2 routed
+Total at 52%                               4.21 mm2, a 2,052 um square, as planned;
+                                           4.12 mm2, a 2,030 um square, as routed
 =========================================  =================================
 
 The first floorplan took a 2,050 um core, and the outline was set again from the first routed
@@ -269,8 +271,11 @@ write bus, return and bank select registers of all eight banks and the requester
 in that region, so each bank's return bus runs along its own channel, turns into the spine at its
 own mouth and goes straight on to the bank select. No bus passes another bank's pin corner. The
 placement holds these registers to the region for its first pass and lets the logic follow them.
-The wire from a DOUT register to its return register is then up to 784 + 230 um long, which is
-within the 1.3 mm that any stage but the SRAM read may span.
+The wire from a DOUT register to its return register is then the longest of any stage. For the
+far bit of a far bank it runs the bank's 784 um, across its channel and down the spine to the
+select, up to 1.7 mm on the layout (bank 0). That stage starts at a register, so it has most of
+the period, and the flat timing of each bank's stages on the extracted layout covers it
+(``checks/README.rst``).
 
 Only the crossbar is held to a region. Fences for the audit, the C1 path and the registers
 packed their cells at the edge of the top strip where it meets the spine and overflowed there by
@@ -288,12 +293,13 @@ Mouth of a channel half (spine edge)  214        150 um, Metal3 and Metal5:     
 Spine at a channel's crossbar edge    428 from   444.9 um, Metal2 and Metal4:   23%
                                       the        1,855
                                       channel
-Spine at channel A's crossbar edge,   about 650  1,855                          35%
-with the reads and writes of C2 and
-SPI (65 + 13 + 142) going north
-Spine where the C1 writer meets the   up to 640  1,855                          35%
-audit (row maps and tracks of both
-buffers)
+Spine at channel A's crossbar edge,   about 745  1,855                          40%
+with the reads and writes of C2, SPI
+and the C1 writer (65 + 13 + 142 +
+77) and the decoder's bytes (20)
+Wherever the C1 writer meets the      up to 640  1,855 in the spine,          35%
+audit (row maps and tracks of both               about 2,190 across the top
+buffers)                                         strip
 ====================================  =========  ============================  =======
 
 Measured on the global routes, the busiest cut of the spine is at channel A's crossbar edge
@@ -302,25 +308,30 @@ bank's address and read bus. They run along the channel on Metal3 and Metal5, wi
 Metal4 for pin access. Metal5 is the only signal layer over an SRAM.
 
 The SRAM read is the longest path on the chip. At the slow corner the macro's clock-to-output is
-6.42 to 6.60 ns, and with the 8.695 ns period, 5% derate and 0.261 ns of uncertainty about 1 ns is
-left for the wire and the capture register. The DOUT registers therefore sit at the pins, and the
-SRAM clock pins are balanced with them, with no early offset. The SRAM inputs need about 1.1 ns
-of hold at the slow corner, so each address, control and data input gets one or two delay cells
-beside its input register, about 1,200 cells in the channels. Every other stage spans at most
-1.3 mm of wire.
+6.42 to 6.60 ns, and with the 8.695 ns period, 5% derate and 0.261 ns of uncertainty 1.5 ns is
+left, about 1.3 ns once the capture register's setup is taken, for the wire and the clock skew. The
+DOUT registers therefore sit at the pins, and the SRAM clock pins are balanced with them, with no
+early offset. The SRAM inputs need about 1.1 ns of hold at the slow corner, so each address,
+control and data input gets one or two delay cells beside its input register, about 1,200 cells in
+the channels.
 
-Track pads are low on the west side, close to the FIFO and the C1 decoder in the bottom strip.
-The delay SRAM faces the C1 logic. The log SRAM and the rewrite logic sit in the top right, near
-the rewrite pads high on the east side. Since the columns reach the core edges, a pad beside a
-bank reaches the core through the ring space, and a flop that drives an output pad is moved to
-the row nearest its pad once the logic is placed. ``core_clk`` enters at the middle of the north
+Eleven track signals and five supply pads share the west side, so the track pads take slots 1 to
+11, from the bottom strip up to bank 0's row. On the east side the four slots beside the keep-out
+take the supply pads, and the twelve rewrite signals take slots 4 to 15, from bank 7's row up to
+the top strip. The delay SRAM faces the C1 logic, and the log SRAM sits in the top right. Since
+the columns reach the core edges, a pad beside a bank reaches the core through the ring space,
+and a flop that drives an output pad is moved to the row nearest its pad once the logic is
+placed. The rewrite outputs are timed against the forwarded ``rw_clk`` at every pad, so the skew
+across the east side is in sign-off's port timing. ``core_clk`` enters at the middle of the north
 side, and its tree is rooted near the crossbar. The keep-out is the 400 x 400 um square at the
 core's southeast corner, empty on every layer, fill and grid included.
 
 The keep-out holds no Activ, and on the 2,816 um die one 800 um window of the kit's density rule
 holds the keep-out, bank 7 and rows that are mostly filler cells. Filler cells carry about 30% of
 their area as Activ and decap cells about 50%, so the free sites of the rows within 400 um of the
-keep-out take decap cells before detailed routing, and that window stays above the rule's 25%.
+keep-out take decap cells. They go in after the last timing repair and the antenna diodes, just
+before detailed routing, which leaves Metal1 clean (M1.b), and that window stays above the rule's
+25%. Outside the core, the ring space and the gaps between the pads take Activ fill.
 
 Pads
 ----

@@ -28,3 +28,11 @@ signoff_full_filled,14_signoff.rst,final,4,44496,0.802,51.0,0.925,0.00,0.068,0,0
 route_2030_third,15_core_2030.rst,route,4,44203,0.801,51.9,0.676,0.00,0.067,0,0
 signoff_full_2030,15_core_2030.rst,final,4,44203,0.801,51.9,0.891,0.00,0.042,0,1
 route_2030_test_mode_buffer,15_core_2030.rst,global route,4,,,,,,,3,not run
+floorplan_four_fences_kept,16_floorplan_2030.rst,scan,4,,,,-24.393,-2080.776,,,not run
+floorplan_fences_as_guides,16_floorplan_2030.rst,place,4,,,,-1.537,-20.491,,,not run
+floorplan_four_fences_first_pass,16_floorplan_2030.rst,global route,4,,,,,,,9,not run
+floorplan_writer_with_audit,16_floorplan_2030.rst,global route,4,,,,,,,2287,not run
+floorplan_banks_on_edges,16_floorplan_2030.rst,route,4,,,,0.785,0.00,0.087,0,0
+floorplan_crossbar_region,16_floorplan_2030.rst,route,4,,,,0.585,0.00,0.040,0,0
+floorplan_pad_registers,16_floorplan_2030.rst,route,4,44509,0.805,52.0,0.902,0.00,0.084,0,0
+signoff_full_floorplan_2030,16_floorplan_2030.rst,final,4,44509,0.805,52.0,0.885,0.00,0.086,0,0
