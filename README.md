@@ -8,39 +8,36 @@ rewrite records to the formatter. Per-track histograms stay in a log that the dr
 reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, ten SRAMs and a
 64-pad ring.
 
-<img src="runs/routed.png" width="360" alt="Routed chip: eight banks mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
+<img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-The chip is **not signed off**, for one target that the sign-off command does not judge: the
-core is at 51.0% utilization against the specification's 52%. `make signoff` rebuilt the chip
-from a clean checkout to a routed, filled and sealed GDS, the whole sign-off gave SIGNOFF PASS in
-both modes at the slow, typical and fast corners, and the project's own checks passed
-(`runs/14_signoff.rst`). The 2,030 um core that gives 52% was tried three times and failed each
-time (`runs/15_core_2030.rst`), so the miss stands in `signoff/pending` and the hand-off is built
-from the 2,050 um layout. The SRAMs and pad cells are black boxes in DRC and LVS, and the kit's
-extra DRC rules were not run, which sign-off allows above 10,000 cells.
+`make signoff` built the chip to a routed, filled and sealed GDS on the
+2,030 um core, and the whole sign-off gave SIGNOFF PASS in both modes at the slow, typical and
+fast corners, with the die area goal met. The project's own checks passed
+(`runs/16_floorplan_2030.rst`). The SRAMs and pad cells are black boxes in DRC and LVS, and the
+kit's extra DRC rules were not run, which sign-off allows above 10,000 cells.
 
-The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.802 mm2 and the
-ten SRAMs 1.339 mm2. A square core of 2,030 um would give 52% utilization by the plan's
-definition, but it missed in three tries (`runs/12_frozen_route.rst`, `runs/15_core_2030.rst`), so
-the layout keeps the 2,050 um core (2,048.6 um of rows) at 51.0% and the 2,848 um die. From now on an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
+ten SRAMs 1.339 mm2, 52.0% of the 2,030 um core by the plan's definition, in a 2,816 um die. The
+bank columns stand on the core edges, and the crossbar holds the spine between the two channel
+mouths (`doc/plan.rst`, Floorplan). From now on an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.925 ns at slow, hold +0.068 ns at fast; shift setup +0.631 ns, hold +0.009 ns | `runs/14_signoff.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.885 ns at slow, hold +0.086 ns at fast; shift setup +0.666 ns, hold +0.074 ns | `runs/16_floorplan_2030.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.924 ns (bank 1's SRAM read) | `make bank_latency`, `runs/14_signoff.rst` |
-| Utilization | square core at 52% | 51.0% on the 2,048.6 um core (missed); the 2,030 um core that gives 51.9% failed three tries | `runs/15_core_2030.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/16_floorplan_2030.rst` |
+| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/14_signoff.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.30% on VDD, 0.25% on VSS, fed at the supply pads' bond edges | `runs/14_signoff.rst` |
-| Power | (no limit) | 47.2 mW on the workload, typical corner | `runs/14_signoff.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/14_signoff.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass; not signed off for the utilization miss | `runs/14_signoff.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/16_floorplan_2030.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/16_floorplan_2030.rst` |
+| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/16_floorplan_2030.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/16_floorplan_2030.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass | `runs/16_floorplan_2030.rst` |
 
 ## Use
 
