@@ -2,8 +2,10 @@ Integration notes
 =================
 
 Prehnite-RAW is delivered as a complete die with its pad ring and seal ring, for a QFN-64 package
-on the existing drive board. These notes are for whoever places it on the board and writes its
-firmware.
+on the existing drive board. These notes are for whoever places it in its package and on the
+board and writes its firmware, and for the floorplan of the next revision. Figures that change
+with the layout are generated from the hand-off (``make pad_table``) into tables that these notes
+include, and the rest are rules of the specification or settings of the flow.
 
 Supplies and pads
 -----------------
@@ -13,14 +15,92 @@ four supplies, so every board supply reaches the die from every side. Every outp
 specified into 10 pF. The floorplan script chooses each signal's slot on its side by
 its cost to the core pins it serves (``flow/pad_slots.py``).
 
+Pad and bond table
+------------------
+
+Every pad has the kit's 70 um bond pad just outside it. The table lists the pads by package lead.
+Leads count counter-clockwise as seen from above, from lead 1 at the north end of the west side,
+so the west side runs from north to south, the south side from west to east, the east side from
+south to north and the north side from east to west. Slots count from the south end of the west
+and east sides and from the west end of the north and south sides, from 0. The bond pad centre is
+given in die coordinates, with the origin at the die's lower left corner as seen from above.
+Supply pads are listed by the rail they feed, and signal pads by their direction.
+
+.. include:: pad_table.rst
+   :start-after: .. part: pads
+   :end-before: .. part: rails
+
+Power
+-----
+
+Every core supply pad feeds the core ring through a 20 um link. A VDD pad's link runs on
+TopMetal2 into the VDD ring, which lies outside, and a VSS pad's link crosses the VDD ring on the
+other top layer to reach the VSS ring inside. IOVDD and IOVSS feed the pad ring's own buses. The
+pads of each rail, by lead:
+
+.. include:: pad_table.rst
+   :start-after: .. part: rails
+   :end-before: .. part: keepout
+
+The specification limits the static IR drop to 3% of the supply on each core rail, fed from the
+pads, so the abstract gives each core supply its pins on the bond edges of its own pads and
+nowhere else. Power and IR drop come from the sign-off run. They are kept in this one table and
+will be renewed from the release run, which replaces both the figures and the run column.
+
+=========================================  ==========  ========================
+Figure                                     Value       Run
+=========================================  ==========  ========================
+Power on the workload, typical corner      47.8 mW     ``runs/16_floorplan_2030.rst``
+Static IR drop on VDD, fed at the pads     0.34%       ``runs/16_floorplan_2030.rst``
+Static IR drop on VSS, fed at the pads     0.26%       ``runs/16_floorplan_2030.rst``
+=========================================  ==========  ========================
+
+The IR drop was analysed for the core rails alone. See the last section for what it leaves out.
+
 Clocks and reset
 ----------------
 
 Any clock may be stopped while ``rst_n`` is low, but ``core_clk`` must run once it is released,
 since the log clear after reset runs on it. ``trk_clk`` may stop between streams and ``spi_sclk``
-runs only during a frame. Hold ``rst_n`` low for at least 100 ns, then wait 1 us before the first
-SPI frame. The track
-input accepts nothing until the log clear has ended, 256 core cycles after the release.
+runs only during a frame. Each clock domain leaves reset on the second rising edge of its own
+clock after ``rst_n`` rises, so a ``trk_clk`` that starts late delays only the track domain.
+
+==============  =====  ==================================  ==============  ================================
+Clock           Dir    Frequency                           Duty cycle      Note
+==============  =====  ==================================  ==============  ================================
+``core_clk``    in     115 MHz (8.695 ns)                  not specified   Slower in scan shift (see Test)
+``trk_clk``     in     up to 100 MHz plus 0.5% (9.95 ns)   40 to 60%       Forwarded with the track data
+``spi_sclk``    in     20 MHz at most                      not specified   SPI mode 0
+``rw_clk``      out    ``core_clk`` / 2 (57.5 MHz)         not specified   Rewrite data change 13.04 ns
+                                                                           before each rising edge
+==============  =====  ==================================  ==============  ================================
+
+The specification gives no duty cycle for ``core_clk`` and ``spi_sclk``, nor for the forwarded
+``rw_clk``, and no lower frequency limit for any clock.
+
+Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
+reset. The soft reset is bit 1 and the track enable bit 0 of ``CONTROL``.
+
+====================  ===================  ====================================  ======================================
+Reset                 Minimum length       What it clears                        First access after it
+====================  ===================  ====================================  ======================================
+``rst_n`` low         100 ns               Every register, both FIFO pointers    The first SPI frame 1 us after
+                                           at once. After release the log is     ``rst_n`` rises. A ``trk_sof`` 200 ns
+                                           cleared, which takes 256 core         or more after the end of the log
+                                           cycles. ``rw_valid`` and              clear is taken. The track input takes
+                                           ``rw_overflow`` are low.              nothing until the log clear has ended.
+Soft reset            4 core cycles,       The C1 decoder, writer, set state,    A ``trk_sof`` 200 ns or more after
+                      always met by two    audit, log updates and record queue.  the SPI write that ends it is taken.
+                      SPI writes           The record being sent completes.      Bank and log accesses are refused
+                                           Registers, log, FIFO pointers and     while it lasts. No time is specified
+                                           the SPI side are kept.                for the first one after it.
+Track enable cleared  3 ``trk_clk``        Nothing. The FIFO stops taking        A ``trk_sof`` 200 ns or more after
+                      periods, always met  bytes, and the codeword cut off is    the SPI write that sets the bit again
+                      by SPI writes        dropped.                              is taken.
+``spi_cs_n`` high     100 ns (the frame    The SPI shift register and bit        The first rising edge of ``spi_sclk``
+                      gap)                 counter. Holding registers are kept.  25 ns or more after ``spi_cs_n``
+                                                                                 falls.
+====================  ===================  ====================================  ======================================
 
 Firmware
 --------
@@ -46,10 +126,70 @@ Test
 With ``test_mode`` and ``scan_en`` high the eight scan chains shift at 25 MHz from ``trk_data``
 to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins.
 
+In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
+shift constraints define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset are forced
+inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and the
+chains shift undisturbed. The clock gates take ``test_mode`` as their test enable. Chain k runs
+in on ``trk_data[k]`` and out on ``rw_data[k]``. A chain shifts in as many cycles as it has
+rising-edge registers, because its lockup latches and a falling-edge register pass their bit
+within the same cycle.
+
+.. include:: pad_table.rst
+   :start-after: .. part: chains
+
+The chain lengths come from the scan stage's chain list of the layout that the hand-off was built
+from, and the table is generated only when the hand-off netlist makes every link of that list.
+
+The BIST tie-off is inside the bank, delay and log SRAM wrappers, where every BIST input of the
+ten SRAMs (clock, enables, address, data and mask) is tied low. The SRAM arrays therefore can't
+be tested from the pins, and scan reaches only the registers around them.
+
+Keep-out
+--------
+
+The next revision places a process monitor and a temperature sensor in the keep-out, a square of
+``KEEPOUT_SIDE`` (400 um) at the core's southeast corner. It spans from ``KEEPOUT_SIDE`` left of
+the core's right edge to that edge, and from the core's bottom edge to ``KEEPOUT_SIDE`` above it.
+The core and die follow from ``flow/settings.mk`` as the floorplan script derives them:
+
+- The pad pitch p is the smallest even number of microns for which ``PADS_PER_SIDE`` x p is at
+  least ``CORE_SIDE`` + 2 x ``RING_SPACE``.
+- The die side is 2 x (``IO_OUTSIDE`` + ``IO_DEPTH``) + ``PADS_PER_SIDE`` x p.
+- The core height is ``CORE_SIDE`` rounded to a whole number of 3.78 um rows, and its width is the
+  whole number of 0.48 um sites that comes nearest that height. The core is centred on the die,
+  on the site and row grid.
+
+The place of the present layout, from its DEF:
+
+.. include:: pad_table.rst
+   :start-after: .. part: keepout
+   :end-before: .. part: edges
+
+The keep-out is empty on every layer, fill and grid included. The floorplan puts a placement
+blockage and an obstruction of every routing and cut layer over it, the power grid stops at its
+edges, and the GDS fill keeps off it. Because it holds no fill, an 800 um density window that
+covers it comes out low in Activ. One such window fell under the kit's 25% on the first
+floorplan of the 2,030 um core (``runs/15_core_2030.rst``), so the free sites of the rows within
+400 um of the keep-out now take decap cells, and that window holds 28.7% Activ
+(``runs/16_floorplan_2030.rst``). A block placed in the keep-out adds its own Activ to that
+window.
+
+These are the supplies that reach its edges. The core ring runs along its east side on TopMetal1
+and along its south side on TopMetal2, VSS inside and VDD outside. From the west the Metal1 rails
+of the rows end at its edge, and the TopMetal2 straps stop short of it. From the north the
+TopMetal1 straps stop short of it. The cells of a row stop at the last whole site before its west
+edge, since that edge need not fall on the site grid. The via patches are the short Metal5 pieces
+that the grid adds in the via stacks from the rails to the ring and the straps. The gap is
+measured from the shape to the edge.
+
+.. include:: pad_table.rst
+   :start-after: .. part: edges
+   :end-before: .. part: chains
+
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the signed-off layout into ``build/handoff``:
+``make handoff`` builds the views of the layout that passed sign-off into ``build/handoff``:
 
 =======================  ========================================================================
 File                     Content
@@ -69,3 +209,57 @@ File                     Content
 The bond pads stand 8 um outside the pad cells and join them by exit metal, and their openings
 keep 27.7 um from the seal ring. The timing models carry the board loads and drivers of the
 constraints at their ports.
+
+Each view leaves out something that its user must bring or allow for:
+
+=======================  ========================================================================
+View                     Left out
+=======================  ========================================================================
+``prehnite.gds``         Nothing is left out, but the kit's SRAM and pad cell layouts in it were
+                         black boxes to DRC and LVS.
+``prehnite.v``           Filler cells and every model. The SRAMs and pad cells are instances of
+                         the kit's cells, so a simulation takes the kit's SRAM models and cell
+                         models, and timing takes the kit's SRAM and IO Liberty.
+``prehnite.lef``         Everything inside the die but the pins and the obstructions of each
+                         layer.
+``prehnite.spef``        Minimum and maximum RC. The kit's extraction rules are nominal only.
+``prehnite_*.lib``       On-chip variation, and path exceptions with ``-through`` or ``-to``,
+                         which the model writer warned it drops, so the model may be tighter
+                         than the constraints. The voltage maps give ``IOVDD`` the core's
+                         voltage of the corner (1.08 V and 1.32 V), where the kit's pad models
+                         take 3.0 V and 3.6 V.
+``prehnite.func.sdc``    The derate. The project's constraints derate cell and net delays by
+                         5%, and this file holds no ``set_timing_derate``.
+=======================  ========================================================================
+
+``make read_handoff`` reads the views as their user would, with the kit, and writes what it read
+to ``build/handoff/read_back``. OpenROAD reads the kit's LEFs, the abstract and both timing models
+and reports the macro, its pins and their layers, and the cells, pins and arcs of the models. It
+then links the netlist with the kit's slow Liberty, reads the parasitics and the functional
+constraints, and reports the annotated nets and the worst slack of each path group at the slow
+corner. KLayout reads the GDS and the bond list and reports the top cell, the die, the shapes of
+every layer, the seal ring and the bond pads. Either fails when a view can't be read, is empty or
+lacks a part: pins that the abstract, the models and the netlist do not share, a loaded net
+without parasitics, constraints without a clock, a GDS with another top cell or without a closed
+seal ring, or a bond list centre with no bond pad, opening and TopMetal2 under it.
+
+Time the netlist with one corner a session. With the slow and fast corners defined in one
+OpenROAD session, the forwarded ``rw_clk`` took its latency from the other corner, and the
+rewrite outputs showed setup and hold failures that a session of one corner does not show.
+
+What sign-off did not check
+---------------------------
+
+The sign-off run of ``runs/16_floorplan_2030.rst`` states these as not checked, and its figures
+above hold only within them:
+
+- The SRAMs, the pad cells, the corner cells and the IO fillers are black boxes in DRC and LVS.
+- The kit's extra DRC rules were not run (``extra_rules = false``, which sign-off allows above
+  10,000 cells).
+- The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are
+  listed with a reason and not verified. The shift mode was not searched for crossings.
+- Glitch power is left out, because the activity comes from a run without cell delays.
+- The IR drop leaves out the pads' own current, and ``IOVDD`` and ``IOVSS`` were not analysed,
+  since they feed no logic cell or macro.
+- The antenna check skipped the inputs of ``sg13g2_IOPadOut30mA``, whose LEF has no gate area.
+- The equivalence checks compared the designs only with ``scan_en`` and ``test_mode`` at 0.
