@@ -44,15 +44,14 @@ pads of each rail, by lead:
 
 The specification limits the static IR drop to 3% of the supply on each core rail, fed from the
 pads, so the abstract gives each core supply its pins on the bond edges of its own pads and
-nowhere else. Power and IR drop come from the sign-off run. They are kept in this one table and
-will be renewed from the release run, which replaces both the figures and the run column.
+nowhere else. Power and IR drop come from the sign-off run of release 1.0.
 
 =========================================  ==========  ========================
 Figure                                     Value       Run
 =========================================  ==========  ========================
-Power on the workload, typical corner      47.8 mW     ``runs/16_floorplan_2030.rst``
-Static IR drop on VDD, fed at the pads     0.34%       ``runs/16_floorplan_2030.rst``
-Static IR drop on VSS, fed at the pads     0.26%       ``runs/16_floorplan_2030.rst``
+Power on the workload, typical corner      47.8 mW     ``runs/17_release.rst``
+Static IR drop on VDD, fed at the pads     0.34%       ``runs/17_release.rst``
+Static IR drop on VSS, fed at the pads     0.26%       ``runs/17_release.rst``
 =========================================  ==========  ========================
 
 The IR drop was analysed for the core rails alone. See the last section for what it leaves out.
@@ -250,8 +249,8 @@ rewrite outputs showed setup and hold failures that a session of one corner does
 What sign-off did not check
 ---------------------------
 
-The sign-off run of ``runs/16_floorplan_2030.rst`` states these as not checked, and its figures
-above hold only within them:
+The sign-off run of release 1.0 (``runs/17_release.rst``) states these as not checked, and its
+figures above hold only within them:
 
 - The SRAMs, the pad cells, the corner cells and the IO fillers are black boxes in DRC and LVS.
 - The kit's extra DRC rules were not run (``extra_rules = false``, which sign-off allows above

@@ -36,3 +36,4 @@ floorplan_banks_on_edges,16_floorplan_2030.rst,route,4,,,,0.785,0.00,0.087,0,0
 floorplan_crossbar_region,16_floorplan_2030.rst,route,4,,,,0.585,0.00,0.040,0,0
 floorplan_pad_registers,16_floorplan_2030.rst,route,4,44509,0.805,52.0,0.902,0.00,0.084,0,0
 signoff_full_floorplan_2030,16_floorplan_2030.rst,final,4,44509,0.805,52.0,0.885,0.00,0.086,0,0
+release_1_0,17_release.rst,final,4,44509,0.805,52.0,0.885,0.00,0.086,0,0

@@ -10,11 +10,14 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-`make signoff` built the chip to a routed, filled and sealed GDS on the
-2,030 um core, and the whole sign-off gave SIGNOFF PASS in both modes at the slow, typical and
-fast corners, with the die area goal met. The project's own checks passed
-(`runs/16_floorplan_2030.rst`). The SRAMs and pad cells are black boxes in DRC and LVS, and the
-kit's extra DRC rules were not run, which sign-off allows above 10,000 cells.
+This is release 1.0, commit 7abe8d6 (`runs/17_release.rst`). From a clean checkout of that commit,
+`make signoff` rebuilt the chip to a routed, filled and sealed GDS on the 2,030 um core, the whole
+sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast corners with the die area
+goal met, and the project's own checks passed. `signoff run signoff/prehnite.toml --release` on the
+same build gave SIGNOFF PASS with 30 checks. Every target below is met, and nothing stands in
+`signoff/pending`. The SRAMs and pad cells are black boxes in DRC and LVS, and the kit's extra DRC
+rules were not run, which sign-off allows above 10,000 cells (`doc/integration.rst` lists all that
+sign-off did not check).
 
 The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
 ten SRAMs 1.339 mm2, 52.0% of the 2,030 um core by the plan's definition, in a 2,816 um die. The
@@ -26,18 +29,18 @@ review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.885 ns at slow, hold +0.086 ns at fast; shift setup +0.666 ns, hold +0.074 ns | `runs/16_floorplan_2030.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.885 ns at slow, hold +0.086 ns at fast; shift setup +0.666 ns, hold +0.074 ns | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/16_floorplan_2030.rst` |
-| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/16_floorplan_2030.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/16_floorplan_2030.rst` |
-| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/16_floorplan_2030.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/16_floorplan_2030.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass | `runs/16_floorplan_2030.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
 
 ## Use
 
@@ -53,7 +56,8 @@ whole sign-off into `build/signoff/full` and then the project's own checks (`che
 the four-state reset simulation, the scan shift through every chain, each bank's read path in
 flat timing, the floorplan note and the floorplan check, each with its test on a bad input.
 `make handoff` writes the hand-off views (GDS, bond list, netlist, LEF, SPEF, Liberty and SDC)
-into `build/handoff` (`doc/integration.rst`).
+into `build/handoff` (`doc/integration.rst`), `make read_handoff` reads them back with OpenROAD
+and KLayout, and `make pad_table` writes the generated tables of the integration notes from them.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), the
 four tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 and GNU
