@@ -71,10 +71,9 @@ The FIFO takes bytes only from a ``trk_sof`` on. After ``rst_n``, after a soft r
 whenever the track enable is set again, the bytes ahead of the first ``trk_sof`` never enter the
 chip, so they are neither dropped nor counted.
 
-A ``trk_sof`` that comes 200 ns or more after the end of the log clear, or after the SPI write
-that ends a soft reset or sets the track enable, is taken. A codeword lands about 510 core cycles
-after its last byte at the pins (the search of all 240 positions comes before its output), and
-never more than 600.
+The first ``trk_sof`` that is taken after each of these is given in "First access after a
+reset" under "Resets". A codeword lands about 510 core cycles after its last byte at the pins
+(the search of all 240 positions comes before its output), and never more than 600.
 
 A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
 bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as
@@ -305,7 +304,8 @@ Timing between frames
 
 - ``spi_cs_n`` must stay high for at least 100 ns between frames.
 - The first rising edge of ``spi_sclk`` must come at least 25 ns after ``spi_cs_n`` falls.
-- After ``rst_n`` rises, the first frame may start after 1 us.
+- After ``rst_n`` rises, the first frame and the first log access wait as given in "First
+  access after a reset".
 
 On the last bit of a write, the address, the data and a request toggle are loaded into holding
 registers that only ``rst_n`` clears. The core takes the write from them with no acknowledge, so
@@ -395,13 +395,13 @@ Reset            What it does alone                             Minimum length
                  the first ``trk_sof`` after that. ``rw_valid``  synchronizer.
                  and ``rw_overflow`` are low. SPI reads give
                  0xFF.
-``soft_reset``   Resets the core datapath: C1 decoder, writer,  4 core cycles. Two SPI writes, one
+``soft_reset``   Resets the core datapath: C1 decoder, writer,  8 core cycles. Two SPI writes, one
                  set state, audit, log updates and the record    to set and one to clear it, are
                  queue. The record being sent completes. The     always further apart.
                  FIFO stops taking bytes. Registers, the log,
                  the FIFO pointers and the SPI side are kept.
                  Bank and log accesses are refused.
-``track_enable`` The FIFO stops taking bytes at once. Bytes      3 ``trk_clk`` periods, always met
+``track_enable`` The FIFO stops taking bytes. Bytes            3 ``trk_clk`` periods, always met
 cleared          already taken are delivered, so the codeword   by SPI writes.
                  that was cut off is dropped as short or
                  orphan. Taking resumes at the first
@@ -409,6 +409,105 @@ cleared          already taken are delivered, so the codeword   by SPI writes.
 ``spi_cs_n``     Resets the SPI shift register and bit counter  100 ns (the frame gap).
 high             only. Holding registers are kept.
 ===============  =============================================  ==================================
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port takes its first transfer a fixed number of clock edges after the pin event that ends
+the reset. In the table, Cn is the n-th rising edge of ``core_clk`` after that event, and T1 and
+T2 are the first and second rising edges of ``trk_clk`` after the ``core_clk`` edge named with
+them. Edge 24 and edge 56 are rising edges of ``spi_sclk`` in a frame, counted as in "Frames",
+and the request edge of an access is edge 24 of a read or edge 56 of a write. The soft reset and
+the track enable end with edge 56 of the SPI write that clears ``soft_reset`` or sets
+``track_enable``.
+
+=================  ===============  =================  ======================  ======================  ============
+Reset              Port             Counted from       First accepted          One cycle earlier       Window
+=================  ===============  =================  ======================  ======================  ============
+``rst_n``          Track input      Rise of ``rst_n``  ``trk_sof`` on T2       ``trk_sof`` on T1 is    2,253.3 to
+                                                       after C259              not taken               2,272.0 ns
+``rst_n``          SPI register or  Rise of ``rst_n``  Frame whose             ``spi_cs_n`` falls      17.4 to
+                   bank access                         ``spi_cs_n`` falls      after C2: the frame is  26.1 ns
+                                                       after C3                ignored
+``rst_n``          SPI log read     Rise of ``rst_n``  Edge 24 after C255      Edge 24 after C254:     2,208.5 to
+                                                                               refused                 2,217.2 ns
+``rst_n``          SPI log write    Rise of ``rst_n``  Every frame that is     Cannot occur            None
+                                                       not ignored
+``rst_n``          Rewrite port     Rise of ``rst_n``  First ``rw_clk`` rise   ``rw_clk`` stays low    None
+                                                       at the fall of
+                                                       ``core_clk`` after C2
+Soft reset         Track input      Edge 56 of the     ``trk_sof`` on T2       ``trk_sof`` on T1 is    44.8 to
+                                    write that ends    after C5                not taken               63.5 ns
+                                    it
+``track_enable``   Track input      Edge 56 of the     As for the soft reset   As for the soft reset   As for the
+                                    write that sets                                                    soft reset
+                                    it again
+Soft reset         SPI bank or log  Edge 56 of the     Request edge after C2,  Cannot occur            None
+                   access           write that ends    which every later
+                                    it                 frame meets
+``spi_cs_n`` high  SPI frame        Fall of            First ``spi_sclk``      A rise with             None
+                                    ``spi_cs_n``       rise after the fall is  ``spi_cs_n`` high is
+                                                       bit 0                   ignored
+=================  ===============  =================  ======================  ======================  ============
+
+For a given phase of the clocks, the rule in edges is exact. The window gives, over all phases
+at the nominal clock rates in "Ports", the time from the pin event to the pin edge that the rule
+names (the ``trk_clk`` rise that samples ``trk_sof``, the fall of ``spi_cs_n`` or edge 24). A
+transfer at or before the first figure always gets the outcome of the earlier cycle, one after
+the second figure is always accepted, and in between both outcomes are allowed. In silicon, an
+edge that comes within a flop's setup and hold window of the edge it is compared with may count
+either way, which widens each window by that much.
+
+An SPI request passes two synchronizer stages and is captured on the third ``core_clk`` edge
+after its request edge. It is decided in the cycle that follows, against the state of the unit
+behind it.
+
+After ``rst_n`` rises, the core leaves reset at C2 and samples ``spi_cs_n`` from C3 on. A frame
+whose ``spi_cs_n`` fell before that is ignored to its end: ``spi_miso`` stays high, a read gives
+a status of 0xFF and data of all ones, and a write changes nothing and sets no flag. If
+``spi_cs_n`` falls between C3 and C5, the SCLK side is released at C5, still before the first
+``spi_sclk`` rise. The banks leave reset at C3, and every bank access in a frame that is not
+ignored is done. The log is cleared from C3 to C258. A log read whose edge 24 comes after C255
+reaches the log after the clear and returns zero, also for the last word cleared. An earlier one
+is refused with status 0x01 and zero data. A write frame that is not ignored reaches edge 56 only
+after the clear has ended, which is why a log write is never refused after ``rst_n``.
+
+The enable of the track FIFO rises at C259 after ``rst_n``, and at C5 after the write that ends
+a soft reset or sets the track enable. It reaches the ``trk_clk`` domain through a two-flop
+synchronizer, and the first ``trk_sof`` taken is the one sampled on T2. A codeword whose
+``trk_sof`` is sampled on T1 never enters the chip. Its other bytes are ignored too, because the
+FIFO waits for the next ``trk_sof``, and nothing of it is counted in ``DROPS``. When ``trk_clk``
+stands still through ``rst_n`` and starts late, the track domain's own reset synchronizer decides
+instead, and no ``trk_sof`` before the fourth ``trk_clk`` rise after ``rst_n`` rises is taken.
+
+Clearing ``track_enable`` stops the FIFO on the same edges. The last byte taken is the one
+sampled on T1 after C5 of the write that clears it. A codeword whose last byte is sampled on T1
+lands, and one that is cut later is dropped as short at the next ``trk_sof``.
+
+A soft reset refuses a bank or log access whose request edge comes after C2 of the write that
+sets ``soft_reset`` and not after C2 of the write that clears it. The request edge of the next
+frame always comes later than C2. Every bank and log access between the two writes is therefore
+refused (status 0x01, and a write sets ``STATUS.write_refused``), and every one after the
+clearing write is done. Register accesses and the rewrite port go on throughout: ``rw_clk``
+runs, ``rw_hold`` is sampled, a record that is being sent completes, and records are queued
+again from the first landing after the clear. The minimum length of the soft reset covers the
+bytes that the FIFO took before it, which must reach the C1 decoder while the decoder is still
+in reset.
+
+The rewrite port takes ``rst_n`` directly, and its clock stands still until the core leaves
+reset. At the first ``rw_clk`` rise ``rw_valid`` is low. A record can be launched at C3 at the
+earliest and is then seen on the second ``rw_clk`` rise. ``rw_hold`` is sampled from C3 on, and
+the three periods of the hold rule count from the first ``rw_clk`` rise. No record exists that
+early after ``rst_n``, since records come only from landings and audits.
+
+The fall of ``spi_cs_n`` releases the SCLK side asynchronously, and this reset has no window.
+The logic counts any ``spi_sclk`` rise after the fall as bit 0. The time between the fall and the
+first rise in "Timing between frames" is the recovery time that the chip's timing is closed for.
+
+Firmware that does not count edges can start its first frame 100 ns after ``rst_n`` rises. Its
+first log access is safe in a frame that starts once ``STATUS.log_clearing`` reads 0, or 2.5 us
+after the rise. A track source that does not count edges can send its first ``trk_sof`` 2.3 us
+after ``rst_n`` rises, or 100 ns after edge 56 of the write.
 
 Test mode
 ---------
