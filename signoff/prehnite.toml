@@ -1,10 +1,12 @@
-include = "signoff/prehnite.limits.toml"
+include = ["signoff/prehnite.limits.toml", "signoff/layout_$layout.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/synth/prehnite.v"
-def = "build/flow/final/prehnite.def"
-gds = "build/flow/final/prehnite.gds"
+# Variants
+# layout: "base" is release 1.0 as the flow builds it, "eco" is release 1.0.1, the ECO on it.
+# decks: "main" leaves out the kit's extra rules, "full" runs them.
+[vars]
+layout = "base"
+decks = "main"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -15,14 +17,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func/prehnite.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift/prehnite.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -121,9 +115,4 @@ reason = "the SPI answer is held until the SCLK side has synchronized the acknow
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_reg_file.spi_armed", "u_core.u_clock_reset.u_core_reset.released"]
-reason = "they release the SCLK side's asynchronous reset only while spi_cs_n is high or before the first frame, when SCLK does not run"
-
-# The kit's extra rules take over an hour on a die of this size, so they are left out here as at
-# a release. The main rules and the density rules run in full.
-[decks]
-extra_rules = false
+reason = "they release the SCLK side's asynchronous reset while spi_cs_n is high, or ahead of the first SCLK rise of the first frame after a chip reset, within the bound of their constraint"
