@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff_checks.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: ci model cases bench bank_latency early signoff_function clean
 
