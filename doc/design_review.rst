@@ -18,6 +18,10 @@ array position, the keep-out clearance, the crossbar region's size and fill, the
 counts, the pad and supply counts and the forwarded clock's margins and found them sound. Its
 cases are R20 to R26.
 
+Rows R27 and on were found in the work for release 1.0.1, while the first access after each
+reset, the clocks' duty cycles and the hand-off views were specified and checked, and not by a
+separate review. Release 1.0.1 changes no unit of the plan.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -229,3 +233,48 @@ cases are R20 to R26.
      - low
      - The table gives the routed 0.805 mm2 and the text 1.5 ns, about 1.3 ns after setup.
      - ``make signoff``: floorplan check (utilization), setup at slow.
+   * - R27
+     - The first access after each reset was never tested, and the specification gave only safe
+       times (the first frame 1 us after ``rst_n``, the first codeword 200 ns after the log
+       clear), so a port that took a transfer one cycle early or late would have passed.
+     - medium
+     - The specification gives, for each reset and port, the first accepted cycle counted from a
+       pin event, what one cycle earlier gets and each synchronizer's window.
+     - ``+test=resets``: accesses in exactly that cycle and the one before, each reset alone and
+       all together.
+   * - R28
+     - A soft reset of 4 core cycles, the specified minimum, left bytes that the FIFO had taken
+       before it, which reached the C1 decoder after its release and were counted as an orphan
+       drop. 6 cycles is the shortest that left nothing in a simulation with a forced pulse.
+     - low
+     - The minimum is 8 core cycles. From the pins a soft reset is two SPI writes, at least
+       2.9 us apart, so no chip in use can see the short one.
+     - Not covered by a project test, since the pins cannot make the pulse. The forced-pulse
+       simulation was run outside the bench.
+   * - R29
+     - No duty cycle or lowest frequency was given for any clock, so nothing bounded the paths
+       that start or end on a falling edge (the ``rw_clk`` register and the rewrite outputs
+       against ``rw_clk``, MOSI), nor the SPI read's dummy cycles at a slow ``core_clk``.
+     - medium
+     - The specification gives each input clock's duty cycle and lowest frequency and the high
+       and low times of ``rw_clk``. Each mode's constraints move the falling edges to both ends
+       of the range.
+     - ``make signoff``: timing of the release layout in both modes, ``runs/18_eco_clocks.rst``.
+   * - R30
+     - MOSI was timed against the rising edge of SCLK, as if it could change there, but a mode 0
+       master changes it on the falling edge, 25 ns earlier at 50%. Hold repair had put six cells
+       (1.6 ns at slow) behind the MOSI pad, and with the falling edge at 45% the setup of the
+       half period missed by 1.2 ns.
+     - high
+     - MOSI is timed from the falling edge, and the ECO removes the six cells. In shift the
+       tester holds ``spi_mosi`` low.
+     - ``make signoff``: setup of MOSI at slow in the release layout, ``runs/18_eco_clocks.rst``.
+   * - R31
+     - The arm bit releases the SCLK side with ``spi_cs_n`` already low when it falls between the
+       third and fifth core edges after ``rst_n``, and the first SCLK rise may come 7.6 ns after
+       that release. The crossing's bound of 8 ns, counted without clock latency, did not cover
+       it, and its reason said this release could not happen.
+     - low
+     - A bound of 5 ns leaves 2.6 ns for the core clock's insertion delay, and the reason
+       is corrected.
+     - ``make signoff``: recovery at the SCLK side in the release layout, ``+test=resets``.

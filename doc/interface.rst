@@ -12,31 +12,79 @@ Ports
 All signal pads are 3.3 V IO cells. Outputs use the 30 mA output pads and are specified into a
 10 pF board load.
 
-==============  =====  ======  ==================================================================
-Port            Dir    Side    Function
-==============  =====  ======  ==================================================================
-``core_clk``    in     north   Core clock, 115 MHz (8.695 ns)
-``rst_n``       in     south   Chip reset, active low, asynchronous assertion
-``scan_en``     in     south   Scan shift enable, 0 in functional use
-``test_mode``   in     south   Test mode, 0 in functional use
-``trk_clk``     in     west    Track byte clock, 100 MHz, forwarded with the data
-``trk_data``    in     west    Track byte, 8 bits, scan inputs 0 to 7 in test mode
-``trk_sof``     in     west    Start of codeword, with the first header byte
-``trk_valid``   in     west    Byte valid
-``spi_sclk``    in     north   SPI clock, 20 MHz at most, mode 0
-``spi_cs_n``    in     north   SPI chip select, active low
-``spi_mosi``    in     north   SPI data in
-``spi_miso``    out    north   SPI data out
-``spi_irq``     out    north   Interrupt, active high
-``rw_clk``      out    east    Rewrite clock, core_clk / 2 (57.5 MHz)
-``rw_data``     out    east    Rewrite byte, 8 bits, scan outputs 0 to 7 in test mode
-``rw_valid``    out    east    Rewrite byte valid
-``rw_hold``     in     east    Hold request from the formatter, asynchronous
-``rw_overflow`` out    east    A rewrite record was dropped, sticky
-==============  =====  ======  ==================================================================
+===============  =====  ======  ==================================================================
+Port             Dir    Side    Function
+===============  =====  ======  ==================================================================
+``core_clk``     in     north   Core clock, 115 MHz (8.695 ns)
+``rst_n``        in     south   Chip reset, active low, asynchronous assertion
+``scan_en``      in     south   Scan shift enable, 0 in functional use
+``test_mode``    in     south   Test mode, 0 in functional use
+``trk_clk``      in     west    Track byte clock, 100 MHz, forwarded with the data
+``trk_data``     in     west    Track byte, 8 bits, scan inputs 0 to 7 in test mode
+``trk_sof``      in     west    Start of codeword, with the first header byte
+``trk_valid``    in     west    Byte valid
+``spi_sclk``     in     north   SPI clock, 20 MHz at most, mode 0
+``spi_cs_n``     in     north   SPI chip select, active low
+``spi_mosi``     in     north   SPI data in
+``spi_miso``     out    north   SPI data out
+``spi_irq``      out    north   Interrupt, active high
+``rw_clk``       out    east    Rewrite clock, core_clk / 2 (57.5 MHz)
+``rw_data``      out    east    Rewrite byte, 8 bits, scan outputs 0 to 7 in test mode
+``rw_valid``     out    east    Rewrite byte valid
+``rw_hold``      in     east    Hold request from the formatter, asynchronous
+``rw_overflow``  out    east    A rewrite record was dropped, sticky
+===============  =====  ======  ==================================================================
 
 ``core_clk``, ``trk_clk`` and ``spi_sclk`` are asynchronous to each other. ``rw_hold`` is
 asynchronous to every clock.
+
+Clocks
+------
+
+The chip is timed at each input clock's highest frequency with its duty cycle anywhere in the
+range below, at the pin. The ranges come from the paths that start or end on a falling edge.
+
+==============  =================  ============  ==============================================
+Clock           Highest frequency  Duty cycle    Lowest frequency
+==============  =================  ============  ==============================================
+``core_clk``    115 MHz            45 to 55%     4 times ``spi_sclk``, and 1.04 times the track
+                                                 byte rate while the track streams
+``trk_clk``     100 MHz plus 0.5%  40 to 60%     None, and it may stop
+``spi_sclk``    20 MHz             45 to 55%     None, and it may stop within a frame
+==============  =================  ============  ==============================================
+
+The falling edge of ``core_clk`` clocks the register that drives ``rw_clk``, so the duty cycle
+moves ``rw_clk`` against ``rw_data`` and is limited to 45 to 55%, which a board oscillator
+gives. In mode 0 the master changes ``spi_mosi`` on the falling edge of ``spi_sclk``, and its
+20 ns input budget counts from that edge, so the chip has the low time less 20 ns to sample it on
+the next rising edge. At 45% that leaves 2.5 ns for the pad and the chip's setup, which the chip
+meets. The track input uses only the rising edge of ``trk_clk``, so its range is set by the
+minimum pulse width of the registers and the source.
+
+``rw_clk`` is made by the chip. Both of its edges come from falling edges of ``core_clk``, one
+core period apart, so its high and low times do not depend on the duty cycle of ``core_clk``.
+They differ from one core period only by the output pad's rise and fall delays into 10 pF, which
+give the nominal times below (``runs/18_eco_clocks.rst``).
+
+========  ==========  =========  =============================
+Corner    High time   Low time   Edge rate at 10 pF, rise/fall
+========  ==========  =========  =============================
+slow      8.34 ns     9.05 ns    2.44 / 2.55 ns
+fast      8.29 ns     9.10 ns    1.18 / 1.22 ns
+========  ==========  =========  =============================
+
+No clock has a lowest frequency for the state it holds, because the registers and SRAMs are
+static and the reset synchronizers, the log clear and the pointer and request crossings count
+clock edges, not time. Two limits on ``core_clk`` come from budgets that are set in another
+clock. A read with six dummy cycles gives the core four ``spi_sclk`` periods for up to 15 core
+cycles of request crossing, slot wait, bank read and reply (see "Dummy cycles"), so
+``core_clk`` must run at least 3.75 times faster than ``spi_sclk``, and we specify 4 times. The
+C1 output stage takes 252 core cycles for each 243-byte codeword, so below 1.04 times the track
+byte rate the FIFO fills and overflows (``IRQ_STATUS.fifo_overflow``). ``trk_clk`` may stop at
+any time, and a change of the track enable then takes effect at its next rising edges. Below
+1.04 MHz, two SPI writes at 20 MHz no longer span the 3 ``trk_clk`` periods that a cleared track
+enable needs, so firmware must wait that long between them. The SCLK side holds its state while
+``spi_sclk`` is low, so a frame may pause between edges for any time.
 
 Track input
 -----------
@@ -45,7 +93,7 @@ The track input is sampled on the rising edge of ``trk_clk``. A byte is presente
 ``trk_valid`` is high and ignored otherwise, so the source may insert idle cycles anywhere.
 ``trk_data``, ``trk_sof`` and ``trk_valid`` change between 1.0 ns and 4.5 ns after a rising edge
 (the source's output delay) and are stable for the rest of the period. The source may run
-``trk_clk`` at up to 100 MHz plus 0.5% (9.95 ns), with a duty cycle of 40 to 60%.
+``trk_clk`` at up to 100 MHz plus 0.5% (9.95 ns), with a duty cycle of 40 to 60% (see "Clocks").
 
 A codeword is 243 bytes: a three-byte header, then the 240-byte C1 codeword (the body).
 ``trk_sof`` is high with the first header byte and low with every other byte.
@@ -244,7 +292,8 @@ SPI port
 --------
 
 The SPI port is a mode 0 slave (clock idle low, data sampled on the rising edge), most
-significant bit first. ``spi_mosi`` is sampled on the rising edge of ``spi_sclk``.
+significant bit first. The master changes ``spi_mosi`` on the falling edge of ``spi_sclk``, at
+most 20 ns after it, and the chip samples it on the next rising edge.
 ``spi_miso`` is launched on the rising edge of ``spi_sclk``, one full period before the master
 samples it on the next rising edge, and is held for at least the chip's minimum clock-to-output
 after that edge. ``spi_miso`` is high at all times except while the status byte and the data of a read are
@@ -517,4 +566,5 @@ muxes, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the re
 synchronizers are bypassed, so only ``rst_n`` resets a register. The track enable resets
 nothing (it only gates the FIFO's writes), so it needs no forcing. With ``scan_en`` high as
 well, the eight scan chains shift at up to 25 MHz, in on ``trk_data[7:0]`` and out on
-``rw_data[7:0]``.
+``rw_data[7:0]``. In shift the tester places each edge of ``core_clk`` within 0.5 ns of its
+nominal time (high for 20 ns at 25 MHz), and holds ``spi_mosi`` low, since it is no scan input.
