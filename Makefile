@@ -7,9 +7,9 @@ CONFIG := signoff/prehnite.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 include flow/handoff_checks.mk
 include checks/checks.mk
-include eco/eco.mk
 
 .PHONY: ci model cases bench bank_latency early signoff_function clean
 

@@ -198,16 +198,36 @@ File                     Content
 ``prehnite.v``           The routed netlist, filler cells left out
 ``prehnite.lef``         Abstract of the die, with the signal pins on the pads' Metal5 shapes and
                          the supply pins on the pads' bond edges
-``prehnite.spef``        Extracted parasitics, from the kit's nominal extraction rules
-``prehnite_slow.lib``    Timing model at slow 1.08 V 125 C, without on-chip variation
-``prehnite_fast.lib``    Timing model at fast 1.32 V -40 C, without on-chip variation
+``prehnite_slow.spef``   Parasitics at maximum RC, for the slow corner
+``prehnite_fast.spef``   Parasitics at minimum RC, for the fast corner
+``prehnite_slow.lib``    Timing model at slow 1.08 V 125 C with ``IOVDD`` at 3.0 V, without
+                         on-chip variation
+``prehnite_fast.lib``    Timing model at fast 1.32 V -40 C with ``IOVDD`` at 3.6 V, without
+                         on-chip variation
 ``prehnite.func.sdc``    Constraints of the functional mode on the built clock tree
-``prehnite.shift.sdc``   Constraints of scan shift
+``prehnite.shift.sdc``   Constraints of scan shift on the built clock tree
 =======================  ========================================================================
 
 The bond pads stand 8 um outside the pad cells and join them by exit metal, and their openings
 keep 27.7 um from the seal ring. The timing models carry the board loads and drivers of the
-constraints at their ports.
+constraints at their ports. Their voltage maps give each supply the voltage that the kit's pad
+library of the same corner gives it, and the hand-off stops on a supply that a model lacks or
+that the pad library does not know.
+
+The parasitics are what sign-off timed. OpenROAD reads the final DEF with the kit's LEFs and
+extracts it once with the kit's rules, which are nominal only. The slow view then scales every
+capacitance by 1.12 and the fast view by 0.88, as sign-off does for maximum and minimum RC, and
+the resistances stay nominal. The layout tool's own extraction of the same layout came out 5%
+higher in capacitance on the median net, so it does not make these views.
+
+Each mode's constraints are read from the files that the sign-off configuration lists for that
+mode, so they hold everything that sign-off timed, including the scan exceptions of the scan
+stage and any file that is added to a mode. ``write_sdc`` writes them out with every object by
+name and the clocks propagated. The hand-off then checks each file against the mode's own files.
+It must read no other file and must hold every kind of constraint that they set, every clock and
+the same derates. Note that ``write_sdc`` states the 5% derate as one factor for cell and net
+delays (``set_timing_derate -early 0.95``), which times the same as the four lines of the
+constraints.
 
 Each view leaves out something that its user must bring or allow for:
 
@@ -221,30 +241,63 @@ View                     Left out
                          models, and timing takes the kit's SRAM and IO Liberty.
 ``prehnite.lef``         Everything inside the die but the pins and the obstructions of each
                          layer.
-``prehnite.spef``        Minimum and maximum RC. The kit's extraction rules are nominal only.
+``prehnite_*.spef``      The nets of the 32 signal ports, which stand on their pads' own pins
+                         with no wire. The resistances are nominal at both corners, since the
+                         corners scale capacitance alone.
 ``prehnite_*.lib``       On-chip variation, and path exceptions with ``-through`` or ``-to``,
                          which the model writer warned it drops, so the model may be tighter
-                         than the constraints. The voltage maps give ``IOVDD`` the core's
-                         voltage of the corner (1.08 V and 1.32 V), where the kit's pad models
-                         take 3.0 V and 3.6 V.
-``prehnite.func.sdc``    The derate. The project's constraints derate cell and net delays by
-                         5%, and this file holds no ``set_timing_derate``.
+                         than the constraints.
+``prehnite.*.sdc``       The comments that give the reason for each exception, and the
+                         variables and file structure of ``constraints/``, since ``write_sdc``
+                         writes only what the timer holds.
 =======================  ========================================================================
 
 ``make read_handoff`` reads the views as their user would, with the kit, and writes what it read
 to ``build/handoff/read_back``. OpenROAD reads the kit's LEFs, the abstract and both timing models
 and reports the macro, its pins and their layers, and the cells, pins and arcs of the models. It
-then links the netlist with the kit's slow Liberty, reads the parasitics and the functional
-constraints, and reports the annotated nets and the worst slack of each path group at the slow
-corner. KLayout reads the GDS and the bond list and reports the top cell, the die, the shapes of
-every layer, the seal ring and the bond pads. Either fails when a view can't be read, is empty or
-lacks a part: pins that the abstract, the models and the netlist do not share, a loaded net
-without parasitics, constraints without a clock, a GDS with another top cell or without a closed
-seal ring, or a bond list centre with no bond pad, opening and TopMetal2 under it.
+links the netlist with the kit's slow Liberty, and the voltage map of each model is compared with
+the kit's pad library of its corner. The netlist is then timed with the parasitics of the corner
+in every mode, at the slow and the fast corner, with the recovery, removal and clock gating
+checks that sign-off times as well. Each worst setup and hold slack is compared with sign-off's
+figure for the same mode and corner in its ``report.json`` (``SIGNOFF_REPORT``, by default that of
+``make signoff``). KLayout reads the GDS and the bond list and reports the top cell, the die, the
+shapes of every layer, the seal ring and the bond pads.
 
-Time the netlist with one corner a session. With the slow and fast corners defined in one
-OpenROAD session, the forwarded ``rw_clk`` took its latency from the other corner, and the
-rewrite outputs showed setup and hold failures that a session of one corner does not show.
+The read-back fails when a view can't be read, is empty or lacks a part. These are:
+
+- pins that the abstract, the models and the netlist do not share,
+- a supply voltage of a model that differs from the kit's pad library,
+- a constraint that names an object that the netlist lacks, or constraints without a clock,
+- a loaded net without parasitics, other than a port on its pad's pin,
+- a worst slack more than 1 ps (``SLACK_TOLERANCE``) from sign-off's, or a sign-off report or
+  figure that is missing,
+- a GDS with another top cell or without a closed seal ring, or a bond list centre with no bond
+  pad, opening and TopMetal2 under it.
+
+The views carry the parasitics and constraints that sign-off timed, so the slacks agree to the
+last digit of sign-off's report, and the 1 ps only allows for rounding. Time the netlist with one
+corner a session. With the slow and fast corners defined in one OpenROAD session, the forwarded
+``rw_clk`` took its latency from the other corner, and the rewrite outputs showed setup and hold
+failures that a session of one corner does not show.
+
+Output pads
+~~~~~~~~~~~
+
+Every output pad (``sg13g2_IOPadOut30mA``) drives 10 pF on the board. That is past the pad's own
+capacitance limit in the kit's Liberty (2.6 pF at the slow corner and 9.7 pF at the fast one),
+but within its delay and transition tables, which run from 2 to 30 pF. We accept it because the
+pad's delay and edge at 10 pF are then read from its tables and not extrapolated, and sign-off
+holds each output pad pin to its tables' range in place of the limit (``[[timing.macro_pin]]`` in
+``signoff/prehnite.toml``).
+
+The table gives each output at 10 pF from the functional read-back. Pad is the pad cell's delay
+from its core input to the pad and Edge the 10 to 90% transition at the pad, each as rising /
+falling edge in ns, from the timing graph without derate. Clock is the delay from the clock pin
+of the register that launches the output to the pad, on the slowest path at the slow corner and
+the fastest path at the fast corner, with the 5% derate of the constraints. ``rw_clk`` is the
+forwarded clock and no data path, and ``spi_irq`` has no hold check, so these have none.
+
+.. include:: output_pads.rst
 
 What sign-off did not check
 ---------------------------

@@ -69,7 +69,7 @@ give the nominal times below (``runs/18_eco_clocks.rst``).
 ========  ==========  =========  =============================
 Corner    High time   Low time   Edge rate at 10 pF, rise/fall
 ========  ==========  =========  =============================
-slow      8.34 ns     9.05 ns    2.44 / 2.55 ns
+slow      8.34 ns     9.05 ns    2.44 / 2.54 ns
 fast      8.29 ns     9.10 ns    1.18 / 1.22 ns
 ========  ==========  =========  =============================
 

@@ -57,17 +57,22 @@ gds: finish
 # OpenROAD extracts the parasitics as sign-off does, because the layout tool's extraction of the
 # same layout came out 5% higher in capacitance on the median net. The slow corner takes max RC
 # and the fast corner min RC, with every capacitance scaled as sign-off scales it.
+# The views are of the release layout, the ECO on release 1.0, with the modes of its sign-off
+# variant. HANDOFF_VARS sets variables of the sign-off configuration (NAME=VALUE, as sign-off's
+# -D) to choose that variant.
 HANDOFF := build/handoff
-HANDOFF_MODES = $(or $(shell $(PYTHON) flow/mode_constraints.py $(CONFIG)),$(error no mode read from $(CONFIG)))
-HANDOFF_RC_SCALE := slow 1.12 fast 0.88
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(PNR_CMD) flow/handoff.tcl
-handoff: gds
-	@$(STAGE) handoff --dir $(HANDOFF) --inputs $(FLOW)/gds/stamp flow/handoff.tcl flow/handoff_spef.tcl \
+HANDOFF_VARS := layout=eco
+HANDOFF_MODES = $(or $(shell $(PYTHON) flow/mode_constraints.py $(CONFIG) $(addprefix --set ,$(HANDOFF_VARS))),\
+  $(error no mode read from $(CONFIG)))
+HANDOFF_RC_SCALE := slow=1.12 fast=0.88
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(ECO_ODB) $(PNR_CMD) flow/handoff.tcl
+handoff: eco_gds
+	@$(STAGE) handoff --dir $(HANDOFF) --inputs $(ECO)/gds/stamp flow/handoff.tcl flow/handoff_spef.tcl \
 	  flow/mode_constraints.py flow/liberty_supplies.py $(wildcard signoff/*.toml) $(wildcard constraints/*/*.sdc) \
-	  $(SCAN_EXCEPTIONS) --outputs $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef _slow.spef _fast.spef _slow.lib \
-	  _fast.lib $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) -- \
-	  cp $(FINAL_GDS) $(FINAL_NETLIST) $(FLOW)/gds/bond_list.csv $(HANDOFF) '&&' \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_RC_SCALE="'$(HANDOFF_RC_SCALE)'" \
+	  $(SCAN_EXCEPTIONS) --words $(HANDOFF_RC_SCALE) $(HANDOFF_VARS) --outputs $(addprefix $(HANDOFF)/$(DESIGN),.gds \
+	  .v .lef _slow.spef _fast.spef _slow.lib _fast.lib $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) -- \
+	  cp $(ECO_GDS) $(ECO_NETLIST) $(ECO)/gds/bond_list.csv $(HANDOFF) '&&' \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_RC_SCALE="'$(HANDOFF_RC_SCALE)'" FINAL_DEF=$(ECO_DEF) \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_spef.tcl '&&' \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow $(if $(filter func,$(mode)),fast),\
 	  HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) $(HANDOFF_RUN) '&&')) \

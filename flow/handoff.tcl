@@ -12,30 +12,40 @@ foreach lib $::env(LIB_[string toupper $corner]) {
 }
 read_db $::env(FINAL_ODB)
 
-# Constraints of the mode, on the built clock tree
-read_sdc $::env(HANDOFF_SDC)
+# Constraints of the mode as sign-off reads them, on the built clock tree
+set query [list $::env(PYTHON) flow/mode_constraints.py $::env(CONFIG) --mode $mode]
+foreach setting $::env(HANDOFF_VARS) {
+  lappend query --set $setting
+}
+set listing [exec {*}$query]
+foreach line [split $listing "\n"] {
+  lassign $line kind name value
+  if {$kind eq "var"} {
+    set ::$name $value
+    set ::env($name) $value
+  }
+}
+foreach line [split $listing "\n"] {
+  lassign $line kind name
+  if {$kind eq "sdc"} {
+    read_sdc $name
+  }
+}
 set_propagated_clock [all_clocks]
-write_sdc $out/$design.$mode.sdc
+if {$corner eq "slow"} {
+  write_sdc $out/$design.$mode.sdc
+  puts [exec {*}$query --audit $out/$design.$mode.sdc]
+}
 if {$mode ne "func"} {
   exit
 }
-# The model is nominal for its corner, and on-chip variation is left to its user.
+
+# Timing model
+# The model is nominal for its corner, and on-chip variation is left to its user. It carries the
+# board's loads and drivers of the constraints at its ports.
 unset_timing_derate
-
-# Parasitics
-# Every signal port stands on its pad's own pin with no wire of its own, which the layout tool's
-# extraction counts as an open, and its hook lets those through. The slow session extracts, and
-# the fast one reads the same file, since the rules are nominal only.
-source $::env(PNR_HOOKS)
-set spef $out/$design.spef
-if {$corner eq "slow"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}[extraction_options]
-  write_spef $spef
-  write_abstract_lef $out/$design.lef
-} else {
-  read_spef $spef
-}
-
-# Timing model, with the board's loads and drivers of the SDC at the ports
+read_spef $out/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $out/$design.lef
+}

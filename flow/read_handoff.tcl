@@ -1,4 +1,4 @@
-# Read-back of the hand-off abstract, timing models, netlist, parasitics and constraints with the kit
+# Read-back of the hand-off abstract, timing models and netlist with the kit
 
 set views $::env(HANDOFF_DIR)
 set design $::env(DESIGN)
@@ -102,7 +102,7 @@ foreach corner {slow fast} {
   }
 }
 
-# Routed netlist at the slow corner, with its parasitics and constraints
+# Routed netlist, linked with the kit's slow libraries
 foreach lib $::env(LIB_SLOW) {
   read_liberty $lib
 }
@@ -118,47 +118,3 @@ set pads [get_cells -quiet -filter "ref_name =~ sg13g2_IOPad*"]
 set nets [get_nets *]
 puts "netlist: $design linked, [llength $instances] instances ([llength $srams] SRAMs, [llength $pads] pad cells),\
   [llength $nets] nets, [llength $ports] ports"
-
-# Parasitics
-# The netlist keeps the nets of unused SRAM outputs, which have no wire, so a driver without
-# parasitics passes only where its net has no load.
-read_spef $views/$design.spef
-with_output_to_variable annotation {
-  report_parasitic_annotation -report_unannotated
-}
-require {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} \
-  "no parasitic annotation report: $annotation"
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-require {$partial == 0} "$partial drivers have partial parasitics"
-set loaded {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
-      || [llength [get_ports -quiet -of_objects $net]] > 0} {
-    lappend loaded $name
-  }
-}
-require {[llength $loaded] == 0} "[llength $loaded] loaded nets have no parasitics, from [lindex $loaded 0]"
-puts "parasitics: [expr {[llength $nets] - $unannotated}] of [llength $nets] nets annotated,\
-  $unannotated unloaded driver pins without parasitics"
-
-# Functional constraints
-read_sdc $views/$design.func.sdc
-require {[llength [all_clocks]] > 0} "the functional constraints define no clock"
-set clocks {}
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} {
-    lappend clocks "[get_name $clock] generated"
-  } else {
-    lappend clocks [format "%s %.3f ns" [get_name $clock] [get_property $clock period]]
-  }
-}
-puts "constraints: clocks [join $clocks {, }]"
-report_checks -path_delay max -format end -group_path_count 1
-report_checks -path_delay min -format end -group_path_count 1
-puts [format "timing at slow: worst setup slack %.3f ns, worst hold slack %.3f ns" \
-  [worst_slack -max] [worst_slack -min]]
