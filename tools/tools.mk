@@ -10,8 +10,6 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl
 
 # Layout scripts take OpenROAD's commands
 PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
-PNR_HOOKS := tools/pnr_hooks.tcl
-
 
 # Four-state simulation: sources and options follow, the top by --top
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
