@@ -278,3 +278,31 @@ separate review. Release 1.0.1 changes no unit of the plan.
      - A bound of 5 ns leaves 2.6 ns for the core clock's insertion delay, and the reason
        is corrected.
      - ``make signoff``: recovery at the SCLK side in the release layout, ``+test=resets``.
+   * - R32
+     - The hand-off timing models gave ``IOVDD`` the core's voltage (1.08 V and 1.32 V) in their
+       voltage maps, where the kit's pad models take 3.0 V and 3.6 V, so a user's tool could
+       join the die's pad supplies to the core supply.
+     - low
+     - The hand-off writes the kit pad library's voltage of every supply into both models and
+       stops on a supply that it does not know.
+     - ``make read_handoff``: each model's voltage map against the kit's pad library.
+   * - R33
+     - The hand-off parasitics came from the layout tool's extraction, 5% higher in capacitance
+       on the median net than sign-off's and nominal at both corners, and the read-back timed
+       only the functional mode at slow, so nothing showed that the views time as sign-off did.
+       The notes also said that the functional SDC held no derate, which was wrong: the writer
+       states it as one factor for cells and nets.
+     - medium
+     - The parasitics are extracted as sign-off extracts them, one view for each corner. Each
+       mode's SDC comes from the mode's sign-off files and is checked for every kind of
+       constraint that they set. The read-back times both modes at both corners, one corner a
+       session, and fails beyond 1 ps of sign-off's worst slack.
+     - ``make read_handoff`` on the release layout.
+   * - R34
+     - Every output pad drives 10 pF, past the 30 mA pad's capacitance limit (2.6 pF at slow),
+       and the board team had no delay or edge rate for the pads at that load.
+     - low
+     - The load stays inside the pad's tables, and sign-off holds the pin to their range. The
+       integration notes give each output's pad delay, edge rate and clock-to-pad delay at 10 pF
+       at both corners, generated from the read-back.
+     - ``make read_handoff``, ``make output_pads``.
