@@ -67,39 +67,48 @@ clock after ``rst_n`` rises, so a ``trk_clk`` that starts late delays only the t
 ==============  =====  ==================================  ==============  ================================
 Clock           Dir    Frequency                           Duty cycle      Note
 ==============  =====  ==================================  ==============  ================================
-``core_clk``    in     115 MHz (8.695 ns)                  not specified   Slower in scan shift (see Test)
+``core_clk``    in     115 MHz (8.695 ns)                  45 to 55%       At least 4 times ``spi_sclk``;
+                                                                           25 MHz in scan shift (see Test)
 ``trk_clk``     in     up to 100 MHz plus 0.5% (9.95 ns)   40 to 60%       Forwarded with the track data
-``spi_sclk``    in     20 MHz at most                      not specified   SPI mode 0
-``rw_clk``      out    ``core_clk`` / 2 (57.5 MHz)         not specified   Rewrite data change 13.04 ns
-                                                                           before each rising edge
+``spi_sclk``    in     20 MHz at most                      45 to 55%       SPI mode 0, MOSI from the
+                                                                           falling edge
+``rw_clk``      out    ``core_clk`` / 2 (57.5 MHz)         8.3 ns high,    Rewrite data change 13.04 ns
+                                                           9.1 ns low      before each rising edge
 ==============  =====  ==================================  ==============  ================================
 
-The specification gives no duty cycle for ``core_clk`` and ``spi_sclk``, nor for the forwarded
-``rw_clk``, and no lower frequency limit for any clock.
+The interface specification ("Clocks") derives these ranges and the lowest frequencies, and gives
+``rw_clk``'s high and low times at both corners. Release 1.0.1 is signed off with each falling edge
+at both ends of its range (``runs/18_eco_clocks.rst``).
 
 Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
 reset. The soft reset is bit 1 and the track enable bit 0 of ``CONTROL``.
 
-====================  ===================  ====================================  ======================================
-Reset                 Minimum length       What it clears                        First access after it
-====================  ===================  ====================================  ======================================
-``rst_n`` low         100 ns               Every register, both FIFO pointers    The first SPI frame 1 us after
-                                           at once. After release the log is     ``rst_n`` rises. A ``trk_sof`` 200 ns
-                                           cleared, which takes 256 core         or more after the end of the log
-                                           cycles. ``rw_valid`` and              clear is taken. The track input takes
-                                           ``rw_overflow`` are low.              nothing until the log clear has ended.
-Soft reset            4 core cycles,       The C1 decoder, writer, set state,    A ``trk_sof`` 200 ns or more after
-                      always met by two    audit, log updates and record queue.  the SPI write that ends it is taken.
-                      SPI writes           The record being sent completes.      Bank and log accesses are refused
-                                           Registers, log, FIFO pointers and     while it lasts. No time is specified
-                                           the SPI side are kept.                for the first one after it.
-Track enable cleared  3 ``trk_clk``        Nothing. The FIFO stops taking        A ``trk_sof`` 200 ns or more after
-                      periods, always met  bytes, and the codeword cut off is    the SPI write that sets the bit again
-                      by SPI writes        dropped.                              is taken.
-``spi_cs_n`` high     100 ns (the frame    The SPI shift register and bit        The first rising edge of ``spi_sclk``
-                      gap)                 counter. Holding registers are kept.  25 ns or more after ``spi_cs_n``
-                                                                                 falls.
-====================  ===================  ====================================  ======================================
+====================  ===================  ====================================
+Reset                 Minimum length       What it clears
+====================  ===================  ====================================
+``rst_n`` low         100 ns               Every register, both FIFO pointers
+                                           at once. After release the log is
+                                           cleared, which takes 256 core
+                                           cycles. ``rw_valid`` and
+                                           ``rw_overflow`` are low.
+Soft reset            8 core cycles,       The C1 decoder, writer, set state,
+                      always met by two    audit, log updates and record queue.
+                      SPI writes           The record being sent completes.
+                                           Registers, log, FIFO pointers and
+                                           the SPI side are kept.
+Track enable cleared  3 ``trk_clk``        Nothing. The FIFO stops taking
+                      periods, always met  bytes, and the codeword cut off is
+                      by SPI writes        dropped.
+``spi_cs_n`` high     100 ns (the frame    The SPI shift register and bit
+                      gap)                 counter. Holding registers are kept.
+====================  ===================  ====================================
+
+The first cycle in which each port takes a transfer after each reset, counted from a pin event,
+is in the interface specification ("First access after a reset"). Firmware that does not count
+edges can start its first frame 100 ns after ``rst_n`` rises, and its first log access once
+``STATUS.log_clearing`` reads 0 or 2.5 us after the rise. A track source can send its first
+``trk_sof`` 2.3 us after ``rst_n`` rises, or 100 ns after the last edge of the SPI write that ends
+a soft reset or sets the track enable.
 
 Firmware
 --------
@@ -131,7 +140,8 @@ inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a re
 chains shift undisturbed. The clock gates take ``test_mode`` as their test enable. Chain k runs
 in on ``trk_data[k]`` and out on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
-within the same cycle.
+within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
+``spi_mosi`` low while it shifts.
 
 .. include:: pad_table.rst
    :start-after: .. part: chains
