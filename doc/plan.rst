@@ -170,6 +170,14 @@ simulation would show, so the testbench checks the phase.
 ``trk_clk`` is timed at 9.95 ns because the workload runs the track input 0.5% above the
 specified 100 MB/s, and the power check allows no clock faster than its SDC period.
 
+The duty cycle of each input clock is given in the interface specification, and the constraints
+move every falling edge early and late by its range. Three kinds of path feel it. The ``rw_clk``
+register samples the divider on the falling edge of ``core_clk``, and the rewrite outputs are
+timed against ``rw_clk``, whose edges are falling edges of ``core_clk``. MOSI leaves the master on
+the falling edge of SCLK, so the chip has the low time less the 20 ns input budget, 2.5 ns at 45%
+and 20 MHz, to sample it on the next rising edge. Nothing may delay that path beyond the pad, so
+it must carry no hold cell.
+
 Resets and modes
 ----------------
 
