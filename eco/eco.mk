@@ -16,7 +16,10 @@ eco: finish
 	  $(PNR_CMD) eco/eco.tcl
 	@cat $(ECO)/final/timing.txt
 
+# The metal fill keeps half the fill space inside each tile edge, where release 1.0's fill broke
+# the kit's extra rule on fill space (MxFil.b).
+ECO_FILL_TILE_MARGIN := 0.21
 eco_gds: eco
 	@$(STAGE) eco_gds --dir $(ECO)/gds --inputs $(ECO)/final/stamp flow/gds.py flow/bond_list.py \
-	  flow/backend_settings.mk --outputs $(ECO_GDS) $(ECO)/gds/bond_list.csv -- \
-	  $(call gds_run,$(ECO_DEF),$(ECO)/gds,$(ECO_GDS))
+	  flow/backend_settings.mk eco/eco.mk --outputs $(ECO_GDS) $(ECO)/gds/bond_list.csv -- \
+	  $(call gds_run,$(ECO_DEF),$(ECO)/gds,$(ECO_GDS),--tile-margin $(ECO_FILL_TILE_MARGIN))

@@ -39,12 +39,12 @@ finish: route
 	@cat $(FLOW)/final/timing.txt
 
 # GDS with bond pads, seal ring and fill, and the pad and bond list
-# Arguments: DEF, work folder, GDS. The bond list goes into the work folder.
+# Arguments: DEF, work folder, GDS and further options. The bond list goes into the work folder.
 gds_run = $(PYTHON_EXE) flow/gds.py --def $(1) --lefs $(LEF_FILES) --layer-map $(LAYER_MAP) \
   --cell-gds $(GDS_CELLS) --bond-pad-gds $(BOND_PAD_GDS) \
   --bond-offset $(wordlist 1,2,$(BOND_PAD_BOX)) --bond-exit $(BOND_EXIT_BOX) \
   --seal-ring-script $(SEAL_RING_SCRIPT) \
-  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(2) --out $(3) '&&' \
+  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(2) --out $(3) $(4) '&&' \
   $(PYTHON) flow/bond_list.py $(1) --lefs $(LEF_FILES) --bond-pad $(BOND_PAD_BOX) \
   --out $(2)/bond_list.csv
 gds: finish

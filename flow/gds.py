@@ -81,10 +81,11 @@ def raster(width, height, space, um, origin=db.Point(0, 0)):
     return (int(width * um), int(height * um), int((width + space) * um), int((height + space) * um), origin)
 
 
-def fill_area(layout, top, free, expression, threads, tile, regions=None):
+def fill_area(layout, top, free, expression, threads, tile, regions=None, margin=0):
     """Area open to one fill layer, worked out in tiles in parallel; the expression names the kit
     layers, or the regions given, to keep clear of, in dbu. The area stays cut at the tile edges,
-    since fill of one merged polygon with its many holes takes hours."""
+    since fill of one merged polygon with its many holes takes hours. A margin in dbu keeps it
+    that far inside each tile."""
     processor = db.TilingProcessor()
     processor.dbu = layout.dbu
     processor.threads = threads
@@ -98,7 +99,8 @@ def fill_area(layout, top, free, expression, threads, tile, regions=None):
     processor.input("free", free)
     area = db.Region()
     processor.output("area", area)
-    processor.queue(f"_output(area, (_tile & free) - ({expression}))")
+    tile_area = f"_tile.sized(-{margin})" if margin else "_tile"
+    processor.queue(f"_output(area, ({tile_area} & free) - ({expression}))")
     processor.execute("fill area")
     area.merged_semantics = False
     return area
@@ -149,6 +151,11 @@ def main():
     parser.add_argument("--seal-ring-script", required=True)
     parser.add_argument("--keepout", type=float, required=True, help="side of the southeast core keep-out, um")
     parser.add_argument("--tile", type=float, default=200.0, help="fill tile side, um")
+    # Each tile's later patterns do not see the boxes of the next tile, so a small box can end
+    # closer than the fill space to a large one across a tile edge (MxFil.b of the kit's extra
+    # rules). Half the space on each side of the edge keeps them apart.
+    parser.add_argument("--tile-margin", type=float, default=0.0,
+                        help="metal fill keeps this far inside each tile edge, um")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
@@ -261,7 +268,7 @@ def main():
     for layer, expression, patterns in plans:
         target = (layer[0], FILLER)
         area = fill_area(layout, top, over_srams if layer[0] == METALS["Metal5"] else free, expression,
-                         args.threads, args.tile)
+                         args.threads, args.tile, margin=int(args.tile_margin * um))
         count = fill(layout, top, area, target, patterns)
         summary.append(f"{target[0]}/{target[1]} {count}")
         log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
