@@ -34,8 +34,9 @@ module prehnite_tb;
   localparam int CODEWORD_BYTES = 243;
   localparam int LOG_CLEAR_CYCLES = 256;
 
-  // Margins the specification leaves open: the time from the end of a reset, or from the
-  // write that ends it, until the track input must take a trk_sof
+  // Time from the end of the log clear, or from the write that ends a reset, after which the
+  // track input must take a trk_sof. It is later than the first trk_sof in edges, which the
+  // first access tests place exactly.
   localparam real TRACK_START_MARGIN_NS = 200.0;
   // Core cycles from the last byte of a set at the pins to its landing, at most
   localparam int LANDING_LATENCY_MAX = 600;
@@ -145,6 +146,8 @@ module prehnite_tb;
 
   // Set only while rst_n is low. Each clock finishes its high phase and then stays low.
   bit clocks_stopped;
+  // trk_clk alone, from inside rst_n until after the log clear
+  bit trk_stopped;
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk_drive);
@@ -245,7 +248,20 @@ module prehnite_tb;
   bit [69:0]   spi_request_bits;
   int          spi_request_edges;
   real         spi_request_cs_delay;
+  bit          spi_request_stray;
   logic [69:0] spi_answer_bits;
+  real         spi_frame_fall;
+  real         spi_frame_edges [71];
+  logic        spi_stray_miso;
+
+  // Time from the fall of spi_cs_n to rising edge e of the frame
+  function automatic real frame_edge_offset(input int e);
+    return sclk_period / 2.0 + real'(e - 1) * sclk_period;
+  endfunction
+
+  function automatic real stray_lead();
+    return sclk_period / 2.0 + 1.0;
+  endfunction
 
   // One process drives every frame. Bit 69 - i of the request is driven for edge i + 1, and
   // bit 69 - i of the answer is sampled just before edge i + 1. The chip launches answer bit n
@@ -254,15 +270,27 @@ module prehnite_tb;
   task automatic spi_server();
     forever begin
       wait (spi_requests != spi_served);
+
+      // A stray rise of spi_sclk one period ahead of bit 0, still inside the 100 ns gap
+      if (spi_request_stray) begin
+        wait_until(spi_cs_rise_time + 100.0 - stray_lead());
+        spi_stray_miso = spi_miso;
+        sclk_drive = 1;
+        #(sclk_period / 2.0);
+        sclk_drive = 0;
+        #(stray_lead() - sclk_period / 2.0);
+      end
       wait_until(spi_cs_rise_time + 100.0);
       spi_answer_bits = 'x;
 
       cs_n_drive = 0;
+      spi_frame_fall = $realtime;
       for (int e = 1; e <= spi_request_edges; e++) begin
         mosi_drive = spi_request_bits[70 - e];
         #(sclk_period / 2.0);
         spi_answer_bits[70 - e] = spi_miso;
         sclk_drive = 1;
+        spi_frame_edges[e] = $realtime;
         if (e < spi_request_edges) begin
           #(sclk_period / 2.0);
           sclk_drive = 0;
@@ -287,13 +315,15 @@ module prehnite_tb;
   // Frame fields: command in bits 0 to 7, address in 8 to 23, write data in 24 to 55
   task automatic spi_transfer(input bit [7:0] command, input bit [15:0] address,
                               input bit [31:0] data, input int edges, input real cs_delay,
-                              output logic [7:0] status, output logic [31:0] read_data);
+                              output logic [7:0] status, output logic [31:0] read_data,
+                              input bit stray_rise = 0);
     while (spi_busy)
       #1;
     spi_busy = 1;
     spi_request_bits = {command, address, data, 14'h0};
     spi_request_edges = edges;
     spi_request_cs_delay = cs_delay;
+    spi_request_stray = stray_rise;
     spi_requests++;
     wait (spi_served == spi_requests);
     status = spi_answer_bits[39:32];
@@ -1857,6 +1887,795 @@ module prehnite_tb;
     compare_records('{weak_record(7, 8'h70, 1, 5)}, "first record after all resets");
   endtask
 
+  //--------------------------------------------------------------------------
+  // First access after a reset
+  //--------------------------------------------------------------------------
+  // The bench counts the edges of core_clk and trk_clk at the pins from the pin event that ends
+  // each reset, and judges every access by the edge rule. Two edges closer than EDGE_TIE_NS are
+  // a tie, where the rule may count either way and both outcomes are allowed.
+  localparam real EDGE_TIE_NS = 0.05;
+
+  localparam int KIND_REG_READ   = 0;
+  localparam int KIND_REG_WRITE  = 1;
+  localparam int KIND_BANK_READ  = 2;
+  localparam int KIND_BANK_WRITE = 3;
+  localparam int KIND_LOG_WRITE  = 4;
+  localparam int KIND_LOG_READ   = 5;
+
+  function automatic string kind_name(input int kind);
+    case (kind)
+      KIND_REG_READ: return "register read";
+      KIND_REG_WRITE: return "register write";
+      KIND_BANK_READ: return "bank read";
+      KIND_BANK_WRITE: return "bank write";
+      KIND_LOG_WRITE: return "log write";
+      default: return "log read";
+    endcase
+  endfunction
+
+  bit   edge_log_on;
+  real  core_rise_log [$];
+  real  trk_rise_log [$];
+  real  sof_sample_log [$];
+  real  rw_rise_log [$];
+  logic rw_valid_log [$];
+  real  core_rise_last;
+  real  core_rise_period;
+  real  trk_rise_last;
+  real  trk_rise_period;
+
+  always @(posedge core_clk_drive) begin
+    core_rise_period = $realtime - core_rise_last;
+    core_rise_last = $realtime;
+    if (edge_log_on)
+      core_rise_log.push_back($realtime);
+  end
+
+  always @(posedge trk_clk_drive) begin
+    trk_rise_period = $realtime - trk_rise_last;
+    trk_rise_last = $realtime;
+    if (edge_log_on) begin
+      trk_rise_log.push_back($realtime);
+      if (trk_valid_drive === 1'b1 && trk_sof_drive === 1'b1)
+        sof_sample_log.push_back($realtime);
+    end
+  end
+
+  always @(posedge rw_clk)
+    if (edge_log_on) begin
+      rw_rise_log.push_back($realtime);
+      rw_valid_log.push_back(rw_valid);
+    end
+
+  task automatic start_edge_log();
+    core_rise_log.delete();
+    trk_rise_log.delete();
+    sof_sample_log.delete();
+    rw_rise_log.delete();
+    rw_valid_log.delete();
+    edge_log_on = 1;
+  endtask
+
+  // Edges ahead, from the last edge and the period of a running clock
+  function automatic real core_edge_ahead(input real t, input int n);
+    return core_rise_last + core_rise_period * ($floor((t - core_rise_last) / core_rise_period) + real'(n));
+  endfunction
+
+  function automatic real trk_edge_ahead(input real t, input int n);
+    return trk_rise_last + trk_rise_period * ($floor((t - trk_rise_last) / trk_rise_period) + real'(n));
+  endfunction
+
+  // Edge n after time t in the logs, or -1
+  function automatic real core_edge_after(input real t, input int n);
+    real found;
+    int count;
+    found = -1.0;
+    count = 0;
+    for (int i = 0; i < core_rise_log.size() && found < 0.0; i++)
+      if (core_rise_log[i] > t) begin
+        count++;
+        if (count == n)
+          found = core_rise_log[i];
+      end
+    return found;
+  endfunction
+
+  function automatic real trk_edge_after(input real t, input int n);
+    real found;
+    int count;
+    found = -1.0;
+    count = 0;
+    for (int i = 0; i < trk_rise_log.size() && found < 0.0; i++)
+      if (trk_rise_log[i] > t) begin
+        count++;
+        if (count == n)
+          found = trk_rise_log[i];
+      end
+    return found;
+  endfunction
+
+  function automatic int core_edges_between(input real from, input real to);
+    int count;
+    count = 0;
+    foreach (core_rise_log[i])
+      if (core_rise_log[i] > from && core_rise_log[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int trk_edges_between(input real from, input real to);
+    int count;
+    count = 0;
+    foreach (trk_rise_log[i])
+      if (trk_rise_log[i] > from && trk_rise_log[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // Outcomes that the rule allows, bit 1 accepted and bit 0 that of the cycle before. An SPI
+  // pin edge is accepted after core edge n of the event.
+  function automatic bit [1:0] spi_rule(input real event_time, input int n, input real pin_edge);
+    bit [1:0] allowed;
+    real named;
+    allowed = 0;
+    for (int a = -1; a <= 1; a += 2)
+      for (int b = -1; b <= 1; b += 2) begin
+        named = core_edge_after(event_time + real'(a) * EDGE_TIE_NS, n);
+        if (named < 0.0)
+          allowed = 2'b11;
+        else if (pin_edge + real'(b) * EDGE_TIE_NS > named)
+          allowed[1] = 1;
+        else
+          allowed[0] = 1;
+      end
+    return allowed;
+  endfunction
+
+  // A trk_sof is taken from T2 after core edge n of the event on
+  function automatic bit [1:0] track_rule(input real event_time, input int n, input real sof_edge);
+    bit [1:0] allowed;
+    real named;
+    real first;
+    allowed = 0;
+    for (int a = -1; a <= 1; a += 2)
+      for (int b = -1; b <= 1; b += 2) begin
+        named = core_edge_after(event_time + real'(a) * EDGE_TIE_NS, n);
+        first = trk_edge_after(named + real'(b) * EDGE_TIE_NS, 1);
+        if (named < 0.0 || first < 0.0)
+          allowed = 2'b11;
+        else if (sof_edge > first)
+          allowed[1] = 1;
+        else
+          allowed[0] = 1;
+      end
+    return allowed;
+  endfunction
+
+  task automatic judge(input string what, input bit [1:0] allowed, input bit accepted_seen,
+                       input bit earlier_seen, input string accepted_name, input string earlier_name,
+                       input string seen);
+    string verdict;
+    if (!accepted_seen && !earlier_seen) begin
+      fail($sformatf("%s: neither %s nor %s (%s)", what, accepted_name, earlier_name, seen));
+      verdict = "neither";
+    end else begin
+      verdict = accepted_seen ? accepted_name : earlier_name;
+      if (allowed == 2'b10 && !accepted_seen)
+        fail($sformatf("%s: %s, expected %s (%s)", what, earlier_name, accepted_name, seen));
+      if (allowed == 2'b01 && !earlier_seen)
+        fail($sformatf("%s: %s, expected %s (%s)", what, accepted_name, earlier_name, seen));
+    end
+    if (allowed == 2'b11)
+      verdict = {verdict, " (tie, either allowed)"};
+    $display("first access: %s: %s", what, verdict);
+  endtask
+
+  function automatic bit records_are(input bit [31:0] expected [$]);
+    if (records_seen.size() != expected.size())
+      return 0;
+    foreach (expected[i])
+      if (records_seen[i] != expected[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string records_text();
+    string text;
+    text = "records";
+    foreach (records_seen[i])
+      text = {text, $sformatf(" %08x", records_seen[i])};
+    if (records_seen.size() == 0)
+      text = "no records";
+    return text;
+  endfunction
+
+  // Frame whose spi_cs_n falls at fall_time, with a stray spi_sclk rise ahead of it if asked
+  task automatic spi_transfer_at(input real fall_time, input bit [7:0] command, input bit [15:0] address,
+                                 input bit [31:0] data, input int edges, input bit stray_rise,
+                                 output logic [7:0] status, output logic [31:0] read_data);
+    wait_until(fall_time - (stray_rise ? stray_lead() : 0.0));
+    spi_transfer(command, address, data, edges, sclk_period / 2.0, status, read_data, stray_rise);
+    if (spi_frame_fall < fall_time - 0.001 || spi_frame_fall > fall_time + 0.001)
+      fail($sformatf("bench: frame meant to start at %0.3f ns started at %0.3f ns", fall_time,
+                     spi_frame_fall));
+    if (stray_rise && spi_stray_miso !== 1'b1)
+      fail($sformatf("spi_miso is %b with spi_cs_n high", spi_stray_miso));
+  endtask
+
+  // spi_miso stays high outside the status byte and the data of a read
+  task automatic check_miso_high(input string what, input logic [69:0] bits, input bit read);
+    if (read ? bits[69:40] !== '1 : bits[69:14] !== '1)
+      fail($sformatf("%s: spi_miso low outside the answer of a read (%070b)", what, bits));
+  endtask
+
+  // Filler bytes with no trk_sof up to the edge before sof_edge, so that the next codeword
+  // pushed starts on it. Called on a rising edge of trk_clk with the source idle.
+  task automatic fill_to_edge(input real sof_edge);
+    int fill;
+    track_queue.delete();
+    fill = int'($floor((sof_edge - $realtime) / trk_rise_period + 0.5)) - 1;
+    repeat (fill)
+      track_queue.push_back({1'b1, 6'd0, 1'b0, 8'(random_word())});
+  endtask
+
+  // The first trk_sof after the event, on T1 or T2: a codeword sampled on T1 never enters and
+  // the next one lands, one sampled on T2 lands with the next. With a trk_clk that starts late
+  // the codeword enters from its fourth rise after the event on.
+  task automatic judge_first_codeword(input string what, input real event_time, input int n,
+                                      input real sof_target, input int track, input int bin_first,
+                                      input int bin_next, input bit [31:0] record_first,
+                                      input bit [31:0] record_next, input bit late_start = 0);
+    real sof_edge;
+    real named;
+    logic [31:0] bin_counts [7];
+    int stream_drops;
+    int set_drops;
+    bit [31:0] expected [$];
+    bit [1:0] allowed;
+    bit taken_seen;
+    bit missed_seen;
+    string seen;
+
+    sof_edge = -1.0;
+    foreach (sof_sample_log[i])
+      if (sof_edge < 0.0 && sof_sample_log[i] > event_time)
+        sof_edge = sof_sample_log[i];
+    if (sof_edge < sof_target - 0.01 || sof_edge > sof_target + 0.01)
+      fail($sformatf("bench: %s: trk_sof meant for %0.3f ns was sampled at %0.3f ns", what, sof_target,
+                     sof_edge));
+    allowed = track_rule(event_time, n, sof_edge);
+    named = core_edge_after(event_time, n);
+    if (late_start)
+      allowed = trk_edges_between(event_time, sof_edge) >= 4 ? 2'b10 : 2'b01;
+
+    read_drops(stream_drops, set_drops);
+    for (int bin = 0; bin < 7; bin++)
+      read_register(log_address(track, bin), bin_counts[bin]);
+    taken_seen = stream_drops == 0 && set_drops == 0;
+    missed_seen = taken_seen;
+    for (int bin = 0; bin < 7; bin++) begin
+      if (bin_counts[bin] !== expected_log[16 * track + bin] + (bin == bin_first) + (bin == bin_next))
+        taken_seen = 0;
+      if (bin_counts[bin] !== expected_log[16 * track + bin] + (bin == bin_next))
+        missed_seen = 0;
+    end
+    expected = '{record_first, record_next};
+    if (!records_are(expected))
+      taken_seen = 0;
+    expected = '{record_next};
+    if (!records_are(expected))
+      missed_seen = 0;
+
+    seen = $sformatf({"trk_sof %0.3f ns after the event; bins 0 to 6: %0d %0d %0d %0d %0d %0d %0d; ",
+                      "DROPS %0d %0d; %s"}, sof_edge - event_time, bin_counts[0], bin_counts[1],
+                     bin_counts[2], bin_counts[3], bin_counts[4], bin_counts[5], bin_counts[6], stream_drops,
+                     set_drops, records_text());
+    if (late_start)
+      judge($sformatf("%s, trk_sof on rise %0d of a trk_clk started late", what,
+                      trk_edges_between(event_time, sof_edge)),
+            allowed, taken_seen, missed_seen, "taken", "not taken", seen);
+    else
+      judge($sformatf("%s, trk_sof on T%0d after C%0d", what, trk_edges_between(named, sof_edge), n),
+            allowed, taken_seen, missed_seen, "taken", "not taken", seen);
+    if (taken_seen || missed_seen) begin
+      expected_log[16 * track + bin_first] += taken_seen;
+      expected_log[16 * track + bin_next] += 1;
+    end
+  endtask
+
+  // rw_clk stands still through rst_n and first rises at the fall of core_clk after C2, with
+  // rw_valid low
+  task automatic check_rw_start(input real reset_time, input real release_time);
+    real expected_rise;
+    int first;
+    expected_rise = core_edge_after(release_time, 2) + core_rise_period / 2.0;
+    first = -1;
+    foreach (rw_rise_log[i])
+      if (first < 0 && rw_rise_log[i] > reset_time + 1.0)
+        first = i;
+    if (first < 0)
+      fail("rw_clk never rose after rst_n");
+    else if (rw_rise_log[first] < expected_rise - 0.5 || rw_rise_log[first] > expected_rise + 0.5)
+      fail($sformatf("rw_clk first rose %0.3f ns after rst_n rose, expected %0.3f at the fall of %s",
+                     rw_rise_log[first] - release_time, expected_rise - release_time, "core_clk after C2"));
+    else if (rw_valid_log[first] !== 1'b0)
+      fail("rw_valid not low at the first rise of rw_clk after rst_n");
+  endtask
+
+  // rst_n for 100 ns, at a swept phase and in mid-traffic, then at once: a frame whose spi_cs_n
+  // falls around C3 (or a log read whose edge 24 comes around C255), a trk_sof on T1 or T2
+  // after C259 and the first rise of rw_clk. Together with the others, the soft reset is on,
+  // the track enable off and a write is cut by spi_cs_n as rst_n falls. With hold, rw_hold is
+  // high from before the reset until the codewords have landed. With trk_late, trk_clk stands
+  // still from 5 ns into the reset until after C259, and the trk_sof comes on its third or
+  // fourth rise.
+  task automatic first_access_chip(input bit power_up, input bit together, input bit log_read,
+                                   input int side, input int kind, input bit sof_late,
+                                   input bit hold, input bit trk_late = 0);
+    string what;
+    string seen;
+    int track;
+    int row;
+    int named;
+    int cut;
+    real reset_time;
+    real release_time;
+    real delta;
+    real sweep;
+    real pin_target;
+    real fall_time;
+    real sof_target;
+    real restart;
+    bit [15:0] address;
+    bit [7:0] command;
+    bit [31:0] value;
+    bit [31:0] value_high;
+    int bank;
+    int word;
+    bit frame_done;
+    logic [7:0] frame_status;
+    logic [31:0] frame_data;
+    logic [69:0] frame_bits;
+    real frame_pin;
+    logic [31:0] data;
+    logic [31:0] status_register;
+    bit accepted_seen;
+    bit earlier_seen;
+    bit hold_checking;
+
+    track = power_up ? 3 : 1 + random_range(13);
+    row = 2 * random_range(30);
+    delta = 0.2 + 0.1 * real'(random_range(8));
+    value = random_word() | 32'h1;
+    value_high = random_word();
+    bank = random_range(7);
+    word = bank_word(1, 8 * random_range(7) + bank, 31);
+    if (log_read) begin
+      kind = KIND_LOG_READ;
+      case (side)
+        0: address = 16'h01FF;
+        1: address = 16'h0100;
+        2: address = 16'h01FF;
+        default: address = log_address(random_range(15), random_range(15));
+      endcase
+    end
+
+    // Frame at the boundary
+    command = 8'h02;
+    case (kind)
+      KIND_REG_READ: begin
+        command = 8'h03;
+        address = REG_ID;
+      end
+      KIND_REG_WRITE: begin
+        address = REG_WEAK;
+        value = 1 + random_range(2);
+      end
+      KIND_BANK_READ: begin
+        command = 8'h03;
+        address = bank_address(bank, word, random_range(1));
+      end
+      KIND_BANK_WRITE: address = bank_address(bank, word, 0);
+      KIND_LOG_WRITE: address = log_address(0, 8 + random_range(7));
+      KIND_LOG_READ: command = 8'h03;
+    endcase
+
+    if (!power_up) begin
+      wait_spi_idle();
+      track_drain();
+      if (log_read)
+        spi_write(address, 32'hA5000000 | 32'(random_range(65535)));
+      if (together)
+        spi_write(REG_CONTROL, 32'h2);
+    end
+    start_edge_log();
+    hold_checking = rw_hold_checking;
+
+    // Release at a swept phase of core_clk, with the codeword before it cut by the reset
+    if (power_up) begin
+      reset_time = $realtime;
+    end else begin
+      release_time = core_edge_ahead($realtime + 3000.0, 1) + 0.3 +
+                     (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
+      reset_time = release_time - 100.0;
+      if (together) begin
+        cut = 16 + random_range(24);
+        fork
+          begin
+            wait_until(reset_time + 2.0 - sclk_period / 2.0 - frame_edge_offset(cut));
+            spi_write_frame(REG_WEAK, 32'h6, cut, sclk_period / 2.0);
+          end
+        join_none
+      end
+      wait_until(reset_time - 1200.0);
+      @(posedge trk_clk_drive);
+      push_codeword(track, 8'h80, 62, random_codeword());
+      if (hold) begin
+        wait_until(reset_time - 50.0);
+        rw_hold_drive = 1;
+        rw_hold_checking = 1;
+      end
+      if (trk_late) begin
+        wait_until(reset_time - 30.0);
+        @(posedge trk_clk_drive);
+        fill_to_edge($realtime + 10.0 * trk_rise_period);
+      end
+      wait_until(reset_time);
+    end
+    enter_reset();
+    release_time = reset_time + 100.0;
+
+    // Traffic from 20 ns into the reset, up to the first trk_sof. A trk_clk that stands still
+    // restarts half a period off its grid, and its first rise samples a filler byte that was
+    // driven before it stopped.
+    if (trk_late) begin
+      wait_until(reset_time + 5.0);
+      trk_stopped = 1;
+      restart = trk_edge_ahead(core_edge_ahead(release_time, 259) + 100.0, 1) - trk_rise_period / 2.0;
+      sof_target = trk_edge_ahead(restart, sof_late ? 4 : 3);
+      fork
+        begin
+          wait_until(restart - 50.0);
+          track_queue.delete();
+          repeat (sof_late ? 2 : 1)
+            track_queue.push_back({1'b1, 6'd0, 1'b0, 8'(random_word())});
+          push_codeword(track, 8'h80, row, add_errors(random_codeword(), 4));
+          push_codeword(track, 8'h80, row + 1, add_errors(random_codeword(), 5));
+          wait_until(restart);
+          trk_stopped = 0;
+        end
+      join_none
+    end else begin
+      wait_until(reset_time + 20.0);
+      @(posedge trk_clk_drive);
+      sof_target = trk_edge_ahead(core_edge_ahead(release_time, 259), sof_late ? 2 : 1);
+      fill_to_edge(sof_target);
+      push_codeword(track, 8'h80, row, add_errors(random_codeword(), 4));
+      push_codeword(track, 8'h80, row + 1, add_errors(random_codeword(), 5));
+    end
+
+    named = log_read ? 254 : 2;
+    sweep = 0.3 + (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
+    case (side)
+      0: pin_target = core_edge_ahead(release_time, named) + delta;
+      1: pin_target = core_edge_ahead(release_time, named + 1) - delta;
+      2: pin_target = core_edge_ahead(release_time, named + 1) + delta;
+      default: pin_target = core_edge_ahead(release_time, named + 1) + sweep;
+    endcase
+    fall_time = log_read ? pin_target - frame_edge_offset(24) : pin_target;
+    frame_done = 0;
+    fork
+      begin
+        spi_transfer_at(fall_time, command, address, value, command == 8'h03 ? 70 : 56, together,
+                        frame_status, frame_data);
+        frame_bits = spi_answer_bits;
+        frame_pin = log_read ? spi_frame_edges[24] : spi_frame_fall;
+        frame_done = 1;
+      end
+    join_none
+
+    wait_until(release_time);
+    release_reset();
+    if (rw_clk !== 1'b0)
+      fail("rw_clk not low at the rise of rst_n");
+    records_seen.delete();
+    fork
+      start_rw_checking();
+    join_none
+    core_cycles(16);
+    check_rw_start(reset_time, release_time);
+
+    what = "rst_n";
+    if (together)
+      what = "rst_n with the other resets";
+    if (power_up)
+      what = "rst_n from power-up";
+    while (!frame_done)
+      core_cycles(4);
+
+    // The boundary frame and what it left
+    accepted_seen = 0;
+    earlier_seen = 0;
+    case (kind)
+      KIND_REG_READ: begin
+        accepted_seen = frame_status === 8'h00 && frame_data === ID_VALUE;
+        earlier_seen = frame_bits === '1;
+      end
+      KIND_REG_WRITE: begin
+        read_register(REG_WEAK, data);
+        accepted_seen = data === value;
+        earlier_seen = data === 32'h4;
+        seen = $sformatf("WEAK 0x%08x", data);
+      end
+      KIND_BANK_READ: begin
+        accepted_seen = frame_status === 8'h00;
+        earlier_seen = frame_bits === '1;
+      end
+      KIND_BANK_WRITE: begin
+        spi_write(bank_address(bank, word, 1), value_high);
+        read_register(bank_address(bank, word, 0), data);
+        read_register(bank_address(bank, word, 1), status_register);
+        accepted_seen = data === value && status_register === value_high;
+        earlier_seen = data !== value && !$isunknown(data) && status_register === value_high;
+        seen = $sformatf("bank word 0x%08x%08x", status_register, data);
+      end
+      KIND_LOG_WRITE: begin
+        read_register(address, data);
+        accepted_seen = data === value;
+        earlier_seen = data === 32'h0;
+        seen = $sformatf("log word 0x%08x", data);
+      end
+      KIND_LOG_READ: begin
+        accepted_seen = frame_status === 8'h00 && frame_data === 32'h0;
+        earlier_seen = frame_status === 8'h01 && frame_data === 32'h0;
+      end
+    endcase
+    if (command == 8'h03)
+      seen = $sformatf("status 0x%02x, data 0x%08x", frame_status, frame_data);
+    check_miso_high(what, frame_bits, command == 8'h03);
+    if (command == 8'h02) begin
+      read_register(REG_STATUS, status_register);
+      expect_equal({what, ": STATUS after the first write"}, status_register, 32'h0);
+    end
+    if (log_read)
+      judge($sformatf("%s, log read at edge 24 %0.3f ns after C%0d", what,
+                      frame_pin - core_edge_after(release_time, core_edges_between(release_time, frame_pin)),
+                      core_edges_between(release_time, frame_pin)),
+            spi_rule(release_time, 255, frame_pin), accepted_seen, earlier_seen, "accepted",
+            "refused", seen);
+    else
+      judge($sformatf("%s, %s frame falling %0.3f ns after C%0d", what, kind_name(kind),
+                      frame_pin - core_edge_after(release_time, core_edges_between(release_time, frame_pin)),
+                      core_edges_between(release_time, frame_pin)),
+            spi_rule(release_time, 3, frame_pin), accepted_seen, earlier_seen, "accepted",
+            "ignored", seen);
+
+    // The codewords, with their records held back by rw_hold until they have landed
+    track_drain();
+    core_cycles(LANDING_LATENCY_MAX + 20);
+    if (hold) begin
+      if (records_seen.size() != 0)
+        fail($sformatf("%s: a record left with rw_hold high since before the reset", what));
+      rw_hold_drive = 0;
+    end
+    judge_first_codeword(what, release_time, 259, sof_target, track, 4, 5,
+                         weak_record(track, 8'h80, row, 4), weak_record(track, 8'h80, row + 1, 5),
+                         trk_late);
+    rw_hold_checking = hold_checking;
+    edge_log_on = 0;
+  endtask
+
+  // Soft reset (mode 0), track enable (1) or both (2) for two writes back to back, at a swept
+  // phase and with filler bytes on the track. Then at once a trk_sof on T1 or T2 after C5 of
+  // the second write and the earliest bank or log access. With both, spi_sclk also rises with
+  // spi_cs_n high before the second write and the access.
+  task automatic first_access_core(input int i, input int mode, input bit sof_late, input int kind);
+    string what;
+    int track;
+    int row;
+    int bank;
+    int word;
+    int half;
+    bit [15:0] address;
+    bit [31:0] value;
+    bit [31:0] value_high;
+    bit [31:0] setting;
+    real edge_target;
+    real setting_fall;
+    real clearing_edge;
+    real sof_target;
+    real request_edge;
+    bit frames_done;
+    logic [7:0] frame_status;
+    logic [31:0] frame_data;
+    logic [69:0] frame_bits;
+    logic [7:0] status;
+    logic [31:0] data;
+    bit read;
+    int errors_before;
+
+    case (mode)
+      0: begin
+        what = "soft reset";
+        setting = 32'h3;
+      end
+      1: begin
+        what = "track enable";
+        setting = 32'h0;
+      end
+      default: begin
+        what = "soft reset with track enable and spi_cs_n";
+        setting = 32'h2;
+      end
+    endcase
+    track = 2 + i % 12;
+    row = 2 * i;
+    bank = random_range(7);
+    word = bank_word(1, 8 * random_range(7) + bank, 30 + random_range(1));
+    half = random_range(1);
+    value = random_word();
+    value_high = random_word();
+    read = kind == KIND_BANK_READ || kind == KIND_LOG_READ;
+    address = kind == KIND_BANK_READ ? bank_address(bank, word, half) :
+              kind == KIND_BANK_WRITE ? bank_address(bank, word, 0) : log_address(14, 8 + i % 8);
+
+    wait_spi_idle();
+    track_drain();
+    if (kind == KIND_BANK_READ)
+      bank_write(bank, word, {value_high, value});
+    if (kind == KIND_LOG_READ)
+      spi_write(address, value);
+    start_edge_log();
+
+    // Edge 56 of the second write at a swept phase of core_clk
+    edge_target = core_edge_ahead($realtime + 6500.0, 1) + 0.3 +
+                  (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
+    setting_fall = edge_target - 2.0 * frame_edge_offset(56) - sclk_period / 2.0 - 100.0;
+    frames_done = 0;
+    fork
+      begin
+        spi_transfer_at(setting_fall, 8'h02, REG_CONTROL, setting, 56, 0, status, data);
+        spi_transfer(8'h02, REG_CONTROL, 32'h1, 56, sclk_period / 2.0, status, data, mode == 2);
+        clearing_edge = spi_frame_edges[56];
+        spi_transfer(read ? 8'h03 : 8'h02, address, read ? 32'h0 : value, read ? 70 : 56, sclk_period / 2.0,
+                     frame_status, frame_data, mode == 2);
+        frame_bits = spi_answer_bits;
+        request_edge = spi_frame_edges[read ? 24 : 56];
+        frames_done = 1;
+      end
+    join_none
+
+    wait_until(setting_fall + frame_edge_offset(56) + 200.0);
+    @(posedge trk_clk_drive);
+    sof_target = trk_edge_ahead(core_edge_ahead(edge_target, 5), sof_late ? 2 : 1);
+    records_seen.delete();
+    fill_to_edge(sof_target);
+    push_codeword(track, 8'h90, row, add_errors(random_codeword(), 2));
+    push_codeword(track, 8'h90, row + 1, add_errors(random_codeword(), 3));
+
+    while (!frames_done)
+      core_cycles(4);
+    if (clearing_edge < edge_target - 0.001 || clearing_edge > edge_target + 0.001)
+      fail($sformatf("bench: edge 56 of the second write meant for %0.3f ns came at %0.3f ns", edge_target,
+                     clearing_edge));
+
+    // The earliest bank or log access after the second write
+    if (spi_rule(clearing_edge, 2, request_edge) != 2'b10)
+      fail($sformatf("%s: the request edge of the next frame came %0.3f ns after edge 56, not after C2",
+                     what, request_edge - clearing_edge));
+    errors_before = errors;
+    check_miso_high(what, frame_bits, read);
+    case (kind)
+      KIND_BANK_READ: begin
+        expect_equal({what, ": status of the first bank read"}, frame_status, 8'h00);
+        expect_equal({what, ": first bank read"}, frame_data, half ? value_high : value);
+      end
+      KIND_BANK_WRITE: begin
+        spi_write(bank_address(bank, word, 1), value_high);
+        read_register(bank_address(bank, word, 0), data);
+        expect_equal({what, ": bank word written by the first access, bits 31:0"}, data, value);
+        read_register(bank_address(bank, word, 1), data);
+        expect_equal({what, ": bank word written by the first access, bits 63:32"}, data, value_high);
+      end
+      KIND_LOG_READ: begin
+        expect_equal({what, ": status of the first log read"}, frame_status, 8'h00);
+        expect_equal({what, ": first log read"}, frame_data, value);
+      end
+      KIND_LOG_WRITE: check_register(address, value, {what, ": log word written by the first access"});
+    endcase
+    if (errors == errors_before)
+      $display("first access: %s, %s with its request edge %0.3f ns after edge 56 (after C%0d): accepted",
+               what, kind_name(kind), request_edge - clearing_edge,
+               core_edges_between(clearing_edge, request_edge));
+    check_register(REG_STATUS, 32'h0, {what, ": STATUS after the first access"});
+    check_register(REG_CONTROL, 32'h1, {what, ": CONTROL after the second write"});
+
+    track_drain();
+    core_cycles(LANDING_LATENCY_MAX + 20);
+    judge_first_codeword(what, clearing_edge, 5, sof_target, track, 2, 3,
+                         weak_record(track, 8'h90, row, 2), weak_record(track, 8'h90, row + 1, 3));
+    edge_log_on = 0;
+  endtask
+
+  // spi_sclk rises with spi_cs_n high one period before bit 0, after a read cut in its answer
+  task automatic first_access_select(input int k);
+    bit [15:0] address;
+    bit [31:0] value;
+    logic [7:0] status;
+    logic [31:0] data;
+    int errors_before;
+    address = log_address(13, 8 + k);
+    value = random_word();
+    errors_before = errors;
+    wait_spi_idle();
+    @(posedge core_clk_drive);
+    wait_ns(real'(random_range(999)) * core_period / 1000.0);
+    spi_read(REG_ID, status, data, 31 + random_range(38));
+    spi_transfer(8'h02, address, value, 56, sclk_period / 2.0, status, data, 1);
+    check_miso_high("write after a stray spi_sclk rise", spi_answer_bits, 0);
+    if (spi_stray_miso !== 1'b1)
+      fail("spi_miso not high with spi_cs_n high after a cut read");
+    spi_transfer(8'h03, address, 32'h0, 70, sclk_period / 2.0, status, data, 1);
+    check_miso_high("read after a stray spi_sclk rise", spi_answer_bits, 1);
+    expect_equal("status of a read after a stray spi_sclk rise", status, 8'h00);
+    expect_equal("log word written and read after stray spi_sclk rises", data, value);
+    if (errors == errors_before)
+      $display("first access: spi_cs_n, frames with spi_sclk rising one period before bit 0: %s",
+               "bit 0 on the first rise after the fall");
+  endtask
+
+  task automatic test_first_access();
+    int stream_drops;
+    int set_drops;
+    int kind;
+    int side;
+
+    // rst_n alone: each kind of frame ignored and accepted, just after C2 or just before C3,
+    // and just after C3 or at a swept phase after it. The log write is always just after C3,
+    // the earliest that is not ignored.
+    for (int i = 0; i < 10; i++) begin
+      kind = (i / 2 + seed) % 5;
+      if (i % 2 == 0)
+        side = (i / 2 + seed) % 2;
+      else
+        side = (i / 2 + seed) % 3 == 0 && kind != KIND_LOG_WRITE ? 3 : 2;
+      fork
+        first_access_chip(0, 0, 0, side, kind, (i + i / 2 + seed) % 2, 0);
+      join
+    end
+    // rst_n alone with trk_clk standing still until after the log clear
+    for (int i = 0; i < 2; i++)
+      fork
+        first_access_chip(0, 0, 0, 2 * i, (seed + 2 * i + 1) % 5, i == seed % 2, 0, 1);
+      join
+    // rst_n alone: log reads around C255, two of them with rw_hold high
+    for (int i = 0; i < 4; i++)
+      fork
+        first_access_chip(0, 0, 1, i, KIND_LOG_READ, (i + seed) % 2, i == 1 || i == 2);
+      join
+    // rst_n with the others
+    for (int i = 0; i < 4; i++)
+      fork
+        first_access_chip(0, 1, i >= 2, i % 2 == 0 ? 0 : 2, (seed + 2 * i) % 5, (i + seed / 2) % 2, 0);
+      join
+
+    // Soft reset, track enable and both
+    bring_up();
+    spi_write(REG_WEAK, 32'h1);
+    spi_write(REG_IDLE_TIMEOUT, 32'h0);
+    read_drops(stream_drops, set_drops);
+    for (int i = 0; i < 12; i++)
+      fork
+        first_access_core(i, i / 4, i % 2, KIND_BANK_READ + (i + i / 4 + seed) % 4);
+      join
+
+    // spi_cs_n
+    for (int k = 0; k < 2; k++)
+      fork
+        first_access_select(k);
+      join
+  endtask
+
   task automatic test_resets();
     for (int i = 0; i < 8; i++)
       fork
@@ -1907,6 +2726,8 @@ module prehnite_tb;
     fork
       reset_together();
     join
+
+    test_first_access();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1916,6 +2737,11 @@ module prehnite_tb;
   // run into one function that takes minutes to compile.
   task automatic run_test(input string name);
     string cases [$];
+    // The first reset of the resets run starts from the power-up state
+    if (name == "resets")
+      fork
+        first_access_chip(1, 0, 0, seed % 2 == 0 ? 2 : 0, seed % 5, seed % 2, 0);
+      join
     bring_up();
     check_reset_values();
     case (name)
@@ -1997,6 +2823,7 @@ module prehnite_tb;
     mosi_drive = 0;
     rw_hold_drive = 0;
     clocks_stopped = 0;
+    trk_stopped = 0;
     spi_busy = 0;
     spi_requests = 0;
     spi_served = 0;
@@ -2011,6 +2838,14 @@ module prehnite_tb;
     rw_hold_checking = 0;
     record_index = 0;
     irq_service_running = 0;
+    spi_request_stray = 0;
+    spi_frame_fall = 0.0;
+    spi_stray_miso = 1'b1;
+    edge_log_on = 0;
+    core_rise_last = 0.0;
+    core_rise_period = 0.0;
+    trk_rise_last = 0.0;
+    trk_rise_period = 0.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2035,7 +2870,7 @@ module prehnite_tb;
       begin
         #(trk_phase);
         forever begin
-          trk_clk_drive = !clocks_stopped;
+          trk_clk_drive = !clocks_stopped && !trk_stopped;
           #(trk_high);
           trk_clk_drive = 0;
           #(trk_period - trk_high);
@@ -2045,7 +2880,7 @@ module prehnite_tb;
       spi_server();
     join_none
 
-    watchdog_ns = 4.0e6;
+    watchdog_ns = test_name == "resets" ? 6.0e6 : 4.0e6;
     fork
       begin
         #(watchdog_ns);
