@@ -402,8 +402,9 @@ high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 Bank window: address ``0x2000 + {bank[2:0], word[8:0], half}`` addresses half ``half`` (0 for
 bits [31:0], 1 for bits [63:32]) of word ``word`` of bank ``bank``. A read returns that half of
 the word. A write to half 0 only stores the data in the bank data register. A write to half 1
-writes ``{data, bank data register}`` to the whole word. Firmware should access only a buffer that
-is free, since the stream and the audit do not wait for it.
+writes ``{data, bank data register}`` to the whole word. ``rst_n`` clears the bank data register to
+zero, and it clears no bank word, so the banks hold unknown data after power-up. Firmware should
+access only a buffer that is free, since the stream and the audit do not wait for it.
 
 Requests that meet
 ------------------
@@ -473,7 +474,7 @@ the track enable end with edge 56 of the SPI write that clears ``soft_reset`` or
 =================  ===============  =================  ======================  ======================  ============
 Reset              Port             Counted from       First accepted          One cycle earlier       Window
 =================  ===============  =================  ======================  ======================  ============
-``rst_n``          Track input      Rise of ``rst_n``  ``trk_sof`` on T2       ``trk_sof`` on T1 is    2,253.3 to
+``rst_n``          Track input      Rise of ``rst_n``  ``trk_sof`` on T2       ``trk_sof`` on T1 is    2,253.2 to
                                                        after C259              not taken               2,272.0 ns
 ``rst_n``          SPI register or  Rise of ``rst_n``  Frame whose             ``spi_cs_n`` falls      17.4 to
                    bank access                         ``spi_cs_n`` falls      after C2: the frame is  26.1 ns
@@ -485,7 +486,7 @@ Reset              Port             Counted from       First accepted          O
 ``rst_n``          Rewrite port     Rise of ``rst_n``  First ``rw_clk`` rise   ``rw_clk`` stays low    None
                                                        at the fall of
                                                        ``core_clk`` after C2
-Soft reset         Track input      Edge 56 of the     ``trk_sof`` on T2       ``trk_sof`` on T1 is    44.8 to
+Soft reset         Track input      Edge 56 of the     ``trk_sof`` on T2       ``trk_sof`` on T1 is    44.7 to
                                     write that ends    after C5                not taken               63.5 ns
                                     it
 ``track_enable``   Track input      Edge 56 of the     As for the soft reset   As for the soft reset   As for the
@@ -499,8 +500,8 @@ Soft reset         SPI bank or log  Edge 56 of the     Request edge after C2,  C
                                                        bit 0                   ignored
 =================  ===============  =================  ======================  ======================  ============
 
-For a given phase of the clocks, the rule in edges is exact. The window gives, over all phases
-at the nominal clock rates in "Ports", the time from the pin event to the pin edge that the rule
+For a given phase of the clocks, the rule in edges is exact. The window gives, over all phases,
+with ``core_clk`` at 8.695 ns and ``trk_clk`` between 9.95 and 10 ns, the time from the pin event to the pin edge that the rule
 names (the ``trk_clk`` rise that samples ``trk_sof``, the fall of ``spi_cs_n`` or edge 24). A
 transfer at or before the first figure always gets the outcome of the earlier cycle, one after
 the second figure is always accepted, and in between both outcomes are allowed. In silicon, an
@@ -517,7 +518,7 @@ a status of 0xFF and data of all ones, and a write changes nothing and sets no f
 ``spi_cs_n`` falls between C3 and C5, the SCLK side is released at C5, still before the first
 ``spi_sclk`` rise. The banks leave reset at C3, and every bank access in a frame that is not
 ignored is done. The log is cleared from C3 to C258. A log read whose edge 24 comes after C255
-reaches the log after the clear and returns zero, also for the last word cleared. An earlier one
+reaches the log after the clear and returns zero, also for the last word cleared (0x01FF). An earlier one
 is refused with status 0x01 and zero data. A write frame that is not ignored reaches edge 56 only
 after the clear has ended, which is why a log write is never refused after ``rst_n``.
 
@@ -526,10 +527,11 @@ a soft reset or sets the track enable. It reaches the ``trk_clk`` domain through
 synchronizer, and the first ``trk_sof`` taken is the one sampled on T2. A codeword whose
 ``trk_sof`` is sampled on T1 never enters the chip. Its other bytes are ignored too, because the
 FIFO waits for the next ``trk_sof``, and nothing of it is counted in ``DROPS``. When ``trk_clk``
-stands still through ``rst_n`` and starts late, the track domain's own reset synchronizer decides
-instead, and no ``trk_sof`` before the fourth ``trk_clk`` rise after ``rst_n`` rises is taken.
+stands still through ``rst_n`` and starts after C259, the track domain's own reset synchronizer
+decides instead. No ``trk_sof`` before the fourth ``trk_clk`` rise after ``rst_n`` rises is taken,
+and one on the fourth is.
 
-Clearing ``track_enable`` stops the FIFO on the same edges. The last byte taken is the one
+Clearing ``track_enable`` or setting ``soft_reset`` stops the FIFO on the same edges. The last byte taken is the one
 sampled on T1 after C5 of the write that clears it. A codeword whose last byte is sampled on T1
 lands, and one that is cut later is dropped as short at the next ``trk_sof``.
 
