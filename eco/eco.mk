@@ -16,10 +16,11 @@ eco: finish
 	  $(PNR_CMD) eco/eco.tcl
 	@cat $(ECO)/final/timing.txt
 
-# The metal fill keeps half the fill space inside each tile edge, where release 1.0's fill broke
-# the kit's extra rule on fill space (MxFil.b).
-ECO_FILL_TILE_MARGIN := 0.21
+# Release 1.0's GDS broke three of the kit's extra rules, which these options mend. The metal fill
+# keeps half the fill space inside each tile edge (MxFil.b), the GatPoly fill caps each Activ fill
+# box by the end cap (GFil.j), and the bond pads have no TopVia2 under their opening (Pad.kR).
+ECO_GDS_OPTIONS := --tile-margin 0.21 --gatpoly-caps 0.18 --bond-pad-no-topvia2
 eco_gds: eco
 	@$(STAGE) eco_gds --dir $(ECO)/gds --inputs $(ECO)/final/stamp flow/gds.py flow/bond_list.py \
 	  flow/backend_settings.mk eco/eco.mk --outputs $(ECO_GDS) $(ECO)/gds/bond_list.csv -- \
-	  $(call gds_run,$(ECO_DEF),$(ECO)/gds,$(ECO_GDS),--tile-margin $(ECO_FILL_TILE_MARGIN))
+	  $(call gds_run,$(ECO_DEF),$(ECO)/gds,$(ECO_GDS),$(ECO_GDS_OPTIONS))

@@ -14,6 +14,7 @@ import klayout.db as db
 ACTIV, GATPOLY, TRANS, NO_METAL_FILL, EDGE_SEAL = (1, 0), (5, 0), (26, 0), (160, 0), (39, 0)
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 FILLER, NO_FILL, SLIT = 22, 23, 24
+PASSIV, TOPVIA2 = (9, 0), (133, 0)
 
 # Kit layers by the names that the fill expressions use
 KIT_LAYERS = {"trans": TRANS, "no_metal_fill": NO_METAL_FILL}
@@ -156,6 +157,11 @@ def main():
     # rules). Half the space on each side of the edge keeps them apart.
     parser.add_argument("--tile-margin", type=float, default=0.0,
                         help="metal fill keeps this far inside each tile edge, um")
+    parser.add_argument("--bond-pad-no-topvia2", action="store_true",
+                        help="takes the bond pad's TopVia2 out from under its opening")
+    parser.add_argument("--gatpoly-caps", type=float, default=0.0,
+                        help="GatPoly fill as the Activ fill boxes grown by this end cap, um, in place "
+                             "of its own pattern")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
@@ -180,6 +186,16 @@ def main():
     # Bond pads outside every pad
     bond = db.Layout()
     bond.read(args.bond_pad_gds)
+    if args.bond_pad_no_topvia2:
+        # The kit recommends no TopVia2 under the opening, since bonding can crack it (Pad.kR of
+        # its extra rules). The pad's TopMetal2 joins the pad cell through the exit metal on its
+        # own layer, so the vias carry nothing that the exit does not.
+        bond_top = bond.top_cell()
+        opening = db.Region(bond_top.begin_shapes_rec(bond.layer(*PASSIV)))
+        vias = bond.layer(*TOPVIA2)
+        kept = db.Region(bond_top.begin_shapes_rec(vias)) - opening
+        bond.clear_layer(vias)
+        bond_top.shapes(vias).insert(kept)
     offset = db.Trans(db.Vector(int(args.bond_offset[0] * um), int(args.bond_offset[1] * um)))
     pad_cells = [instance.trans for instance in top.each_inst() if instance.cell.name.startswith("sg13g2_IOPad")]
     pads = [trans * offset for trans in pad_cells]
@@ -236,12 +252,24 @@ def main():
     ring_cells += exits
     # The seal ring has Activ and GatPoly of its own, so the front-end fill keeps 2 um from it too.
     front_area = (free & inner.sized(-2 * um)) - ring_cells.sized(2 * um)
-    for layer, patterns in ((ACTIV, [raster(3.4, 3.4, 1.2, um), raster(1.5, 1.5, 1.2, um)]),
-                            (GATPOLY, [raster(5.0, 2.0, 0.8, um)])):
+    front_plans = [(ACTIV, [raster(3.4, 3.4, 1.2, um), raster(1.5, 1.5, 1.2, um)])]
+    if not args.gatpoly_caps:
+        front_plans.append((GATPOLY, [raster(5.0, 2.0, 0.8, um)]))
+    for layer, patterns in front_plans:
         target = (layer[0], FILLER)
         count = fill(layout, top, front_area, target, patterns)
         summary.append(f"{target[0]}/{target[1]} {count}")
         log(f"fill on {target[0]}/{target[1]}: {count} shapes, {time.time() - start:.0f} s")
+    if args.gatpoly_caps:
+        # GatPoly fill that crosses Activ fill must overlap it by the end cap on every side
+        # (GFil.j of the kit's extra rules), so each Activ box gets a GatPoly box that much larger.
+        # The 1.2 um between Activ boxes leaves 0.84 um between these, above the 0.8 um rule.
+        activ_boxes = db.Region(top.begin_shapes_rec(layout.layer(ACTIV[0], FILLER)))
+        activ_boxes.merged_semantics = False
+        caps = activ_boxes.sized(int(args.gatpoly_caps * um))
+        top.shapes(layout.layer(GATPOLY[0], FILLER)).insert(caps)
+        summary.append(f"{GATPOLY[0]}/{FILLER} {caps.count()}")
+        log(f"fill on {GATPOLY[0]}/{FILLER}: {caps.count()} caps, {time.time() - start:.0f} s")
 
     # Metal fill, clear of each layer's own shapes
     # The kit's own spaces of 1.5 and 2 um left Metal1 to Metal5 at 16 to 31% against the 35% of
