@@ -230,14 +230,14 @@ Margin log
 The margin log keeps 16 bins of 32 bits for each track in the log SRAM, at log address
 ``{track, bin}``.
 
-===  ==================================================================================
-Bin  Count
-===  ==================================================================================
-0-5  C1 codewords of the track that landed with 0 to 5 corrected bytes
-6    C1 codewords of the track that landed uncorrectable
-7    C2 roots at rows that the track carried, added when the set's audit ends
-8-15 Not used, never written by the chip
-===  ==================================================================================
+====  ==================================================================================
+Bin   Count
+====  ==================================================================================
+0-5   C1 codewords of the track that landed with 0 to 5 corrected bytes
+6     C1 codewords of the track that landed uncorrectable
+7     C2 roots at rows that the track carried, added when the set's audit ends
+8-15  Not used, never written by the chip
+====  ==================================================================================
 
 A codeword counts when its row lands. Counts wrap modulo 2^32.
 
@@ -369,32 +369,32 @@ Registers
 Addresses are register numbers, each holding 32 bits. Bits not listed read as zero and ignore
 writes. A read of an unused address returns zero with status 0x00.
 
-==========  ================  ====  =========  ===============================================
-Address     Name              Type  Reset      Content
-==========  ================  ====  =========  ===============================================
-0x0000      ``ID``            RO    0x50520001 Chip identifier
-0x0001      ``CONFIG``        RO    see text   [7:0] lanes, [15:8] bank latency (7)
-0x0002      ``CONTROL``       RW    0x00000001 [0] track_enable, [1] soft_reset
-0x0003      ``WEAK``          RW    0x00000004 [2:0] weak threshold, 0 disables type 1 records
-0x0004      ``IDLE_TIMEOUT``  RW    0x00010000 [23:0] core cycles, 0 disables the idle rule
-0x0005      ``IRQ_STATUS``    W1C   0          [0] set_audited, [1] record_dropped,
-                                               [2] codeword_dropped, [3] set_overrun,
-                                               [4] fifo_overflow
-0x0006      ``IRQ_ENABLE``    RW    0          Same bits as IRQ_STATUS
-0x0007      ``STATUS``        RO*   0          [0] log_clearing, [1] soft_reset active,
-                                               [2] audit_busy, [3] write_refused (W1C)
-0x0008      ``AUDIT_CYCLES``  RO    0          Last set: core cycles from last landing to
-                                               audit end
-0x0009      ``LAST_SET``      RO    0          Last set: [7:0] set, [14:8] rows landed
-0x000A      ``C2_COLUMNS``    RO    0          Last set: [7:0] columns corrected, [15:8]
-                                               columns not cleared, [31:16] roots in the
-                                               corrected columns
-0x000B      ``DROPS``         RC    0          [15:0] stream drops, [31:16] set drops
-0x000C      ``OVERFLOW``      W     0          Any write clears ``rw_overflow``
-0x0100-1FF  log words         RW    zero       Log word ``{track, bin}`` at 0x0100 + 16 x
-                                               track + bin
-0x2000-3FFF bank words        RW    —          See below
-==========  ================  ====  =========  ===============================================
+===========  ================  ====  ==========  ===============================================
+Address      Name              Type  Reset       Content
+===========  ================  ====  ==========  ===============================================
+0x0000       ``ID``            RO    0x50520001  Chip identifier
+0x0001       ``CONFIG``        RO    see text    [7:0] lanes, [15:8] bank latency (7)
+0x0002       ``CONTROL``       RW    0x00000001  [0] track_enable, [1] soft_reset
+0x0003       ``WEAK``          RW    0x00000004  [2:0] weak threshold, 0 disables type 1 records
+0x0004       ``IDLE_TIMEOUT``  RW    0x00010000  [23:0] core cycles, 0 disables the idle rule
+0x0005       ``IRQ_STATUS``    W1C   0           [0] set_audited, [1] record_dropped,
+                                                 [2] codeword_dropped, [3] set_overrun,
+                                                 [4] fifo_overflow
+0x0006       ``IRQ_ENABLE``    RW    0           Same bits as IRQ_STATUS
+0x0007       ``STATUS``        RO*   0           [0] log_clearing, [1] soft_reset active,
+                                                 [2] audit_busy, [3] write_refused (W1C)
+0x0008       ``AUDIT_CYCLES``  RO    0           Last set: core cycles from last landing to
+                                                 audit end
+0x0009       ``LAST_SET``      RO    0           Last set: [7:0] set, [14:8] rows landed
+0x000A       ``C2_COLUMNS``    RO    0           Last set: [7:0] columns corrected, [15:8]
+                                                 columns not cleared, [31:16] roots in the
+                                                 corrected columns
+0x000B       ``DROPS``         RC    0           [15:0] stream drops, [31:16] set drops
+0x000C       ``OVERFLOW``      W     0           Any write clears ``rw_overflow``
+0x0100-1FF   log words         RW    zero        Log word ``{track, bin}`` at 0x0100 + 16 x
+                                                 track + bin
+0x2000-3FFF  bank words        RW    —           See below
+===========  ================  ====  ==========  ===============================================
 
 ``DROPS`` counters saturate at 0xFFFF and are cleared when ``DROPS`` is read (RC). ``spi_irq`` is
 high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
@@ -436,29 +436,29 @@ reset. Any clock may be stopped while ``rst_n`` is low, and ``core_clk`` must ru
 high. Each clock domain is out of reset after the second rising edge of its own clock that
 follows the rise of ``rst_n``, so a ``trk_clk`` that starts late delays only the track domain.
 
-===============  =============================================  ==================================
-Reset            What it does alone                             Minimum length
-===============  =============================================  ==================================
-``rst_n`` low    Resets every register of the chip. Both FIFO    100 ns. Every register takes it
-                 pointers reset at once. After release the log   asynchronously, and its release
-                 is cleared (256 cycles). Track bytes count from passes each domain's own reset
-                 the first ``trk_sof`` after that. ``rw_valid``  synchronizer.
-                 and ``rw_overflow`` are low. SPI reads give
-                 0xFF.
-``soft_reset``   Resets the core datapath: C1 decoder, writer,  8 core cycles. Two SPI writes, one
-                 set state, audit, log updates and the record    to set and one to clear it, are
-                 queue. The record being sent completes. The     always further apart.
-                 FIFO stops taking bytes. Registers, the log,
-                 the FIFO pointers and the SPI side are kept.
-                 Bank and log accesses are refused.
-``track_enable`` The FIFO stops taking bytes. Bytes            3 ``trk_clk`` periods, always met
-cleared          already taken are delivered, so the codeword   by SPI writes.
-                 that was cut off is dropped as short or
-                 orphan. Taking resumes at the first
-                 ``trk_sof`` after the bit is set again.
-``spi_cs_n``     Resets the SPI shift register and bit counter  100 ns (the frame gap).
-high             only. Holding registers are kept.
-===============  =============================================  ==================================
+================  ===============================================  ==================================
+Reset             What it does alone                               Minimum length
+================  ===============================================  ==================================
+``rst_n`` low     Resets every register of the chip. Both FIFO      100 ns. Every register takes it
+                  pointers reset at once. After release the log     asynchronously, and its release
+                  is cleared (256 cycles). Track bytes count from   passes each domain's own reset
+                  the first ``trk_sof`` after that. ``rw_valid``    synchronizer.
+                  and ``rw_overflow`` are low. SPI reads give
+                  0xFF.
+``soft_reset``    Resets the core datapath: C1 decoder, writer,    8 core cycles. Two SPI writes, one
+                  set state, audit, log updates and the record      to set and one to clear it, are
+                  queue. The record being sent completes. The       always further apart.
+                  FIFO stops taking bytes. Registers, the log,
+                  the FIFO pointers and the SPI side are kept.
+                  Bank and log accesses are refused.
+``track_enable``  The FIFO stops taking bytes. Bytes            3   ``trk_clk`` periods, always met
+cleared           already taken are delivered, so the codeword     by SPI writes.
+                  that was cut off is dropped as short or
+                  orphan. Taking resumes at the first
+                  ``trk_sof`` after the bit is set again.
+``spi_cs_n``      Resets the SPI shift register and bit counter    100 ns (the frame gap).
+high              only. Holding registers are kept.
+================  ===============================================  ==================================
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

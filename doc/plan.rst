@@ -293,22 +293,22 @@ thousands of tracks, since a fence keeps out every other cell, the registers' ow
 Wires that cross each cut, counted from the RTL's buses (a channel half: two 64-bit return
 buses, one 64-bit write bus and two 11-bit issue buses):
 
-====================================  =========  ============================  =======
-Cut                                   Wires      Free tracks                   Share
-====================================  =========  ============================  =======
-Mouth of a channel half (spine edge)  214        150 um, Metal3 and Metal5:     30%
+====================================  =========  ==============================  =======
+Cut                                   Wires      Free tracks                     Share
+====================================  =========  ==============================  =======
+Mouth of a channel half (spine edge)  214        150 um, Metal3 and Metal5:       30%
                                                  714
-Spine at a channel's crossbar edge    428 from   444.9 um, Metal2 and Metal4:   23%
+Spine at a channel's crossbar edge    428 from   444.9 um, Metal2 and Metal4:     23%
                                       the        1,855
                                       channel
-Spine at channel A's crossbar edge,   about 745  1,855                          40%
+Spine at channel A's crossbar edge,   about 745  1,855                            40%
 with the reads and writes of C2, SPI
 and the C1 writer (65 + 13 + 142 +
 77) and the decoder's bytes (20)
-Wherever the C1 writer meets the      up to 640  1,855 in the spine,          35%
+Wherever the C1 writer meets the      up to 640  1,855 in the spine,          3  5%
 audit (row maps and tracks of both               about 2,190 across the top
 buffers)                                         strip
-====================================  =========  ============================  =======
+====================================  =========  ==============================  =======
 
 Measured on the global routes, the busiest cut of the spine is at channel A's crossbar edge
 (``runs/16_floorplan_2030.rst``). A channel carries the shared write bus of each half and each

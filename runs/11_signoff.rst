@@ -16,28 +16,28 @@ item of both modes at all three corners is positive.
 What failed, and why
 --------------------
 
-=============  =================================================================================
-Check          Report lines and cause
-=============  =================================================================================
-design, bench, ``Assigning to input/const variable: 'trk_clk'`` at ``rtl/prehnite.sv:70``. The pad
-coverage,      cells were named as ``[[macro]]`` entries to give the layout their abstract, which
-mutants,       also gave them the kit's behavioural model, whose ``pad`` pin is ``inout``. Every
-gatesim,       check that elaborates the RTL stopped there. The configuration now gives the pad
-power, ir      abstract under ``[platform]``; the design and macro checks then pass, and the CI run
-               of design, bench, coverage and mutants passes.
-macros         ``its [[macro]] needs a lib`` for the pad cells, the same cause.
-rtl            ``3164 of 3950 registers' next states differ from the RTL``: the layout is older
-               than the RTL's reset changes.
-crossings      ``412 crossings with no [[crossing]] entry``. The entries are now written from the
-               run's drafts, each with its reason, but not yet judged.
-constrained,   The scan stage's exceptions were false paths, which removed the bound on the chain
-exceptions     inputs (``trk_clk to core_clk: no bound on the paths to ...SCD``), with reasons
-               too short. The stage now writes a 10 ns ``set_max_delay`` and a hold cut for each.
-grid           ``fed/IOVDD: has no block pin and no power.sources``, and the same for IOVSS: the
-               pad supplies join only the pad ring's own rails.
-routing        ``32 nets above Metal5: core_clk on TopMetal2 ...``: the shapes are the pad cells'
-               own pins, on nets that carry no routing.
-=============  =================================================================================
+==============  =================================================================================
+Check           Report lines and cause
+==============  =================================================================================
+design, bench,  ``Assigning to input/const variable: 'trk_clk'`` at ``rtl/prehnite.sv:70``. The pad
+coverage,       cells were named as ``[[macro]]`` entries to give the layout their abstract, which
+mutants,        also gave them the kit's behavioural model, whose ``pad`` pin is ``inout``. Every
+gatesim,        check that elaborates the RTL stopped there. The configuration now gives the pad
+power, ir       abstract under ``[platform]``; the design and macro checks then pass, and the CI run
+                of design, bench, coverage and mutants passes.
+macros          ``its [[macro]] needs a lib`` for the pad cells, the same cause.
+rtl             ``3164 of 3950 registers' next states differ from the RTL``: the layout is older
+                than the RTL's reset changes.
+crossings       ``412 crossings with no [[crossing]] entry``. The entries are now written from the
+                run's drafts, each with its reason, but not yet judged.
+constrained,    The scan stage's exceptions were false paths, which removed the bound on the chain
+exceptions      inputs (``trk_clk to core_clk: no bound on the paths to ...SCD``), with reasons
+                too short. The stage now writes a 10 ns ``set_max_delay`` and a hold cut for each.
+grid            ``fed/IOVDD: has no block pin and no power.sources``, and the same for IOVSS: the
+                pad supplies join only the pad ring's own rails.
+routing         ``32 nets above Metal5: core_clk on TopMetal2 ...``: the shapes are the pad cells'
+                own pins, on nets that carry no routing.
+==============  =================================================================================
 
 LVS passed, 24 of 24 items in 2,515 s, with the SRAMs and the pad cells as black boxes. The DRC
 decks had not finished when this record was written, after about 50 minutes, so the run's
