@@ -5,7 +5,7 @@ design = "design.json"
 # layout: "base" is release 1.0 as the flow builds it, "eco" is release 1.0.1, the ECO on it.
 # decks: "main" leaves out the kit's extra rules, "full" runs them.
 [vars]
-layout = "base"
+layout = "eco"
 decks = "main"
 
 [[corner]]
