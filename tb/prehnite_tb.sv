@@ -1957,58 +1957,48 @@ module prehnite_tb;
   endtask
 
   // Edges ahead, from the last edge and the period of a running clock
-  function automatic real core_edge_ahead(input real t, input int n);
-    return core_rise_last + core_rise_period * ($floor((t - core_rise_last) / core_rise_period) + real'(n));
+  localparam bit CORE = 0;
+  localparam bit TRACK = 1;
+
+  function automatic real edge_ahead(input bit track, input real t, input int n);
+    real last;
+    real period;
+    last = track ? trk_rise_last : core_rise_last;
+    period = track ? trk_rise_period : core_rise_period;
+    return last + period * ($floor((t - last) / period) + real'(n));
   endfunction
 
-  function automatic real trk_edge_ahead(input real t, input int n);
-    return trk_rise_last + trk_rise_period * ($floor((t - trk_rise_last) / trk_rise_period) + real'(n));
-  endfunction
-
-  // Edge n after time t in the logs, or -1
-  function automatic real core_edge_after(input real t, input int n);
+  // Rising edge n after time t in the logs, or -1
+  function automatic real edge_after(input bit track, input real t, input int n);
     real found;
+    real at;
     int count;
+    int size;
     found = -1.0;
     count = 0;
-    for (int i = 0; i < core_rise_log.size() && found < 0.0; i++)
-      if (core_rise_log[i] > t) begin
+    size = track ? trk_rise_log.size() : core_rise_log.size();
+    for (int i = 0; i < size && found < 0.0; i++) begin
+      at = track ? trk_rise_log[i] : core_rise_log[i];
+      if (at > t) begin
         count++;
         if (count == n)
-          found = core_rise_log[i];
+          found = at;
       end
+    end
     return found;
   endfunction
 
-  function automatic real trk_edge_after(input real t, input int n);
-    real found;
+  function automatic int edges_between(input bit track, input real from, input real to);
     int count;
-    found = -1.0;
+    int size;
+    real at;
     count = 0;
-    for (int i = 0; i < trk_rise_log.size() && found < 0.0; i++)
-      if (trk_rise_log[i] > t) begin
+    size = track ? trk_rise_log.size() : core_rise_log.size();
+    for (int i = 0; i < size; i++) begin
+      at = track ? trk_rise_log[i] : core_rise_log[i];
+      if (at > from && at <= to)
         count++;
-        if (count == n)
-          found = trk_rise_log[i];
-      end
-    return found;
-  endfunction
-
-  function automatic int core_edges_between(input real from, input real to);
-    int count;
-    count = 0;
-    foreach (core_rise_log[i])
-      if (core_rise_log[i] > from && core_rise_log[i] <= to)
-        count++;
-    return count;
-  endfunction
-
-  function automatic int trk_edges_between(input real from, input real to);
-    int count;
-    count = 0;
-    foreach (trk_rise_log[i])
-      if (trk_rise_log[i] > from && trk_rise_log[i] <= to)
-        count++;
+    end
     return count;
   endfunction
 
@@ -2020,7 +2010,7 @@ module prehnite_tb;
     allowed = 0;
     for (int a = -1; a <= 1; a += 2)
       for (int b = -1; b <= 1; b += 2) begin
-        named = core_edge_after(event_time + real'(a) * EDGE_TIE_NS, n);
+        named = edge_after(CORE, event_time + real'(a) * EDGE_TIE_NS, n);
         if (named < 0.0)
           allowed = 2'b11;
         else if (pin_edge + real'(b) * EDGE_TIE_NS > named)
@@ -2039,8 +2029,8 @@ module prehnite_tb;
     allowed = 0;
     for (int a = -1; a <= 1; a += 2)
       for (int b = -1; b <= 1; b += 2) begin
-        named = core_edge_after(event_time + real'(a) * EDGE_TIE_NS, n);
-        first = trk_edge_after(named + real'(b) * EDGE_TIE_NS, 1);
+        named = edge_after(CORE, event_time + real'(a) * EDGE_TIE_NS, n);
+        first = edge_after(TRACK, named + real'(b) * EDGE_TIE_NS, 1);
         if (named < 0.0 || first < 0.0)
           allowed = 2'b11;
         else if (sof_edge > first)
@@ -2144,9 +2134,9 @@ module prehnite_tb;
       fail($sformatf("bench: %s: trk_sof meant for %0.3f ns was sampled at %0.3f ns", what, sof_target,
                      sof_edge));
     allowed = track_rule(event_time, n, sof_edge);
-    named = core_edge_after(event_time, n);
+    named = edge_after(CORE, event_time, n);
     if (late_start)
-      allowed = trk_edges_between(event_time, sof_edge) >= 4 ? 2'b10 : 2'b01;
+      allowed = edges_between(TRACK, event_time, sof_edge) >= 4 ? 2'b10 : 2'b01;
 
     read_drops(stream_drops, set_drops);
     for (int bin = 0; bin < 7; bin++)
@@ -2172,10 +2162,10 @@ module prehnite_tb;
                      set_drops, records_text());
     if (late_start)
       judge($sformatf("%s, trk_sof on rise %0d of a trk_clk started late", what,
-                      trk_edges_between(event_time, sof_edge)),
+                      edges_between(TRACK, event_time, sof_edge)),
             allowed, taken_seen, missed_seen, "taken", "not taken", seen);
     else
-      judge($sformatf("%s, trk_sof on T%0d after C%0d", what, trk_edges_between(named, sof_edge), n),
+      judge($sformatf("%s, trk_sof on T%0d after C%0d", what, edges_between(TRACK, named, sof_edge), n),
             allowed, taken_seen, missed_seen, "taken", "not taken", seen);
     if (taken_seen || missed_seen) begin
       expected_log[16 * track + bin_first] += taken_seen;
@@ -2188,7 +2178,7 @@ module prehnite_tb;
   task automatic check_rw_start(input real reset_time, input real release_time);
     real expected_rise;
     int first;
-    expected_rise = core_edge_after(release_time, 2) + core_rise_period / 2.0;
+    expected_rise = edge_after(CORE, release_time, 2) + core_rise_period / 2.0;
     first = -1;
     foreach (rw_rise_log[i])
       if (first < 0 && rw_rise_log[i] > reset_time + 1.0)
@@ -2295,7 +2285,7 @@ module prehnite_tb;
     if (power_up) begin
       reset_time = $realtime;
     end else begin
-      release_time = core_edge_ahead($realtime + 3000.0, 1) + 0.3 +
+      release_time = edge_ahead(CORE, $realtime + 3000.0, 1) + 0.3 +
                      (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
       reset_time = release_time - 100.0;
       if (together) begin
@@ -2331,8 +2321,8 @@ module prehnite_tb;
     if (trk_late) begin
       wait_until(reset_time + 5.0);
       trk_stopped = 1;
-      restart = trk_edge_ahead(core_edge_ahead(release_time, 259) + 100.0, 1) - trk_rise_period / 2.0;
-      sof_target = trk_edge_ahead(restart, sof_late ? 4 : 3);
+      restart = edge_ahead(TRACK, edge_ahead(CORE, release_time, 259) + 100.0, 1) - trk_rise_period / 2.0;
+      sof_target = edge_ahead(TRACK, restart, sof_late ? 4 : 3);
       fork
         begin
           wait_until(restart - 50.0);
@@ -2348,7 +2338,7 @@ module prehnite_tb;
     end else begin
       wait_until(reset_time + 20.0);
       @(posedge trk_clk_drive);
-      sof_target = trk_edge_ahead(core_edge_ahead(release_time, 259), sof_late ? 2 : 1);
+      sof_target = edge_ahead(TRACK, edge_ahead(CORE, release_time, 259), sof_late ? 2 : 1);
       fill_to_edge(sof_target);
       push_codeword(track, 8'h80, row, add_errors(random_codeword(), 4));
       push_codeword(track, 8'h80, row + 1, add_errors(random_codeword(), 5));
@@ -2357,10 +2347,10 @@ module prehnite_tb;
     named = log_read ? 254 : 2;
     sweep = 0.3 + (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
     case (side)
-      0: pin_target = core_edge_ahead(release_time, named) + delta;
-      1: pin_target = core_edge_ahead(release_time, named + 1) - delta;
-      2: pin_target = core_edge_ahead(release_time, named + 1) + delta;
-      default: pin_target = core_edge_ahead(release_time, named + 1) + sweep;
+      0: pin_target = edge_ahead(CORE, release_time, named) + delta;
+      1: pin_target = edge_ahead(CORE, release_time, named + 1) - delta;
+      2: pin_target = edge_ahead(CORE, release_time, named + 1) + delta;
+      default: pin_target = edge_ahead(CORE, release_time, named + 1) + sweep;
     endcase
     fall_time = log_read ? pin_target - frame_edge_offset(24) : pin_target;
     frame_done = 0;
@@ -2439,14 +2429,14 @@ module prehnite_tb;
     end
     if (log_read)
       judge($sformatf("%s, log read at edge 24 %0.3f ns after C%0d", what,
-                      frame_pin - core_edge_after(release_time, core_edges_between(release_time, frame_pin)),
-                      core_edges_between(release_time, frame_pin)),
+                      frame_pin - edge_after(CORE, release_time, edges_between(CORE, release_time, frame_pin)),
+                      edges_between(CORE, release_time, frame_pin)),
             spi_rule(release_time, 255, frame_pin), accepted_seen, earlier_seen, "accepted",
             "refused", seen);
     else
       judge($sformatf("%s, %s frame falling %0.3f ns after C%0d", what, kind_name(kind),
-                      frame_pin - core_edge_after(release_time, core_edges_between(release_time, frame_pin)),
-                      core_edges_between(release_time, frame_pin)),
+                      frame_pin - edge_after(CORE, release_time, edges_between(CORE, release_time, frame_pin)),
+                      edges_between(CORE, release_time, frame_pin)),
             spi_rule(release_time, 3, frame_pin), accepted_seen, earlier_seen, "accepted",
             "ignored", seen);
 
@@ -2528,7 +2518,7 @@ module prehnite_tb;
     start_edge_log();
 
     // Edge 56 of the second write at a swept phase of core_clk
-    edge_target = core_edge_ahead($realtime + 6500.0, 1) + 0.3 +
+    edge_target = edge_ahead(CORE, $realtime + 6500.0, 1) + 0.3 +
                   (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
     setting_fall = edge_target - 2.0 * frame_edge_offset(56) - sclk_period / 2.0 - 100.0;
     frames_done = 0;
@@ -2547,7 +2537,7 @@ module prehnite_tb;
 
     wait_until(setting_fall + frame_edge_offset(56) + 200.0);
     @(posedge trk_clk_drive);
-    sof_target = trk_edge_ahead(core_edge_ahead(edge_target, 5), sof_late ? 2 : 1);
+    sof_target = edge_ahead(TRACK, edge_ahead(CORE, edge_target, 5), sof_late ? 2 : 1);
     records_seen.delete();
     fill_to_edge(sof_target);
     push_codeword(track, 8'h90, row, add_errors(random_codeword(), 2));
@@ -2586,7 +2576,7 @@ module prehnite_tb;
     if (errors == errors_before)
       $display("first access: %s, %s with its request edge %0.3f ns after edge 56 (after C%0d): accepted",
                what, kind_name(kind), request_edge - clearing_edge,
-               core_edges_between(clearing_edge, request_edge));
+               edges_between(CORE, clearing_edge, request_edge));
     check_register(REG_STATUS, 32'h0, {what, ": STATUS after the first access"});
     check_register(REG_CONTROL, 32'h1, {what, ": CONTROL after the second write"});
 
