@@ -312,12 +312,15 @@ forwarded clock and no data path, and ``spi_irq`` has no hold check, so these ha
 What sign-off did not check
 ---------------------------
 
-The sign-off run of release 1.0 (``runs/17_release.rst``) states these as not checked, and its
-figures above hold only within them:
+The sign-off runs of release 1.0.1 (``runs/20_release_1_0_1.rst``) state these as not checked,
+and their figures hold only within them:
 
 - The SRAMs, the pad cells, the corner cells and the IO fillers are black boxes in DRC and LVS.
-- The kit's extra DRC rules were not run (``extra_rules = false``, which sign-off allows above
-  10,000 cells).
+- ``make signoff`` leaves out the kit's extra DRC rules (``extra_rules = false``, which sign-off
+  allows above 10,000 cells). They ran once on the release GDS, in a run of sign-off's DRC of its
+  own (``-D decks=full``, ``runs/19_drc_extra_rules.rst``).
+- The clock duty cycles are checked by timing alone, and clock jitter only through the
+  uncertainty of 3% of each period.
 - The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are
   listed with a reason and not verified. The shift mode was not searched for crossings.
 - Glitch power is left out, because the activity comes from a run without cell delays.

@@ -87,14 +87,14 @@ final_picture: finish
 # Sign-off from a clean checkout: every stage to GDS and the ECO, then every check
 # Release 1.0 as the flow builds it and the release layout, the ECO on it, are signed off side by
 # side. The project's own checks run on the release layout whatever the verdicts, and make fails
-# with either. The release run's figures go to runs/signoff.csv.
+# with either. The figures of both go to runs/signoff.csv, under the variant's name.
 SIGNOFF_FULL := build/signoff/full
 SIGNOFF_BASE := build/signoff/base
 SIGNOFF_THREADS := 6
 RELEASE_LAYOUT = FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST)
 signoff: gds eco_gds
 	@mkdir -p build/signoff
-	-@($(SIGNOFF) run $(CONFIG) -D layout=base --out $(SIGNOFF_BASE) -j $(SIGNOFF_THREADS) \
+	-@($(SIGNOFF) run $(CONFIG) -D layout=base --out $(SIGNOFF_BASE) -j $(SIGNOFF_THREADS) --record \
 	  > build/signoff/base.log 2>&1; echo $$? > build/signoff/base.status) & \
 	$(SIGNOFF) run $(CONFIG) -D layout=eco --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS) --record; \
 	echo $$? > build/signoff/full.status; wait; cat build/signoff/base.log

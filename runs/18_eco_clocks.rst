@@ -93,7 +93,8 @@ slow) and +0.202 ns (func, slow), hold +0.074 ns (shift, slow) and +0.086 ns (fu
 
 The new constraint files add two exceptions (the shift case analysis and the arm bit's bound), and
 the worst setup moves to the shift mode's ``rw_clk`` pad. A run of the timing checks with
-``--record`` renewed these figures in ``runs/signoff.csv``. The kit's extra rules then failed
+``--record`` renewed these figures in ``runs/signoff.csv``. Since release 1.0.1 each layout
+variant records its figures under its own name there (``20_release_1_0_1.rst``). The kit's extra rules then failed
 release 1.0's fill and bond pads, and the ECO's GDS was changed for them
 (``19_drc_extra_rules.rst``), which moves no figure of this run.
 

@@ -1,4 +1,6 @@
 include = ["signoff/prehnite.limits.toml", "signoff/layout_$layout.toml", "signoff/decks_$decks.toml"]
+# Each layout keeps its own figures in runs/signoff.csv
+name = "prehnite-$layout"
 design = "design.json"
 
 # Variants
