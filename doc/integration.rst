@@ -44,15 +44,15 @@ pads of each rail, by lead:
 
 The specification limits the static IR drop to 3% of the supply on each core rail, fed from the
 pads, so the abstract gives each core supply its pins on the bond edges of its own pads and
-nowhere else. Power and IR drop come from the sign-off run of release 1.0.
+nowhere else. Power and IR drop come from the sign-off run of release 1.0.1.
 
-=========================================  ==========  ========================
+=========================================  ==========  ==============================
 Figure                                     Value       Run
-=========================================  ==========  ========================
-Power on the workload, typical corner      47.8 mW     ``runs/17_release.rst``
-Static IR drop on VDD, fed at the pads     0.34%       ``runs/17_release.rst``
-Static IR drop on VSS, fed at the pads     0.26%       ``runs/17_release.rst``
-=========================================  ==========  ========================
+=========================================  ==========  ==============================
+Power on the workload, typical corner      47.8 mW     ``runs/20_release_1_0_1.rst``
+Static IR drop on VDD, fed at the pads     0.34%       ``runs/20_release_1_0_1.rst``
+Static IR drop on VSS, fed at the pads     0.26%       ``runs/20_release_1_0_1.rst``
+=========================================  ==========  ==============================
 
 The IR drop was analysed for the core rails alone. See the last section for what it leaves out.
 

@@ -82,6 +82,6 @@ took 61 minutes and passed with every one of the 863 rules, against 591 without 
 
 The densities moved little. Metal1 to Metal5 lost 0.08 to 0.24 points (Metal5 55.80% to 55.56%,
 against 60%), and GatPoly rose from 22.07% to 23.02%. The release run repeated it on the clean
-checkout's GDS (``20_release_1_0_1.rst``).
+checkout's GDS, which is the same shape for shape, and it passed again (``20_release_1_0_1.rst``).
 
 ``make signoff`` keeps the extra rules off, since they take about an hour on one core each.

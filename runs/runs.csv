@@ -37,3 +37,8 @@ floorplan_crossbar_region,16_floorplan_2030.rst,route,4,,,,0.585,0.00,0.040,0,0
 floorplan_pad_registers,16_floorplan_2030.rst,route,4,44509,0.805,52.0,0.902,0.00,0.084,0,0
 signoff_full_floorplan_2030,16_floorplan_2030.rst,final,4,44509,0.805,52.0,0.885,0.00,0.086,0,0
 release_1_0,17_release.rst,final,4,44509,0.805,52.0,0.885,0.00,0.086,0,0
+release_1_0_duty_constraints,18_eco_clocks.rst,final,4,44516,0.805,52.0,-1.164,,,0,0
+eco_mosi_hold_cells,18_eco_clocks.rst,final,4,44510,0.805,52.0,0.202,0.00,0.086,0,0
+drc_extra_rules_release_1_0,19_drc_extra_rules.rst,gds,4,44516,0.805,52.0,,,,,27838
+drc_extra_rules_eco,19_drc_extra_rules.rst,gds,4,44510,0.805,52.0,,,,,0
+release_1_0_1,20_release_1_0_1.rst,final,4,44510,0.805,52.0,0.202,0.00,0.086,0,0

@@ -10,37 +10,56 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.0, commit 7abe8d6 (`runs/17_release.rst`). From a clean checkout of that commit,
-`make signoff` rebuilt the chip to a routed, filled and sealed GDS on the 2,030 um core, the whole
-sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast corners with the die area
-goal met, and the project's own checks passed. `signoff run signoff/prehnite.toml --release` on the
-same build gave SIGNOFF PASS with 30 checks. Every target below is met, and nothing stands in
-`signoff/pending`. The SRAMs and pad cells are black boxes in DRC and LVS, and the kit's extra DRC
-rules were not run, which sign-off allows above 10,000 cells (`doc/integration.rst` lists all that
-sign-off did not check).
+This is release 1.0.1, commit d76f475 (`runs/20_release_1_0_1.rst`). It keeps release 1.0's
+layout (commit 7abe8d6, `runs/17_release.rst`), which `make` still rebuilds exactly, and changes it
+only by an ECO on its finished database (`eco/`):
+
+- The specification now gives each clock's duty cycle and lowest frequency, and the first cycle in
+  which each port takes a transfer after each reset (`doc/interface.rst`). The resets run of the
+  bench makes an access in exactly that cycle and in the one before it, for each reset alone and
+  for all together.
+- MOSI was timed from the rising edge of SCLK, though a mode 0 master changes it on the falling
+  edge, and hold repair had put six cells behind its pad. With SCLK at 45% it missed setup by
+  1.2 ns. The ECO removes the six cells, and the constraints of each mode move every falling edge to
+  both ends of its duty cycle range (`runs/18_eco_clocks.rst`).
+- The kit's extra DRC rules found 27,838 markers on release 1.0's fill and bond pads. The ECO's GDS
+  mends all three causes, and the extra rules pass on it (`runs/19_drc_extra_rules.rst`).
+- The hand-off views now time as sign-off does: parasitics extracted as sign-off extracts them,
+  each mode's constraints from its sign-off files, the pad library's IO voltages in the timing
+  models, and a read-back of both modes at both corners that must agree with sign-off within 1 ps
+  (`doc/integration.rst`).
+
+From a clean checkout of the release commit, `make signoff` rebuilt release 1.0 and the ECO, and
+sign-off gave SIGNOFF PASS on both layouts in both modes at the slow, typical and fast corners,
+with the project's own checks passing. `signoff run signoff/prehnite.toml --release` gave SIGNOFF
+PASS with 31 checks, sign-off's DRC with the kit's extra rules passed on the same GDS, and `make
+handoff` and `make read_handoff` passed, the views timing to sign-off's slack in both modes at both
+corners. Every target below is met, and nothing
+stands in `signoff/pending`. The SRAMs and pad cells are black boxes in DRC and LVS
+(`doc/integration.rst` lists all that sign-off did not check).
 
 The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
 ten SRAMs 1.339 mm2, 52.0% of the 2,030 um core by the plan's definition, in a 2,816 um die. The
 bank columns stand on the core edges, and the crossbar holds the spine between the two channel
-mouths (`doc/plan.rst`, Floorplan). From now on an RTL change needs a reason from a report, a
-review or a failing test.
+mouths (`doc/plan.rst`, Floorplan). A change to the layout is made as an ECO on release 1.0's
+database, with its own sign-off variant (`signoff/layout_eco.toml`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted: setup +0.885 ns at slow, hold +0.086 ns at fast; shift setup +0.666 ns, hold +0.074 ns | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.202 ns at slow, hold +0.086 ns at fast; shift setup +0.166 ns, hold +0.074 ns | `runs/18_eco_clocks.rst`, `runs/20_release_1_0_1.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
-| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/20_release_1_0_1.rst` |
+| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst`, `runs/20_release_1_0_1.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
-| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS and own checks pass | `runs/16_floorplan_2030.rst`, `runs/17_release.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/20_release_1_0_1.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/20_release_1_0_1.rst` |
+| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/20_release_1_0_1.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/19_drc_extra_rules.rst`, `runs/20_release_1_0_1.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.0 and on the ECO, and own checks pass | `runs/20_release_1_0_1.rst` |
 
 ## Use
 
@@ -51,13 +70,17 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the flow through placement
 with its checks and the equivalence proof of the synthesized netlist, and the early sign-off on
-the placed design. It takes about 15 minutes on 8 cores. `make signoff` rebuilds the chip to GDS, runs the
-whole sign-off into `build/signoff/full` and then the project's own checks (`checks/README.rst`):
-the four-state reset simulation, the scan shift through every chain, each bank's read path in
-flat timing, the floorplan note and the floorplan check, each with its test on a bad input.
-`make handoff` writes the hand-off views (GDS, bond list, netlist, LEF, SPEF, Liberty and SDC)
-into `build/handoff` (`doc/integration.rst`), `make read_handoff` reads them back with OpenROAD
-and KLayout, and `make pad_table` writes the generated tables of the integration notes from them.
+the placed design. It takes about 10 minutes on 8 cores. `make signoff` rebuilds release 1.0 to GDS and the ECO on it,
+signs off both side by side (release 1.0 into `build/signoff/base`, the ECO into
+`build/signoff/full`) and then runs the project's own checks on the ECO (`checks/README.rst`): the
+four-state reset simulation, the scan shift through every chain, each bank's read path in flat
+timing, the floorplan note and the floorplan check, each with its test on a bad input. It leaves
+out the kit's extra DRC rules, which run in sign-off's DRC of their own,
+`signoff run signoff/prehnite.toml -D decks=full --only drc --out build/signoff/drc_full`, about an
+hour (`runs/19_drc_extra_rules.rst`). `make handoff` writes the hand-off views of the ECO (GDS,
+bond list, netlist, LEF, SPEF, Liberty and SDC) into `build/handoff` (`doc/integration.rst`),
+`make read_handoff` reads them back with OpenROAD and KLayout and times them against sign-off, and
+`make pad_table` and `make output_pads` write the generated tables of the integration notes.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), the
 four tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 and GNU
@@ -69,7 +92,8 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `rtl/` | SystemVerilog, one module per file; the chip top is `prehnite`, the core `prehnite_core` |
 | `tb/` | The top-level testbench and the bank latency bench (`tb/README.rst`) |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC of the functional and shift modes, by clock and interface |
+| `constraints/` | SDC of the functional and shift modes, by clock and interface, and the ECO's additions |
+| `eco/` | The ECO of release 1.0.1 on release 1.0's database, and its make targets |
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | The project's own checks of what sign-off does not judge |
@@ -78,3 +102,21 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 
 `build/` holds every result and is never committed. Each stage saves its database and reruns
 only when the content of its inputs changes.
+
+## Open items and known weaknesses
+
+Nothing stands in `signoff/pending`. These are known and not mended:
+
+- In RTL simulation the rewrite port's registers, clocked by `rw_clk_div` from a register of the
+  core, take a record that is pushed on the same core edge, so a record may start one `rw_clk`
+  period earlier than in the netlist. The bench checks the records' content and order, not that
+  period, and the gate-level runs show the netlist's timing.
+- The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
+  lie at least 2.9 us apart, so no bench run covers it (`doc/design_review.rst`, R28).
+- The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
+- The ECO's script repeats the route stage's detailed routing and its counts of router and
+  antenna faults, because the route stage's script belongs to release 1.0 and stays as it is.
+- The hand-off constraints lose the comments and file structure of `constraints/`, and the timing
+  models drop exceptions with `-through` or `-to` (`doc/integration.rst`).
+- Three of the 30 mutants that sign-off draws over all modules and two of the 20 drawn in control
+  logic survive, and `tb/README.rst` shows why no run within the specification sees them.
