@@ -206,6 +206,98 @@ enable tied to ``test_mode``. In test mode the soft reset, the track enable and 
 reset are forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a
 register and the chains shift undisturbed.
 
+Clock gating
+------------
+
+Release 1.0.1 drew 47.8 mW on the workload at the typical corner, and 37.5 mW of it was clock:
+26.5 mW in the clock pins of the 7,048 scan flops and latches (about 4.5 uW for each one clocked
+every cycle) and 11.0 mW in the 1,495 tree buffers. Only the C2 lanes, solvers and root search sat
+behind gates. Most other registers took the clock every cycle whether they loaded or not, either
+through an enable multiplexer in front of the flop or, for the data pipelines, by loading every
+cycle. On the workload the core is busy a fraction of the time. The track input is valid in 27%
+of the core cycles, each bank is accessed in about 1% of them, and the audit reads in 7%. Release
+1.1 therefore gates every large register group on the signal that says its data are wanted.
+
+Every gate is a ``clock_gate`` instance in the RTL, the kit's ``sg13g2_slgcp_1`` behind the
+wrapper. Synthesis infers none, because it keeps every register with its enable (the register
+policy that the RTL check needs), and because the inferred gates would have no test enable. Each
+gate drives at most eight flops, the Liberty fanout limit, so a register group of n bits has
+ceil(n / 8) gates on one enable and no tree is built behind a gate. The gates are the leaves of
+the tree, in the place of the leaf buffers that 1.0.1 had. The C2 unit gate and its hold gate stay
+as they are, with their own trees behind them.
+
+A gated register loads on every edge that its gate passes, so its enable multiplexer goes, and a
+data register that loaded every cycle now loads only when its data are valid. What a register
+holds while its gate is closed is never read, which the table says for each group.
+
+==========================  =====  ==============================================  ====  =======  =======
+Group                       Flops  Enable                                          Duty  1.0.1    1.1
+                                                                                         (mW)     (mW)
+==========================  =====  ==============================================  ====  =======  =======
+Bank issue address          72     a grant for the bank                            1.3%  0.41     0.02
+Bank pin address            72     issue register valid                            1.3%  0.41     0.02
+Bank pin write data         512    issue register is a write                       0.4%  3.35     0.12
+Bank DOUT                   512    pin register is a read                          0.8%  3.03     0.13
+Bank return                 512    DOUT register holds read data                   0.8%  3.00     0.13
+Write buses                 256    a write granted on the bus                      0.8%  1.70     0.07
+Reader select and C2 data   128    reader tag at the select stage, then its valid  6.7%  0.84     0.08
+SPI select and SPI data     128    SPI tag at the select stage, then its valid     0     0.84     0.03
+Writer row maps             640    a landing in that buffer and row pair, or open  0.1%  3.94     0.14
+Writer word queue           146    a word done into that slot                      1.7%  0.87     0.05
+Writer word assembly        56     a track byte                                    27%   0.39     0.12
+Record queue                432    a push into that entry                          0.1%  2.59     0.09
+Log read word, increment    48     a log read returns, an update starts            0.3%  0.31     0.01
+C1 solver                   256    solver busy or loading                          1.1%  1.57     0.07
+C1 syndromes                80     a codeword byte                                 27%   0.56     0.17
+C1 walk terms               88     the walk steps                                  23%   0.56     0.15
+C1 positions and values     160    an error found, the output stage loads          1.0%  0.93     0.04
+C1 headers                  72     a header moves to the next stage                0.2%  0.43     0.02
+Track FIFO entries          144    a write into that entry (trk_clk)               2%    0.78     0.05
+Register file words         112    an SPI write or a read answer                   0.1%  0.72     0.02
+Total                       4,406                                                        27.2     1.5
+==========================  =====  ==============================================  ====  =======  =======
+
+The 1.0.1 column is each group's flops in sign-off's per-instance power report of release 1.0.1
+plus its share of the tree buffers (11.0 mW over 7,048 sinks, 1.56 uW a sink). The duty is the
+share of cycles in which the enable is high on the same workload, read from the enables'
+registers in that report's activity where they exist and estimated from the data rates where they
+don't. The 1.1 column is the group's 1.0.1 figure times its duty, plus 1.7 uW for each gate (its
+share of the tree and its closed clock pin). The sum is an estimate. It puts release 1.1 at about
+47.8 - 27.2 + 1.5 = 22 mW, against the target of 32.0 mW, which leaves room for gates that open
+more often than estimated.
+
+Registers that stay ungated are the control state, counters that count every cycle, the
+synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group.
+
+The enables
+~~~~~~~~~~~
+
+A latch-based gate takes its enable while the clock is low, so the enable has one cycle less the
+gate's setup, like any data path, but it is timed to the gate's clock pin, which comes a gate
+delay (about 0.15 ns) ahead of the flops' clock. Every enable is built from registers of its own
+unit, or from the request inputs of the bank array, which come from registers in the C2 reader,
+the writer and the register file, each at most one gate level from a flop. The bank array keeps
+its seven stages, and each stage's enable is the valid bit of the stage before it, so the read
+latency stays 7 cycles for every bank. The bank array's requester registers are gated too, so the
+C2 lanes and SPI see data only with their valid bits, as before.
+
+The gates' test enable is ``test_mode``. In ``shift`` it holds every gate open, so the chains
+shift and capture with every flop clocked. Only ``rst_n`` and the datapath reset reset a register,
+and they are asynchronous, so a reset works with every gate closed. A soft reset closes nothing
+that the reset does not also clear.
+
+Gates in the floorplan and the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate stands with the flops that it drives. The placement keeps gates of the bank pin and DOUT
+registers at the SRAM pins with their registers, and those of the crossbar registers in the
+crossbar region. The tree is built from the root to the gates' clock pins and the ungated flops,
+clusters of at most eight sinks, so a gate takes a leaf buffer's place and its flops are clocked
+a gate delay after its clock pin, as the ungated flops are a leaf buffer's delay after theirs. Each
+SRAM's clock pin joins the leaf net that clocks the gates of its pin registers, so the SRAM clock
+comes a gate delay ahead of its pin and DOUT registers. That delay adds to the hold margin of
+every SRAM input and to the setup margin of the SRAM read, the longest path on the chip.
+
 Floorplan
 ---------
 
