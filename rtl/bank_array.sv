@@ -7,6 +7,8 @@
 module bank_array (
   input  logic        clk,
   input  logic        rst_n,
+  // Gates open in test mode. An instance that leaves the port open gets functional use.
+  input  logic        test_mode = 1'b0,
 
   input  logic        c2_valid,
   input  logic [2:0]  c2_bank,

@@ -20,6 +20,7 @@
 module c1_decoder (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       in_valid,
   input  logic       in_sof,
   input  logic [7:0] in_data,

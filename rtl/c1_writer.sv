@@ -6,6 +6,7 @@
 module c1_writer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         in_valid,
   input  logic         in_first,

@@ -8,6 +8,7 @@ module margin_log (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
+  input  logic        test_mode,
   input  logic [2:0]  weak_threshold,
 
   // C1 landings

@@ -191,6 +191,7 @@ module prehnite_core #(
     .write_enable(write_enable),
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .out_valid   (fifo_valid),
     .out_sof     (fifo_sof),
     .out_data    (fifo_data),
@@ -201,6 +202,7 @@ module prehnite_core #(
   c1_decoder u_c1_decoder (
     .clk              (clk_core),
     .rst_n            (dp_rst_n),
+    .test_mode        (test_mode),
     .in_valid         (fifo_valid),
     .in_sof           (fifo_sof),
     .in_data          (fifo_data),
@@ -223,6 +225,7 @@ module prehnite_core #(
   c1_writer u_c1_writer (
     .clk               (clk_core),
     .rst_n             (dp_rst_n),
+    .test_mode         (test_mode),
     .in_valid          (c1_valid),
     .in_first          (c1_first),
     .in_last           (c1_last),
@@ -261,6 +264,7 @@ module prehnite_core #(
   bank_array u_bank_array (
     .clk           (clk_core),
     .rst_n         (dp_rst_n),
+    .test_mode     (test_mode),
     .c2_valid      (c2_read_valid),
     .c2_bank       (c2_read_bank),
     .c2_addr       (c2_read_addr),
@@ -330,6 +334,7 @@ module prehnite_core #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .dp_rst_n          (dp_rst_n),
+    .test_mode         (test_mode),
     .weak_threshold    (weak_threshold),
     .land_valid        (land_valid),
     .land_track        (land_track),
@@ -406,6 +411,7 @@ module prehnite_core #(
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .dp_rst_n       (dp_rst_n),
+    .test_mode      (test_mode),
     .spi_cs_n       (spi_cs_n),
     .req_toggle     (req_toggle),
     .req_write      (req_write),

@@ -10,6 +10,7 @@ module reg_file #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
+  input  logic        test_mode,
   input  logic        spi_cs_n,
 
   // SCLK side

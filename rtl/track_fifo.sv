@@ -13,6 +13,7 @@ module track_fifo (
   input  logic       write_enable,
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   output logic       out_valid,
   output logic       out_sof,
   output logic [7:0] out_data,
