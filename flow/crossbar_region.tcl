@@ -45,11 +45,14 @@ if {$group eq "NULL"} {
 }
 
 # Members: every register of the bank array but the pin and DOUT registers, which stand at the
-# SRAM pins
+# SRAM pins. Clock gates are left to the next step.
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match CORE* [$master getType]] || ![$master isSequential] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  if {[string match sg13g2_*lgcp* [$master getName]]} {
     continue
   }
   set name [string map {\\ ""} [$inst getName]]
@@ -63,4 +66,24 @@ foreach inst [$block getInsts] {
   $group addInst $inst
   incr count
 }
-puts "crossbar region: [lmap value $box {format %.1f [ord::dbu_to_microns $value]}] takes $count registers"
+
+# A clock gate stands with the registers that it drives
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getGroup] eq $group} {
+      $group addInst $inst
+      incr gates
+      break
+    }
+  }
+}
+
+puts "crossbar region: [lmap value $box {format %.1f [ord::dbu_to_microns $value]}] takes $count registers and $gates clock gates"

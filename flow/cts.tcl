@@ -61,7 +61,33 @@ set_propagated_clock [all_clocks]
 # SRAM clocks on their pin registers' leaves
 # The tree builder clocks the SRAMs apart from their pin registers, about 0.3 ns late, which
 # costs hold cells on every input. Each SRAM clock pin moves onto the leaf net that clocks most of
-# its pin registers and still has room under the fanout limit.
+# its pin registers and still has room under the fanout limit. Where a clock gate drives the
+# registers, through the buffers that the tree puts behind it, the leaf is the net on the gate's
+# clock pin, never a gated one.
+proc leaf_of {net} {
+  set leaf $net
+  while {$leaf ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    if {![string match sg13g2_buf* $master]} {
+      break
+    }
+    set leaf [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc pin_register_leaves {sram} {
   set leaves {}
   foreach iterm [$sram getITerms] {
@@ -72,7 +98,7 @@ proc pin_register_leaves {sram} {
     foreach other [$net getITerms] {
       set flop [$other getInst]
       if {$flop ne $sram && [$flop findITerm CLK] ne "NULL" && [[$flop findITerm CLK] getNet] ne "NULL"} {
-        dict incr leaves [[$flop findITerm CLK] getNet]
+        dict incr leaves [leaf_of [[$flop findITerm CLK] getNet]]
       }
     }
   }
