@@ -3,7 +3,9 @@
 // left them, and SPI takes what is left, all granted in the request cycle. A read passes the issue
 // register, the pin register at the macro, the SRAM, the DOUT register, the return register at the
 // spine end of the channel, the bank select register and the requester's register, so its data
-// come out seven cycles after the request whatever the bank.
+// come out seven cycles after the request whatever the bank. Every data and address register
+// stands behind clock gates of eight flops that open only when the stage before holds a valid
+// access, so the data of a stage are defined only while its valid bit is set.
 module bank_array (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,25 +49,58 @@ module bank_array (
   assign spi_bus_taken = spi_write && wr_ready && (wr_bank[2] == spi_bank[2]) && (wr_bank[0] == spi_bank[0]);
   assign spi_ready = spi_valid && !spi_bank_taken && !spi_bus_taken;
 
+  // Gates open in reset
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // Write buses
   logic [63:0] bus_data [BUSES];
 
   for (genvar k = 0; k < BUSES; k++) begin : g_bus
     logic writer_on_bus;
+    logic spi_on_bus;
+    logic bus_load;
+    logic [63:0] bus_next;
 
     assign writer_on_bus = wr_ready && ({wr_bank[2], wr_bank[0]} == k[1:0]);
+    assign spi_on_bus = spi_ready && spi_write && ({spi_bank[2], spi_bank[0]} == k[1:0]);
+    assign bus_load = writer_on_bus || spi_on_bus;
+    assign bus_next = writer_on_bus ? wr_data : spi_wdata;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bus_data[k] <= '0;
-      end else begin
-        bus_data[k] <= writer_on_bus ? wr_data : spi_wdata;
+    for (genvar g = 0; g < 8; g++) begin : g_data
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (bus_load || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bus_data[k][8*g +: 8] <= '0;
+        end else begin
+          bus_data[k][8*g +: 8] <= bus_next[8*g +: 8];
+        end
       end
     end
   end
 
   // Banks
-  logic [63:0] return_data [BANKS];
+  // A bank's return register loads when a read tag for that bank reaches the last tag stage.
+  logic [63:0]      return_data [BANKS];
+  logic [BANKS-1:0] return_load;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int BUS = 2 * (b / 4) + (b % 2);
@@ -88,20 +123,50 @@ module bank_array (
     assign spi_hit = spi_ready && (spi_bank == b[2:0]);
 
     // Issue register
+    logic issue_load;
+
+    assign issue_load = reader_hit || writer_hit || spi_hit;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         issue_en <= 1'b0;
         issue_we <= 1'b0;
-        issue_addr <= '0;
       end else begin
-        issue_en <= reader_hit || writer_hit || spi_hit;
+        issue_en <= issue_load;
         issue_we <= writer_hit || (spi_hit && spi_write);
-        if (reader_hit) begin
-          issue_addr <= c2_addr;
-        end else if (writer_hit) begin
-          issue_addr <= wr_addr;
+      end
+    end
+
+    logic [8:0] issue_next;
+
+    always_comb begin
+      if (reader_hit) begin
+        issue_next = c2_addr;
+      end else if (writer_hit) begin
+        issue_next = wr_addr;
+      end else begin
+        issue_next = spi_addr;
+      end
+    end
+
+    // Nine address bits take two gates of five and four flops
+    for (genvar g = 0; g < 2; g++) begin : g_issue_addr
+      localparam int LOW = 5 * g;
+      localparam int WIDTH = 5 - g;
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (issue_load || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          issue_addr[LOW +: WIDTH] <= '0;
         end else begin
-          issue_addr <= spi_addr;
+          issue_addr[LOW +: WIDTH] <= issue_next[LOW +: WIDTH];
         end
       end
     end
@@ -111,13 +176,49 @@ module bank_array (
       if (!rst_n) begin
         pin_en <= 1'b0;
         pin_we <= 1'b0;
-        pin_addr <= '0;
-        pin_wdata <= '0;
       end else begin
         pin_en <= issue_en;
         pin_we <= issue_we;
-        pin_addr <= issue_addr;
-        pin_wdata <= bus_data[BUS];
+      end
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_pin_addr
+      localparam int LOW = 5 * g;
+      localparam int WIDTH = 5 - g;
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (issue_en || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pin_addr[LOW +: WIDTH] <= '0;
+        end else begin
+          pin_addr[LOW +: WIDTH] <= issue_addr[LOW +: WIDTH];
+        end
+      end
+    end
+
+    for (genvar g = 0; g < 8; g++) begin : g_pin_wdata
+      logic gated_clk;
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (issue_we || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pin_wdata[8*g +: 8] <= '0;
+        end else begin
+          pin_wdata[8*g +: 8] <= bus_data[BUS][8*g +: 8];
+        end
       end
     end
 
@@ -131,13 +232,49 @@ module bank_array (
     );
 
     // DOUT and return registers
+    // ram_read marks the cycle in which the SRAM's read data arrive at the DOUT register.
+    logic ram_read;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dout_data <= '0;
-        return_data[b] <= '0;
+        ram_read <= 1'b0;
       end else begin
-        dout_data <= ram_rdata;
-        return_data[b] <= dout_data;
+        ram_read <= pin_en && !pin_we;
+      end
+    end
+
+    for (genvar g = 0; g < 8; g++) begin : g_dout
+      logic dout_clk;
+      logic return_clk;
+
+      clock_gate u_dout_gate (
+        .clk        (clk),
+        .enable     (ram_read || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (dout_clk)
+      );
+
+      always_ff @(posedge dout_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dout_data[8*g +: 8] <= '0;
+        end else begin
+          dout_data[8*g +: 8] <= ram_rdata[8*g +: 8];
+        end
+      end
+
+      clock_gate u_return_gate (
+        .clk        (clk),
+        .enable     (return_load[b] || in_reset),
+        .test_enable(test_mode),
+        .gated_clk  (return_clk)
+      );
+
+      always_ff @(posedge return_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          return_data[b][8*g +: 8] <= '0;
+        end else begin
+          return_data[b][8*g +: 8] <= dout_data[8*g +: 8];
+        end
       end
     end
   end
@@ -151,8 +288,23 @@ module bank_array (
   logic [2:0]            spi_tag_bank [TAG_STAGES];
   logic [BANKS-1:0]      reader_select;
   logic [BANKS-1:0]      spi_select;
+  logic [BANKS-1:0]      reader_return;
+  logic [BANKS-1:0]      spi_return;
+  logic                  reader_selected;
+  logic                  spi_selected;
 
   assign spi_read = spi_ready && !spi_write;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      reader_return[b] = reader_tag_valid[TAG_STAGES-1] && (reader_tag_bank[TAG_STAGES-1] == b[2:0]);
+      spi_return[b] = spi_tag_valid[TAG_STAGES-1] && (spi_tag_bank[TAG_STAGES-1] == b[2:0]);
+    end
+  end
+
+  assign return_load = reader_return | spi_return;
+  assign reader_selected = |reader_select;
+  assign spi_selected = |spi_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,10 +325,8 @@ module bank_array (
         reader_tag_bank[i] <= reader_tag_bank[i-1];
         spi_tag_bank[i] <= spi_tag_bank[i-1];
       end
-      for (int b = 0; b < BANKS; b++) begin
-        reader_select[b] <= reader_tag_valid[TAG_STAGES-1] && (reader_tag_bank[TAG_STAGES-1] == b[2:0]);
-        spi_select[b] <= spi_tag_valid[TAG_STAGES-1] && (spi_tag_bank[TAG_STAGES-1] == b[2:0]);
-      end
+      reader_select <= reader_return;
+      spi_select <= spi_return;
     end
   end
 
@@ -202,28 +352,81 @@ module bank_array (
     if (!rst_n) begin
       reader_select_valid <= 1'b0;
       spi_select_valid <= 1'b0;
-      reader_select_data <= '0;
-      spi_select_data <= '0;
+      c2_data_valid <= 1'b0;
+      spi_data_valid <= 1'b0;
     end else begin
-      reader_select_valid <= |reader_select;
-      spi_select_valid <= |spi_select;
-      reader_select_data <= reader_picked;
-      spi_select_data <= spi_picked;
+      reader_select_valid <= reader_selected;
+      spi_select_valid <= spi_selected;
+      c2_data_valid <= reader_select_valid;
+      spi_data_valid <= spi_select_valid;
     end
   end
 
-  // Requester input registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c2_data_valid <= 1'b0;
-      spi_data_valid <= 1'b0;
-      c2_data <= '0;
-      spi_data <= '0;
-    end else begin
-      c2_data_valid <= reader_select_valid;
-      spi_data_valid <= spi_select_valid;
-      c2_data <= reader_select_data;
-      spi_data <= spi_select_data;
+  // Bank select and requester input registers
+  for (genvar g = 0; g < 8; g++) begin : g_select
+    logic reader_select_clk;
+    logic spi_select_clk;
+    logic c2_clk;
+    logic spi_clk;
+
+    clock_gate u_reader_select_gate (
+      .clk        (clk),
+      .enable     (reader_selected || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (reader_select_clk)
+    );
+
+    clock_gate u_spi_select_gate (
+      .clk        (clk),
+      .enable     (spi_selected || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (spi_select_clk)
+    );
+
+    clock_gate u_c2_gate (
+      .clk        (clk),
+      .enable     (reader_select_valid || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (c2_clk)
+    );
+
+    clock_gate u_spi_gate (
+      .clk        (clk),
+      .enable     (spi_select_valid || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (spi_clk)
+    );
+
+    always_ff @(posedge reader_select_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reader_select_data[8*g +: 8] <= '0;
+      end else begin
+        reader_select_data[8*g +: 8] <= reader_picked[8*g +: 8];
+      end
+    end
+
+    always_ff @(posedge spi_select_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spi_select_data[8*g +: 8] <= '0;
+      end else begin
+        spi_select_data[8*g +: 8] <= spi_picked[8*g +: 8];
+      end
+    end
+
+    always_ff @(posedge c2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        c2_data[8*g +: 8] <= '0;
+      end else begin
+        c2_data[8*g +: 8] <= reader_select_data[8*g +: 8];
+      end
+    end
+
+    always_ff @(posedge spi_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        spi_data[8*g +: 8] <= '0;
+      end else begin
+        spi_data[8*g +: 8] <= spi_select_data[8*g +: 8];
+      end
     end
   end
 
