@@ -14,6 +14,24 @@ create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 set_clock_uncertainty -setup 1.50 [get_clocks spi_sclk]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
 
+# Duty cycles at the pins
+# Each clock's falling edge may come early or late by the spread of its duty cycle about 50%. A
+# source latency on the falling edge alone, early and late, times every path that starts or ends
+# on a falling edge at the worst end of the range (the rw_clk register, the rewrite outputs
+# against rw_clk, MOSI) and leaves full-cycle paths as they were.
+
+# core_clk, 45 to 55%
+set_clock_latency -source -fall -early -0.435 [get_clocks core_clk]
+set_clock_latency -source -fall -late 0.435 [get_clocks core_clk]
+
+# trk_clk, 40 to 60%
+set_clock_latency -source -fall -early -0.995 [get_clocks trk_clk]
+set_clock_latency -source -fall -late 0.995 [get_clocks trk_clk]
+
+# spi_sclk, 45 to 55%
+set_clock_latency -source -fall -early -2.5 [get_clocks spi_sclk]
+set_clock_latency -source -fall -late 2.5 [get_clocks spi_sclk]
+
 # Rewrite clock
 # Defined on the test clock mux after the divider, because the tree builder
 # fails on a generated clock on the divider's own output.

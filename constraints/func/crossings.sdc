@@ -1,8 +1,9 @@
 # Clock domain crossings and asynchronous inputs
 
-# Every bound below is 8 ns, a little under one core period, counted from the
-# launching register without clock latency. A synchronizer, or a register that
-# is read only after one, then sees its data settle within one receiving cycle.
+# The bounds below are 8 ns, a little under one core period, counted from the
+# launching register without clock latency, where no other figure is given. A
+# synchronizer, or a register that is read only after one, then sees its data
+# settle within one receiving cycle.
 
 # Chip reset
 # rst_n asserts asynchronously and is released into each domain through its
@@ -78,10 +79,16 @@ set_false_path -hold \
   -from [get_cells {u_core.u_reg_file.rsp_refused* u_core.u_reg_file.rsp_data*}] -to [get_clocks spi_sclk]
 
 # The core reset and the arm bit hold the SCLK side in reset. SCLK runs only
-# in a frame, which starts long after either is released.
-set_max_delay 8.0 -ignore_clock_latency \
-  -from [get_cells {u_core.u_clock_reset.u_core_reset.released* u_core.u_reg_file.spi_armed*}] \
+# in a frame, which starts long after the core reset is released.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_core.u_clock_reset.u_core_reset.released*}] \
   -to [get_clocks spi_sclk]
 set_false_path -hold \
   -from [get_cells {u_core.u_clock_reset.u_core_reset.released* u_core.u_reg_file.spi_armed*}] \
+  -to [get_clocks spi_sclk]
+
+# When spi_cs_n falls between the third and fifth core_clk edges after rst_n rises, the arm bit
+# releases the SCLK side on the fifth, with spi_cs_n already low, and the first SCLK rise may come
+# 7.6 ns after that core_clk edge at the pins. The bound keeps 2.6 ns of that for the core clock's
+# insertion delay, which it does not count.
+set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_core.u_reg_file.spi_armed*}] \
   -to [get_clocks spi_sclk]

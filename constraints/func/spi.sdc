@@ -1,9 +1,15 @@
 # SPI port, mode 0
 
-# MOSI and chip select against the rising SCLK edge that samples them
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
-set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+# MOSI
+# A mode 0 master changes MOSI on the falling edge of SCLK, so its 20 ns count from that edge and
+# the chip samples it on the next rising edge. Against the rising edge MOSI could change with the
+# edge that samples it, and hold repair put delay cells behind its pad for that.
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
+
+# Chip select against the rising SCLK edge that samples it
+set_input_delay -clock spi_sclk -max 20.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 
 # MISO leaves on a rising edge and the master samples it on the next one
 set_output_delay -clock spi_sclk -max 25.0 [get_ports spi_miso]

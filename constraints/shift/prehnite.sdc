@@ -7,6 +7,12 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.20 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# The tester places each edge of core_clk within 0.5 ns, so the falling edge may come that much
+# early or late. Only paths that start or end on a falling edge feel it (the rw_clk register and
+# its pad, the lockup latches).
+set_clock_latency -source -fall -early -0.5 [get_clocks core_clk]
+set_clock_latency -source -fall -late 0.5 [get_clocks core_clk]
+
 # Mode
 # Shift holds test_mode high, which selects core_clk at every test clock mux,
 # bypasses the reset synchronizers and opens the clock gates. It holds scan_en
@@ -43,3 +49,8 @@ set_output_delay -clock core_clk -min -2.0 [all_outputs]
 set_input_delay -clock core_clk 0.0 [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# MOSI
+# The tester holds spi_mosi low through the shift. It is no scan input, and while scan_en is high
+# no register takes its functional input, so its paths to the SCLK side's registers carry nothing.
+set_case_analysis 0 [get_ports spi_mosi]
