@@ -1,14 +1,22 @@
-include = ["signoff/prehnite.limits.toml", "signoff/layout_$layout.toml", "signoff/decks_$decks.toml"]
-# Each layout keeps its own figures in runs/signoff.csv
-name = "prehnite-$layout"
+include = ["signoff/prehnite.limits.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 
-# Variants
-# layout: "base" is release 1.0 as the flow builds it, "eco" is release 1.0.1, the ECO on it.
-# decks: "main" leaves out the kit's extra rules, "full" runs them.
+# Deck set: "main" leaves out the kit's extra rules, "full" runs them
 [vars]
-layout = "eco"
 decks = "main"
+
+[files]
+synth = "build/flow/synth/prehnite.v"
+def = "build/flow/final/prehnite.def"
+gds = "build/flow/final/prehnite.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func/prehnite.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift/prehnite.sdc"]
 
 [[corner]]
 name = "slow_1p08V_125C"
