@@ -7,7 +7,6 @@ CONFIG := signoff/prehnite.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
-include eco/eco.mk
 include flow/handoff_checks.mk
 include checks/checks.mk
 

@@ -39,12 +39,12 @@ finish: route
 	@cat $(FLOW)/final/timing.txt
 
 # GDS with bond pads, seal ring and fill, and the pad and bond list
-# Arguments: DEF, work folder, GDS and further options. The bond list goes into the work folder.
+# Arguments: DEF, work folder and GDS. The bond list goes into the work folder.
 gds_run = $(PYTHON_EXE) flow/gds.py --def $(1) --lefs $(LEF_FILES) --layer-map $(LAYER_MAP) \
   --cell-gds $(GDS_CELLS) --bond-pad-gds $(BOND_PAD_GDS) \
   --bond-offset $(wordlist 1,2,$(BOND_PAD_BOX)) --bond-exit $(BOND_EXIT_BOX) \
   --seal-ring-script $(SEAL_RING_SCRIPT) \
-  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(2) --out $(3) $(4) '&&' \
+  --keepout $(KEEPOUT_SIDE) --threads $(THREADS) --top $(DESIGN) --work $(2) --out $(3) $(GDS_OPTIONS) '&&' \
   $(PYTHON) flow/bond_list.py $(1) --lefs $(LEF_FILES) --bond-pad $(BOND_PAD_BOX) \
   --out $(2)/bond_list.csv
 gds: finish
@@ -57,22 +57,17 @@ gds: finish
 # OpenROAD extracts the parasitics as sign-off does, because the layout tool's extraction of the
 # same layout came out 5% higher in capacitance on the median net. The slow corner takes max RC
 # and the fast corner min RC, with every capacitance scaled as sign-off scales it.
-# The views are of the release layout, the ECO on release 1.0, with the modes of its sign-off
-# variant. HANDOFF_VARS sets variables of the sign-off configuration (NAME=VALUE, as sign-off's
-# -D) to choose that variant.
 HANDOFF := build/handoff
-HANDOFF_VARS := layout=eco
-HANDOFF_MODES = $(or $(shell $(PYTHON) flow/mode_constraints.py $(CONFIG) $(addprefix --set ,$(HANDOFF_VARS))),\
-  $(error no mode read from $(CONFIG)))
+HANDOFF_MODES = $(or $(shell $(PYTHON) flow/mode_constraints.py $(CONFIG)),$(error no mode read from $(CONFIG)))
 HANDOFF_RC_SCALE := slow=1.12 fast=0.88
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(ECO_ODB) $(PNR_CMD) flow/handoff.tcl
-handoff: eco_gds
-	@$(STAGE) handoff --dir $(HANDOFF) --inputs $(ECO)/gds/stamp flow/handoff.tcl flow/handoff_spef.tcl \
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) $(PNR_CMD) flow/handoff.tcl
+handoff: gds
+	@$(STAGE) handoff --dir $(HANDOFF) --inputs $(FLOW)/gds/stamp flow/handoff.tcl flow/handoff_spef.tcl \
 	  flow/mode_constraints.py flow/liberty_supplies.py $(wildcard signoff/*.toml) $(wildcard constraints/*/*.sdc) \
-	  $(SCAN_EXCEPTIONS) --words $(HANDOFF_RC_SCALE) $(HANDOFF_VARS) --outputs $(addprefix $(HANDOFF)/$(DESIGN),.gds \
+	  $(SCAN_EXCEPTIONS) --words $(HANDOFF_RC_SCALE) --outputs $(addprefix $(HANDOFF)/$(DESIGN),.gds \
 	  .v .lef _slow.spef _fast.spef _slow.lib _fast.lib $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)) -- \
-	  cp $(ECO_GDS) $(ECO_NETLIST) $(ECO)/gds/bond_list.csv $(HANDOFF) '&&' \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_RC_SCALE="'$(HANDOFF_RC_SCALE)'" FINAL_DEF=$(ECO_DEF) \
+	  cp $(FINAL_GDS) $(FINAL_NETLIST) $(FLOW)/gds/bond_list.csv $(HANDOFF) '&&' \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_RC_SCALE="'$(HANDOFF_RC_SCALE)'" \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/handoff_spef.tcl '&&' \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow $(if $(filter func,$(mode)),fast),\
 	  HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) $(HANDOFF_RUN) '&&')) \
@@ -84,23 +79,18 @@ handoff: eco_gds
 final_picture: finish
 	$(PYTHON) flow/picture.py $(FINAL_DEF) --lefs $(LEF_FILES) --out $(FLOW)/final/final.png
 
-# Sign-off from a clean checkout: every stage to GDS and the ECO, then every check
-# Release 1.0 as the flow builds it and the release layout, the ECO on it, are signed off side by
-# side. The project's own checks run on the release layout whatever the verdicts, and make fails
-# with either. The figures of both go to runs/signoff.csv, under the variant's name.
+# Sign-off from a clean checkout: every stage to GDS, then every check
+# The project's own checks run on the same layout whatever the verdict, and make fails with
+# either. The figures go to runs/signoff.csv.
 SIGNOFF_FULL := build/signoff/full
-SIGNOFF_BASE := build/signoff/base
 SIGNOFF_THREADS := 6
-RELEASE_LAYOUT = FINAL_ODB=$(ECO_ODB) FINAL_DEF=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST)
-signoff: gds eco_gds
+signoff: gds
 	@mkdir -p build/signoff
-	-@($(SIGNOFF) run $(CONFIG) -D layout=base --out $(SIGNOFF_BASE) -j $(SIGNOFF_THREADS) --record \
-	  > build/signoff/base.log 2>&1; echo $$? > build/signoff/base.status) & \
-	$(SIGNOFF) run $(CONFIG) -D layout=eco --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS) --record; \
-	echo $$? > build/signoff/full.status; wait; cat build/signoff/base.log
+	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS) --record; \
+	echo $$? > build/signoff/full.status
 	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note check_final_floorplan \
-	  test_check_floorplan $(RELEASE_LAYOUT)
-	@exit $$(( $$(cat build/signoff/base.status) | $$(cat build/signoff/full.status) ))
+	  test_check_floorplan
+	@exit $$(cat build/signoff/full.status)
 
 # The floorplan and layer targets on the finished layout, scan chains stitched
 check_final_floorplan: finish

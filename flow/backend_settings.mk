@@ -71,3 +71,8 @@ BOND_EXIT_BOX := 5.0 -8.0 75.0 3.0
 LAYER_MAP := $(PLATFORM)/sg13g2.map
 SEAL_RING_SCRIPT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 FINAL_GDS := $(FLOW)/final/$(DESIGN).gds
+
+# The kit's extra rules fail the plain fill and bond pads, so three options mend them. The metal
+# fill keeps half the fill space inside each tile edge (MxFil.b), the GatPoly fill caps each Activ
+# fill box by the end cap (GFil.j), and the bond pads have no TopVia2 under their opening (Pad.kR).
+GDS_OPTIONS := --tile-margin 0.21 --gatpoly-caps 0.18 --bond-pad-no-topvia2

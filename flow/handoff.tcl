@@ -14,9 +14,6 @@ read_db $::env(FINAL_ODB)
 
 # Constraints of the mode as sign-off reads them, on the built clock tree
 set query [list $::env(PYTHON) flow/mode_constraints.py $::env(CONFIG) --mode $mode]
-foreach setting $::env(HANDOFF_VARS) {
-  lappend query --set $setting
-}
 set listing [exec {*}$query]
 foreach line [split $listing "\n"] {
   lassign $line kind name value

@@ -11,8 +11,8 @@ CHAIN_LIST := $(FLOW)/scan/chains.csv
 # The bond list comes from the hand-off, the keep-out and the chains from the DEF and the scan
 # stage in the flow's build. The script fails where the DEF's die differs from the bond list's or
 # the hand-off netlist breaks a chain, since the flow's build may already hold a newer layout.
-pad_table: $(HANDOFF)/bond_list.csv $(HANDOFF)/$(DESIGN).v $(ECO_DEF) $(CHAIN_LIST)
-	$(PYTHON) flow/pad_table.py $(HANDOFF)/bond_list.csv --def $(ECO_DEF) --chains $(CHAIN_LIST) \
+pad_table: $(HANDOFF)/bond_list.csv $(HANDOFF)/$(DESIGN).v $(FINAL_DEF) $(CHAIN_LIST)
+	$(PYTHON) flow/pad_table.py $(HANDOFF)/bond_list.csv --def $(FINAL_DEF) --chains $(CHAIN_LIST) \
 	  --netlist $(HANDOFF)/$(DESIGN).v --out doc/pad_table.rst
 
 # Read-back of the views with the kit, as a user of the die reads them
