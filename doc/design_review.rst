@@ -266,8 +266,8 @@ separate review. Release 1.0.1 changes no unit of the plan.
        (1.6 ns at slow) behind the MOSI pad, and with the falling edge at 45% the setup of the
        half period missed by 1.2 ns.
      - high
-     - MOSI is timed from the falling edge, and the ECO removes the six cells. In shift the
-       tester holds ``spi_mosi`` low.
+     - MOSI is timed from the falling edge, so hold repair puts no cell behind its pad (release
+       1.0.1 removed the six by an ECO). In shift the tester holds ``spi_mosi`` low.
      - ``make signoff``: setup of MOSI at slow in the release layout, ``runs/18_eco_clocks.rst``.
    * - R31
      - The arm bit releases the SCLK side with ``spi_cs_n`` already low when it falls between the

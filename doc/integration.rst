@@ -77,8 +77,9 @@ Clock           Dir    Frequency                           Duty cycle      Note
 ==============  =====  ==================================  ==============  ================================
 
 The interface specification ("Clocks") derives these ranges and the lowest frequencies, and gives
-``rw_clk``'s high and low times at both corners. Release 1.0.1 is signed off with each falling edge
-at both ends of its range (``runs/18_eco_clocks.rst``).
+``rw_clk``'s high and low times at both corners. The constraints of both modes, which the layout
+flow and sign-off read alike, put each falling edge at both ends of its range
+(``runs/18_eco_clocks.rst``).
 
 Each reset stops the logic behind it, and no port accepts a transfer while that logic is in
 reset. The soft reset is bit 1 and the track enable bit 0 of ``CONTROL``.
@@ -229,6 +230,10 @@ extracts it once with the kit's rules, which are nominal only. The slow view the
 capacitance by 1.12 and the fast view by 0.88, as sign-off does for maximum and minimum RC, and
 the resistances stay nominal. The layout tool's own extraction of the same layout came out 5%
 higher in capacitance on the median net, so it does not make these views.
+
+Each timing model is written in a session that loads the libraries of its own corner alone.
+With both corners loaded, the fast model takes delays of the slow corner, which hides hold
+misses wherever the model is used.
 
 Each mode's constraints are read from the files that the sign-off configuration lists for that
 mode, so they hold everything that sign-off timed, including the scan exceptions of the scan

@@ -11,8 +11,8 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, t
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
 This is release 1.0.1, commit d76f475 (`runs/20_release_1_0_1.rst`). It keeps release 1.0's
-layout (commit 7abe8d6, `runs/17_release.rst`), which `make` still rebuilds exactly, and changes it
-only by an ECO on its finished database (`eco/`):
+layout (commit 7abe8d6, `runs/17_release.rst`) and changes it only by an ECO on its finished
+database:
 
 - The specification now gives each clock's duty cycle and lowest frequency, and the first cycle in
   which each port takes a transfer after each reset (`doc/interface.rst`). The resets run of the
@@ -41,8 +41,8 @@ stands in `signoff/pending`. The SRAMs and pad cells are black boxes in DRC and 
 The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
 ten SRAMs 1.339 mm2, 52.0% of the 2,030 um core by the plan's definition, in a 2,816 um die. The
 bank columns stand on the core edges, and the crossbar holds the spine between the two channel
-mouths (`doc/plan.rst`, Floorplan). A change to the layout is made as an ECO on release 1.0's
-database, with its own sign-off variant (`signoff/layout_eco.toml`).
+mouths (`doc/plan.rst`, Floorplan). A change to the layout is made in the flow, which builds the
+whole layout with release 1.0.1's constraints and GDS options.
 
 ## Targets
 
@@ -70,14 +70,14 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the flow through placement
 with its checks and the equivalence proof of the synthesized netlist, and the early sign-off on
-the placed design. It takes about 10 minutes on 8 cores. `make signoff` rebuilds release 1.0 to GDS and the ECO on it,
-signs off both side by side (release 1.0 into `build/signoff/base`, the ECO into
-`build/signoff/full`) and then runs the project's own checks on the ECO (`checks/README.rst`): the
-four-state reset simulation, the scan shift through every chain, each bank's read path in flat
-timing, the floorplan note and the floorplan check, each with its test on a bad input. It leaves
-out the kit's extra DRC rules, which run in sign-off's DRC of their own,
+the placed design. It takes about 10 minutes on 8 cores. `make signoff` builds the layout to GDS,
+signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
+the project's own checks on the same layout (`checks/README.rst`): the four-state reset
+simulation, the scan shift through every chain, each bank's read path in flat timing, the
+floorplan note and the floorplan check, each with its test on a bad input. It leaves out the
+kit's extra DRC rules, which run in sign-off's DRC of their own,
 `signoff run signoff/prehnite.toml -D decks=full --only drc --out build/signoff/drc_full`, about an
-hour (`runs/19_drc_extra_rules.rst`). `make handoff` writes the hand-off views of the ECO (GDS,
+hour (`runs/19_drc_extra_rules.rst`). `make handoff` writes the hand-off views of the layout (GDS,
 bond list, netlist, LEF, SPEF, Liberty and SDC) into `build/handoff` (`doc/integration.rst`),
 `make read_handoff` reads them back with OpenROAD and KLayout and times them against sign-off, and
 `make pad_table` and `make output_pads` write the generated tables of the integration notes.
@@ -92,8 +92,7 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `rtl/` | SystemVerilog, one module per file; the chip top is `prehnite`, the core `prehnite_core` |
 | `tb/` | The top-level testbench and the bank latency bench (`tb/README.rst`) |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC of the functional and shift modes, by clock and interface, and the ECO's additions |
-| `eco/` | The ECO of release 1.0.1 on release 1.0's database, and its make targets |
+| `constraints/` | SDC of the functional and shift modes, by clock and interface |
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | The project's own checks of what sign-off does not judge |
@@ -114,8 +113,6 @@ Nothing stands in `signoff/pending`. These are known and not mended:
 - The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
   lie at least 2.9 us apart, so no bench run covers it (`doc/design_review.rst`, R28).
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
-- The ECO's script repeats the route stage's detailed routing and its counts of router and
-  antenna faults, because the route stage's script belongs to release 1.0 and stays as it is.
 - The hand-off constraints lose the comments and file structure of `constraints/`, and the timing
   models drop exceptions with `-through` or `-to` (`doc/integration.rst`).
 - Three of the 30 mutants that sign-off draws over all modules and two of the 20 drawn in control
