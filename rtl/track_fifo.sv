@@ -4,6 +4,8 @@
 // side takes bytes only while the synchronized write_enable is high, from the
 // first trk_sof after it rose. The read side pops every entry as soon as it
 // sees it, and a byte that finds the FIFO full is reported as a core pulse.
+// The data bits of each entry are gated on a write into that entry, and the
+// output byte on a pop.
 module track_fifo (
   input  logic       clk_trk,
   input  logic       trk_rst_n,
@@ -47,6 +49,7 @@ module track_fifo (
   logic        empty;
   logic        overflow_seen;
   logic        overflow_core;
+  logic        out_data_clk;
 
   // Write enable, registered in the core so that the synchronizer sees no glitch
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,13 +109,35 @@ module track_fifo (
   end
 
   // Storage
-  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
-    if (!trk_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry[i] <= 9'h000;
+  // The start flag keeps its enable on the free clock, as a ninth flop would
+  // need a gate of its own.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = write && (write_binary[AW-1:0] == AW'(i));
+
+    clock_gate u_gate (
+      .clk        (clk_trk),
+      .enable     (slot_write),
+      .test_enable(test_mode),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge trk_rst_n) begin
+      if (!trk_rst_n) begin
+        entry[i][7:0] <= 8'h00;
+      end else begin
+        entry[i][7:0] <= data_in;
       end
-    end else if (write) begin
-      entry[write_binary[AW-1:0]] <= {sof_in, data_in};
+    end
+
+    always_ff @(posedge clk_trk or negedge trk_rst_n) begin
+      if (!trk_rst_n) begin
+        entry[i][8] <= 1'b0;
+      end else if (slot_write) begin
+        entry[i][8] <= sof_in;
+      end
     end
   end
 
@@ -160,12 +185,26 @@ module track_fifo (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_sof <= 1'b0;
-      out_data <= 8'h00;
     end else begin
       out_valid <= !empty;
       if (!empty) begin
-        {out_sof, out_data} <= entry[read_binary[AW-1:0]];
+        out_sof <= entry[read_binary[AW-1:0]][8];
       end
+    end
+  end
+
+  clock_gate u_out_data_gate (
+    .clk        (clk),
+    .enable     (!empty),
+    .test_enable(test_mode),
+    .gated_clk  (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= 8'h00;
+    end else begin
+      out_data <= entry[read_binary[AW-1:0]][7:0];
     end
   end
 
