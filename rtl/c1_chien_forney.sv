@@ -3,10 +3,13 @@
 // one per cycle, evaluating at x = X^-1 = alpha^(j+16) for byte j. A root
 // gets the value e = x^10 Omega(x) / (odd part of Lambda(x)) through the
 // pipelined inverse, and the first five roots are kept as (position, value).
-// done pulses with the final list five cycles after the last position.
+// done pulses with the final list five cycles after the last position. The
+// terms and the position are gated on start or walking, and the root list on
+// a root found.
 module c1_chien_forney (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [47:0] lambda,
   input  logic [39:0] omega,
@@ -35,7 +38,9 @@ module c1_chien_forney (
   logic [7:0] omega_first [5];
   logic [7:0] omega_next [5];
   logic       walking;
+  logic       stepping;
   logic [7:0] position;
+  logic       position_clk;
 
   logic [7:0] even_sum;
   logic [7:0] odd_sum;
@@ -66,50 +71,86 @@ module c1_chien_forney (
   logic [7:0] product;
 
   logic [2:0] count_base;
+  logic       root_found;
+  logic [4:0] positions_clk;
+  logic [4:0] values_clk;
 
   // Chien registers
+  assign stepping = start || walking;
+  assign issue_last = walking && (position == LAST_POSITION);
+
   for (genvar k = 0; k < 6; k++) begin : g_lambda
+    logic lambda_clk;
+
     gf_mul u_first (.a(lambda[8*k +: 8]), .b(LAMBDA_START[k]), .product(lambda_first[k]));
     gf_mul u_step (.a(lambda_term[k]), .b(LAMBDA_STEP[k]), .product(lambda_next[k]));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stepping),
+      .test_enable(test_mode),
+      .gated_clk  (lambda_clk)
+    );
+
+    always_ff @(posedge lambda_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lambda_term[k] <= 8'h00;
+      end else if (start) begin
+        lambda_term[k] <= lambda_first[k];
+      end else begin
+        lambda_term[k] <= lambda_next[k];
+      end
+    end
   end
 
   for (genvar k = 0; k < 5; k++) begin : g_omega
+    logic omega_clk;
+
     gf_mul u_first (.a(omega[8*k +: 8]), .b(OMEGA_START[k]), .product(omega_first[k]));
     gf_mul u_step (.a(omega_term[k]), .b(OMEGA_STEP[k]), .product(omega_next[k]));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stepping),
+      .test_enable(test_mode),
+      .gated_clk  (omega_clk)
+    );
+
+    always_ff @(posedge omega_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        omega_term[k] <= 8'h00;
+      end else if (start) begin
+        omega_term[k] <= omega_first[k];
+      end else begin
+        omega_term[k] <= omega_next[k];
+      end
+    end
   end
 
-  assign issue_last = walking && (position == LAST_POSITION);
+  clock_gate u_position_gate (
+    .clk        (clk),
+    .enable     (stepping),
+    .test_enable(test_mode),
+    .gated_clk  (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= 8'd0;
+    end else if (start) begin
+      position <= 8'd0;
+    end else begin
+      position <= position + 8'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
-        lambda_term[k] <= 8'h00;
-      end
-      for (int k = 0; k < 5; k++) begin
-        omega_term[k] <= 8'h00;
-      end
       walking <= 1'b0;
-      position <= 8'd0;
     end else if (start) begin
-      for (int k = 0; k < 6; k++) begin
-        lambda_term[k] <= lambda_first[k];
-      end
-      for (int k = 0; k < 5; k++) begin
-        omega_term[k] <= omega_first[k];
-      end
       walking <= 1'b1;
-      position <= 8'd0;
-    end else if (walking) begin
-      for (int k = 0; k < 6; k++) begin
-        lambda_term[k] <= lambda_next[k];
-      end
-      for (int k = 0; k < 5; k++) begin
-        omega_term[k] <= omega_next[k];
-      end
-      position <= position + 8'd1;
-      if (issue_last) begin
-        walking <= 1'b0;
-      end
+    end else if (issue_last) begin
+      walking <= 1'b0;
     end
   end
 
@@ -202,12 +243,11 @@ module c1_chien_forney (
 
   // Root list
   assign count_base = value_first ? 3'd0 : root_count;
+  assign root_found = value_valid && value_root;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root_count <= 3'd0;
-      positions <= '0;
-      values <= '0;
       done <= 1'b0;
     end else begin
       done <= value_valid && value_last;
@@ -217,14 +257,39 @@ module c1_chien_forney (
         end else begin
           root_count <= count_base;
         end
-        if (value_root) begin
-          for (int k = 0; k < 5; k++) begin
-            if (count_base == 3'(k)) begin
-              positions[8*k +: 8] <= value_position;
-              values[8*k +: 8] <= error_value;
-            end
-          end
-        end
+      end
+    end
+  end
+
+  // A root goes into the slot that the count points at
+  for (genvar k = 0; k < 5; k++) begin : g_root
+    clock_gate u_position_gate (
+      .clk        (clk),
+      .enable     (root_found),
+      .test_enable(test_mode),
+      .gated_clk  (positions_clk[k])
+    );
+
+    clock_gate u_value_gate (
+      .clk        (clk),
+      .enable     (root_found),
+      .test_enable(test_mode),
+      .gated_clk  (values_clk[k])
+    );
+
+    always_ff @(posedge positions_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        positions[8*k +: 8] <= 8'd0;
+      end else if (count_base == 3'(k)) begin
+        positions[8*k +: 8] <= value_position;
+      end
+    end
+
+    always_ff @(posedge values_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        values[8*k +: 8] <= 8'h00;
+      end else if (count_base == 3'(k)) begin
+        values[8*k +: 8] <= error_value;
       end
     end
   end

@@ -1,7 +1,9 @@
-// C1 syndrome accumulators, S_i = r(alpha^i) by Horner as body bytes arrive
+// C1 syndrome accumulators, S_i = r(alpha^i) by Horner as body bytes arrive.
+// Each syndrome byte has its own gate, open on every byte of an open codeword.
 module c1_syndrome (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        first,
   input  logic [7:0]  data,
@@ -13,6 +15,7 @@ module c1_syndrome (
 
   for (genvar i = 0; i < 10; i++) begin : g_syndrome
     logic [7:0] scaled;
+    logic       syndrome_clk;
 
     gf_mul u_step (
       .a       (syndromes[8*i +: 8]),
@@ -20,11 +23,20 @@ module c1_syndrome (
       .product (scaled)
     );
 
-    // The first body byte restarts the sum, so no clear cycle is needed
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (enable),
+      .test_enable(test_mode),
+      .gated_clk  (syndrome_clk)
+    );
+
+    // The first body byte restarts the sum, so no clear cycle is needed. The
+    // header bytes and discarded codewords pass through too, but the solver
+    // only takes the sums of a complete codeword, before the next byte comes.
+    always_ff @(posedge syndrome_clk or negedge rst_n) begin
       if (!rst_n) begin
         syndromes[8*i +: 8] <= 8'h00;
-      end else if (enable) begin
+      end else begin
         syndromes[8*i +: 8] <= (first ? 8'h00 : scaled) ^ data;
       end
     end
