@@ -52,10 +52,11 @@ module bank_array (
   // Gates open in reset
   // A register behind a gate takes its reset on a clock edge in simulation when its reset net
   // started low and never fell, as it can from an unknown start. A flop that the reset sets
-  // opens every gate meanwhile.
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_reset <= 1'b1;
     end else begin

@@ -75,6 +75,21 @@ module c1_chien_forney (
   logic [4:0] positions_clk;
   logic [4:0] values_clk;
 
+  // Gates open in reset
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
+  logic in_reset;
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // Chien registers
   assign stepping = start || walking;
   assign issue_last = walking && (position == LAST_POSITION);
@@ -87,7 +102,7 @@ module c1_chien_forney (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (stepping),
+      .enable     (stepping || in_reset),
       .test_enable(test_mode),
       .gated_clk  (lambda_clk)
     );
@@ -111,7 +126,7 @@ module c1_chien_forney (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (stepping),
+      .enable     (stepping || in_reset),
       .test_enable(test_mode),
       .gated_clk  (omega_clk)
     );
@@ -129,7 +144,7 @@ module c1_chien_forney (
 
   clock_gate u_position_gate (
     .clk        (clk),
-    .enable     (stepping),
+    .enable     (stepping || in_reset),
     .test_enable(test_mode),
     .gated_clk  (position_clk)
   );
@@ -265,14 +280,14 @@ module c1_chien_forney (
   for (genvar k = 0; k < 5; k++) begin : g_root
     clock_gate u_position_gate (
       .clk        (clk),
-      .enable     (root_found),
+      .enable     (root_found || in_reset),
       .test_enable(test_mode),
       .gated_clk  (positions_clk[k])
     );
 
     clock_gate u_value_gate (
       .clk        (clk),
-      .enable     (root_found),
+      .enable     (root_found || in_reset),
       .test_enable(test_mode),
       .gated_clk  (values_clk[k])
     );

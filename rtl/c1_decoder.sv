@@ -148,9 +148,24 @@ module c1_decoder (
     end
   end
 
+  // Gates open in reset
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
+  logic in_reset;
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   clock_gate u_in_data_gate (
     .clk        (clk),
-    .enable     (in_valid),
+    .enable     (in_valid || in_reset),
     .test_enable(test_mode),
     .gated_clk  (in_data_clk)
   );
@@ -212,28 +227,28 @@ module c1_decoder (
   // Receive registers, gated on a track byte
   clock_gate u_byte_count_gate (
     .clk        (clk),
-    .enable     (in_valid_q),
+    .enable     (in_valid_q || in_reset),
     .test_enable(test_mode),
     .gated_clk  (byte_count_clk)
   );
 
   clock_gate u_track_gate (
     .clk        (clk),
-    .enable     (in_valid_q),
+    .enable     (in_valid_q || in_reset),
     .test_enable(test_mode),
     .gated_clk  (track_clk)
   );
 
   clock_gate u_set_number_gate (
     .clk        (clk),
-    .enable     (in_valid_q),
+    .enable     (in_valid_q || in_reset),
     .test_enable(test_mode),
     .gated_clk  (set_number_clk)
   );
 
   clock_gate u_row_gate (
     .clk        (clk),
-    .enable     (in_valid_q),
+    .enable     (in_valid_q || in_reset),
     .test_enable(test_mode),
     .gated_clk  (row_clk)
   );
@@ -294,21 +309,21 @@ module c1_decoder (
 
     clock_gate u_pointer_gate (
       .clk        (clk),
-      .enable     (in_valid_q),
+      .enable     (in_valid_q || in_reset),
       .test_enable(test_mode),
       .gated_clk  (pointer_clk)
     );
 
     clock_gate u_base_gate (
       .clk        (clk),
-      .enable     (in_valid_q),
+      .enable     (in_valid_q || in_reset),
       .test_enable(test_mode),
       .gated_clk  (base_clk)
     );
 
     clock_gate u_address_gate (
       .clk        (clk),
-      .enable     (in_valid_q),
+      .enable     (in_valid_q || in_reset),
       .test_enable(test_mode),
       .gated_clk  (address_clk)
     );
@@ -344,7 +359,7 @@ module c1_decoder (
 
   clock_gate u_write_data_gate (
     .clk        (clk),
-    .enable     (in_valid_q),
+    .enable     (in_valid_q || in_reset),
     .test_enable(test_mode),
     .gated_clk  (write_data_clk)
   );
@@ -384,7 +399,7 @@ module c1_decoder (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (solve_start),
+      .enable     (solve_start || in_reset),
       .test_enable(test_mode),
       .gated_clk  (header_clk)
     );
@@ -438,14 +453,14 @@ module c1_decoder (
 
     clock_gate u_walk_gate (
       .clk        (clk),
-      .enable     (solve_done),
+      .enable     (solve_done || in_reset),
       .test_enable(test_mode),
       .gated_clk  (walk_clk)
     );
 
     clock_gate u_tail_gate (
       .clk        (clk),
-      .enable     (walk_issue_last),
+      .enable     (walk_issue_last || in_reset),
       .test_enable(test_mode),
       .gated_clk  (tail_clk)
     );
@@ -469,14 +484,14 @@ module c1_decoder (
 
   clock_gate u_walk_length_gate (
     .clk        (clk),
-    .enable     (solve_done),
+    .enable     (solve_done || in_reset),
     .test_enable(test_mode),
     .gated_clk  (walk_length_clk)
   );
 
   clock_gate u_tail_length_gate (
     .clk        (clk),
-    .enable     (walk_issue_last),
+    .enable     (walk_issue_last || in_reset),
     .test_enable(test_mode),
     .gated_clk  (tail_length_clk)
   );
@@ -506,7 +521,7 @@ module c1_decoder (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (walk_done),
+      .enable     (walk_done || in_reset),
       .test_enable(test_mode),
       .gated_clk  (header_clk)
     );
@@ -526,14 +541,14 @@ module c1_decoder (
 
     clock_gate u_position_gate (
       .clk        (clk),
-      .enable     (walk_done),
+      .enable     (walk_done || in_reset),
       .test_enable(test_mode),
       .gated_clk  (position_clk)
     );
 
     clock_gate u_value_gate (
       .clk        (clk),
-      .enable     (walk_done),
+      .enable     (walk_done || in_reset),
       .test_enable(test_mode),
       .gated_clk  (value_clk)
     );
@@ -557,14 +572,14 @@ module c1_decoder (
 
   clock_gate u_verdict_gate (
     .clk        (clk),
-    .enable     (walk_done),
+    .enable     (walk_done || in_reset),
     .test_enable(test_mode),
     .gated_clk  (verdict_clk)
   );
 
   clock_gate u_slot_valid_gate (
     .clk        (clk),
-    .enable     (walk_done),
+    .enable     (walk_done || in_reset),
     .test_enable(test_mode),
     .gated_clk  (slot_valid_clk)
   );
@@ -604,7 +619,7 @@ module c1_decoder (
 
   clock_gate u_read_index_gate (
     .clk        (clk),
-    .enable     (reading),
+    .enable     (reading || in_reset),
     .test_enable(test_mode),
     .gated_clk  (read_index_clk)
   );
@@ -628,7 +643,7 @@ module c1_decoder (
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (read_enable),
+      .enable     (read_enable || in_reset),
       .test_enable(test_mode),
       .gated_clk  (pointer_clk)
     );
@@ -705,28 +720,28 @@ module c1_decoder (
 
   clock_gate u_out_data_gate (
     .clk        (clk),
-    .enable     (data_valid),
+    .enable     (data_valid || in_reset),
     .test_enable(test_mode),
     .gated_clk  (out_data_clk)
   );
 
   clock_gate u_out_set_gate (
     .clk        (clk),
-    .enable     (data_first),
+    .enable     (data_first || in_reset),
     .test_enable(test_mode),
     .gated_clk  (out_set_clk)
   );
 
   clock_gate u_out_row_gate (
     .clk        (clk),
-    .enable     (data_first),
+    .enable     (data_first || in_reset),
     .test_enable(test_mode),
     .gated_clk  (out_row_clk)
   );
 
   clock_gate u_out_verdict_gate (
     .clk        (clk),
-    .enable     (data_first),
+    .enable     (data_first || in_reset),
     .test_enable(test_mode),
     .gated_clk  (out_verdict_clk)
   );

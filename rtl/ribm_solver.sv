@@ -77,17 +77,32 @@ module ribm_solver #(
 
   // Register clocks
   if (CLOCK_GATES) begin : g_gates
+    // Gates open in reset
+    // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+    // started low and never fell, as it can from an unknown start. A flop that the reset sets
+    // opens every gate meanwhile. It falls on the falling edge after the release, so no gate
+    // passes the first rising edge out of reset unless its own enable asks for it.
+    logic in_reset;
+
+    always_ff @(negedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_reset <= 1'b1;
+      end else begin
+        in_reset <= 1'b0;
+      end
+    end
+
     for (genvar i = 0; i < ELEMENTS; i++) begin : g_element
       clock_gate u_delta_gate (
         .clk        (clk),
-        .enable     (running),
+        .enable     (running || in_reset),
         .test_enable(test_mode),
         .gated_clk  (delta_clk[i])
       );
 
       clock_gate u_theta_gate (
         .clk        (clk),
-        .enable     (running),
+        .enable     (running || in_reset),
         .test_enable(test_mode),
         .gated_clk  (theta_clk[i])
       );
@@ -95,21 +110,21 @@ module ribm_solver #(
 
     clock_gate u_gamma_gate (
       .clk        (clk),
-      .enable     (running),
+      .enable     (running || in_reset),
       .test_enable(test_mode),
       .gated_clk  (gamma_clk)
     );
 
     clock_gate u_k_gate (
       .clk        (clk),
-      .enable     (running),
+      .enable     (running || in_reset),
       .test_enable(test_mode),
       .gated_clk  (k_clk)
     );
 
     clock_gate u_iteration_gate (
       .clk        (clk),
-      .enable     (running),
+      .enable     (running || in_reset),
       .test_enable(test_mode),
       .gated_clk  (iteration_clk)
     );

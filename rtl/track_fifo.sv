@@ -108,6 +108,21 @@ module track_fifo (
     end
   end
 
+  // Gates open in reset
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
+  logic write_in_reset;
+
+  always_ff @(negedge clk_trk or negedge trk_rst_n) begin
+    if (!trk_rst_n) begin
+      write_in_reset <= 1'b1;
+    end else begin
+      write_in_reset <= 1'b0;
+    end
+  end
+
   // Storage
   // The start flag keeps its enable on the free clock, as a ninth flop would
   // need a gate of its own.
@@ -119,7 +134,7 @@ module track_fifo (
 
     clock_gate u_gate (
       .clk        (clk_trk),
-      .enable     (slot_write),
+      .enable     (slot_write || write_in_reset),
       .test_enable(test_mode),
       .gated_clk  (slot_clk)
     );
@@ -193,9 +208,20 @@ module track_fifo (
     end
   end
 
+  // Gates open in reset
+  logic read_in_reset;
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_in_reset <= 1'b1;
+    end else begin
+      read_in_reset <= 1'b0;
+    end
+  end
+
   clock_gate u_out_data_gate (
     .clk        (clk),
-    .enable     (!empty),
+    .enable     (!empty || read_in_reset),
     .test_enable(test_mode),
     .gated_clk  (out_data_clk)
   );
