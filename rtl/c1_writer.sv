@@ -1,8 +1,10 @@
 // C1 writer: packs the corrected body bytes into bank words and keeps the state of the two set
-// buffers. A codeword's set rules are applied once every earlier accepted codeword has landed, so
-// the decision sees the row map, the closes and the 16-codeword count that those landings caused.
-// Words wait in a two-entry queue for their bank slot, and a row lands two cycles after its 30th
-// word is granted. Closes leave one per cycle, oldest first, with the age of the set's last landing.
+// buffers. A codeword's set rules are applied once every earlier accepted codeword has landed, and
+// its words wait in a two-entry queue for their bank slot, the row landing two cycles after its
+// 30th word is granted. Closes leave one per cycle, oldest first, with the age of the set's last
+// landing. The word assembly is clocked on a track byte, a queue slot on a word done into it, a
+// row map byte and a row track pair on a landing there or an open, and the landing, open and
+// close registers only when they may load.
 module c1_writer (
   input  logic         clk,
   input  logic         rst_n,
@@ -48,21 +50,60 @@ module c1_writer (
   output logic         drop_set
 );
 
+  // Gates open in reset
+  // Every gate is also open in reset, so that the registers behind it take the reset level on a
+  // clock edge when rst_n started low and never fell. The gates then pass the first edge after
+  // the release as well, so the byte count and the row maps load their reset value while
+  // in_reset is set, and the other registers load values that are not read before their next load.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // Word assembly
   // Bytes shift in from the top, so after eight bytes byte k sits in bits [8k+7:8k].
   logic [7:0]  byte_count;
   logic [55:0] word_bytes;
+  logic [63:0] word_next;
   logic        word_done;
+  logic        byte_load;
+  logic [7:0]  byte_clk;
 
   assign word_done = in_valid && !in_first && (byte_count[2:0] == 3'd7);
+  assign word_next = {in_data, word_bytes};
+  assign byte_load = in_valid || in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar k = 0; k < 8; k++) begin : g_byte_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (byte_load),
+      .test_enable(test_mode),
+      .gated_clk  (byte_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 7; k++) begin : g_word_byte
+    always_ff @(posedge byte_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        word_bytes[8*k +: 8] <= '0;
+      end else begin
+        word_bytes[8*k +: 8] <= word_next[8*k + 8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge byte_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= '0;
-      word_bytes <= '0;
-    end else if (in_valid) begin
+    end else if (in_reset) begin
+      byte_count <= '0;
+    end else begin
       byte_count <= (in_first ? 8'd0 : byte_count) + 8'd1;
-      word_bytes <= {in_data, word_bytes[55:8]};
     end
   end
 
@@ -255,11 +296,8 @@ module c1_writer (
       in_flight <= 1'b0;
       previous_skipped <= 1'b0;
       newest_valid <= 1'b0;
-      newest_set <= '0;
       buffer_open <= '0;
       buffer_closed <= '0;
-      buffer_high[0] <= '0;
-      buffer_high[1] <= '0;
       older <= 1'b0;
       drop_set <= 1'b0;
     end else begin
@@ -282,8 +320,6 @@ module c1_writer (
 
       if (|open_now) begin
         newest_valid <= 1'b1;
-        newest_set <= in_set;
-        buffer_high[target] <= in_set[7:1];
         older <= (buffer_open[!target] && !close_now[!target]) ? !target : target;
       end
 
@@ -296,25 +332,97 @@ module c1_writer (
     end
   end
 
-  // Row maps
-  for (genvar b = 0; b < 2; b++) begin : g_map
-    always_ff @(posedge clk or negedge rst_n) begin
+  // Set numbers of an open
+  logic       newest_clk;
+  logic [1:0] high_clk;
+
+  clock_gate u_newest_gate (
+    .clk        (clk),
+    .enable     ((|open_now) || in_reset),
+    .test_enable(test_mode),
+    .gated_clk  (newest_clk)
+  );
+
+  always_ff @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_set <= '0;
+    end else begin
+      newest_set <= in_set;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_high
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (open_now[b] || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (high_clk[b])
+    );
+
+    always_ff @(posedge high_clk[b] or negedge rst_n) begin
       if (!rst_n) begin
-        row_map[b] <= '0;
-        row_track[b] <= '0;
+        buffer_high[b] <= '0;
       end else begin
-        if (open_now[b]) begin
-          row_map[b] <= '0;
-        end else if (land_go && (landing_buffer == b[0])) begin
-          row_map[b][landing_row] <= 1'b1;
+        buffer_high[b] <= in_set[7:1];
+      end
+    end
+  end
+
+  // Row maps
+  // Every part-select below has a constant offset. Synthesis turns a part-select at a variable
+  // offset into one with a negative base, which Verilator takes as offset 0, so the netlist once
+  // lost the track of every row but row 0.
+  for (genvar b = 0; b < 2; b++) begin : g_map
+    logic        landing_here;
+    logic        map_clear;
+    logic [7:0]  map_load;
+    logic [7:0]  map_clk;
+    logic [31:0] track_load;
+    logic [31:0] track_clk;
+
+    assign landing_here = land_go && (landing_buffer == b[0]);
+    assign map_clear = open_now[b] || in_reset;
+
+    // A byte of the map on an open or a landing in its eight rows
+    for (genvar k = 0; k < 8; k++) begin : g_map_byte
+      assign map_load[k] = map_clear || (landing_here && (landing_row[5:3] == 3'(k)));
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (map_load[k]),
+        .test_enable(test_mode),
+        .gated_clk  (map_clk[k])
+      );
+
+      always_ff @(posedge map_clk[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          row_map[b][8*k +: 8] <= '0;
+        end else if (map_clear) begin
+          row_map[b][8*k +: 8] <= '0;
+        end else begin
+          row_map[b][8*k +: 8] <= row_map[b][8*k +: 8] | (8'd1 << landing_row[2:0]);
         end
-        // One compare per row. Synthesis turns a part-select at a variable offset into one with a
-        // negative base, which Verilator takes as offset 0, so the netlist lost the track of every
-        // row but row 0.
-        for (int row = 0; row < 64; row++) begin
-          if (land_go && (landing_buffer == b[0]) && (landing_row == 6'(row))) begin
-            row_track[b][4*row +: 4] <= landing_track;
-          end
+      end
+    end
+
+    // Tracks of a row pair on a landing in either row
+    for (genvar j = 0; j < 32; j++) begin : g_track_pair
+      assign track_load[j] = in_reset || (landing_here && (landing_row[5:1] == 5'(j)));
+
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (track_load[j]),
+        .test_enable(test_mode),
+        .gated_clk  (track_clk[j])
+      );
+
+      always_ff @(posedge track_clk[j] or negedge rst_n) begin
+        if (!rst_n) begin
+          row_track[b][8*j +: 8] <= '0;
+        end else if (landing_row[0]) begin
+          row_track[b][8*j + 4 +: 4] <= landing_track;
+        end else begin
+          row_track[b][8*j +: 4] <= landing_track;
         end
       end
     end
@@ -335,18 +443,11 @@ module c1_writer (
     if (!rst_n) begin
       idle_count <= '0;
       idle_expired <= 1'b0;
-      newer_landings <= '0;
       age[0] <= '0;
       age[1] <= '0;
     end else begin
       idle_count <= land_go ? 24'd1 : idle_count_plus;
       idle_expired <= (idle_timeout != 24'd0) && (land_go ? (idle_timeout == 24'd1) : (idle_count_plus >= idle_timeout));
-
-      if (|close_now) begin
-        newer_landings <= '0;
-      end else if (land_go && newer_landing) begin
-        newer_landings <= newer_landings + 4'd1;
-      end
 
       age[0] <= age_next[0];
       age[1] <= age_next[1];
@@ -358,8 +459,6 @@ module c1_writer (
     if (!rst_n) begin
       close_valid <= 1'b0;
       close_buffer <= 1'b0;
-      close_set <= '0;
-      close_age <= '0;
       second_pending <= 1'b0;
       second_buffer <= 1'b0;
     end else begin
@@ -368,16 +467,61 @@ module c1_writer (
       if (|close_now) begin
         close_valid <= 1'b1;
         close_buffer <= first_close;
-        close_set <= {buffer_high[first_close], first_close};
-        close_age <= age_next[first_close];
       end else if (second_pending) begin
         close_valid <= 1'b1;
         close_buffer <= second_buffer;
-        close_set <= {buffer_high[second_buffer], second_buffer};
-        close_age <= age_next[second_buffer];
       end else begin
         close_valid <= 1'b0;
       end
+    end
+  end
+
+  // Close set, age and landing count
+  // The gate opens in every cycle that can close a set, rather than on close_now itself, which
+  // takes the full row map compare. The registers hold in the other cycles of the gate.
+  logic       close_update;
+  logic [3:0] close_clk;
+
+  assign close_update = land_go || idle_fire || (rules_fresh && (|fresh_catch_up)) || second_pending || in_reset;
+
+  for (genvar k = 0; k < 4; k++) begin : g_close_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (close_update),
+      .test_enable(test_mode),
+      .gated_clk  (close_clk[k])
+    );
+  end
+
+  always_ff @(posedge close_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      close_set <= '0;
+    end else if (|close_now) begin
+      close_set <= {buffer_high[first_close], first_close};
+    end else if (second_pending) begin
+      close_set <= {buffer_high[second_buffer], second_buffer};
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_close_age
+    always_ff @(posedge close_clk[k + 1] or negedge rst_n) begin
+      if (!rst_n) begin
+        close_age[8*k +: 8] <= '0;
+      end else if (|close_now) begin
+        close_age[8*k +: 8] <= age_next[first_close][8*k +: 8];
+      end else if (second_pending) begin
+        close_age[8*k +: 8] <= age_next[second_buffer][8*k +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge close_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      newer_landings <= '0;
+    end else if (|close_now) begin
+      newer_landings <= '0;
+    end else if (land_go && newer_landing) begin
+      newer_landings <= newer_landings + 4'd1;
     end
   end
 
@@ -423,32 +567,87 @@ module c1_writer (
     end
   end
 
+  // Queue slots
+  // Ten gates a slot: eight for the data, one for the bank and row, one for the word index.
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic       slot_load;
+    logic [9:0] slot_clk;
+
+    assign slot_load = (word_done && (write_slot == i[0])) || in_reset;
+
+    for (genvar k = 0; k < 10; k++) begin : g_slot_gate
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (slot_load),
+        .test_enable(test_mode),
+        .gated_clk  (slot_clk[k])
+      );
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_data_byte
+      always_ff @(posedge slot_clk[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          q_data[i][8*k +: 8] <= '0;
+        end else begin
+          q_data[i][8*k +: 8] <= word_next[8*k +: 8];
+        end
+      end
+    end
+
+    always_ff @(posedge slot_clk[8] or negedge rst_n) begin
       if (!rst_n) begin
         q_bank[i] <= '0;
-        q_addr[i] <= '0;
-        q_data[i] <= '0;
-      end else if (word_done && (write_slot == i[0])) begin
+        q_addr[i][8:5] <= '0;
+      end else begin
         q_bank[i] <= in_row[2:0];
-        q_addr[i] <= {in_set[0], in_row[5:3], byte_count[7:3]};
-        q_data[i] <= {in_data, word_bytes};
+        q_addr[i][8:5] <= {in_set[0], in_row[5:3]};
+      end
+    end
+
+    always_ff @(posedge slot_clk[9] or negedge rst_n) begin
+      if (!rst_n) begin
+        q_addr[i][4:0] <= '0;
+      end else begin
+        q_addr[i][4:0] <= byte_count[7:3];
       end
     end
   end
 
-  // Landing
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Landing context, with the last word
+  logic [2:0] landing_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_landing_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     ((word_done && in_last) || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (landing_clk[k])
+    );
+  end
+
+  always_ff @(posedge landing_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      landing_set <= '0;
+    end else begin
+      landing_set <= in_set;
+    end
+  end
+
+  always_ff @(posedge landing_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      landing_row <= '0;
+    end else begin
+      landing_row <= in_row;
+    end
+  end
+
+  always_ff @(posedge landing_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       landing_track <= '0;
-      landing_set <= '0;
-      landing_row <= '0;
       landing_errors <= '0;
       landing_uncorrectable <= 1'b0;
-    end else if (word_done && in_last) begin
+    end else begin
       landing_track <= in_track;
-      landing_set <= in_set;
-      landing_row <= in_row;
       landing_errors <= in_errors;
       landing_uncorrectable <= in_uncorrectable;
     end
@@ -467,20 +666,48 @@ module c1_writer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
-      land_track <= '0;
+    end else begin
+      land_valid <= land_go;
+    end
+  end
+
+  // Landing notice
+  logic [2:0] land_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_land_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (land_go || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (land_clk[k])
+    );
+  end
+
+  always_ff @(posedge land_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
       land_set <= '0;
+    end else begin
+      land_set <= landing_set;
+    end
+  end
+
+  always_ff @(posedge land_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       land_row <= '0;
+    end else begin
+      land_row <= landing_row;
+    end
+  end
+
+  always_ff @(posedge land_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      land_track <= '0;
       land_errors <= '0;
       land_uncorrectable <= 1'b0;
     end else begin
-      land_valid <= land_go;
-      if (land_go) begin
-        land_track <= landing_track;
-        land_set <= landing_set;
-        land_row <= landing_row;
-        land_errors <= landing_errors;
-        land_uncorrectable <= landing_uncorrectable;
-      end
+      land_track <= landing_track;
+      land_errors <= landing_errors;
+      land_uncorrectable <= landing_uncorrectable;
     end
   end
 
