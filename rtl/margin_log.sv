@@ -1,9 +1,11 @@
 // Margin log and rewrite record queue.
-// After rst_n the log SRAM is cleared, one word per cycle. Its single port
-// then serves SPI first, C1 landings next and audit flushes last, and an
-// update is a read, a cycle to register the word, and the write of the sum,
-// with no other access in between. Records from the audit, the landings and
-// the missing rows enter a 16-entry register queue in that order of priority.
+// After rst_n the log SRAM is cleared, one word per cycle, and its single port
+// then serves SPI first, C1 landings next and audit flushes last. An update is
+// a read, a cycle to register the word, and the write of the sum, with no other
+// access in between. Records from the audit, the landings and the missing rows
+// enter a 16-entry register queue in that order of priority. Each queue entry
+// is clocked on a push into it, and the pointers, the read word, the increment,
+// the landing and the clear address only when they may load.
 module margin_log (
   input  logic        clk,
   input  logic        rst_n,
@@ -125,16 +127,54 @@ module margin_log (
     .rdata(ram_rdata)
   );
 
+  // Gates open in reset
+  // Every gate is also open in reset, so that the registers behind it take the reset level on a
+  // clock edge when their reset net started low and never fell. The gates then pass the first
+  // edge after the release as well, so the queue pointers and fill load their reset value while
+  // in_datapath_reset is set, and the other registers load values that are not read before their
+  // next load. The clear address needs no flop of its own, since log_clearing is set in reset.
+  logic in_reset;
+  logic in_datapath_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      in_datapath_reset <= 1'b1;
+    end else begin
+      in_datapath_reset <= 1'b0;
+    end
+  end
+
   // Log clear after rst_n
+  logic clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (log_clearing),
+    .test_enable(test_mode),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'h00;
+    end else begin
+      clear_addr <= clear_addr + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_clearing <= 1'b1;
-      clear_addr <= 8'h00;
-    end else if (log_clearing) begin
-      clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'hff) begin
-        log_clearing <= 1'b0;
-      end
+    end else if (log_clearing && (clear_addr == 8'hff)) begin
+      log_clearing <= 1'b0;
     end
   end
 
@@ -177,16 +217,31 @@ module margin_log (
   // Read data
   // The SRAM output is registered before any use, since its clock-to-output
   // leaves little of the cycle.
+  logic [3:0] read_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_read <= 1'b0;
       log_rdata_valid <= 1'b0;
-      read_word <= 32'h00000000;
     end else begin
       spi_read <= log_ready && !log_write;
       log_rdata_valid <= spi_read;
-      if (spi_read || update_state == UPDATE_HOLD) begin
-        read_word <= ram_rdata;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_word
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (spi_read || update_state == UPDATE_HOLD || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (read_clk[k])
+    );
+
+    always_ff @(posedge read_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        read_word[8*k +: 8] <= 8'h00;
+      end else begin
+        read_word[8*k +: 8] <= ram_rdata[8*k +: 8];
       end
     end
   end
@@ -200,19 +255,44 @@ module margin_log (
     if (!dp_rst_n) begin
       update_state <= UPDATE_IDLE;
       update_flush <= 1'b0;
-      update_increment <= 16'h0000;
     end else begin
       case (update_state)
         UPDATE_IDLE: begin
           if (start_landing || start_flush) begin
             update_state <= UPDATE_HOLD;
             update_flush <= start_flush;
-            update_increment <= start_flush ? flush_count : 16'd1;
           end
         end
         UPDATE_HOLD: update_state <= UPDATE_WRITE;
         default: update_state <= UPDATE_IDLE;
       endcase
+    end
+  end
+
+  // The increment is read only in UPDATE_WRITE, so it may load in any idle cycle with an update
+  // waiting, and the last such load is the update's start. This keeps the SPI and audit
+  // handshakes out of the gate's enable.
+  logic       increment_load;
+  logic [1:0] increment_clk;
+
+  assign increment_load = (update_state == UPDATE_IDLE && (landing_log || flush_valid)) || in_datapath_reset;
+
+  for (genvar k = 0; k < 2; k++) begin : g_increment
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (increment_load),
+      .test_enable(test_mode),
+      .gated_clk  (increment_clk[k])
+    );
+
+    always_ff @(posedge increment_clk[k] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        update_increment[8*k +: 8] <= 8'h00;
+      end else if (start_flush) begin
+        update_increment[8*k +: 8] <= flush_count[8*k +: 8];
+      end else begin
+        update_increment[8*k +: 8] <= (k == 0) ? 8'h01 : 8'h00;
+      end
     end
   end
 
@@ -225,22 +305,12 @@ module margin_log (
     if (!dp_rst_n) begin
       landing_log <= 1'b0;
       landing_record <= 1'b0;
-      landed_track <= 4'h0;
-      landed_set <= 8'h00;
-      landed_row <= 6'h00;
-      landed_errors <= 3'd0;
-      landed_uncorrectable <= 1'b0;
     end else begin
       assert (!(land_valid && (landing_log || landing_record)));
       assert (!(land_valid && land_uncorrectable && land_errors != 3'd0));
       if (land_valid) begin
         landing_log <= 1'b1;
         landing_record <= land_uncorrectable || (weak_threshold != 3'd0 && land_errors >= weak_threshold);
-        landed_track <= land_track;
-        landed_set <= land_set;
-        landed_row <= land_row;
-        landed_errors <= land_errors;
-        landed_uncorrectable <= land_uncorrectable;
       end else begin
         if (update_state == UPDATE_WRITE && !update_flush) begin
           landing_log <= 1'b0;
@@ -249,6 +319,45 @@ module margin_log (
           landing_record <= 1'b0;
         end
       end
+    end
+  end
+
+  logic [2:0] landed_clk;
+
+  for (genvar k = 0; k < 3; k++) begin : g_landed_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (land_valid || in_datapath_reset),
+      .test_enable(test_mode),
+      .gated_clk  (landed_clk[k])
+    );
+  end
+
+  always_ff @(posedge landed_clk[0] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      landed_set <= 8'h00;
+    end else begin
+      landed_set <= land_set;
+    end
+  end
+
+  always_ff @(posedge landed_clk[1] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      landed_row <= 6'h00;
+    end else begin
+      landed_row <= land_row;
+    end
+  end
+
+  always_ff @(posedge landed_clk[2] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      landed_track <= 4'h0;
+      landed_errors <= 3'd0;
+      landed_uncorrectable <= 1'b0;
+    end else begin
+      landed_track <= land_track;
+      landed_errors <= land_errors;
+      landed_uncorrectable <= land_uncorrectable;
     end
   end
 
@@ -279,27 +388,110 @@ module margin_log (
   assign q_valid = fill != 5'd0;
   assign pop = q_take && rw_phase;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Pointers and fill, each on its own change
+  logic [2:0] pointer_clk;
+
+  clock_gate u_write_ptr_gate (
+    .clk        (clk),
+    .enable     (push || in_datapath_reset),
+    .test_enable(test_mode),
+    .gated_clk  (pointer_clk[0])
+  );
+
+  clock_gate u_read_ptr_gate (
+    .clk        (clk),
+    .enable     (pop || in_datapath_reset),
+    .test_enable(test_mode),
+    .gated_clk  (pointer_clk[1])
+  );
+
+  clock_gate u_fill_gate (
+    .clk        (clk),
+    .enable     ((push != pop) || in_datapath_reset),
+    .test_enable(test_mode),
+    .gated_clk  (pointer_clk[2])
+  );
+
+  always_ff @(posedge pointer_clk[0] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       write_ptr <= 4'd0;
+    end else if (in_datapath_reset) begin
+      write_ptr <= 4'd0;
+    end else begin
+      write_ptr <= write_ptr + 4'd1;
+    end
+  end
+
+  always_ff @(posedge pointer_clk[1] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
       read_ptr <= 4'd0;
-      fill <= 5'd0;
-      for (int i = 0; i < DEPTH; i++) begin
-        queue[i] <= '0;
-      end
+    end else if (in_datapath_reset) begin
+      read_ptr <= 4'd0;
     end else begin
       assert (!(pop && !q_valid));
-      if (push) begin
-        queue[write_ptr] <= entry;
-        write_ptr <= write_ptr + 4'd1;
+      read_ptr <= read_ptr + 4'd1;
+    end
+  end
+
+  always_ff @(posedge pointer_clk[2] or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      fill <= 5'd0;
+    end else if (in_datapath_reset) begin
+      fill <= 5'd0;
+    end else if (push) begin
+      fill <= fill + 5'd1;
+    end else begin
+      fill <= fill - 5'd1;
+    end
+  end
+
+  // Queue entries, four gates each: type and track, set, position, count
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic       entry_load;
+    logic [3:0] entry_clk;
+
+    assign entry_load = (push && (write_ptr == 4'(i))) || in_datapath_reset;
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry_gate
+      clock_gate u_gate (
+        .clk        (clk),
+        .enable     (entry_load),
+        .test_enable(test_mode),
+        .gated_clk  (entry_clk[k])
+      );
+    end
+
+    always_ff @(posedge entry_clk[0] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        queue[i].kind <= 3'd0;
+        queue[i].track <= 4'h0;
+      end else begin
+        queue[i].kind <= entry.kind;
+        queue[i].track <= entry.track;
       end
-      if (pop) begin
-        read_ptr <= read_ptr + 4'd1;
+    end
+
+    always_ff @(posedge entry_clk[1] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        queue[i].set <= 8'h00;
+      end else begin
+        queue[i].set <= entry.set;
       end
-      if (push && !pop) begin
-        fill <= fill + 5'd1;
-      end else if (pop && !push) begin
-        fill <= fill - 5'd1;
+    end
+
+    always_ff @(posedge entry_clk[2] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        queue[i].position <= 8'h00;
+      end else begin
+        queue[i].position <= entry.position;
+      end
+    end
+
+    always_ff @(posedge entry_clk[3] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        queue[i].count <= 4'h0;
+      end else begin
+        queue[i].count <= entry.count;
       end
     end
   end
