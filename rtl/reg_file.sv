@@ -4,6 +4,8 @@
 // holding registers, which stay still until the next frame. The access goes
 // to a register, the log port or the bank port, and its answer is left in
 // the response registers before the acknowledge toggle follows the request.
+// The command, answer, bank data and configuration words and the drop
+// counters are clocked only on a request, an access, a write or a drop.
 module reg_file #(
   parameter int LANES = 8
 ) (
@@ -85,6 +87,8 @@ module reg_file #(
   localparam logic [31:0] CHIP_ID = 32'h50520001;
   localparam logic [7:0] BANK_LATENCY = 8'd7;
   localparam logic [15:0] COUNT_LIMIT = 16'hffff;
+  localparam logic [2:0] WEAK_RESET = 3'd4;
+  localparam logic [23:0] IDLE_TIMEOUT_RESET = 24'h010000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -116,6 +120,21 @@ module reg_file #(
   logic        write_refused;
   logic [15:0] stream_drops;
   logic [15:0] set_drops;
+
+  // Gates open in reset
+  // Every gate is also open in reset, so that the registers behind it take the reset level on a
+  // clock edge when rst_n started low and never fell. The gates then pass the first edge after the
+  // release as well, where the threshold, the timeout and the drop counters load their reset
+  // value while in_reset is set.
+  logic in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
 
   // Request synchronizer
   sync_cell u_request_sync (
@@ -196,11 +215,8 @@ module reg_file #(
       state <= IDLE;
       request_taken <= 1'b0;
       command_write <= 1'b0;
-      command_addr <= 16'h0000;
-      command_wdata <= 32'h00000000;
       ack_toggle <= 1'b0;
       rsp_refused <= 1'b0;
-      rsp_data <= 32'h00000000;
     end else begin
       case (state)
         IDLE: begin
@@ -208,8 +224,6 @@ module reg_file #(
             state <= ACCESS;
             request_taken <= request_seen;
             command_write <= req_write;
-            command_addr <= req_addr;
-            command_wdata <= req_wdata;
           end
         end
         ACCESS: begin
@@ -229,7 +243,66 @@ module reg_file #(
       if (done) begin
         ack_toggle <= request_taken;
         rsp_refused <= refused;
-        rsp_data <= answer;
+      end
+    end
+  end
+
+  // Command words
+  logic       command_load;
+  logic [5:0] command_clk;
+
+  assign command_load = (state == IDLE && request_seen != request_taken) || in_reset;
+
+  for (genvar k = 0; k < 6; k++) begin : g_command_gate
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (command_load),
+      .test_enable(test_mode),
+      .gated_clk  (command_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_command_addr
+    always_ff @(posedge command_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        command_addr[8*k +: 8] <= 8'h00;
+      end else begin
+        command_addr[8*k +: 8] <= req_addr[8*k +: 8];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_command_wdata
+    always_ff @(posedge command_clk[k + 2] or negedge rst_n) begin
+      if (!rst_n) begin
+        command_wdata[8*k +: 8] <= 8'h00;
+      end else begin
+        command_wdata[8*k +: 8] <= req_wdata[8*k +: 8];
+      end
+    end
+  end
+
+  // Answer
+  // The gate opens for the whole access state and for returning read data. The answer still
+  // loads only when the access is done, since done waits on the log and bank handshakes.
+  logic       answer_load;
+  logic [3:0] answer_clk;
+
+  assign answer_load = state == ACCESS || log_rdata_valid || spi_data_valid || in_reset;
+
+  for (genvar k = 0; k < 4; k++) begin : g_rsp_data
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (answer_load),
+      .test_enable(test_mode),
+      .gated_clk  (answer_clk[k])
+    );
+
+    always_ff @(posedge answer_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        rsp_data[8*k +: 8] <= 8'h00;
+      end else if (done) begin
+        rsp_data[8*k +: 8] <= answer[8*k +: 8];
       end
     end
   end
@@ -261,27 +334,97 @@ module reg_file #(
     if (!rst_n) begin
       track_enable <= 1'b1;
       soft_reset <= 1'b0;
-      weak_threshold <= 3'd4;
-      idle_timeout <= 24'h010000;
-      irq_enable <= 5'h00;
-      bank_data <= 32'h00000000;
       overflow_clear <= 1'b0;
     end else begin
       overflow_clear <= register_write && command_addr[7:0] == {4'h0, ADDR_OVERFLOW};
-      if (register_write && command_addr[7:4] == 4'h0) begin
-        case (command_addr[3:0])
-          ADDR_CONTROL: begin
-            track_enable <= command_wdata[0];
-            soft_reset <= command_wdata[1];
-          end
-          ADDR_WEAK: weak_threshold <= command_wdata[2:0];
-          ADDR_IDLE_TIMEOUT: idle_timeout <= command_wdata[23:0];
-          ADDR_IRQ_ENABLE: irq_enable <= command_wdata[4:0];
-          default: ;
-        endcase
+      if (register_write && command_addr[7:0] == {4'h0, ADDR_CONTROL}) begin
+        track_enable <= command_wdata[0];
+        soft_reset <= command_wdata[1];
       end
-      if (state == ACCESS && in_bank && !refused && command_write && !command_addr[0]) begin
-        bank_data <= command_wdata;
+    end
+  end
+
+  logic       weak_load;
+  logic       weak_clk;
+  logic       timeout_load;
+  logic [2:0] timeout_clk;
+  logic       irq_enable_load;
+  logic       irq_enable_clk;
+
+  assign weak_load = (register_write && command_addr[7:0] == {4'h0, ADDR_WEAK}) || in_reset;
+  assign timeout_load = (register_write && command_addr[7:0] == {4'h0, ADDR_IDLE_TIMEOUT}) || in_reset;
+  assign irq_enable_load = (register_write && command_addr[7:0] == {4'h0, ADDR_IRQ_ENABLE}) || in_reset;
+
+  clock_gate u_weak_gate (
+    .clk        (clk),
+    .enable     (weak_load),
+    .test_enable(test_mode),
+    .gated_clk  (weak_clk)
+  );
+
+  always_ff @(posedge weak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weak_threshold <= WEAK_RESET;
+    end else if (in_reset) begin
+      weak_threshold <= WEAK_RESET;
+    end else begin
+      weak_threshold <= command_wdata[2:0];
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_idle_timeout
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (timeout_load),
+      .test_enable(test_mode),
+      .gated_clk  (timeout_clk[k])
+    );
+
+    always_ff @(posedge timeout_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        idle_timeout[8*k +: 8] <= IDLE_TIMEOUT_RESET[8*k +: 8];
+      end else if (in_reset) begin
+        idle_timeout[8*k +: 8] <= IDLE_TIMEOUT_RESET[8*k +: 8];
+      end else begin
+        idle_timeout[8*k +: 8] <= command_wdata[8*k +: 8];
+      end
+    end
+  end
+
+  clock_gate u_irq_enable_gate (
+    .clk        (clk),
+    .enable     (irq_enable_load),
+    .test_enable(test_mode),
+    .gated_clk  (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= 5'h00;
+    end else begin
+      irq_enable <= command_wdata[4:0];
+    end
+  end
+
+  // Bank data, the low half of a bank write
+  logic       bank_data_load;
+  logic [3:0] bank_data_clk;
+
+  assign bank_data_load = (state == ACCESS && in_bank && !refused && command_write && !command_addr[0]) || in_reset;
+
+  for (genvar k = 0; k < 4; k++) begin : g_bank_data
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (bank_data_load),
+      .test_enable(test_mode),
+      .gated_clk  (bank_data_clk[k])
+    );
+
+    always_ff @(posedge bank_data_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_data[8*k +: 8] <= 8'h00;
+      end else begin
+        bank_data[8*k +: 8] <= command_wdata[8*k +: 8];
       end
     end
   end
@@ -312,21 +455,52 @@ module reg_file #(
 
   // Drop counters, saturating and cleared on read
   // A drop in the cycle of the read counts toward the next read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stream_drops <= 16'h0000;
-      set_drops <= 16'h0000;
+  logic [15:0] stream_drops_next;
+  logic [15:0] set_drops_next;
+  logic [1:0]  stream_drops_clk;
+  logic [1:0]  set_drops_clk;
+
+  always_comb begin
+    if (in_reset) begin
+      stream_drops_next = 16'h0000;
+      set_drops_next = 16'h0000;
+    end else if (drops_read) begin
+      stream_drops_next = {15'h0000, stream_drop};
+      set_drops_next = {15'h0000, drop_set};
     end else begin
-      if (drops_read) begin
-        stream_drops <= {15'h0000, stream_drop};
-        set_drops <= {15'h0000, drop_set};
+      stream_drops_next = (stream_drops == COUNT_LIMIT) ? stream_drops : stream_drops + 16'd1;
+      set_drops_next = (set_drops == COUNT_LIMIT) ? set_drops : set_drops + 16'd1;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_drops
+    clock_gate u_stream_gate (
+      .clk        (clk),
+      .enable     (drops_read || stream_drop || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (stream_drops_clk[k])
+    );
+
+    clock_gate u_set_gate (
+      .clk        (clk),
+      .enable     (drops_read || drop_set || in_reset),
+      .test_enable(test_mode),
+      .gated_clk  (set_drops_clk[k])
+    );
+
+    always_ff @(posedge stream_drops_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        stream_drops[8*k +: 8] <= 8'h00;
       end else begin
-        if (stream_drop && stream_drops != COUNT_LIMIT) begin
-          stream_drops <= stream_drops + 16'd1;
-        end
-        if (drop_set && set_drops != COUNT_LIMIT) begin
-          set_drops <= set_drops + 16'd1;
-        end
+        stream_drops[8*k +: 8] <= stream_drops_next[8*k +: 8];
+      end
+    end
+
+    always_ff @(posedge set_drops_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        set_drops[8*k +: 8] <= 8'h00;
+      end else begin
+        set_drops[8*k +: 8] <= set_drops_next[8*k +: 8];
       end
     end
   end
