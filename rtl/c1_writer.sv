@@ -51,13 +51,13 @@ module c1_writer (
 );
 
   // Gates open in reset
-  // Every gate is also open in reset, so that the registers behind it take the reset level on a
-  // clock edge when rst_n started low and never fell. The gates then pass the first edge after
-  // the release as well, so the byte count and the row maps load their reset value while
-  // in_reset is set, and the other registers load values that are not read before their next load.
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_reset <= 1'b1;
     end else begin
@@ -99,8 +99,6 @@ module c1_writer (
 
   always_ff @(posedge byte_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
-      byte_count <= '0;
-    end else if (in_reset) begin
       byte_count <= '0;
     end else begin
       byte_count <= (in_first ? 8'd0 : byte_count) + 8'd1;

@@ -128,15 +128,14 @@ module margin_log (
   );
 
   // Gates open in reset
-  // Every gate is also open in reset, so that the registers behind it take the reset level on a
-  // clock edge when their reset net started low and never fell. The gates then pass the first
-  // edge after the release as well, so the queue pointers and fill load their reset value while
-  // in_datapath_reset is set, and the other registers load values that are not read before their
-  // next load. The clear address needs no flop of its own, since log_clearing is set in reset.
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
   logic in_datapath_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_reset <= 1'b1;
     end else begin
@@ -144,7 +143,7 @@ module margin_log (
     end
   end
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  always_ff @(negedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       in_datapath_reset <= 1'b1;
     end else begin
@@ -153,6 +152,7 @@ module margin_log (
   end
 
   // Log clear after rst_n
+  // log_clearing is set in reset, so this gate needs no reset flag to open.
   logic clear_clk;
 
   clock_gate u_clear_gate (
@@ -415,8 +415,6 @@ module margin_log (
   always_ff @(posedge pointer_clk[0] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       write_ptr <= 4'd0;
-    end else if (in_datapath_reset) begin
-      write_ptr <= 4'd0;
     end else begin
       write_ptr <= write_ptr + 4'd1;
     end
@@ -424,8 +422,6 @@ module margin_log (
 
   always_ff @(posedge pointer_clk[1] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      read_ptr <= 4'd0;
-    end else if (in_datapath_reset) begin
       read_ptr <= 4'd0;
     end else begin
       assert (!(pop && !q_valid));
@@ -435,8 +431,6 @@ module margin_log (
 
   always_ff @(posedge pointer_clk[2] or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      fill <= 5'd0;
-    end else if (in_datapath_reset) begin
       fill <= 5'd0;
     end else if (push) begin
       fill <= fill + 5'd1;

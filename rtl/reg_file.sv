@@ -122,13 +122,13 @@ module reg_file #(
   logic [15:0] set_drops;
 
   // Gates open in reset
-  // Every gate is also open in reset, so that the registers behind it take the reset level on a
-  // clock edge when rst_n started low and never fell. The gates then pass the first edge after the
-  // release as well, where the threshold, the timeout and the drop counters load their reset
-  // value while in_reset is set.
+  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
+  // started low and never fell, as it can from an unknown start. A flop that the reset sets
+  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
+  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_reset <= 1'b1;
     end else begin
@@ -365,8 +365,6 @@ module reg_file #(
   always_ff @(posedge weak_clk or negedge rst_n) begin
     if (!rst_n) begin
       weak_threshold <= WEAK_RESET;
-    end else if (in_reset) begin
-      weak_threshold <= WEAK_RESET;
     end else begin
       weak_threshold <= command_wdata[2:0];
     end
@@ -382,8 +380,6 @@ module reg_file #(
 
     always_ff @(posedge timeout_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
-        idle_timeout[8*k +: 8] <= IDLE_TIMEOUT_RESET[8*k +: 8];
-      end else if (in_reset) begin
         idle_timeout[8*k +: 8] <= IDLE_TIMEOUT_RESET[8*k +: 8];
       end else begin
         idle_timeout[8*k +: 8] <= command_wdata[8*k +: 8];
@@ -461,10 +457,7 @@ module reg_file #(
   logic [1:0]  set_drops_clk;
 
   always_comb begin
-    if (in_reset) begin
-      stream_drops_next = 16'h0000;
-      set_drops_next = 16'h0000;
-    end else if (drops_read) begin
+    if (drops_read) begin
       stream_drops_next = {15'h0000, stream_drop};
       set_drops_next = {15'h0000, drop_set};
     end else begin
