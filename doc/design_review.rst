@@ -22,6 +22,16 @@ Rows R27 and on were found in the work for release 1.0.1, while the first access
 reset, the clocks' duty cycles and the hand-off views were specified and checked, and not by a
 separate review. Release 1.0.1 changes no unit of the plan.
 
+The clock gating of release 1.1 (``plan.rst``, Clock gating) changed every unit, so it was
+reviewed from the requirements and the plan alone, before its RTL. That review worked a closed
+gate in the cycle of a load for each group, late enables and enables from other units, the bank
+path against its latency, scan through the gates, reset with the gates closed, the gating checks
+at both corners, the fanout limit and each group's power. Its faults are R35 to R41. The cases
+that held were the issue enable's setup (about 0.8 ns left), the gating hold at fast, the other
+bank stages, the requesters with their valid low, the row maps, the queue, the solver, the
+syndromes, the headers, the FIFO, the SRAM clock on the gates' leaf, the soft reset, hold between
+gated and ungated flops, scan shift and the enables' fanout.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -306,3 +316,63 @@ separate review. Release 1.0.1 changes no unit of the plan.
        integration notes give each output's pad delay, edge rate and clock-to-pad delay at 10 pF
        at both corners, generated from the read-back.
      - ``make read_handoff``, ``make output_pads``.
+   * - R35
+     - The DOUT register's enable, "the pin register is a read", is high in the cycle of the SRAM
+       access, so its gate passes the edge that ends that cycle, when the SRAM still drives the
+       previous access. The read word is lost and C2 sees row r - 8. The walk terms gated on the
+       step alone would miss their load, and the word assembly loads on the decoder's output
+       byte, not on a track byte.
+     - high
+     - Each enable is stated as the condition in the cycle before the load. The DOUT register
+       opens on a flag that the pin register's read sets, the walk terms on start or step, the
+       assembly on the decoder's output byte.
+     - ``make bank_latency``, ``+test=c1``, ``+test=c2``, ``+test=workload``.
+   * - R36
+     - From a random start a flop whose reset net started low never sees a reset edge in
+       simulation, and with its gate closed it never sees a clock edge either, so it keeps its
+       random value (for example ``bank_data``, which the next SPI bank write stores). A flag that
+       opens the gates in reset but falls on a rising edge also lets every gated register load
+       on the first edge out of reset, which broke the C2 counts.
+     - high
+     - Each unit has a flag that its reset sets and the first falling edge after the release
+       clears, which opens every gate of the unit in reset and closes them before the first
+       rising edge.
+     - Sign-off's gate simulation and mutant check from random starts; ``+test=c1``, ``+test=c2``,
+       ``+test=resets`` and ``+test=spi`` from random starts in the four-state simulator.
+   * - R37
+     - A gate cannot drive eight flops alone. With eight clock pins and a leaf's wire the gate's
+       edge is about 146 ps at typical, up to 162 ps, against the 150 ps limit at register clock
+       pins, and the tree builder puts one to three buffers behind every gate anyway, which the
+       plan did not count.
+     - medium
+     - The plan counts the buffers behind the gates in area and power. They are gated with
+       their flops.
+     - The tree stage's buffer count in ``runs/``, sign-off's clocks check.
+   * - R38
+     - The area ceiling of 0.805 mm2 has no margin. The bank array's pipeline registers had no
+       multiplexer, so their 288 gates and the buffers behind them are added area.
+     - medium
+     - The plan gives an area estimate and the runs table gives the cell area after the tree
+       and at the end of layout.
+     - ``runs/`` records of the trial synthesis, the tree and the release.
+   * - R39
+     - The plan's gate cost left out the gate's own closed clock pin (0.0145 pJ a cycle at
+       typical, 1.67 uW), and its gate counts per group were low (651 by enable against about
+       554).
+     - low
+     - 3.2 uW a gate and the counts of the synthesized netlist, which put the estimate at about
+       22 mW.
+     - Sign-off's power check.
+   * - R40
+     - With the test enable on ``test_mode`` every gate is open in shift and capture, so a stuck
+       enable at any of the 638 gates cannot be seen by a scan pattern.
+     - low
+     - Kept, since every flop must be clocked in shift and capture. The plan states the loss.
+     - None. Listed in the integration notes.
+   * - R41
+     - The plan said every enable is at most one gate level from a flop and the gate's delay is
+       about 0.15 ns. The bank issue enables wait for the grant (the C2 bank compare, the writer's
+       grant, then SPI's), and the gate delay at slow is 0.26 to 0.33 ns.
+     - low
+     - Both statements corrected, with the issue enable's expected slack.
+     - Setup to the gates' enables in sign-off timing.

@@ -220,71 +220,94 @@ of the core cycles, each bank is accessed in about 1% of them, and the audit rea
 
 Every gate is a ``clock_gate`` instance in the RTL, the kit's ``sg13g2_slgcp_1`` behind the
 wrapper. Synthesis infers none, because it keeps every register with its enable (the register
-policy that the RTL check needs), and because the inferred gates would have no test enable. Each
-gate drives at most eight flops, the Liberty fanout limit, so a register group of n bits has
-ceil(n / 8) gates on one enable and no tree is built behind a gate. The gates are the leaves of
-the tree, in the place of the leaf buffers that 1.0.1 had. The C2 unit gate and its hold gate stay
-as they are, with their own trees behind them.
+policy that the RTL check needs), and because the inferred gates would have no test enable. A gate
+serves at most eight flops, the Liberty fanout limit, so a register group of n bits has ceil(n / 8)
+gates on one enable, 638 in all. The gate cell is too weak to drive eight clock pins with the
+edge that the tree aims at (about 0.15 ns at typical with the leaf wire, against 84 ps), so the
+tree builder puts one to three small buffers behind each gate. Those buffers are gated too. The
+C2 unit gate and its hold gate stay as they are, with their own trees behind them.
 
 A gated register loads on every edge that its gate passes, so its enable multiplexer goes, and a
 data register that loaded every cycle now loads only when its data are valid. What a register
-holds while its gate is closed is never read, which the table says for each group.
+holds while its gate is closed is never read, which the table says for each group. Each enable
+below is the condition in the cycle before the edge that loads the register.
 
-==========================  =====  ==============================================  ====  =======  =======
-Group                       Flops  Enable                                          Duty  1.0.1    1.1
-                                                                                         (mW)     (mW)
-==========================  =====  ==============================================  ====  =======  =======
-Bank issue address          72     a grant for the bank                            1.3%  0.41     0.02
-Bank pin address            72     issue register valid                            1.3%  0.41     0.02
-Bank pin write data         512    issue register is a write                       0.4%  3.35     0.12
-Bank DOUT                   512    pin register is a read                          0.8%  3.03     0.13
-Bank return                 512    DOUT register holds read data                   0.8%  3.00     0.13
-Write buses                 256    a write granted on the bus                      0.8%  1.70     0.07
-Reader select and C2 data   128    reader tag at the select stage, then its valid  6.7%  0.84     0.08
-SPI select and SPI data     128    SPI tag at the select stage, then its valid     0     0.84     0.03
-Writer row maps             640    a landing in that buffer and row pair, or open  0.1%  3.94     0.14
-Writer word queue           146    a word done into that slot                      1.7%  0.87     0.05
-Writer word assembly        56     a track byte                                    27%   0.39     0.12
-Record queue                432    a push into that entry                          0.1%  2.59     0.09
-Log read word, increment    48     a log read returns, an update starts            0.3%  0.31     0.01
-C1 solver                   256    solver busy or loading                          1.1%  1.57     0.07
-C1 syndromes                80     a codeword byte                                 27%   0.56     0.17
-C1 walk terms               88     the walk steps                                  23%   0.56     0.15
-C1 positions and values     160    an error found, the output stage loads          1.0%  0.93     0.04
-C1 headers                  72     a header moves to the next stage                0.2%  0.43     0.02
-Track FIFO entries          144    a write into that entry (trk_clk)               2%    0.78     0.05
-Register file words         112    an SPI write or a read answer                   0.1%  0.72     0.02
-Total                       4,406                                                        27.2     1.5
-==========================  =====  ==============================================  ====  =======  =======
+==========================  =====  =====  ==============================================  ====  =======  =======
+Group                       Flops  Gates  Enable                                          Duty  1.0.1    1.1
+                                                                                                (mW)     (mW)
+==========================  =====  =====  ==============================================  ====  =======  =======
+Bank issue address          72     16     a grant for the bank                            1.3%  0.41     0.05
+Bank pin address            72     16     issue register valid                            1.3%  0.41     0.05
+Bank pin write data         512    64     issue register is a write                       0.4%  3.35     0.22
+Bank DOUT                   512    64     SRAM read flag (pin register was a read)        0.8%  3.03     0.23
+Bank return                 512    64     read tag of the bank at the last tag stage      0.8%  3.00     0.23
+Write buses                 256    32     a write granted on the bus                      0.8%  1.70     0.12
+Reader select and C2 data   128    16     reader tag at the select stage, then its valid  6.7%  0.84     0.11
+SPI select and SPI data     128    16     SPI tag at the select stage, then its valid     0     0.84     0.05
+Writer row maps             640    80     a landing in that buffer and row pair, or open  0.1%  3.94     0.26
+Writer word queue           152    20     a word done into that slot                      1.7%  0.87     0.08
+Writer word assembly        64     8      a decoder output byte                           27%   0.42     0.14
+Writer landing and close    94     13     a landing, or a cycle that can close a set      0.2%  0.52     0.04
+Record queue                432    64     a push into that entry                          0.1%  2.59     0.21
+Log words and pointers      91     13     a log read returns, an update, a push or pop    0.3%  0.47     0.04
+C1 solver                   273    35     solver loading or busy                          1.2%  1.68     0.13
+C1 syndromes                80     10     a codeword byte                                 27%   0.56     0.18
+C1 walk                     176    22     walk start or step, a root found                23%   0.93     0.27
+C1 receive and output       285    45     a track byte, a header stage, the output stage  5%    1.54     0.22
+Track FIFO entries          136    17     a write into that entry (trk_clk), a read       2%    0.74     0.07
+Register file words         176    23     an SPI access or answer, a drop                 0.1%  1.00     0.08
+Total                       4,791  638                                                          28.8     2.8
+==========================  =====  =====  ==============================================  ====  =======  =======
 
 The 1.0.1 column is each group's flops in sign-off's per-instance power report of release 1.0.1
 plus its share of the tree buffers (11.0 mW over 7,048 sinks, 1.56 uW a sink). The duty is the
 share of cycles in which the enable is high on the same workload, read from the enables'
 registers in that report's activity where they exist and estimated from the data rates where they
-don't. The 1.1 column is the group's 1.0.1 figure times its duty, plus 1.7 uW for each gate (its
-share of the tree and its closed clock pin). The sum is an estimate. It puts release 1.1 at about
-47.8 - 27.2 + 1.5 = 22 mW, against the target of 32.0 mW, which leaves room for gates that open
-more often than estimated.
+don't. The 1.1 column is the group's 1.0.1 figure times its duty, plus 3.2 uW for each gate: its
+closed clock pin (0.0145 pJ a cycle at typical, 1.67 uW at 115 MHz) and its share of the tree.
+The sum is an estimate. It puts release 1.1 at about 47.8 - 28.8 + 2.8 = 22 mW, against the
+target of 32.0 mW, which leaves room for enables that are high more often than estimated.
 
 Registers that stay ungated are the control state, counters that count every cycle, the
 synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group.
+
+Area
+~~~~
+
+The gates cost 638 x 30.8 um2 = 19,700 um2 and the buffers behind them about 1,000 x 10 um2.
+Removing the enable multiplexers of the groups that had them saves about 1,800 multiplexer cells
+of 10.8 um2, and the enables' fanout trees shrink, because an enable now drives one gate for
+eight flops. The bank array's pipeline registers had no multiplexer, so they save nothing. The
+trial synthesis came out 9,000 um2 smaller than release 1.0.1's, and the SRAM clocks on the
+gates' leaves (below) save hold cells, which leaves the routed area about 0.80 mm2 against the
+ceiling of 0.805 mm2. The floorplan below is sized from the routed figure.
 
 The enables
 ~~~~~~~~~~~
 
 A latch-based gate takes its enable while the clock is low, so the enable has one cycle less the
-gate's setup, like any data path, but it is timed to the gate's clock pin, which comes a gate
-delay (about 0.15 ns) ahead of the flops' clock. Every enable is built from registers of its own
-unit, or from the request inputs of the bank array, which come from registers in the C2 reader,
-the writer and the register file, each at most one gate level from a flop. The bank array keeps
-its seven stages, and each stage's enable is the valid bit of the stage before it, so the read
-latency stays 7 cycles for every bank. The bank array's requester registers are gated too, so the
-C2 lanes and SPI see data only with their valid bits, as before.
+gate's setup (0.15 to 0.21 ns at slow), like any data path, but it is timed to the gate's clock
+pin, which comes a gate delay and the buffer behind it (0.26 to 0.33 ns and about 0.25 ns at
+slow) ahead of the flops' clock. Most enables are one or two gate levels from a flop. The
+deepest are the bank array's issue enables, which wait for the grant: the SPI grant depends on
+the writer's grant, which depends on the C2 bank compare. That path kept 1.22 ns in 1.0.1 and
+about 0.8 ns with the gate. The bank array keeps its seven stages. The DOUT register loads in the
+cycle after the SRAM access, so its enable is a flag that the pin register's read sets, since the
+SRAM itself has no valid bit. The return registers open on the read tag of their bank at the last
+tag stage, and the select and requester registers on the valid bits of the stage before, so the
+read latency stays 7 cycles for every bank. The C2 lanes and SPI see data only with their valid
+bits, as before.
 
 The gates' test enable is ``test_mode``. In ``shift`` it holds every gate open, so the chains
-shift and capture with every flop clocked. Only ``rst_n`` and the datapath reset reset a register,
-and they are asynchronous, so a reset works with every gate closed. A soft reset closes nothing
-that the reset does not also clear.
+shift and capture with every flop clocked. The price is that no scan pattern can see a stuck
+enable at a gate, since the gate is open in every test cycle.
+
+``rst_n`` and the datapath reset are asynchronous, so a flop resets with its gate closed. In
+simulation, though, a flop whose reset net started low and never fell takes its reset only on a
+clock edge, as from a random start. Each unit therefore has a flag that its reset sets and the
+first falling edge after the release clears, and it opens every gate of the unit. Clearing it on
+the falling edge closes the gates before the first rising edge out of reset, so no register loads
+on that edge unless its own enable asks for it. The C2 unit gate keeps its own rising-edge flag.
 
 Gates in the floorplan and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,11 +315,11 @@ Gates in the floorplan and the tree
 A gate stands with the flops that it drives. The placement keeps gates of the bank pin and DOUT
 registers at the SRAM pins with their registers, and those of the crossbar registers in the
 crossbar region. The tree is built from the root to the gates' clock pins and the ungated flops,
-clusters of at most eight sinks, so a gate takes a leaf buffer's place and its flops are clocked
-a gate delay after its clock pin, as the ungated flops are a leaf buffer's delay after theirs. Each
-SRAM's clock pin joins the leaf net that clocks the gates of its pin registers, so the SRAM clock
-comes a gate delay ahead of its pin and DOUT registers. That delay adds to the hold margin of
-every SRAM input and to the setup margin of the SRAM read, the longest path on the chip.
+clusters of at most eight sinks, and from each gate through its buffers to its flops. The tree
+builder balances the gated branches against the rest. Each SRAM's clock pin joins the leaf net
+that clocks the gates of its pin registers, so the SRAM clock comes a gate and a buffer delay
+ahead of its pin and DOUT registers. That delay adds to the hold margin of every SRAM input and
+to the setup margin of the SRAM read, the longest path on the chip.
 
 Floorplan
 ---------
