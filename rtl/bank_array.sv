@@ -119,6 +119,17 @@ module bank_array (
     logic [63:0] ram_rdata;
     logic [63:0] dout_data;
 
+    // Each bank has its own reset flag, so that its gates' enables stay short.
+    logic bank_in_reset;
+
+    always_ff @(negedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_in_reset <= 1'b1;
+      end else begin
+        bank_in_reset <= 1'b0;
+      end
+    end
+
     assign reader_hit = c2_valid && (c2_bank == b[2:0]);
     assign writer_hit = wr_ready && (wr_bank == b[2:0]);
     assign spi_hit = spi_ready && (spi_bank == b[2:0]);
@@ -158,7 +169,7 @@ module bank_array (
 
       clock_gate u_gate (
         .clk        (clk),
-        .enable     (issue_load || in_reset),
+        .enable     (issue_load || bank_in_reset),
         .test_enable(test_mode),
         .gated_clk  (gated_clk)
       );
@@ -190,7 +201,7 @@ module bank_array (
 
       clock_gate u_gate (
         .clk        (clk),
-        .enable     (issue_en || in_reset),
+        .enable     (issue_en || bank_in_reset),
         .test_enable(test_mode),
         .gated_clk  (gated_clk)
       );
@@ -209,7 +220,7 @@ module bank_array (
 
       clock_gate u_gate (
         .clk        (clk),
-        .enable     (issue_we || in_reset),
+        .enable     (issue_we || bank_in_reset),
         .test_enable(test_mode),
         .gated_clk  (gated_clk)
       );
@@ -250,7 +261,7 @@ module bank_array (
 
       clock_gate u_dout_gate (
         .clk        (clk),
-        .enable     (ram_read || in_reset),
+        .enable     (ram_read || bank_in_reset),
         .test_enable(test_mode),
         .gated_clk  (dout_clk)
       );
@@ -265,7 +276,7 @@ module bank_array (
 
       clock_gate u_return_gate (
         .clk        (clk),
-        .enable     (return_load[b] || in_reset),
+        .enable     (return_load[b] || bank_in_reset),
         .test_enable(test_mode),
         .gated_clk  (return_clk)
       );
