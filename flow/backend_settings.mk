@@ -21,6 +21,10 @@ CTS_SETUP_MARGIN := 0.05
 # IHP's SRAM inputs need about 0.1 ns in hand after the tree to pass at sign-off.
 HOLD_MARGIN := 0.1
 HOLD_BUFFER_PERCENT := 30
+# Tester's input hold budget in shift (the shift constraints' minimum input delay), and the extra
+# margin that the shift hold repair keeps on the chain inputs
+SHIFT_TESTER_INPUT_MIN := 1.0
+SHIFT_INPUT_HOLD_MARGIN := 0.35
 
 # A chain's input and lockup paths cross clocks in functional use, where the scan enable is 0.
 # They keep a bound, as every crossing does, of a little more than a core period.

@@ -12,6 +12,13 @@ load_wires
 barred_cells
 pad_cells
 
+# Tester inputs
+# A chain's first flop may stand behind a clock gate and its buffer, and the pad's input wire to
+# it came out 0.27 ns slower for hold in the extracted layout than in the placement estimate. The
+# repair therefore works against a tester hold budget that much earlier than the constraint's.
+set_input_delay -clock core_clk -min [expr {[setting SHIFT_TESTER_INPUT_MIN] - [setting SHIFT_INPUT_HOLD_MARGIN]}] \
+  [get_ports {trk_data[*]}]
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 detailed_placement
