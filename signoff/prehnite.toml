@@ -18,6 +18,16 @@ sdc = ["constraints/func/prehnite.sdc"]
 name = "shift"
 sdc = ["constraints/shift/prehnite.sdc"]
 
+# Release 1.1's own targets: two thirds of release 1.0.1's 47.8 mW on the same workload, and no
+# more standard-cell area than release 1.0.1's 0.805 mm2
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 805207
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
