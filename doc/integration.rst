@@ -138,7 +138,9 @@ to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins
 In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
 shift constraints define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset are forced
 inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and the
-chains shift undisturbed. The clock gates take ``test_mode`` as their test enable. Chain k runs
+chains shift undisturbed. The 640 clock gates take ``test_mode`` as their test enable, so every
+gate is open in shift and in capture and every register is clocked. A gate whose enable is stuck
+therefore goes unseen by scan patterns (``design_review.rst``, R40). Chain k runs
 in on ``trk_data[k]`` and out on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
 within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
