@@ -14,6 +14,9 @@ PNR_CMD = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 # Four-state simulation: sources and options follow, the top by --top
 SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 
+# Activity of the nets under one instance, as SAIF: $(call SIM_ACTIVITY,file,instance path)
+SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
+
 # Equivalence of the synthesized netlist against the RTL (reference, job file and proof)
 EQUIV_RUN = $(PYTHON) tools/equiv.py
 
