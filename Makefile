@@ -7,6 +7,7 @@ CONFIG := signoff/prehnite.toml
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/power.mk
 include flow/handoff_checks.mk
 include checks/checks.mk
 

@@ -1,0 +1,41 @@
+# Power estimate of the clock tree stage on the workload, by register group
+# Sign-off measures power on the final layout. This estimate comes earlier, from the clock tree
+# database with placement parasitics, to hold the gated groups against the plan.
+
+POWER := $(FLOW)/power
+POWER_NETLIST := $(POWER)/netlist/$(DESIGN).v
+POWER_SAIF := $(POWER)/activity/workload.saif
+POWER_TARGET_MW := 32.0
+.PHONY: power_estimate
+
+# Typical corner views
+STD_LIB_TYP := $(call view,lib,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib)
+IO_LIB_TYP := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+SRAM_LIBS_TYP := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+POWER_LIBS := $(STD_LIB_TYP) $(IO_LIB_TYP) $(SRAM_LIBS_TYP)
+
+# The bench as design.json gives it; it reads its cases from tests/cases
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(*json.load(open('design.json'))['bench']['files'])")
+POWER_SCOPE := $(BENCH_TOP)/dut
+
+# Netlist of the clock tree database, the workload on it from unknown values, then the power of
+# each instance at the typical corner and its sum by group. The bench holds scan_en and test_mode
+# low, and only a passing run gives the workload's activity.
+power_estimate: cts
+	@$(STAGE) power_netlist --dir $(POWER)/netlist --inputs $(FLOW)/cts/stamp flow/power_netlist.tcl \
+	  --outputs $(POWER_NETLIST) -- POWER_DB=$(CTS_DB) POWER_NETLIST=$(POWER_NETLIST) $(PNR_CMD) flow/power_netlist.tcl
+	@$(STAGE) activity --dir $(POWER)/activity --inputs $(POWER)/netlist/stamp $(BENCH_FILES) \
+	  $(wildcard tests/cases/workload.*) --outputs $(POWER_SAIF) -- $(SIM_NETLIST_RUN) -DFUNCTIONAL \
+	  --top $(BENCH_TOP) $(KIT_MODELS) $(POWER_NETLIST) $(BENCH_FILES) +test=workload \
+	  $(call SIM_ACTIVITY,$(POWER_SAIF),$(BENCH_TOP).dut) '&&' tail -1 $(POWER)/activity/activity.log \
+	  '|' grep -qx "'BENCH PASS'"
+	@grep "^FIGURE" $(POWER)/activity/activity.log
+	@$(STAGE) power --dir $(POWER) --inputs $(POWER)/activity/stamp $(FLOW)/cts/stamp $(SDC_INPUTS) \
+	  flow/power_estimate.tcl flow/settings.mk --words $(POWER_LIBS) --outputs $(POWER)/instances.tsv \
+	  $(POWER)/annotation.txt -- POWER_DB=$(CTS_DB) POWER_SAIF=$(POWER_SAIF) POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_DIR=$(POWER) $(PNR_CMD) flow/power_estimate.tcl
+	@$(PYTHON) flow/power_groups.py --instances $(POWER)/instances.tsv --annotation $(POWER)/annotation.txt \
+	  --netlist $(NETLIST) --target-mw $(POWER_TARGET_MW) --out $(POWER)/groups.txt
+
+power_estimate: THREADS := 4

@@ -81,6 +81,10 @@ hour (`runs/19_drc_extra_rules.rst`). `make handoff` writes the hand-off views o
 bond list, netlist, LEF, SPEF, Liberty and SDC) into `build/handoff` (`doc/integration.rst`),
 `make read_handoff` reads them back with OpenROAD and KLayout and times them against sign-off, and
 `make pad_table` and `make output_pads` write the generated tables of the integration notes.
+`make power_estimate` simulates the workload on the netlist of the clock tree stage and estimates
+its power at the typical corner, by register group against the clock gating table of the plan
+(`build/flow/power/groups.txt`). It is an estimate with placement parasitics; sign-off measures
+power on the final layout.
 
 The project needs the machine's `signoff` command (the sign-off, configured in `signoff/`), the
 four tools named in `tools/README.rst`, OpenROAD, KLayout, Verilator, Yosys, Python 3 and GNU
