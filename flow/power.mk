@@ -6,7 +6,7 @@ POWER := $(FLOW)/power
 POWER_NETLIST := $(POWER)/netlist/$(DESIGN).v
 POWER_SAIF := $(POWER)/activity/workload.saif
 POWER_TARGET_MW := 32.0
-.PHONY: power_estimate
+.PHONY: power_estimate power_groups_signoff
 
 # Typical corner views
 STD_LIB_TYP := $(call view,lib,$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib)
@@ -39,3 +39,10 @@ power_estimate: cts
 	  --netlist $(NETLIST) --target-mw $(POWER_TARGET_MW) --out $(POWER)/groups.txt
 
 power_estimate: THREADS := 4
+
+# Sign-off's per-instance power of the final layout, summed by the same groups. Each cell takes
+# its gate from the estimate's table of the same tree.
+power_groups_signoff: power_estimate
+	@$(PYTHON) flow/power_groups.py --instances $(SIGNOFF_FULL)/power/instances.tsv \
+	  --clocks-from $(POWER)/instances.tsv --annotation $(POWER)/annotation.txt --netlist $(NETLIST) \
+	  --target-mw $(POWER_TARGET_MW) --out $(SIGNOFF_FULL)/power_groups.txt

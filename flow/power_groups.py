@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the list of clock gates")
     parser.add_argument("--target-mw", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clocks-from", help="table whose clock column places the rows of a table "
+                        "without one, such as sign-off's per-instance report of the same layout")
     args = parser.parse_args()
 
     # Every synthesized gate must fall into exactly one group and be in the layout
@@ -93,6 +95,16 @@ def main():
         gate_group[gate] = group
 
     rows = read_instances(args.instances)
+    if args.clocks_from:
+        clock_of = {row["instance"]: row["clock"] for row in read_instances(args.clocks_from)}
+        # Cells added after the tree (fill, decap, antenna diodes, repair) take the rest's groups,
+        # but every flop and gate must be found.
+        missing = [row["instance"] for row in rows if row["instance"] not in clock_of
+                   and SEQUENTIAL.match(row["cell"])]
+        if missing:
+            failures.append(f"{len(missing)} flops or gates have no clock in {args.clocks_from}, {missing[0]} first")
+        for row in rows:
+            row["clock"] = clock_of.get(row["instance"], "-")
     placed = {row["instance"] for row in rows}
     failures += [f"clock gate {gate} is not in the layout" for gate in gates if gate not in placed]
 
@@ -126,8 +138,8 @@ def main():
     total = sum(power.values())
     figures = read_figures(args.annotation)
     lines = [
-        "Power estimate of the clock tree stage on the workload, typical corner, placement parasitics",
-        "(an estimate: sign-off measures the final layout)",
+        f"Power by group of {args.instances} on the workload, typical corner",
+        "(the clock tree stage with placement parasitics is an estimate; sign-off measures the final layout)",
         "",
         f"Activity: {figures.get('pins_annotated', '?')} pins annotated, "
         f"{figures.get('pins_default', '?')} left default ({figures.get('pins_annotated_pct', '?')}%), "
@@ -138,7 +150,7 @@ def main():
         "for over 1% of the run",
         "",
     ]
-    head = f"{'Group':<32} {'Flops':>11} {'Gates':>9} {'Buffers':>7} {'Estimate':>9} {'Plan 1.1':>9} {'1.0.1':>6}"
+    head = f"{'Group':<32} {'Flops':>11} {'Gates':>9} {'Buffers':>7} {'Power':>9} {'Plan 1.1':>9} {'1.0.1':>6}"
     rule = "-" * len(head)
     lines += [head, f"{'':<32} {'':>11} {'':>9} {'':>7} {'(mW)':>9} {'(mW)':>9} {'(mW)':>6}", rule]
 
@@ -166,7 +178,7 @@ def main():
     lines.append(f"{label:<32} {'':>11} {'':>9} {'':>7} {total:>9.3f}")
     lines.append("")
     verdict = "within" if total <= args.target_mw else "above"
-    lines.append(f"Estimate {total:.1f} mW, {verdict} the target of {args.target_mw:.1f} mW.")
+    lines.append(f"Total {total:.1f} mW, {verdict} the target of {args.target_mw:.1f} mW.")
     lines.append("Counts in brackets are the plan's where the layout differs. Flops include any scan lockup")
     lines.append("latch on a gated clock.")
 
