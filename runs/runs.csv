@@ -42,3 +42,10 @@ eco_mosi_hold_cells,18_eco_clocks.rst,final,4,44510,0.805,52.0,0.202,0.00,0.086,
 drc_extra_rules_release_1_0,19_drc_extra_rules.rst,gds,4,44516,0.805,52.0,,,,,27838
 drc_extra_rules_eco,19_drc_extra_rules.rst,gds,4,44510,0.805,52.0,,,,,0
 release_1_0_1,20_release_1_0_1.rst,final,4,44510,0.805,52.0,0.202,0.00,0.086,0,0
+gating_synthesis,21_gating_synthesis.rst,synth,4,31724,0.604,,,,,,not run
+gating_tree_bank_stock,22_gating_layout.rst,cts,4,,0.811,,,,,,not run
+gating_tree_clk_nets,22_gating_layout.rst,cts,4,,0.845,,,,,,not run
+gating_tree_sram_leaf,22_gating_layout.rst,cts,4,,0.804,,,,,,not run
+gating_first_signoff,22_gating_layout.rst,final,4,,0.799,51.9,0.050,0.00,-0.059,0,0
+gating_core_2026,22_gating_layout.rst,final,4,,0.805,52.2,0.263,0.00,0.085,0,not run
+gating_fixed,22_gating_layout.rst,final,4,,0.795,51.8,0.260,0.00,0.048,0,0
