@@ -33,7 +33,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bank_latency:
 	@mkdir -p build/bank_latency
 	$(SIM_RUN) -DFUNCTIONAL --top bank_array_tb tb/bank_array_tb.sv rtl/bank_array.sv rtl/bank_ram.sv \
-	  rtl/clock_gate.sv $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  rtl/clock_gate.sv rtl/gate_reset_flag.sv $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	  | tee build/bank_latency/latency.txt
 	@tail -1 build/bank_latency/latency.txt | grep -qx "BENCH PASS"

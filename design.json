@@ -4,6 +4,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/gate_reset_flag.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_reset.sv",
     "rtl/gf_mul.sv",

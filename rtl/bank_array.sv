@@ -50,19 +50,13 @@ module bank_array (
   assign spi_ready = spi_valid && !spi_bank_taken && !spi_bus_taken;
 
   // Gates open in reset
-  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
-  // started low and never fell, as it can from an unknown start. A flop that the reset sets
-  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
-  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_reset_flag (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_reset(in_reset)
+  );
 
   // Write buses
   logic [63:0] bus_data [BUSES];
@@ -119,16 +113,14 @@ module bank_array (
     logic [63:0] ram_rdata;
     logic [63:0] dout_data;
 
-    // Each bank has its own reset flag, so that its gates' enables stay short.
+    // Gates of this bank open in reset
     logic bank_in_reset;
 
-    always_ff @(negedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bank_in_reset <= 1'b1;
-      end else begin
-        bank_in_reset <= 1'b0;
-      end
-    end
+    gate_reset_flag u_bank_reset_flag (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .in_reset(bank_in_reset)
+    );
 
     assign reader_hit = c2_valid && (c2_bank == b[2:0]);
     assign writer_hit = wr_ready && (wr_bank == b[2:0]);

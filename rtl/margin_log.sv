@@ -127,29 +127,21 @@ module margin_log (
     .rdata(ram_rdata)
   );
 
-  // Gates open in reset
-  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
-  // started low and never fell, as it can from an unknown start. A flop that the reset sets
-  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
-  // the first rising edge out of reset unless its own enable asks for it.
+  // Gates open in reset, one flag for each reset
   logic in_reset;
   logic in_datapath_reset;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_reset_flag (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_reset(in_reset)
+  );
 
-  always_ff @(negedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      in_datapath_reset <= 1'b1;
-    end else begin
-      in_datapath_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_datapath_reset_flag (
+    .clk     (clk),
+    .rst_n   (dp_rst_n),
+    .in_reset(in_datapath_reset)
+  );
 
   // Log clear after rst_n
   // log_clearing is set in reset, so this gate needs no reset flag to open.

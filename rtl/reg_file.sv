@@ -122,19 +122,13 @@ module reg_file #(
   logic [15:0] set_drops;
 
   // Gates open in reset
-  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
-  // started low and never fell, as it can from an unknown start. A flop that the reset sets
-  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
-  // the first rising edge out of reset unless its own enable asks for it.
   logic in_reset;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_reset <= 1'b1;
-    end else begin
-      in_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_reset_flag (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_reset(in_reset)
+  );
 
   // Request synchronizer
   sync_cell u_request_sync (

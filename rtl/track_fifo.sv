@@ -109,19 +109,13 @@ module track_fifo (
   end
 
   // Gates open in reset
-  // A register behind a gate takes its reset on a clock edge in simulation when its reset net
-  // started low and never fell, as it can from an unknown start. A flop that the reset sets
-  // opens every gate meanwhile. It falls on the falling edge after the release, so no gate passes
-  // the first rising edge out of reset unless its own enable asks for it.
   logic write_in_reset;
 
-  always_ff @(negedge clk_trk or negedge trk_rst_n) begin
-    if (!trk_rst_n) begin
-      write_in_reset <= 1'b1;
-    end else begin
-      write_in_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_write_reset_flag (
+    .clk     (clk_trk),
+    .rst_n   (trk_rst_n),
+    .in_reset(write_in_reset)
+  );
 
   // Storage
   // The start flag keeps its enable on the free clock, as a ninth flop would
@@ -211,13 +205,11 @@ module track_fifo (
   // Gates open in reset
   logic read_in_reset;
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_in_reset <= 1'b1;
-    end else begin
-      read_in_reset <= 1'b0;
-    end
-  end
+  gate_reset_flag u_read_reset_flag (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_reset(read_in_reset)
+  );
 
   clock_gate u_out_data_gate (
     .clk        (clk),
