@@ -39,6 +39,16 @@ proc report_slacks {file} {
   close $handle
 }
 
+# The cell that drives a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 proc save_stage {name} {
   write_db [stage_dir]/$name.odb
   write_def [stage_dir]/$name.def

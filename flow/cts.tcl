@@ -67,12 +67,7 @@ set_propagated_clock [all_clocks]
 proc leaf_of {net} {
   set leaf $net
   while {$leaf ne "NULL"} {
-    set driver "NULL"
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $leaf]
     if {$driver eq "NULL"} {
       break
     }

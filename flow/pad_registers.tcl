@@ -17,12 +17,7 @@ foreach inst [$block getInsts] {
   set chain {}
   set net [$pin getNet]
   while {$net ne "NULL"} {
-    set driver "NULL"
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq "NULL"} {
       break
     }
