@@ -5,61 +5,57 @@ drive. It corrects each C1 codeword of the read-after-write stream (RS(240,230))
 rows of a sub data set in eight banks, runs the C2 code (RS(64,54)) down all 240 columns to
 measure the margin that is left, and reports weak codewords and columns that C2 cannot clear as
 rewrite records to the formatter. Per-track histograms stay in a log that the drive firmware
-reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 35,000 cells, ten SRAMs and a
+reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, ten SRAMs and a
 64-pad ring.
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.0.1, commit d76f475 (`runs/20_release_1_0_1.rst`). It keeps release 1.0's
-layout (commit 7abe8d6, `runs/17_release.rst`) and changes it only by an ECO on its finished
-database:
+This is release 1.1, the next base-layer revision after release 1.0.1
+(commit d76f475). Release 1.0.1 drew 47.8 mW on the workload at the typical corner, and 37.5 mW
+of it was clock: most registers took every clock edge, through an enable multiplexer or by
+loading every cycle whether their data were valid or not. Release 1.1 gates them:
 
-- The specification now gives each clock's duty cycle and lowest frequency, and the first cycle in
-  which each port takes a transfer after each reset (`doc/interface.rst`). The resets run of the
-  bench makes an access in exactly that cycle and in the one before it, for each reset alone and
-  for all together.
-- MOSI was timed from the rising edge of SCLK, though a mode 0 master changes it on the falling
-  edge, and hold repair had put six cells behind its pad. With SCLK at 45% it missed setup by
-  1.2 ns. The ECO removes the six cells, and the constraints of each mode move every falling edge to
-  both ends of its duty cycle range (`runs/18_eco_clocks.rst`).
-- The kit's extra DRC rules found 27,838 markers on release 1.0's fill and bond pads. The ECO's GDS
-  mends all three causes, and the extra rules pass on it (`runs/19_drc_extra_rules.rst`).
-- The hand-off views now time as sign-off does: parasitics extracted as sign-off extracts them,
-  each mode's constraints from its sign-off files, the pad library's IO voltages in the timing
-  models, and a read-back of both modes at both corners that must agree with sign-off within 1 ps
-  (`doc/integration.rst`).
+- 638 register gates in the RTL, each on the kit's gate cell behind the clock gate wrapper and
+  serving at most eight flops, open when the stage before holds valid data or when the
+  register's own enable asks for a load (`doc/plan.rst`, Clock gating). Their test enable is
+  `test_mode`, so scan shifts and captures with every flop clocked. A flag in each unit opens the
+  unit's gates while its reset holds. The plan was reviewed before the RTL, and the review's
+  seven faults are fixed (`doc/design_review.rst`, R35 to R41).
+- The tree is built from the root through the gates to their flops, and each SRAM clock pin
+  sits on the leaf that clocks its pin registers' gates, which took a quarter of the hold cells
+  off the bank SRAM inputs (`runs/22_gating_layout.rst`).
+- Release 1.0.1's ECO moved into the flow: the duty-cycle constraints and MOSI against the
+  falling SCLK edge in each mode's constraints (hold repair now puts no cell behind the MOSI pad),
+  and the GDS options that pass the kit's extra DRC rules.
 
-From a clean checkout of the release commit, `make signoff` rebuilt release 1.0 and the ECO, and
-sign-off gave SIGNOFF PASS on both layouts in both modes at the slow, typical and fast corners,
-with the project's own checks passing. `signoff run signoff/prehnite.toml --release` gave SIGNOFF
-PASS with 31 checks, sign-off's DRC with the kit's extra rules passed on the same GDS, and `make
-handoff` and `make read_handoff` passed, the views timing to sign-off's slack in both modes at both
-corners. Every target below is met, and nothing
-stands in `signoff/pending`. The SRAMs and pad cells are black boxes in DRC and LVS
-(`doc/integration.rst` lists all that sign-off did not check).
+On the same workload sign-off measured 22.5 mW, down from 47.8 mW, and 0.795 mm2 of standard
+cells, down from 0.805 mm2 (`runs/22_gating_layout.rst`). The core stays the 2,030 um square of
+release 1.0.1, at 51.8%, since one row less drew more repair buffers than the gating saved and
+went to 52.2% (`doc/plan.rst`, Floorplan). The die is 2,816 um. The bench is release 1.0.1's and
+is locked for this release, and sign-off's mutant check on the gated RTL caught 23 of its 30
+mutants against 85% asked, so that item stands open in `signoff/pending` and the chip is not
+signed off until a better bench lands.
 
-The RTL is frozen (`runs/10_rtl_freeze.rst`). The routed standard cells take 0.805 mm2 and the
-ten SRAMs 1.339 mm2, 52.0% of the 2,030 um core by the plan's definition, in a 2,816 um die. The
-bank columns stand on the core edges, and the crossbar holds the spine between the two channel
-mouths (`doc/plan.rst`, Floorplan). A change to the layout is made in the flow, which builds the
-whole layout with release 1.0.1's constraints and GDS options.
+Earlier releases rebuild from their own commits: `git checkout d76f475` (release 1.0.1, the ECO
+on release 1.0) or `git checkout 7abe8d6` (release 1.0), then `make signoff`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.202 ns at slow, hold +0.086 ns at fast; shift setup +0.166 ns, hold +0.074 ns | `runs/18_eco_clocks.rst`, `runs/20_release_1_0_1.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.567 ns at slow, hold +0.077 ns at fast; shift setup +0.217 ns, hold +0.077 ns | `runs/22_gating_layout.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
-| Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8) | `runs/01_synth_lanes.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 0.885 ns (bank 3's SRAM read) | `make bank_latency`, `runs/20_release_1_0_1.rst` |
-| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.805 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/16_floorplan_2030.rst`, `runs/20_release_1_0_1.rst` |
+| Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,724 with the gates) | `runs/01_synth_lanes.rst`, `runs/21_gating_synthesis.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout | `make bank_latency`, `make bank_paths` |
+| Utilization | square core at 52% | 51.8% on the 2,029.9 um core (0.795 mm2 of cells, 1.339 mm2 of SRAMs); one row less gave 52.2%; die 2,816 um, 7,929,856 um2 | `runs/22_gating_layout.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM; signal ports on the pad pins' Metal5 shape | `runs/20_release_1_0_1.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.34% on VDD, 0.26% on VSS, fed at the supply pads' bond edges | `runs/20_release_1_0_1.rst` |
-| Power | (no limit) | 47.8 mW on the workload, typical corner | `runs/20_release_1_0_1.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/19_drc_extra_rules.rst`, `runs/20_release_1_0_1.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.0 and on the ECO, and own checks pass | `runs/20_release_1_0_1.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.146% on VDD, 0.103% on VSS, fed at the supply pads' bond edges | `runs/22_gating_layout.rst` |
+| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.5 mW (47.8 mW in release 1.0.1) | `runs/22_gating_layout.rst` |
+| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.795 mm2 | `runs/22_gating_layout.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/22_gating_layout.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant score of the locked bench (23 of 30, 85% asked) | `runs/22_gating_layout.rst` |
 
 ## Use
 
@@ -108,8 +104,15 @@ only when the content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. These are known and not mended:
+One item stands in `signoff/pending`: sign-off's mutant check catches 23 of its 30 mutants with
+the locked bench of release 1.0.1, against the 85% that the check asks. The row gives each
+survivor and why the bench does not see it; a better bench comes after this release. These are
+known and not mended:
 
+- Two of the surviving mutants hold a clock gate's enable open. That changes power and nothing at
+  the pins, so no functional bench can catch it; the power estimate's per-group table shows a
+  gate that stays open (`make power_estimate`). The gates' enables are otherwise judged only by
+  the bench passing and by equivalence of the netlist to the RTL (`doc/design_review.rst`, R40).
 - In RTL simulation the rewrite port's registers, clocked by `rw_clk_div` from a register of the
   core, take a record that is pushed on the same core edge, so a record may start one `rw_clk`
   period earlier than in the netlist. The bench checks the records' content and order, not that
@@ -119,5 +122,9 @@ Nothing stands in `signoff/pending`. These are known and not mended:
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
 - The hand-off constraints lose the comments and file structure of `constraints/`, and the timing
   models drop exceptions with `-through` or `-to` (`doc/integration.rst`).
-- Three of the 30 mutants that sign-off draws over all modules and two of the 20 drawn in control
-  logic survive, and `tb/README.rst` shows why no run within the specification sees them.
+- The core was not shrunk: at 0.795 mm2 of cells the 2,030 um core is at 51.8%, and the one
+  smaller core that was tried (536 rows) drew enough repair buffers to go to 52.2%
+  (`runs/22_gating_layout.rst`).
+- `duplicates` still finds the gate-and-register blocks of the gated units, kept apart so that
+  each register keeps its name in the netlist and the scan chains, and the port-connection lists
+  of the top.
