@@ -47,10 +47,10 @@ macros: floorplan
 	  flow/macro_place.py flow/lef_pins.py flow/settings.py $(LAYOUT_SCRIPTS) --outputs $(MACROS) -- \
 	  STAGE_DIR=$(FLOW)/macros $(PNR_CMD) flow/macros.tcl
 
-# Pad ring
+# Pad ring, on the pinout that every revision keeps
 IO := $(FLOW)/io/io.odb
 io: macros
-	@$(STAGE) io --dir $(FLOW)/io --inputs $(FLOW)/macros/stamp flow/io.tcl flow/pad_slots.py flow/crossbar_region.tcl \
+	@$(STAGE) io --dir $(FLOW)/io --inputs $(FLOW)/macros/stamp flow/io.tcl flow/pad_slots.py flow/pinout.txt flow/crossbar_region.tcl \
 	  flow/settings.py $(LAYOUT_SCRIPTS) --outputs $(IO) -- STAGE_DIR=$(FLOW)/io $(PNR_CMD) flow/io.tcl
 
 # Power grid

@@ -100,10 +100,10 @@ foreach inst $signal_pads {
   $inst setPlacementStatus NONE
 }
 
-# Slots
+# Slots: those of the pinout, checked against the pads, with the cost of each signal's slot
 set slot_file [stage_dir]/pad_slots.txt
 puts [exec $::env(PYTHON) flow/pad_slots.py --pads $pad_list --pins $pin_list --die $die --pitch $pitch \
-  --out $slot_file]
+  --keep flow/pinout.txt --out $slot_file]
 
 # Ring
 # Supply rules go first, so that the rails that the pads join by abutment take the supply nets.

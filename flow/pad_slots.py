@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Pad slots within each side: signals by cost to the core pins they serve, supplies in the rest."""
+"""Pad slots within each side: signals by cost to the core pins they serve, supplies in the rest.
+
+With --keep, the slots are those of a pinout file instead, after a check that it places every pad
+once, on its side and within the side's slots, with the side's supply counts."""
 import argparse
 import sys
 from collections import defaultdict
@@ -74,6 +77,46 @@ def interleave(counts):
     return order
 
 
+def kept_rows(path, pads, settings, slots, cost_at):
+    """The pinout file's slots, each signal with its cost to the pins it serves at that slot."""
+    # The pinout names pads without the escapes of the pad list
+    escaped = {inst.replace("\\", ""): inst for inst, _, _ in pads}
+    kind_of = {inst: kind for inst, kind, _ in pads}
+    side_of = {inst: side for inst, kind, side in pads if kind == "signal"}
+    lines = [line.split() for line in Path(path).read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    faults = []
+    rows = []
+    for fields in lines:
+        if len(fields) != 3 or fields[0] not in SIDES or not fields[1].isdigit():
+            sys.exit(f"{path}: unparsed line: {' '.join(fields)}")
+        side, index, inst = fields[0], int(fields[1]), escaped.get(fields[2])
+        if inst is None:
+            faults.append(f"{fields[2]} is no pad of the design")
+            continue
+        if index >= slots:
+            faults.append(f"{inst} in slot {index}, beyond the {slots} slots of a side")
+        if side_of.get(inst, side) != side:
+            faults.append(f"{inst} on the {side} side, but its signal belongs on the {side_of[inst]}")
+        rows.append((side, index, inst, "signal" if kind_of[inst] == "signal" else "supply",
+                     cost_at(side, index, inst)))
+    named = [row[2] for row in rows]
+    faults += [f"{inst} is placed twice" for inst in sorted(set(named)) if named.count(inst) > 1]
+    faults += [f"{inst} has no slot" for inst in sorted(set(kind_of) - set(named))]
+    places = [(row[0], row[1]) for row in rows]
+    faults += [f"{side} slot {index} holds two pads" for side, index in sorted(set(places))
+               if places.count((side, index)) > 1]
+    for side in SIDES:
+        counts = dict(zip(KINDS, map(int, settings[f"SUPPLY_{side.upper()}"].split())))
+        for kind in KINDS:
+            held = sum(1 for row in rows if row[0] == side and kind_of[row[2]] == kind)
+            if held != counts[kind]:
+                faults.append(f"{side} side holds {held} {kind} pads, not {counts[kind]}")
+    if faults:
+        sys.exit(f"{path}: " + "; ".join(faults))
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pads", required=True, help="lines: instance kind side_or_dash")
@@ -81,6 +124,7 @@ def main():
     parser.add_argument("--die", type=float, required=True)
     parser.add_argument("--pitch", type=float, required=True)
     parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--keep", help="lines: side slot instance; these slots are kept")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -103,6 +147,12 @@ def main():
         else:
             supplies[kind].append(inst)
 
+    def cost_at(side, index, inst):
+        """Mean Manhattan distance from a slot to the core pins that the pad serves."""
+        served = pins.get(inst, [])
+        px, py = slot_point(side, index, args.die, depth, args.pitch)
+        return sum(abs(x - px) + abs(y - py) for x, y in served) / len(served) if served else 0.0
+
     rows = []
     for side in SIDES:
         counts = dict(zip(KINDS, map(int, settings[f"SUPPLY_{side.upper()}"].split())))
@@ -122,12 +172,7 @@ def main():
         free = [i for i in range(slots) if i not in taken]
         cost = []
         for inst in signals[side]:
-            served = pins.get(inst, [])
-            row = []
-            for index in free:
-                px, py = slot_point(side, index, args.die, depth, args.pitch)
-                row.append(sum(abs(x - px) + abs(y - py) for x, y in served) / len(served) if served else 0.0)
-            cost.append(row)
+            cost.append([cost_at(side, index, inst) for index in free])
         for inst, choice in zip(signals[side], assign(cost)):
             taken[free[choice]] = inst
             rows.append((side, free[choice], inst, "signal", cost[signals[side].index(inst)][choice]))
@@ -139,6 +184,11 @@ def main():
             if inst not in signals[side]:
                 rows.append((side, index, inst, "supply", 0.0))
 
+    if args.keep:
+        chosen = sum(row[4] for row in rows)
+        rows = kept_rows(args.keep, pads, settings, slots, cost_at)
+        print(f"slots kept from {args.keep}: {sum(row[4] for row in rows):.0f} um of signal cost, "
+              f"against {chosen:.0f} um for the slots of least cost")
     rows.sort(key=lambda r: (SIDES.index(r[0]), r[1]))
     Path(args.out).write_text("".join(f"{side} {index} {inst}\n" for side, index, inst, _, _ in rows))
     for side, index, inst, kind, mean in rows:
