@@ -12,8 +12,9 @@ Supplies and pads
 
 The core runs at 1.2 V and the pads at 3.3 V. Each side has two to four pads of each of the
 four supplies, so every board supply reaches the die from every side. Every output is a 30 mA pad
-specified into 10 pF. The floorplan script chooses each signal's slot on its side by
-its cost to the core pins it serves (``flow/pad_slots.py``).
+specified into 10 pF. Release 1.0 chose each signal's slot on its side by its cost to the core
+pins it serves (``flow/pad_slots.py``), and every later release keeps those slots
+(``flow/pinout.txt``), so the bond list below is the same for releases 1.0, 1.0.1 and 1.1.
 
 Pad and bond table
 ------------------

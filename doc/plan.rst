@@ -467,7 +467,13 @@ Pads
 
 There are 16 pads on each side, evenly pitched for the 16 leads of each side of the QFN-64. The
 sides of the signals are fixed. Within a side the slot of each signal is chosen by its cost to
-the core pins it serves, and supply pads fill the other slots.
+the core pins it serves, and supply pads fill the other slots. Release 1.0 chose the slots so, and
+every later revision keeps them (``flow/pinout.txt``), so that the package bond list and the
+drive's board stay the same. For the gated layout of release 1.1 the cost would have moved 24
+signals for 0.8% less signal wire to the pads; on the kept slots the route stage's setup repair
+sized cells across the design and added 577 buffers, about 6,700 um2
+(``runs/23_release_1_1.rst``). The flow still prices every kept slot and stops on a pinout that
+misses a pad, puts a signal on the wrong side or breaks a side's supply counts.
 
 ======  =======================================================  ==========================
 Side    Signals                                                  VDD, VSS, IOVDD, IOVSS

@@ -24,6 +24,8 @@ loading every cycle whether their data were valid or not. Release 1.1 gates them
 - The tree is built from the root through the gates to their flops, and each SRAM clock pin
   sits on the leaf that clocks its pin registers' gates, which took a quarter of the hold cells
   off the bank SRAM inputs (`runs/22_gating_layout.rst`).
+- The pads keep release 1.0's slots (`flow/pinout.txt`), so the QFN-64 bond list and the drive's
+  board stay as they are (`doc/plan.rst`, Pads).
 - Release 1.0.1's ECO moved into the flow: the duty-cycle constraints and MOSI against the
   falling SCLK edge in each mode's constraints (hold repair now puts no cell behind the MOSI pad),
   and the GDS options that pass the kit's extra DRC rules.
@@ -109,10 +111,13 @@ the locked bench of release 1.0.1, against the 85% that the check asks. The row 
 survivor and why the bench does not see it; a better bench comes after this release. These are
 known and not mended:
 
-- Two of the surviving mutants hold a clock gate's enable open. That changes power and nothing at
-  the pins, so no functional bench can catch it; the power estimate's per-group table shows a
-  gate that stays open (`make power_estimate`). The gates' enables are otherwise judged only by
-  the bench passing and by equivalence of the netlist to the RTL (`doc/design_review.rst`, R40).
+- Two of the surviving mutants touch only the gates. One holds the bank 4 issue gate open, which
+  changes power and nothing at the pins, so no functional bench can catch it; the power
+  estimate's per-group table shows a gate that stays open (`make power_estimate`). The other
+  removes the reset of the flag that opens the write bus gates in reset, which matters only when
+  the chip starts from unknown values. The gates' enables are otherwise judged only by the bench
+  passing and by equivalence of the netlist to the RTL, and no scan pattern can see a stuck
+  enable (`doc/design_review.rst`, R40).
 - In RTL simulation the rewrite port's registers, clocked by `rw_clk_div` from a register of the
   core, take a record that is pushed on the same core edge, so a record may start one `rw_clk`
   period earlier than in the netlist. The bench checks the records' content and order, not that
