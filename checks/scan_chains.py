@@ -7,6 +7,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from scan_cycles import shift_cycles  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("chains", help="chain list: chain, order, instance, clock, edge")
 parser.add_argument("--cut", metavar="NETLIST", help="write a copy of NETLIST with one link cut")
@@ -25,18 +28,9 @@ for chain, rows in members.items():
     if [order for order, _, _ in rows] != list(range(len(rows))):
         sys.exit(f"chain {chain}: orders are not 0 to {len(rows) - 1}")
 
-# A falling-edge flop or a lockup latch that takes its bit from a rising-edge flop or the chain
-# input passes it on within the same cycle. Every rising-edge flop adds a shift cycle, and so
-# does a falling-edge flop that takes its bit from another falling-edge flop, as the reset flags
-# do where they start a chain one after another.
-def shift_cycles(rows):
-    edges = [edge for _, _, edge in rows]
-    return sum(edge == "rise" or (edge == "fall" and index > 0 and edges[index - 1] == "fall")
-               for index, edge in enumerate(edges))
-
-
 if not args.cut:
-    print(" ".join(f"+chain{chain}={shift_cycles(rows)}" for chain, rows in sorted(members.items())))
+    print(" ".join(f"+chain{chain}={shift_cycles([edge for _, _, edge in rows])}"
+                   for chain, rows in sorted(members.items())))
     sys.exit(0)
 
 # Cut: the scan input of a flop halfway down the chain is tied low

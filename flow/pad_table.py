@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
+from scan_cycles import shift_cycles  # noqa: E402
 from settings import read_settings  # noqa: E402
 
 COLUMNS = ("pad", "cell", "side", "slot", "signal", "bond_x_um", "bond_y_um", "lead")
@@ -240,12 +241,14 @@ def main():
     leads = {pad["signal"]: pad["lead"] for pad in pads}
     chains = defaultdict(Counter)
     members = defaultdict(list)
+    chain_edges = defaultdict(list)
     with open(args.chains, newline="") as handle:
         for entry in sorted(csv.DictReader(handle), key=lambda entry: (int(entry["chain"]), int(entry["order"]))):
             if entry["edge"] not in ("rise", "fall", "lockup"):
                 fail(f"chain {entry['chain']} holds {entry['instance']} of the unknown kind {entry['edge']}")
             chains[int(entry["chain"])][entry["edge"]] += 1
             members[int(entry["chain"])].append(entry["instance"])
+            chain_edges[int(entry["chain"])].append(entry["edge"])
     if not chains:
         fail(f"{args.chains} lists no chain")
     instances, drivers = read_netlist(args.netlist)
@@ -259,11 +262,9 @@ def main():
         scan_in, scan_out = f"trk_data[{chain}]", f"rw_data[{chain}]"
         if scan_in not in leads or scan_out not in leads:
             fail(f"no pad carries {scan_in} or {scan_out} for chain {chain}")
-        # A falling-edge register or a lockup latch passes its bit within the cycle, so only the
-        # rising-edge registers count shift cycles.
         counts = chains[chain]
         chain_rows.append([chain, f"``{scan_in}``", leads[scan_in], f"``{scan_out}``", leads[scan_out],
-                           counts["rise"] + counts["fall"], counts["lockup"], counts["rise"]])
+                           counts["rise"] + counts["fall"], counts["lockup"], shift_cycles(chain_edges[chain])])
 
     text = HEADER + "\n.. part: pads\n\n"
     text += rst_table(["Pad", "Side", "Slot", "Signal", "Kind", "Bond pad centre (um)", "Lead"], pad_rows)
