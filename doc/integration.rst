@@ -45,14 +45,14 @@ pads of each rail, by lead:
 
 The specification limits the static IR drop to 3% of the supply on each core rail, fed from the
 pads, so the abstract gives each core supply its pins on the bond edges of its own pads and
-nowhere else. Power and IR drop come from the sign-off run of release 1.0.1.
+nowhere else. Power and IR drop come from the sign-off run of release 1.1.
 
 =========================================  ==========  ==============================
 Figure                                     Value       Run
 =========================================  ==========  ==============================
-Power on the workload, typical corner      47.8 mW     ``runs/20_release_1_0_1.rst``
-Static IR drop on VDD, fed at the pads     0.34%       ``runs/20_release_1_0_1.rst``
-Static IR drop on VSS, fed at the pads     0.26%       ``runs/20_release_1_0_1.rst``
+Power on the workload, typical corner      23.0 mW     ``runs/23_release_1_1.rst``
+Static IR drop on VDD, fed at the pads     0.138%      ``runs/23_release_1_1.rst``
+Static IR drop on VSS, fed at the pads     0.126%      ``runs/23_release_1_1.rst``
 =========================================  ==========  ==============================
 
 The IR drop was analysed for the core rails alone. See the last section for what it leaves out.
@@ -320,13 +320,13 @@ forwarded clock and no data path, and ``spi_irq`` has no hold check, so these ha
 What sign-off did not check
 ---------------------------
 
-The sign-off runs of release 1.0.1 (``runs/20_release_1_0_1.rst``) state these as not checked,
-and their figures hold only within them:
+The sign-off runs of release 1.1 (``runs/23_release_1_1.rst``) state these as not checked, and
+their figures hold only within them:
 
 - The SRAMs, the pad cells, the corner cells and the IO fillers are black boxes in DRC and LVS.
 - ``make signoff`` leaves out the kit's extra DRC rules (``extra_rules = false``, which sign-off
   allows above 10,000 cells). They ran once on the release GDS, in a run of sign-off's DRC of its
-  own (``-D decks=full``, ``runs/19_drc_extra_rules.rst``).
+  own (``-D decks=full``, ``runs/19_drc_extra_rules.rst``, ``runs/23_release_1_1.rst``).
 - The clock duty cycles are checked by timing alone, and clock jitter only through the
   uncertainty of 3% of each period.
 - The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are

@@ -336,15 +336,17 @@ Delay SRAM, 402.61 x 219.77 um             0.0885 mm2
 Log SRAM, 416.64 x 118.78 um               0.0495 mm2
 SRAMs                                      1.339 mm2
 Standard cells after scan, tree, repair    about 0.85 mm2 planned, 0.805 mm2 routed
-                                           in 1.0.1, 0.795 mm2 in 1.1
+                                           in 1.0.1, 0.803 mm2 in 1.1
 Total at 52%                               4.21 mm2, a 2,052 um square, as planned;
                                            4.12 mm2, a 2,030 um square, as routed
 =========================================  =================================
 
-Release 1.1's gated cells take 0.795 mm2, for which 52% would be a 2,025.7 um core. The core is a
-whole number of 3.78 um rows, and one row less (2,026.1 um) drew 9,400 um2 more repair buffers
-and 52.2%, 700 um2 under the area ceiling (``runs/22_gating_layout.rst``), so release 1.1 keeps
-the 537-row core of 2,029.9 um, at 51.8%.
+Release 1.1's gated cells took 0.795 mm2 with the pad slots chosen by cost, for which 52% would
+be a 2,025.7 um core. The core is a whole number of 3.78 um rows, and one row less (2,026.1 um)
+drew 9,400 um2 more repair buffers and 52.2%, 700 um2 under the area ceiling
+(``runs/22_gating_layout.rst``), so release 1.1 keeps the 537-row core of 2,029.9 um. On release
+1.0's pad slots, which every revision keeps (Pads), the cells take 0.803 mm2 and the core is at
+52.0% (``runs/23_release_1_1.rst``).
 
 The first floorplan took a 2,050 um core, and the outline was set again from the first routed
 cell area at RTL freeze, which gave a 2,030 um core for 52%. On the first floorplan that core did

@@ -49,3 +49,5 @@ gating_tree_sram_leaf,22_gating_layout.rst,cts,4,,0.804,,,,,,not run
 gating_first_signoff,22_gating_layout.rst,final,4,,0.799,51.9,0.050,0.00,-0.059,0,0
 gating_core_2026,22_gating_layout.rst,final,4,,0.805,52.2,0.263,0.00,0.085,0,not run
 gating_fixed,22_gating_layout.rst,final,4,,0.795,51.8,0.260,0.00,0.048,0,0
+release_1_1_cost_slots,23_release_1_1.rst,final,4,41716,0.796,51.8,0.217,0.00,0.077,0,0
+release_1_1,23_release_1_1.rst,final,4,42454,0.803,52.0,0.170,0.00,0.088,0,0

@@ -10,10 +10,11 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.1, the next base-layer revision after release 1.0.1
-(commit d76f475). Release 1.0.1 drew 47.8 mW on the workload at the typical corner, and 37.5 mW
-of it was clock: most registers took every clock edge, through an enable multiplexer or by
-loading every cycle whether their data were valid or not. Release 1.1 gates them:
+This is release 1.1, commit 263e0d3 (`runs/23_release_1_1.rst`), the next base-layer revision
+after release 1.0.1 (commit d76f475). Release 1.0.1 drew 47.8 mW on the workload at the typical
+corner, and 37.5 mW of it was clock: most registers took every clock edge, through an enable
+multiplexer or by loading every cycle whether their data were valid or not. Release 1.1 gates
+them:
 
 - 638 register gates in the RTL, each on the kit's gate cell behind the clock gate wrapper and
   serving at most eight flops, open when the stage before holds valid data or when the
@@ -30,34 +31,42 @@ loading every cycle whether their data were valid or not. Release 1.1 gates them
   falling SCLK edge in each mode's constraints (hold repair now puts no cell behind the MOSI pad),
   and the GDS options that pass the kit's extra DRC rules.
 
-On the same workload sign-off measured 22.5 mW, down from 47.8 mW, and 0.795 mm2 of standard
-cells, down from 0.805 mm2 (`runs/22_gating_layout.rst`). The core stays the 2,030 um square of
-release 1.0.1, at 51.8%, since one row less drew more repair buffers than the gating saved and
-went to 52.2% (`doc/plan.rst`, Floorplan). The die is 2,816 um. The bench is release 1.0.1's and
-is locked for this release, and sign-off's mutant check on the gated RTL caught 23 of its 30
-mutants against 85% asked, so that item stands open in `signoff/pending` and the chip is not
-signed off until a better bench lands.
+From a clean checkout of the release commit, `make signoff` built the layout and signed it off:
+every check passed but the mutant score, and the project's own checks passed. On the same
+workload sign-off measured 23.0 mW, down from 47.8 mW, and 0.803 mm2 of standard cells, down from
+0.805 mm2; the 20 gated register groups went from 28.8 mW to 2.5 mW. Sign-off's DRC with the
+kit's extra rules passed on the same GDS, and `make handoff` and `make read_handoff` passed, the
+views timing to sign-off's slack in both modes at both corners. The core stays the 2,030 um
+square of release 1.0.1, at 52.0%, since a core one row smaller drew enough repair buffers to
+go over 52% (`doc/plan.rst`, Floorplan). The die is 2,816 um.
 
-Earlier releases rebuild from their own commits: `git checkout d76f475` (release 1.0.1, the ECO
-on release 1.0) or `git checkout 7abe8d6` (release 1.0), then `make signoff`.
+The chip is not signed off. The bench is release 1.0.1's and is locked for this release, and
+sign-off's mutant check on the gated RTL caught 23 of its 30 mutants against 85% asked, so that
+item stands open in `signoff/pending`, `make signoff` gives SIGNOFF OPEN, and `signoff run
+signoff/prehnite.toml --release` gives SIGNOFF FAIL on that item alone, with 29 checks passed,
+until a better bench lands.
+
+Each release rebuilds from its own commit: `git checkout 263e0d3` (release 1.1), `git checkout
+d76f475` (release 1.0.1, the ECO on release 1.0) or `git checkout 7abe8d6` (release 1.0), then
+`make signoff`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.567 ns at slow, hold +0.077 ns at fast; shift setup +0.217 ns, hold +0.077 ns | `runs/22_gating_layout.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.518 ns at slow, hold +0.088 ns at fast; shift setup +0.170 ns, hold +0.088 ns | `runs/23_release_1_1.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,724 with the gates) | `runs/01_synth_lanes.rst`, `runs/21_gating_synthesis.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout | `make bank_latency`, `make bank_paths` |
-| Utilization | square core at 52% | 51.8% on the 2,029.9 um core (0.795 mm2 of cells, 1.339 mm2 of SRAMs); one row less gave 52.2%; die 2,816 um, 7,929,856 um2 | `runs/22_gating_layout.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.260 ns (the DOUT registers of banks 3 and 7) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
+| Utilization | square core at 52% | 52.0% on the 2,029.9 um core (0.803 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/23_release_1_1.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.146% on VDD, 0.103% on VSS, fed at the supply pads' bond edges | `runs/22_gating_layout.rst` |
-| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.5 mW (47.8 mW in release 1.0.1) | `runs/22_gating_layout.rst` |
-| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.795 mm2 | `runs/22_gating_layout.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/22_gating_layout.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant score of the locked bench (23 of 30, 85% asked) | `runs/22_gating_layout.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/23_release_1_1.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.138% on VDD, 0.126% on VSS, fed at the supply pads' bond edges | `runs/23_release_1_1.rst` |
+| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 23.0 mW (47.8 mW in release 1.0.1) | `runs/23_release_1_1.rst` |
+| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.803 mm2 (0.805 mm2 in release 1.0.1) | `runs/23_release_1_1.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/23_release_1_1.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant score of the locked bench (23 of 30, 85% asked) | `runs/23_release_1_1.rst` |
 
 ## Use
 
@@ -68,7 +77,7 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the flow through placement
 with its checks and the equivalence proof of the synthesized netlist, and the early sign-off on
-the placed design. It takes about 10 minutes on 8 cores. `make signoff` builds the layout to GDS,
+the placed design. It took 16 minutes on 8 cores in the clean-clone test of release 1.1. `make signoff` builds the layout to GDS,
 signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
 the project's own checks on the same layout (`checks/README.rst`): the four-state reset
 simulation, the scan shift through every chain, each bank's read path in flat timing, the
@@ -127,9 +136,10 @@ known and not mended:
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
 - The hand-off constraints lose the comments and file structure of `constraints/`, and the timing
   models drop exceptions with `-through` or `-to` (`doc/integration.rst`).
-- The core was not shrunk: at 0.795 mm2 of cells the 2,030 um core is at 51.8%, and the one
-  smaller core that was tried (536 rows) drew enough repair buffers to go to 52.2%
-  (`runs/22_gating_layout.rst`).
+- The core was not shrunk: the one smaller core that was tried (536 rows) drew enough repair
+  buffers to go to 52.2% (`runs/22_gating_layout.rst`), and keeping release 1.0's pad slots cost
+  another 6,700 um2 of repair buffers, which leaves the cells at 52.0% of the 2,030 um core
+  (`runs/23_release_1_1.rst`).
 - `duplicates` still finds the gate-and-register blocks of the gated units, kept apart so that
   each register keeps its name in the netlist and the scan chains, and the port-connection lists
   of the top.
