@@ -281,6 +281,18 @@ The port sends one byte per ``rw_clk`` period. ``rw_data`` and ``rw_valid`` chan
 (1.5 core periods) before each rising edge of ``rw_clk``, and the formatter samples them on
 that edge. The output budget is 7.5 ns of setup and 2.0 ns of hold at the formatter.
 
+The rewrite outputs are launched on every second rising edge of ``core_clk``, the edge 1.5 core
+periods before a rise of ``rw_clk``. A record queued at a ``core_clk`` edge is launched at the
+first launch edge after it, so one or two core periods later, when the port is idle and
+``rw_hold`` allows. ``rw_overflow`` follows the same rule:
+
+- A record that is dropped at edge D sets ``IRQ_STATUS.record_dropped`` at D+1, so ``spi_irq``
+  rises at D+2 if the bit is enabled, and ``rw_overflow`` is launched high at D+1 or D+2,
+  whichever is a launch edge. At the pins, ``rw_overflow`` therefore changes one core period
+  before ``spi_irq`` or with it, and never earlier.
+- A write to ``OVERFLOW`` clears the flag at C5 after its edge 56 (C3 takes the request and C4
+  decides it), and ``rw_overflow`` is launched low at C6 or C7, whichever is a launch edge.
+
 ``rw_valid`` is high for the four bytes of each record. Records may follow each other with no
 gap, so the formatter counts bytes in fours from the first valid byte after ``rw_valid`` was low.
 When ``rw_data`` carries no record it holds its last value. The port launches no first byte of a new
@@ -367,7 +379,11 @@ Registers
 ~~~~~~~~~
 
 Addresses are register numbers, each holding 32 bits. Bits not listed read as zero and ignore
-writes. A read of an unused address returns zero with status 0x00.
+writes. A read of an unused address returns zero with status 0x00, and a write to one changes
+nothing and is never refused, also in soft reset. The chip decodes all 16 address bits, so every
+address that the table does not list is unused: 0x000D to 0x00FF, 0x0200 to 0x1FFF and 0x4000 to
+0xFFFF. An address that differs from a register, log or bank address only in its upper bits,
+such as 0xA000 or 0x8003, reaches nothing.
 
 ===========  ================  ====  ==========  ===============================================
 Address      Name              Type  Reset       Content
