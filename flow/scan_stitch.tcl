@@ -58,7 +58,7 @@ proc clock_of {inst} {
     if {[string match PAD* [[$cell getMaster] getType]]} {
       return [list core_clk $edge]
     }
-    foreach {pattern clock} {*u_trk_clock_mux* trk_clk *u_spi_clock_mux* spi_sclk *u_rw_clock_mux* rw_clk_div} {
+    foreach {pattern clock} {*u_trk_clock_mux* trk_clk *u_spi_clock_mux* spi_sclk} {
       if {[string match $pattern [$cell getName]]} {
         return [list $clock $edge]
       }

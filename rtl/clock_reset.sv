@@ -99,11 +99,16 @@ module clock_reset (
     .clk_out    (clk_spi)
   );
 
-  clock_mux u_rw_clock_mux (
-    .clk_func   (rw_divider),
-    .clk_test   (core_clk),
-    .select_test(test_mode),
-    .clk_out    (clk_rw)
+  // Rewrite port clock
+  // core_clk gated to the edges where the divider rises, rather than the divider's own output.
+  // Its edges then come with the core edges, so in simulation the port takes the core's data
+  // from before the edge, as the silicon does, and never a record queued on that edge. The gate
+  // stays shut in reset, so the first edge of the port is C3.
+  clock_gate u_rw_clock_gate (
+    .clk        (clk_core),
+    .enable     (!rw_divider && core_rst_n),
+    .test_enable(test_mode),
+    .gated_clk  (clk_rw)
   );
 
   // Track reset
@@ -115,8 +120,8 @@ module clock_reset (
   );
 
   // Rewrite reset
-  // The rewrite clock stands still while the core is in reset, because the
-  // divider is held, and its first edge comes two core cycles or more after
+  // The rewrite clock stands still while the core is in reset, because its
+  // gate is shut, and its first edge comes two core cycles or more after
   // rst_n rises. The rewrite side therefore takes rst_n itself, which also
   // puts rw_valid and rw_overflow low as soon as rst_n falls. A synchronizer
   // on the stopped clock would pass that edge on only if it had been released

@@ -33,10 +33,10 @@ set_clock_latency -source -fall -early -2.5 [get_clocks spi_sclk]
 set_clock_latency -source -fall -late 2.5 [get_clocks spi_sclk]
 
 # Rewrite clock
-# Defined on the test clock mux after the divider, because the tree builder
-# fails on a generated clock on the divider's own output.
+# The port's gate passes every second core_clk pulse, the one where the divider rises, so the
+# clock is high for half a core period in two.
 create_generated_clock -name rw_clk_div -source [get_ports core_clk] -master_clock core_clk \
-  -divide_by 2 [get_pins {u_core.u_clock_reset.u_rw_clock_mux.u_cell/X}]
+  -edges {1 2 5} [get_pins {u_core.u_clock_reset.u_rw_clock_gate.u_cell/GCLK}]
 set_clock_uncertainty -setup 0.522 [get_clocks rw_clk_div]
 set_clock_uncertainty -hold 0.05 [get_clocks rw_clk_div]
 
