@@ -31,7 +31,8 @@ Unit               Clock        Job
 ``rewrite_port``   rw_clk_div   Byte serializer, hold synchronizer, overflow flag
 ``spi_port``       spi_sclk     Shift register, bit counter, frame decode, holding registers
 ``reg_file``       core_clk     Request handling, registers, interrupt
-``clock_reset``    all          Reset synchronizers, test clock muxes, divider, forwarded clock
+``clock_reset``    all          Reset synchronizers, test clock muxes, divider, rewrite clock
+                                gate, forwarded clock
 =================  ===========  ===============================================================
 
 The planned count is about 36,000 cells with LANES = 8 and about 27,000 with LANES = 4. One riBM
@@ -153,13 +154,20 @@ Clock           Source             Period       Notes
                                    timed at
                                    9.95 ns
 ``spi_sclk``    pad, north         50.0 ns      Asynchronous, runs only during a frame
-``rw_clk_div``  divider of         17.39 ns     Clocks the rewrite port registers
-                core_clk
+``rw_clk_div``  gate on            17.39 ns     Clocks the rewrite port registers, high
+                core_clk                        for 4.35 ns from each data launch
 ``rw_clk``      output pad, east   17.39 ns     Forwarded, rises 1.5 core cycles after each
                                                 data launch
 ==============  =================  ===========  =============================================
 
-The rewrite data are launched on the rising edge of ``rw_clk_div``. The forwarded clock comes
+The rewrite data are launched on the rising edge of ``rw_clk_div``. That clock is ``core_clk``
+through a clock gate that opens for every second edge, the one at which the divider rises, and it
+stays shut while the core is in reset. Clocking the port from the divider's output would work in
+silicon, but in a zero-delay simulation of the RTL or of a netlist the port's edge then comes a
+step after the core's, and the port takes a record queued on that very core edge. The silicon
+takes the record one ``rw_clk`` period later, since hold timing makes the queue's new data arrive
+after the port's edge. With the gate the port's edges come in the same step as the core's, and
+simulation and silicon agree. The forwarded clock comes
 from a falling-edge register of core_clk that samples the divider's inverted output, so it rises
 13.04 ns after the launch. Against the 7.5 ns output delay and 2.0 ns hold this leaves 5.5 ns for
 clock-to-output and pad, and 17.39 - 13.04 - 2.0 = 2.35 ns of hold, before skew and uncertainty.
@@ -182,9 +190,9 @@ Resets and modes
 ----------------
 
 ``rst_n`` asserts every reset at once and is released into core_clk and trk_clk through their
-own reset synchronizers. The rewrite registers take ``rst_n`` directly, since their clock comes
-from the divider, which is held in reset, so its first edge comes two core cycles after the core
-domain is released. The SCLK side has no synchronizer, since SCLK runs
+own reset synchronizers. The rewrite registers take ``rst_n`` directly, since their clock gate is
+shut while the core is in reset, so its first edge comes two core cycles after the core domain
+is released. The SCLK side has no synchronizer, since SCLK runs
 only during a frame. Its bit counter and shift register are held in reset while ``spi_cs_n`` is
 high or the core is in reset, and are released when ``spi_cs_n`` falls, which is timed as
 recovery against the first rising edge of SCLK. After a core reset the SCLK side is released only
@@ -385,14 +393,15 @@ equal.
 ==============================  ==============================================================
 Size                            Derivation
 ==============================  ==============================================================
-Column margin                   8 um, the SRAM halo, so the columns stand on the core edges
+Column margin                   8 um, so the columns stand on the core edges. The SRAM halo,
+                                which keeps cells off each SRAM edge, is 12 um
 Spine width                     2,029.9 - 2 x 784.48 - 2 x 8 = 444.9 um at the 2,030 um core
                                 (401 um with the 30 um margins of the first floorplan). Under
                                 300 um the crossbar and the C2 logic would not fit.
 Array height                    4 x 191.34 + 2 x 150 + 30 = 1,095.36 um
 Array position                  centered: y = 467.3 to 1,562.6 um
 Keep-out clearance              467.3 - 400 = 67.3 um above the keep-out
-Crossbar region                 the spine between the mouths, 428.9 x 412.7 um beside the back
+Crossbar region                 the spine between the mouths, 421.3 x 412.7 um beside the back
                                 edges of rows 2 and 3
 ==============================  ==============================================================
 

@@ -56,11 +56,14 @@ SUPPLY_SOUTH := 3 3 3 4
 # the width that two banks leave goes to the spine. Channels run between facing bank rows, and the
 # two middle rows stand back to back. With a halo of 4 um the pin registers, ties and hold
 # buffers packed the routing cells at the banks' inner corners, which overflowed there by one or
-# two tracks. A halo of 8 um keeps the whole routing cell beside each SRAM edge free for wires.
+# two tracks. A halo of 8 um kept the whole routing cell beside each SRAM edge free for wires, but
+# with the rewrite clock on a gate Metal2 overflowed by a track beside bank 3's upper pin corner
+# at 8 and at 10 um. At 12 um the cells keep a second routing cell clear there, and the first
+# global route passes.
 MACRO_EDGE := 8
 CHANNEL_HEIGHT := 150
 ROW_GAP := 30
-MACRO_HALO := 8
+MACRO_HALO := 12
 KEEPOUT_SIDE := 400
 BANK_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 DELAY_MACRO := RM_IHPSG13_2P_512x16_c2_bm_bist
