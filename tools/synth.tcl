@@ -26,7 +26,7 @@ set_keep_registers
 
 # Unit hierarchy, for the count by unit only
 # The layout netlist is flat, because the constraints name flat instances
-# (u_core.u_clock_reset.u_rw_clock_mux...). The count build keeps every module that the core
+# (u_core.u_clock_reset.u_trk_clock_mux...). The count build keeps every module that the core
 # instantiates directly, so that each cell of its flat netlist carries its unit in its name.
 if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
   set defined {}
