@@ -2,10 +2,10 @@
 
 CHECKS := build/checks
 CHECK_TARGETS := fourstate test_fourstate scan_shift test_scan_shift bank_paths test_bank_paths \
-  floorplan_note test_floorplan_note
+  floorplan_note test_floorplan_note gating test_gating
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: fourstate scan_shift bank_paths floorplan_note
+checks: fourstate scan_shift bank_paths floorplan_note gating
 
 # Simulation models of the kit: cells, pads and SRAMs
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -38,6 +38,29 @@ test_fourstate:
 	@if test "$$(cat $(CHECKS)/fourstate/bad.status)" != 0 && grep -q "^FAIL rw_data is unknown" \
 	  $(CHECKS)/fourstate/bad.log; then echo "PASS test_fourstate: the check fails without the reset of rw_data"; \
 	  else echo "FAIL test_fourstate: the check passed a design without the reset of rw_data"; exit 1; fi
+
+# Clock gates, idle and with one bank busy
+# The bench reads the gates of the RTL hierarchy, so it runs on the RTL only. The bad input holds
+# bank 4's issue gates open, which must fail on a bank 4 issue gate.
+GATING_BAD := $(CHECKS)/gating/bad_rtl
+define gating_run
+	@mkdir -p $(CHECKS)/gating
+	@$(SIM_RUN) -DFUNCTIONAL --top gating_tb $(KIT_MODELS) $(1) checks/gating_tb.sv \
+	  > $(CHECKS)/gating/$(2).log 2>&1; echo $$? > $(CHECKS)/gating/$(2).status
+	@grep -E "^(PASS|FAIL|NOTE)" $(CHECKS)/gating/$(2).log
+endef
+
+gating:
+	$(call gating_run,$(RTL_FILES),gating)
+	@sed -n "/^[0-9]* clock gates/,/^$$/p" $(CHECKS)/gating/gating.log
+	@test "$$(cat $(CHECKS)/gating/gating.status)" = 0 && grep -qx "PASS gating" $(CHECKS)/gating/gating.log
+
+test_gating:
+	@$(PYTHON) checks/hold_gate_open.py --file rtl/bank_array.sv --bank 4 --out $(GATING_BAD)
+	$(call gating_run,$(patsubst rtl/bank_array.sv,$(GATING_BAD)/bank_array.sv,$(RTL_FILES)),bad)
+	@if test "$$(cat $(CHECKS)/gating/bad.status)" != 0 && grep -q "^FAIL .*g_bank\[4\]\.g_issue_addr\[[01]\]\.u_gate " \
+	  $(CHECKS)/gating/bad.log; then echo "PASS test_gating: the check fails on bank 4's issue gates held open"; \
+	  else echo "FAIL test_gating: the check passed bank 4's issue gates held open"; exit 1; fi
 
 # Scan shift through every chain
 # The final netlist once the layout is finished, else one written from the stitched database.
