@@ -136,7 +136,8 @@ Test
 With ``test_mode`` and ``scan_en`` high the eight scan chains shift at 25 MHz from ``trk_data``
 to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins.
 
-In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
+In test mode every register is clocked from ``core_clk``, through the test clock muxes and with
+every clock gate open, and the
 shift constraints define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset are forced
 inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and the
 chains shift undisturbed. The 640 clock gates take ``test_mode`` as their test enable, so every

@@ -269,7 +269,8 @@ Type  Cause                                  Track field
 ====  =====================================  =============================================
 
 Type 1 records are made only when ``WEAK_THRESHOLD`` is not zero. Records wait in a queue of
-16 entries. A record leaves the queue when the port starts to send it. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
+16 entries. A record's entry is freed at the core edge after the launch of its first byte, so
+a record that arrives at that edge or earlier while all 16 entries are taken is dropped. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
 ``IRQ_STATUS.record_dropped``. Column records leave in column order as the audit finds them. The
 missing-row records of a set follow its column records in row order, each queued only while the
 queue holds fewer than 8 records, so they never overflow the queue. The audit waits for them.
@@ -579,8 +580,8 @@ after ``rst_n`` rises, or 100 ns after edge 56 of the write.
 Test mode
 ---------
 
-With ``test_mode`` high, every register is clocked from ``core_clk`` through the test clock
-muxes, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the reset
+With ``test_mode`` high, every register is clocked from ``core_clk``, through the test clock
+muxes and with every clock gate open, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the reset
 synchronizers are bypassed, so only ``rst_n`` resets a register. The track enable resets
 nothing (it only gates the FIFO's writes), so it needs no forcing. With ``scan_en`` high as
 well, the eight scan chains shift at up to 25 MHz, in on ``trk_data[7:0]`` and out on

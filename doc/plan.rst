@@ -191,8 +191,8 @@ Resets and modes
 
 ``rst_n`` asserts every reset at once and is released into core_clk and trk_clk through their
 own reset synchronizers. The rewrite registers take ``rst_n`` directly, since their clock gate is
-shut while the core is in reset, so its first edge comes two core cycles after the core domain
-is released. The SCLK side has no synchronizer, since SCLK runs
+shut while the core is in reset, so its first edge comes at C3, one core cycle after the core
+domain is released at C2. The SCLK side has no synchronizer, since SCLK runs
 only during a frame. Its bit counter and shift register are held in reset while ``spi_cs_n`` is
 high or the core is in reset, and are released when ``spi_cs_n`` falls, which is timed as
 recovery against the first rising edge of SCLK. After a core reset the SCLK side is released only
@@ -207,7 +207,8 @@ cleared track enable only stops writes into the FIFO, and the C1 input discards 
 next ``trk_sof``, so no stale or partial entry is delivered.
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1,
-every register is clocked from ``core_clk`` at 25 MHz through the test clock muxes, and the shift
+every register is clocked from ``core_clk`` at 25 MHz, through the test clock muxes and with
+every clock gate open, and the shift
 SDC defines ``core_clk`` alone. The eight scan chains run from ``trk_data[7:0]`` to
 ``rw_data[7:0]``. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
 enable tied to ``test_mode``. In test mode the soft reset, the track enable and the ``spi_cs_n``
@@ -277,7 +278,9 @@ The sum is an estimate. It puts release 1.1 at about 47.8 - 28.8 + 2.8 = 22 mW, 
 target of 32.0 mW, which leaves room for enables that are high more often than estimated.
 
 Registers that stay ungated are the control state, counters that count every cycle, the
-synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group.
+synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group. The rewrite
+port's clock comes through a gate of its own, but that gate passes every second edge and serves
+the port's clock (Clocks), not a register group.
 
 Area
 ~~~~

@@ -96,7 +96,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_rewrite_port.*"]
 modes = ["func"]
-reason = "the rewrite registers take rst_n directly, because the gate of their clock is shut in reset and first passes an edge two core cycles after the core reset's release"
+reason = "the rewrite registers take rst_n directly, because the gate of their clock is shut in reset and first passes an edge one core cycle after the core reset's release"
 
 [[crossing]]
 scheme = "other"

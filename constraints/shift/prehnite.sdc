@@ -1,8 +1,8 @@
 # Scan shift mode of Prehnite-RAW
 
 # Clock
-# Test mode runs every register on core_clk through the test clock muxes, so
-# it is the only clock.
+# Test mode runs every register on core_clk, through the test clock muxes and
+# with every clock gate open, so it is the only clock.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.20 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
