@@ -74,8 +74,8 @@
       "+test=sets",
       "+test=spi",
       "+test=rewrite",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/interface.rst",

@@ -331,6 +331,78 @@ def case_missing_rows(rng):
     return stream, check
 
 
+def pair_track(row, offset):
+    """Track of a row, from a linear map of the row bits with no column zero.
+
+    Rows that differ in any one bit, such as the two rows of a pair or the same row of two
+    neighbouring pairs, carry different tracks, and so do the four rows of each pair of pairs.
+    """
+    track = offset
+    for bit, column in enumerate((1, 2, 4, 8, 3, 6)):
+        if row >> bit & 1:
+            track ^= column
+    return track
+
+
+def case_track_pairs(rng):
+    stream = Stream(rng)
+    plan = [(40, 0x0, False), (41, 0x9, True)]
+    designed = []
+    for set_number, offset, shuffled in plan:
+        rows = product_set(rng)
+
+        # Each row gets 6 to 9 errors, a count that differs from its partner in the pair.
+        # Every column takes at most five, so C2 corrects it and finds a root at each error.
+        counts = []
+        for _ in range(ROWS // 2):
+            counts += rng.sample(range(6, 10), 2)
+        load = [0] * COLUMNS
+        errors = {}
+        for row in range(ROWS):
+            lightest = sorted(range(COLUMNS), key=lambda c: (load[c], rng.random()))
+            columns = lightest[:counts[row]]
+            for column in columns:
+                load[column] += 1
+            errors[row] = corrupt(rng, rows[row], counts[row], fixed=columns)
+        require(max(load) <= rs.T, "a column with more than five errors")
+
+        tracks = {row: pair_track(row, offset) for row in range(ROWS)}
+        order = list(range(ROWS))
+        if shuffled:
+            rng.shuffle(order)
+        stream_set(stream, rows, set_number, order=order, errors=errors,
+                   track_of=lambda r: tracks[r])
+        designed.append((set_number, counts, tracks, sum(1 for n in load if n)))
+
+    def check(model):
+        lands = [e[3] for e in model.events if e[1] == "land"]
+        require(len(lands) == 2 * ROWS, "every row lands")
+        require(all(status == "uncorrectable" for *_, status in lands), "a row was corrected")
+        require(len(model.audits) == 2, "two audits")
+        bin7 = [0] * 16
+        for audit, (set_number, counts, tracks, columns) in zip(model.audits, designed):
+            require(audit.set_number == set_number and audit.rows_landed == ROWS,
+                    f"set {set_number} not audited complete")
+            require(audit.not_cleared == 0, f"set {set_number}: a column not cleared")
+            require(audit.corrected == columns and audit.roots == sum(counts),
+                    f"set {set_number}: {audit.corrected} columns, {audit.roots} roots")
+            for pair in range(ROWS // 2):
+                low, high = 2 * pair, 2 * pair + 1
+                require(tracks[low] != tracks[high] and counts[low] != counts[high],
+                        f"set {set_number}: rows {low} and {high} alike")
+                for row in (low, high):
+                    require(tracks[row] != tracks[row ^ 2], f"set {set_number}: row {row} "
+                            f"and row {row ^ 2} on one track")
+            for row in range(ROWS):
+                bin7[tracks[row]] += counts[row]
+        first, second = designed[0][2], designed[1][2]
+        require(all(first[row] != second[row] for row in range(ROWS)),
+                "a row on the same track in both sets")
+        require([model.log[16 * track + 7] for track in range(16)] == bin7,
+                "bin 7 differs from the roots at the designed rows")
+    return stream, check
+
+
 def audit_wait(stream):
     """Idle cycles after which every audit so far has ended, at the model's loosest bounds."""
     model = run_model(stream.words)
@@ -345,6 +417,7 @@ CASES = {
     "headers": case_headers,
     "missing_rows": case_missing_rows,
     "records": case_records,
+    "track_pairs": case_track_pairs,
 }
 
 

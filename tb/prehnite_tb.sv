@@ -1178,6 +1178,123 @@ module prehnite_tb;
     spi_write(REG_IDLE_TIMEOUT, 32'h10000);
   endtask
 
+  // Addresses that differ from a register, log or bank address only in upper bits reach
+  // nothing. The words they alias hold nonzero data, DROPS and IRQ_STATUS are set by a bad
+  // header, and every alias is read and written with other data.
+  task automatic unused_access(input bit [15:0] address, input bit [31:0] value);
+    logic [7:0] status;
+    logic [31:0] data;
+    spi_read(address, status, data);
+    expect_equal($sformatf("status of a read of unused address 0x%04x", address), status, 8'h00);
+    expect_equal($sformatf("read of unused address 0x%04x", address), data, 32'h0);
+    spi_write(address, value);
+  endtask
+
+  task automatic test_unused_addresses();
+    bit [15:0] register_alias [4] = '{16'h4000, 16'h0200, 16'h0010, 16'h1000};
+    bit [15:0] bank_alias [3] = '{16'h8000, 16'h4000, 16'hC000};
+    bit [15:0] log_alias [4] = '{16'h8000, 16'h4000, 16'h0200, 16'h1000};
+    bit [31:0] register_value [13];
+    bit [63:0] bank_value [8];
+    bit [31:0] log_value [4];
+    bit [15:0] log_word [4];
+    int bank_word_of [8];
+    bit [31:0] low_half;
+    bit [31:0] high_half;
+    logic [63:0] data;
+
+    // Nonzero contents behind every alias
+    spi_write(REG_WEAK, 32'h5);
+    spi_write(REG_IDLE_TIMEOUT, 32'h00C0FFEE);
+    spi_write(REG_IRQ_ENABLE, 32'h1A);
+    push_codeword(32'h20 | 6, 8'h02, 0, random_codeword());
+    track_drain();
+    core_cycles(400);
+    for (int r = 0; r < 13; r++)
+      if (r != REG_DROPS)
+        read_register(16'(r), register_value[r]);
+    register_value[REG_DROPS] = 32'h1;
+    expect_equal("IRQ_STATUS before the unused addresses", register_value[REG_IRQ_STATUS],
+                 32'h1 << IRQ_CODEWORD_DROPPED);
+    for (int b = 0; b < 8; b++) begin
+      bank_word_of[b] = random_range(511);
+      bank_value[b] = {random_word() | 32'h1, random_word() | 32'h1};
+      bank_write(b, bank_word_of[b], bank_value[b]);
+    end
+    log_word = '{16'h0100, 16'h0155, 16'h01A7, 16'h01FF};
+    foreach (log_word[i]) begin
+      log_value[i] = random_word() | 32'h1;
+      spi_write(log_word[i], log_value[i]);
+    end
+
+    // Registers: bit 15 for every one, and another upper bit in turn. DROPS is read through
+    // its aliases, which must not clear it.
+    for (int r = 0; r <= REG_OVERFLOW; r++) begin
+      unused_access(16'h8000 | 16'(r), r == REG_CONTROL ? 32'h2 : 32'hFFFFFFFF);
+      unused_access(register_alias[r % 4] | 16'(r), 32'h0);
+    end
+    unused_access(16'h00FF, 32'hFFFFFFFF);
+    unused_access(16'h00F3, 32'h0);
+
+    // Bank words: both halves of each bank at bit 15, and bits 14 and 15 together or alone in
+    // turn. A write to half 0 of an alias must leave the bank data register alone.
+    for (int b = 0; b < 8; b++) begin
+      unused_access(bank_alias[0] | bank_address(b, bank_word_of[b], 0), ~bank_value[b][31:0]);
+      unused_access(bank_alias[0] | bank_address(b, bank_word_of[b], 1), ~bank_value[b][63:32]);
+      unused_access(bank_alias[1 + b % 2] | bank_address(b, bank_word_of[b], b / 4),
+                    ~bank_value[b][32 * (b / 4) +: 32]);
+    end
+    low_half = random_word();
+    high_half = random_word();
+    spi_write(bank_address(3, 7, 0), low_half);
+    unused_access(16'h8000 | bank_address(3, 7, 0), ~low_half);
+    spi_write(bank_address(3, 7, 1), high_half);
+    bank_read(3, 7, data);
+    if (data !== {high_half, low_half})
+      fail($sformatf("bank 3 word 7 is 0x%016x after a half 0 write to its alias, expected 0x%016x",
+                     data, {high_half, low_half}));
+
+    // Log words
+    foreach (log_word[i])
+      foreach (log_alias[k])
+        if (k % 2 == 0 || (i + k) % 4 == 1)
+          unused_access(log_alias[k] | log_word[i], ~log_value[i]);
+
+    // Nothing changed
+    for (int r = 0; r < 13; r++)
+      if (r != REG_DROPS)
+        check_register(16'(r), register_value[r], "after accesses to its aliases");
+    check_register(REG_DROPS, register_value[REG_DROPS], "after reads of its aliases");
+    for (int b = 0; b < 8; b++) begin
+      bank_read(b, bank_word_of[b], data);
+      if (data !== bank_value[b])
+        fail($sformatf("bank %0d word 0x%03x is 0x%016x after accesses to its aliases, written 0x%016x",
+                       b, bank_word_of[b], data, bank_value[b]));
+    end
+    foreach (log_word[i])
+      check_register(log_word[i], log_value[i], "after accesses to its aliases");
+
+    // In soft reset an unused address is neither refused nor counted as a refused write
+    spi_write(REG_CONTROL, 32'h3);
+    unused_access(16'h8000 | bank_address(5, bank_word_of[5], 0), 32'h5A5A5A5A);
+    unused_access(16'h8000 | bank_address(5, bank_word_of[5], 1), 32'hA5A5A5A5);
+    unused_access(16'h8000 | log_word[2], 32'h0);
+    unused_access(16'h0200, 32'h1);
+    check_register(REG_STATUS, 32'h2, "after unused addresses in soft reset");
+    spi_write(REG_CONTROL, 32'h1);
+    bank_read(5, bank_word_of[5], data);
+    if (data !== bank_value[5])
+      fail("bank 5 changed by writes to its alias in soft reset");
+    check_register(log_word[2], log_value[2], "after writes to its alias in soft reset");
+
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    spi_write(REG_IRQ_STATUS, 32'h1F);
+    spi_write(REG_WEAK, 32'h4);
+    spi_write(REG_IDLE_TIMEOUT, 32'h10000);
+    foreach (log_word[i])
+      spi_write(log_word[i], 32'h0);
+  endtask
+
   // R1: spi_cs_n rises half a period after the last edge, at phases across core_clk
   task automatic test_frame_end_phases(input int count);
     bit [31:0] idle_value;
@@ -1530,6 +1647,11 @@ module prehnite_tb;
     read_register(REG_IRQ_STATUS, data);
     if (data[IRQ_RECORD_DROPPED] !== 1'b1)
       fail("IRQ_STATUS.record_dropped not set");
+
+    // With the queue still full, every further record is dropped
+    fork
+      test_overflow_edges(set_number);
+    join
 
     // Drain with rw_hold pulsed at random phases
     limit = $realtime + 20000.0;
@@ -2721,6 +2843,122 @@ module prehnite_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // rw_overflow in core edges at the pins
+  //--------------------------------------------------------------------------
+  real overflow_rise_time;
+  real overflow_fall_time;
+  real irq_rise_time;
+
+  always @(posedge rw_overflow)
+    overflow_rise_time = $realtime;
+
+  always @(negedge rw_overflow)
+    overflow_fall_time = $realtime;
+
+  always @(posedge spi_irq)
+    irq_rise_time = $realtime;
+
+  // A launch edge is the core_clk rise 1.5 core periods before a rise of rw_clk
+  function automatic bit launch_edge(input real core_edge);
+    foreach (rw_rise_log[i])
+      if (rw_rise_log[i] > core_edge + 1.5 * core_period - 0.5 &&
+          rw_rise_log[i] < core_edge + 1.5 * core_period + 0.5)
+        return 1;
+    return 0;
+  endfunction
+
+  // The same for a core edge still ahead, from the last rise of rw_clk
+  function automatic bit launch_ahead(input real core_edge);
+    real last_launch;
+    last_launch = rw_rise_log[rw_rise_log.size() - 1] - 1.5 * core_rise_period;
+    return int'($floor((core_edge - last_launch) / core_rise_period + 0.5)) % 2 == 0;
+  endfunction
+
+  // Clear record_dropped, then write OVERFLOW with edge 56 at a swept phase, which puts C5 on a
+  // launch edge in every second iteration, and then drop one more record. Runs with rw_hold
+  // high and the record queue full. The drop edge follows the landing, which the bench moves
+  // only through the arrival time, so the loop goes on until both parities were met there too.
+  task automatic test_overflow_edges(input int set_number);
+    int drops_seen [2];
+    int clears_seen [2];
+    bit c5_launch;
+    bit wanted;
+    int expected_edge;
+    int fall_edge;
+    real edge_target;
+    real fall_time;
+    real named;
+    real limit;
+    real delta;
+    logic [7:0] status;
+    logic [31:0] data;
+
+    drops_seen = '{0, 0};
+    clears_seen = '{0, 0};
+    for (int k = 0; k < 16; k++) begin
+      if (k >= 4 && drops_seen[0] > 0 && drops_seen[1] > 0 && clears_seen[0] > 0 && clears_seen[1] > 0)
+        break;
+      spi_write(REG_IRQ_STATUS, 32'h1 << IRQ_RECORD_DROPPED);
+      check_irq_pin(0, "spi_irq high after record_dropped was cleared");
+      if (rw_overflow !== 1'b1)
+        fail("rw_overflow low before OVERFLOW was written");
+
+      // OVERFLOW: rw_overflow is launched low at C6 or C7 after edge 56, whichever is a launch edge
+      start_edge_log();
+      core_cycles(4);
+      wanted = k % 2 == 0;
+      edge_target = edge_ahead(CORE, $realtime + 200.0 + frame_edge_offset(56), 1);
+      c5_launch = launch_ahead(edge_target + 5.0 * core_rise_period);
+      if (c5_launch != wanted)
+        edge_target += core_period;
+      edge_target += 0.3 + (core_rise_period - 0.6) * real'(random_range(999)) / 999.0;
+      spi_transfer_at(edge_target - frame_edge_offset(56), 8'h02, REG_OVERFLOW, 32'h0, 56, 0, status, data);
+      limit = $realtime + 40.0 * core_period;
+      while (rw_overflow !== 1'b0 && $realtime < limit)
+        core_cycles(1);
+      core_cycles(4);
+      fall_time = overflow_fall_time;
+      c5_launch = launch_edge(edge_after(CORE, spi_frame_edges[56], 5));
+      expected_edge = launch_edge(edge_after(CORE, spi_frame_edges[56], 6)) ? 6 : 7;
+      named = edge_after(CORE, spi_frame_edges[56], expected_edge);
+      fall_edge = edges_between(CORE, spi_frame_edges[56], fall_time + 0.5);
+      if (rw_overflow !== 1'b0)
+        fail("rw_overflow still high after OVERFLOW was written");
+      else if (fall_time < named - 0.5 || fall_time > named + 0.5)
+        fail($sformatf("rw_overflow fell %0.3f ns after edge 56 of the OVERFLOW write, at C%0d, expected C%0d",
+                       fall_time - spi_frame_edges[56], fall_edge, expected_edge));
+      clears_seen[c5_launch]++;
+
+      // A drop: rw_overflow is launched high at D+1 or D+2 and spi_irq rises at D+2
+      wait_ns(trk_period * real'(random_range(40)));
+      push_landing((k * 5 + 3) % 16, set_number, 40 + k, random_codeword(), 1 + k % 5);
+      track_drain();
+      limit = $realtime + real'(LANDING_LATENCY_MAX + 100) * core_period;
+      while ((rw_overflow !== 1'b1 || spi_irq !== 1'b1) && $realtime < limit)
+        core_cycles(4);
+      delta = irq_rise_time - overflow_rise_time;
+      if (rw_overflow !== 1'b1 || spi_irq !== 1'b1)
+        fail("a dropped record did not raise rw_overflow and spi_irq");
+      else if (delta > core_period - 0.5 && delta < core_period + 0.5)
+        drops_seen[0]++;
+      else if (delta > -0.5 && delta < 0.5)
+        drops_seen[1]++;
+      else
+        fail($sformatf("rw_overflow rose %0.3f ns before spi_irq, expected %0.3f or 0 ns",
+                       delta, core_period));
+      edge_log_on = 0;
+    end
+
+    $display("rw_overflow after a drop: %0d launched one core period before spi_irq, %0d with it",
+             drops_seen[0], drops_seen[1]);
+    $display("OVERFLOW writes: %0d with C5 a launch edge, %0d with C6", clears_seen[1], clears_seen[0]);
+    if (clears_seen[0] == 0 || clears_seen[1] == 0)
+      fail("bench: the OVERFLOW writes missed one launch parity");
+    if (drops_seen[0] == 0 || drops_seen[1] == 0)
+      $display("note: the drops met one launch parity only, which the chip may do");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Test selection
   //--------------------------------------------------------------------------
   // Every step runs in a fork of its own, because the simulator otherwise builds the whole
@@ -2737,7 +2975,7 @@ module prehnite_tb;
     case (name)
       "workload": cases = '{"workload"};
       "c1": cases = '{"c1_errors", "records"};
-      "c2": cases = '{"c2_columns"};
+      "c2": cases = '{"c2_columns", "track_pairs"};
       "sets": cases = '{"headers", "missing_rows"};
       "spi", "rewrite", "resets": ;
       default: fail($sformatf("no test named %s", name));
@@ -2769,6 +3007,9 @@ module prehnite_tb;
     if (name == "spi") begin
       fork
         test_registers();
+      join
+      fork
+        test_unused_addresses();
       join
       fork
         test_frame_end_phases(24);
