@@ -14,7 +14,8 @@ include checks/checks.mk
 .PHONY: ci model cases bench bank_latency early signoff_function clean
 
 # Continuous integration, in the order that fails fastest
-ci: tools_check model signoff_function bank_latency fourstate test_fourstate gating test_gating flow test_check_floorplan early
+ci: tools_check model signoff_function bank_latency fourstate test_fourstate bench_fourstate \
+  test_bench_fourstate gating test_gating flow test_check_floorplan early
 
 # Reference model self test and the generated cases
 model:

@@ -2,10 +2,11 @@
 
 CHECKS := build/checks
 CHECK_TARGETS := fourstate test_fourstate scan_shift test_scan_shift bank_paths test_bank_paths \
-  floorplan_note test_floorplan_note gating test_gating
+  floorplan_note test_floorplan_note gating test_gating bench_fourstate \
+  test_bench_fourstate
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: fourstate scan_shift bank_paths floorplan_note gating
+checks: fourstate scan_shift bank_paths floorplan_note gating bench_fourstate
 
 # Simulation models of the kit: cells, pads and SRAMs
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -38,6 +39,34 @@ test_fourstate:
 	@if test "$$(cat $(CHECKS)/fourstate/bad.status)" != 0 && grep -q "^FAIL rw_data is unknown" \
 	  $(CHECKS)/fourstate/bad.log; then echo "PASS test_fourstate: the check fails without the reset of rw_data"; \
 	  else echo "FAIL test_fourstate: the check passed a design without the reset of rw_data"; exit 1; fi
+
+# Resets runs of the testbench from unknown values
+# The bad input is the RTL with the reset of rw_overflow taken out, which the first reset shows.
+# The simulator exits 0 when the bench fails, so the bench's own lines are read.
+BENCH_FILES := tb/prehnite_tb_pkg.sv tb/prehnite_tb.sv
+BENCH_FOURSTATE_BAD := $(CHECKS)/bench_fourstate/bad_rtl
+define bench_fourstate_run
+	@mkdir -p $(CHECKS)/bench_fourstate
+	@$(SIM_RUN) -DFUNCTIONAL --top prehnite_tb $(KIT_MODELS) $(1) $(BENCH_FILES) +test=resets +seed=$(2) \
+	  +period_ns=8.695 > $(CHECKS)/bench_fourstate/$(3).log 2>&1; echo $$? > $(CHECKS)/bench_fourstate/$(3).status
+	@grep -E "^BENCH (PASS|FAIL)" $(CHECKS)/bench_fourstate/$(3).log | tail -3
+endef
+
+bench_fourstate:
+	$(call bench_fourstate_run,$(RTL_FILES),1,resets_seed1)
+	$(call bench_fourstate_run,$(RTL_FILES),2,resets_seed2)
+	@for run in resets_seed1 resets_seed2; do \
+	  test "$$(cat $(CHECKS)/bench_fourstate/$$run.status)" = 0 && grep -qx "BENCH PASS" $(CHECKS)/bench_fourstate/$$run.log \
+	  && ! grep -q "BENCH FAIL" $(CHECKS)/bench_fourstate/$$run.log || { echo "FAIL bench_fourstate: $$run"; exit 1; }; \
+	done
+	@echo "PASS bench_fourstate"
+
+test_bench_fourstate:
+	@$(PYTHON) checks/drop_reset.py --file rtl/rewrite_port.sv --register rw_overflow --out $(BENCH_FOURSTATE_BAD)
+	$(call bench_fourstate_run,$(patsubst rtl/rewrite_port.sv,$(BENCH_FOURSTATE_BAD)/rewrite_port.sv,$(RTL_FILES)),1,bad)
+	@if grep -q "^BENCH FAIL at .*: rw_valid or rw_overflow not low in reset" $(CHECKS)/bench_fourstate/bad.log; then \
+	  echo "PASS test_bench_fourstate: the resets run fails without the reset of rw_overflow"; \
+	  else echo "FAIL test_bench_fourstate: the resets run passed a design without the reset of rw_overflow"; exit 1; fi
 
 # Clock gates, idle and with one bank busy
 # The bench reads the gates of the RTL hierarchy, so it runs on the RTL only. The bad input holds
