@@ -32,6 +32,12 @@ bank stages, the requesters with their valid low, the row maps, the queue, the s
 syndromes, the headers, the FIFO, the SRAM clock on the gates' leaf, the soft reset, hold between
 gated and ungated flops, scan shift and the enables' fanout.
 
+Release 1.1.1 changes the rewrite port's clock and adds tests. The change of the clock was
+reviewed from the requirements, the specification and the change, with a directed bench that
+numbered every queue, port and pin event by core edge, the same bench on the netlists, and static
+timing of the layout. The new tests were reviewed the same way, by trying wrong designs against
+them. Rows R42 to R47 are the faults that this work and those reviews found.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -376,3 +382,60 @@ gated and ungated flops, scan shift and the enables' fanout.
      - low
      - Both statements corrected, with the issue enable's expected slack.
      - Setup to the gates' enables in sign-off timing.
+   * - R42
+     - A record queued at a ``core_clk`` edge on which the divider rises, with the port idle.
+       The port's registers were clocked by the divider through a test mux, so in a zero-delay
+       simulation of the RTL and of the netlists their edge came a step after the core's and
+       they took the record at once. Silicon takes it two core cycles later, because hold
+       timing makes the queue's data arrive after the port's edge. Release 1.1's README blamed
+       the RTL alone, but its netlists launched early too.
+     - medium
+     - The port is clocked from ``core_clk`` through a clock gate that opens where the divider
+       rises and stays shut in reset (``plan.rst``, Clocks), so the port's edges come in the
+       same step as the core's. The specification gives the launch edge of a record and of
+       ``rw_overflow`` in core edges.
+     - ``+test=rewrite``, ``rw_overflow`` after drops and ``OVERFLOW`` writes in core edges,
+       which fails on release 1.1's clock; sign-off's gate simulation.
+   * - R43
+     - The review of that change found text that it left wrong: the port's first edge comes one
+       core cycle after the core reset's release at C2, not two; test mode also opens every
+       clock gate; the plan called the rewrite port ungated; and the pad table's shift cycles
+       changed with the rebuilt chains.
+     - low
+     - Texts corrected. The pad table is generated again from the release layout.
+     - ``make pad_table`` on the release layout.
+   * - R44
+     - The record queue frees an entry one core edge after the port launches the record's first
+       byte, while the specification said that a record leaves when the port starts to send
+       it. A record that arrives at that edge on a full queue was dropped against the text.
+     - low
+     - The specification now says when the entry is freed. The queue stays as it is.
+     - ``+test=rewrite`` (16 records queue and four are dropped).
+   * - R45
+     - The C1 writer's queue has two word slots, and the second never holds a word while the
+       first waits. Words complete at least 8 core cycles apart, a word waits at most one cycle
+       for its bank, a codeword lands at most 3 cycles after its last word is pushed, and the
+       next codeword's decision comes at most 2 cycles after its first byte, 7 cycles before
+       its first word completes. Probe runs of the workload, c2, sets and spi runs at 8.695 ns
+       and 9.56 ns found no cycle with two words waiting.
+     - low
+     - None in this revision, which changes only the rewrite clock. The second slot and its read
+       pointer logic serve no function and can go in the next RTL revision. Its mutants stay
+       listed as survivors.
+     - ``tb/README.rst``, Mutants.
+   * - R46
+     - A clock gate held open, or a unit's reset flag inverted at a gate, changes only power, so
+       no run of the testbench sees it, and scan cannot either (R40).
+     - medium
+     - ``make gating`` binds a monitor into every ``clock_gate`` of the RTL and fails a gate
+       that passes an edge while the chip is idle, or, with one bank busy, in a cycle that no
+       grant calls for.
+     - ``make gating`` and ``make test_gating``, in CI.
+   * - R47
+     - The launch parity of a record drop follows the landing of its codeword, which the pins
+       cannot set, so a run cannot be sure to meet both parities after a drop.
+     - low
+     - The rewrite run repeats the drop up to 16 times and prints a note, without failing,
+       when only one parity came. The ``OVERFLOW`` write, whose phase the bench sets, meets
+       both parities in every run.
+     - ``+test=rewrite``.
