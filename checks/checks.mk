@@ -34,7 +34,7 @@ fourstate:
 	@test "$$(cat $(CHECKS)/fourstate/fourstate.status)" = 0 && grep -qx "PASS fourstate" $(CHECKS)/fourstate/fourstate.log
 
 test_fourstate:
-	@$(PYTHON) checks/drop_reset.py --file rtl/rewrite_port.sv --register rw_data --out $(FOURSTATE_BAD)
+	@$(PYTHON) checks/bad_rtl.py --file rtl/rewrite_port.sv --drop-reset rw_data --out $(FOURSTATE_BAD)
 	$(call fourstate_run,$(patsubst rtl/rewrite_port.sv,$(FOURSTATE_BAD)/rewrite_port.sv,$(RTL_FILES)),bad)
 	@if test "$$(cat $(CHECKS)/fourstate/bad.status)" != 0 && grep -q "^FAIL rw_data is unknown" \
 	  $(CHECKS)/fourstate/bad.log; then echo "PASS test_fourstate: the check fails without the reset of rw_data"; \
@@ -62,7 +62,7 @@ bench_fourstate:
 	@echo "PASS bench_fourstate"
 
 test_bench_fourstate:
-	@$(PYTHON) checks/drop_reset.py --file rtl/rewrite_port.sv --register rw_overflow --out $(BENCH_FOURSTATE_BAD)
+	@$(PYTHON) checks/bad_rtl.py --file rtl/rewrite_port.sv --drop-reset rw_overflow --out $(BENCH_FOURSTATE_BAD)
 	$(call bench_fourstate_run,$(patsubst rtl/rewrite_port.sv,$(BENCH_FOURSTATE_BAD)/rewrite_port.sv,$(RTL_FILES)),1,bad)
 	@if grep -q "^BENCH FAIL at .*: rw_valid or rw_overflow not low in reset" $(CHECKS)/bench_fourstate/bad.log; then \
 	  echo "PASS test_bench_fourstate: the resets run fails without the reset of rw_overflow"; \
@@ -85,7 +85,7 @@ gating:
 	@test "$$(cat $(CHECKS)/gating/gating.status)" = 0 && grep -qx "PASS gating" $(CHECKS)/gating/gating.log
 
 test_gating:
-	@$(PYTHON) checks/hold_gate_open.py --file rtl/bank_array.sv --bank 4 --out $(GATING_BAD)
+	@$(PYTHON) checks/bad_rtl.py --file rtl/bank_array.sv --hold-open 4 --out $(GATING_BAD)
 	$(call gating_run,$(patsubst rtl/bank_array.sv,$(GATING_BAD)/bank_array.sv,$(RTL_FILES)),bad)
 	@if test "$$(cat $(CHECKS)/gating/bad.status)" != 0 && grep -q "^FAIL .*g_bank\[4\]\.g_issue_addr\[[01]\]\.u_gate " \
 	  $(CHECKS)/gating/bad.log; then echo "PASS test_gating: the check fails on bank 4's issue gates held open"; \
