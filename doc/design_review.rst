@@ -36,7 +36,7 @@ Release 1.1.1 changes the rewrite port's clock and adds tests. The change of the
 reviewed from the requirements, the specification and the change, with a directed bench that
 numbered every queue, port and pin event by core edge, the same bench on the netlists, and static
 timing of the layout. The new tests were reviewed the same way, by trying wrong designs against
-them. Rows R42 to R47 are the faults that this work and those reviews found.
+them. Rows R42 to R48 are the faults that this work and those reviews found.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +439,12 @@ them. Rows R42 to R47 are the faults that this work and those reviews found.
        when only one parity came. The ``OVERFLOW`` write, whose phase the bench sets, meets
        both parities in every run.
      - ``+test=rewrite``.
+   * - R48
+     - The review of the new tests found that the alias test never set address bits 10 and 11
+       on a register or log address, so a decode that ignored them passed the spi run, and that
+       the clock gate check judges only the bank array's 288 gates against their grants. The
+       other units' gates are only held shut while idle, so a wider enable of theirs passes.
+     - medium
+     - The spi run sets every upper bit that can make a register or log address unused. The
+       gate check's scope is stated in its README and among the known weaknesses.
+     - ``+test=spi``, which fails on a decode without bits 10 and 11; ``make gating``.

@@ -114,7 +114,9 @@ the reset of a register that is loaded before it is read. These are known and no
   failing, a run in which the drops met only one (R47).
 - The clock gate check reads the RTL hierarchy, so it runs on the RTL only. On the netlists the
   gates' enables are judged by equivalence to the RTL, and no scan pattern can see a stuck
-  enable (R40).
+  enable (R40). It judges the bank array's 288 gates cycle by cycle against their grants, but
+  the other units' gates only while idle, so an enable of theirs that is wider than the plan's
+  while the unit works passes it (R48).
 - The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
   lie at least 2.9 us apart, so no bench run covers it (R28).
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
