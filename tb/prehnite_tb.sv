@@ -1191,9 +1191,12 @@ module prehnite_tb;
   endtask
 
   task automatic test_unused_addresses();
-    bit [15:0] register_alias [4] = '{16'h4000, 16'h0200, 16'h0010, 16'h1000};
+    bit [15:0] register_alias [6] = '{16'h0010, 16'h4000, 16'h0200, 16'h1000, 16'h0800, 16'h0400};
+    int next_alias = 0;
     bit [15:0] bank_alias [3] = '{16'h8000, 16'h4000, 16'hC000};
-    bit [15:0] log_alias [4] = '{16'h8000, 16'h4000, 16'h0200, 16'h1000};
+    bit [15:0] log_alias [6] = '{16'h8000, 16'h4000, 16'h1000, 16'h0800, 16'h0400, 16'h0200};
+    bit [15:0] page_alias [3] = '{16'h0020, 16'h0040, 16'h0080};
+    bit [15:0] nonzero_register [3] = '{REG_WEAK, REG_IDLE_TIMEOUT, REG_IRQ_ENABLE};
     bit [31:0] register_value [13];
     bit [63:0] bank_value [8];
     bit [31:0] log_value [4];
@@ -1227,14 +1230,24 @@ module prehnite_tb;
       spi_write(log_word[i], log_value[i]);
     end
 
-    // Registers: bit 15 for every one, and another upper bit in turn. DROPS is read through
-    // its aliases, which must not clear it.
+    // Registers: bit 15 for every one, and the other aliases in turn. The four registers that
+    // hold a written nonzero value take two each, so every upper bit meets one of them. DROPS is
+    // read through its aliases, which must not clear it.
     for (int r = 0; r <= REG_OVERFLOW; r++) begin
       unused_access(16'h8000 | 16'(r), r == REG_CONTROL ? 32'h2 : 32'hFFFFFFFF);
-      unused_access(register_alias[r % 4] | 16'(r), 32'h0);
+      repeat (r inside {REG_CONTROL, REG_WEAK, REG_IDLE_TIMEOUT, REG_IRQ_ENABLE} ? 2 : 1) begin
+        unused_access(register_alias[next_alias] | 16'(r), 32'h0);
+        next_alias = (next_alias + 1) % 6;
+      end
     end
     unused_access(16'h00FF, 32'hFFFFFFFF);
     unused_access(16'h00F3, 32'h0);
+
+    // Bits 7 to 5 alone in page 0x00
+    foreach (page_alias[k]) begin
+      unused_access(page_alias[k] | REG_ID, 32'h0);
+      unused_access(page_alias[k] | nonzero_register[k], 32'h0);
+    end
 
     // Bank words: both halves of each bank at bit 15, and bits 14 and 15 together or alone in
     // turn. A write to half 0 of an alias must leave the bank data register alone.
@@ -1257,8 +1270,7 @@ module prehnite_tb;
     // Log words
     foreach (log_word[i])
       foreach (log_alias[k])
-        if (k % 2 == 0 || (i + k) % 4 == 1)
-          unused_access(log_alias[k] | log_word[i], ~log_value[i]);
+        unused_access(log_alias[k] | log_word[i], ~log_value[i]);
 
     // Nothing changed
     for (int r = 0; r < 13; r++)
