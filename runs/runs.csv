@@ -51,3 +51,8 @@ gating_core_2026,22_gating_layout.rst,final,4,,0.805,52.2,0.263,0.00,0.085,0,not
 gating_fixed,22_gating_layout.rst,final,4,,0.795,51.8,0.260,0.00,0.048,0,0
 release_1_1_cost_slots,23_release_1_1.rst,final,4,41716,0.796,51.8,0.217,0.00,0.077,0,0
 release_1_1,23_release_1_1.rst,final,4,42454,0.803,52.0,0.170,0.00,0.088,0,0
+rw_gate_halo8,24_release_1_1_1.rst,global_route,4,,,,,,,1,not run
+rw_gate_routability,24_release_1_1_1.rst,global_route,4,,,,,,,1,not run
+rw_gate_metal2_015,24_release_1_1_1.rst,global_route,4,,,,,,,1,not run
+rw_gate_halo10,24_release_1_1_1.rst,global_route,4,,,,,,,1,not run
+release_1_1_1,24_release_1_1_1.rst,final,4,42057,0.800,51.9,0.170,0.00,0.075,0,0

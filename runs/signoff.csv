@@ -3,19 +3,19 @@ prehnite,audit_lane_cycles,15844
 prehnite,bench_audit_cycles,3961
 prehnite,bench_lanes,4
 prehnite,bench_track_mbytes_per_s,100.5
-prehnite,cell_area_um2,803182
+prehnite,cell_area_um2,799949
 prehnite,core_area_um2,4.12045e+06
 prehnite,die_area_um2,7.92986e+06
-prehnite,excepted_endpoints,15188
+prehnite,excepted_endpoints,15190
 prehnite,exceptions,62
-prehnite,hold_slack_ns,0.087698
+prehnite,hold_slack_ns,0.074701
 prehnite,max_delays_ns,71
 prehnite,period_ns,8.695
-prehnite,power_mw,22.9644
-prehnite,setup_slack_ns,0.169871
-prehnite,synth_cells,31756
+prehnite,power_mw,22.6302
+prehnite,setup_slack_ns,0.169756
+prehnite,synth_cells,31929
 prehnite,timed_endpoints,45054
-prehnite,wire_length_um,2.91521e+06
+prehnite,wire_length_um,2.91558e+06
 prehnite-base,audit_lane_cycles,15844
 prehnite-base,bench_audit_cycles,3961
 prehnite-base,bench_lanes,4

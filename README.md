@@ -10,7 +10,8 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.1.1 (`runs/24_release_1_1_1.rst`), which follows release 1.1 (commit 263e0d3).
+This is release 1.1.1, commit 41f124e (`runs/24_release_1_1_1.rst`), which follows release 1.1
+(commit 263e0d3).
 Release 1.1 gated the clocks of 638 register groups and took the workload's power from 47.8 mW to
 23.0 mW, but its mutant score was short, and in simulation its rewrite port could launch a record
 two core cycles earlier than the silicon. Release 1.1.1 changes three things:
@@ -32,6 +33,15 @@ two core cycles earlier than the silicon. Release 1.1.1 changes three things:
 The pads keep release 1.0's slots, so the bond list and the drive's board stay the same. The core
 stays the 2,030 um square, now at 51.9%.
 
+From a clean checkout of the release commit, `make signoff` rebuilt the layout and every check
+of sign-off passed but the mutant score, and every check of our own passed. Sign-off's DRC with
+the kit's extra rules passed on the same GDS, and `make handoff` and `make read_handoff` passed.
+The chip is not signed off: the mutant check caught 25 of its 30 mutants, one short of the 85%
+that it asks, so `make signoff` gives SIGNOFF OPEN and `signoff run signoff/prehnite.toml
+--release` gives SIGNOFF FAIL on that item alone, with 29 checks passed. None of the five
+survivors can be seen at the pins within the specification (`tb/README.rst`, Mutants), so the
+item stays in `signoff/pending` with its figure.
+
 Each release rebuilds from its own commit with `make signoff`: `git checkout 263e0d3` (release
 1.1), `git checkout d76f475` (release 1.0.1, the ECO on release 1.0) or `git checkout 7abe8d6`
 (release 1.0).
@@ -44,15 +54,15 @@ Each release rebuilds from its own commit with `make signoff`: `git checkout 263
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,724 with the gates) | `runs/01_synth_lanes.rst`, `runs/21_gating_synthesis.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.301 ns (the DOUT registers of bank 0) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.284 ns (the DOUT registers of bank 3) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
 | Utilization | square core at 52% | 51.9% on the 2,029.9 um core (0.800 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/24_release_1_1_1.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
 | Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/24_release_1_1_1.rst` |
 | Static IR drop | at most 3% per core rail, fed from the pads | 0.131% at most, fed at the supply pads' bond edges | `runs/24_release_1_1_1.rst` |
 | Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.6 mW (47.8 mW in release 1.0.1) | `runs/24_release_1_1_1.rst` |
 | Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.800 mm2 (0.805 mm2 in release 1.0.1) | `runs/24_release_1_1_1.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads | `runs/24_release_1_1_1.rst` |
-| Sign-off | SIGNOFF PASS | every layout check passes; the mutant check caught 25 of 30 (85% asked) | `runs/24_release_1_1_1.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/24_release_1_1_1.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant score, 25 of 30 (85% asked) | `runs/24_release_1_1_1.rst` |
 
 ## Use
 
@@ -103,7 +113,7 @@ only when the content of its inputs changes.
 ## Open items and known weaknesses
 
 One item stands in `signoff/pending`: sign-off's mutant check caught 25 of its 30 mutants in the
-last run, against 26 asked. Each of the five survivors changes nothing that a run within the
+release run, against 26 asked. Each of the five survivors changes nothing that a run within the
 specification can see (`tb/README.rst`, Mutants). Two hold a clock gate open, which changes only
 power; `make gating` fails both kinds, but sign-off does not count our own checks. Three remove
 the reset of a register that is loaded before it is read. These are known and not mended:
