@@ -164,6 +164,9 @@ KLayout read the GDS and the bond list. ``make pad_table`` left the bond list of
 ``doc/pad_table.rst`` as it was; the rebuilt chains now shift in 884 cycles on chains 2 and 3 and
 883 on chain 4, and ``doc/output_pads.rst`` took the new pad and clock figures.
 
+The CI test (``.ci/run`` on a clean clone of 7b86fc0, with an empty home) passed in 15 minutes
+14 seconds, every bench run and the mutant check included.
+
 What stays open
 ---------------
 
