@@ -43,7 +43,6 @@ test_fourstate:
 # Resets runs of the testbench from unknown values
 # The bad input is the RTL with the reset of rw_overflow taken out, which the first reset shows.
 # The simulator exits 0 when the bench fails, so the bench's own lines are read.
-BENCH_FILES := tb/prehnite_tb_pkg.sv tb/prehnite_tb.sv
 BENCH_FOURSTATE_BAD := $(CHECKS)/bench_fourstate/bad_rtl
 define bench_fourstate_run
 	@mkdir -p $(CHECKS)/bench_fourstate

@@ -33,7 +33,9 @@ GROUPS = [
 ]
 C2_AUDIT = "C2 audit behind its unit gate"
 C2_GATES = r"u_c2_audit\.u_(clock|hold)_gate\."
-REST = ["Ungated flops", "Clock tree above the gates", C2_AUDIT, "Pads", "SRAMs", "Other logic"]
+REWRITE = "Rewrite port behind its clock"
+REWRITE_GATE = r"u_clock_reset\.u_rw_clock_gate\."
+REST = ["Ungated flops", "Clock tree above the gates", C2_AUDIT, REWRITE, "Pads", "SRAMs", "Other logic"]
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
 GATE = re.compile(r"^sg13g2_s?lgcp")
@@ -49,6 +51,8 @@ def synthesized_gates(netlist):
 def group_of_gate(name):
     if re.search(C2_GATES, name):
         return C2_AUDIT
+    if re.search(REWRITE_GATE, name):
+        return REWRITE
     for group, pattern, *_ in GROUPS:
         if re.search(pattern, name):
             return group

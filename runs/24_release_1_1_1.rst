@@ -167,6 +167,29 @@ KLayout read the GDS and the bond list. ``make pad_table`` left the bond list of
 The CI test (``.ci/run`` on a clean clone of 7b86fc0, with an empty home) passed in 15 minutes
 14 seconds, every bench run and the mutant check included.
 
+Power by group
+--------------
+
+``make power_groups_signoff`` sums sign-off's per-instance power of the release layout by
+register group. The script that sorts the cells knew no group for the rewrite port's new clock
+gate and failed, so it was given one (a change after the release commit that changes no layout
+and no check). Grouped:
+
+::
+
+    Gated groups                                                       2.525      2.78  28.84
+    Ungated flops                            935                       4.041
+    Clock tree above the gates                                 537     5.138
+    C2 audit behind its unit gate           1309         2     357     0.635
+    Rewrite port behind its clock             39         1      19     0.176
+    Pads (276 cells)                                                   9.199
+    SRAMs (10 cells)                                                   0.479
+    Other logic (179782 cells)                                         0.438
+    Total (190213 cells)                                              22.630
+
+The rewrite port's 39 flops, which release 1.1 counted among the ungated flops, now sit behind
+their own gate.
+
 What stays open
 ---------------
 
