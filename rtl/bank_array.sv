@@ -10,7 +10,7 @@ module bank_array (
   input  logic        clk,
   input  logic        rst_n,
   // Gates open in test mode. An instance that leaves the port open gets functional use.
-  input  logic        test_mode = 1'b0,
+  input  logic        scan_en = 1'b0,
 
   input  logic        c2_valid,
   input  logic [2:0]  c2_bank,
@@ -78,7 +78,7 @@ module bank_array (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (bus_load || in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (gated_clk)
       );
 
@@ -162,7 +162,7 @@ module bank_array (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (issue_load || bank_in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (gated_clk)
       );
 
@@ -194,7 +194,7 @@ module bank_array (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (issue_en || bank_in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (gated_clk)
       );
 
@@ -213,7 +213,7 @@ module bank_array (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (issue_we || bank_in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (gated_clk)
       );
 
@@ -254,7 +254,7 @@ module bank_array (
       clock_gate u_dout_gate (
         .clk        (clk),
         .enable     (ram_read || bank_in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (dout_clk)
       );
 
@@ -269,7 +269,7 @@ module bank_array (
       clock_gate u_return_gate (
         .clk        (clk),
         .enable     (return_load[b] || bank_in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (return_clk)
       );
 
@@ -376,28 +376,28 @@ module bank_array (
     clock_gate u_reader_select_gate (
       .clk        (clk),
       .enable     (reader_selected || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (reader_select_clk)
     );
 
     clock_gate u_spi_select_gate (
       .clk        (clk),
       .enable     (spi_selected || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (spi_select_clk)
     );
 
     clock_gate u_c2_gate (
       .clk        (clk),
       .enable     (reader_select_valid || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (c2_clk)
     );
 
     clock_gate u_spi_gate (
       .clk        (clk),
       .enable     (spi_select_valid || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (spi_clk)
     );
 

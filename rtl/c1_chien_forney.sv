@@ -9,7 +9,7 @@
 module c1_chien_forney (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [47:0] lambda,
   input  logic [39:0] omega,
@@ -97,7 +97,7 @@ module c1_chien_forney (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (stepping || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (lambda_clk)
     );
 
@@ -121,7 +121,7 @@ module c1_chien_forney (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (stepping || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (omega_clk)
     );
 
@@ -139,7 +139,7 @@ module c1_chien_forney (
   clock_gate u_position_gate (
     .clk        (clk),
     .enable     (stepping || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (position_clk)
   );
 
@@ -275,14 +275,14 @@ module c1_chien_forney (
     clock_gate u_position_gate (
       .clk        (clk),
       .enable     (root_found || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (positions_clk[k])
     );
 
     clock_gate u_value_gate (
       .clk        (clk),
       .enable     (root_found || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (values_clk[k])
     );
 

@@ -24,7 +24,7 @@
 module c1_decoder (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       in_valid,
   input  logic       in_sof,
   input  logic [7:0] in_data,
@@ -160,7 +160,7 @@ module c1_decoder (
   clock_gate u_in_data_gate (
     .clk        (clk),
     .enable     (in_valid || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (in_data_clk)
   );
 
@@ -222,28 +222,28 @@ module c1_decoder (
   clock_gate u_byte_count_gate (
     .clk        (clk),
     .enable     (in_valid_q || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (byte_count_clk)
   );
 
   clock_gate u_track_gate (
     .clk        (clk),
     .enable     (in_valid_q || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (track_clk)
   );
 
   clock_gate u_set_number_gate (
     .clk        (clk),
     .enable     (in_valid_q || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (set_number_clk)
   );
 
   clock_gate u_row_gate (
     .clk        (clk),
     .enable     (in_valid_q || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (row_clk)
   );
 
@@ -304,21 +304,21 @@ module c1_decoder (
     clock_gate u_pointer_gate (
       .clk        (clk),
       .enable     (in_valid_q || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (pointer_clk)
     );
 
     clock_gate u_base_gate (
       .clk        (clk),
       .enable     (in_valid_q || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (base_clk)
     );
 
     clock_gate u_address_gate (
       .clk        (clk),
       .enable     (in_valid_q || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (address_clk)
     );
 
@@ -354,7 +354,7 @@ module c1_decoder (
   clock_gate u_write_data_gate (
     .clk        (clk),
     .enable     (in_valid_q || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (write_data_clk)
   );
 
@@ -369,7 +369,7 @@ module c1_decoder (
   c1_syndrome u_syndrome (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .enable    (continue_byte),
     .first     (byte_count == 8'd3),
     .data      (in_data_q),
@@ -394,7 +394,7 @@ module c1_decoder (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (solve_start || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (header_clk)
     );
 
@@ -414,7 +414,7 @@ module c1_decoder (
   ) u_solver (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .start     (solve_start),
     .syndromes (syndromes),
     .busy      (solve_busy),
@@ -429,7 +429,7 @@ module c1_decoder (
   c1_chien_forney u_walk (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en  (scan_en),
     .start      (solve_done),
     .lambda     (lambda),
     .omega      (omega),
@@ -448,14 +448,14 @@ module c1_decoder (
     clock_gate u_walk_gate (
       .clk        (clk),
       .enable     (solve_done || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (walk_clk)
     );
 
     clock_gate u_tail_gate (
       .clk        (clk),
       .enable     (walk_issue_last || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (tail_clk)
     );
 
@@ -479,14 +479,14 @@ module c1_decoder (
   clock_gate u_walk_length_gate (
     .clk        (clk),
     .enable     (solve_done || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (walk_length_clk)
   );
 
   clock_gate u_tail_length_gate (
     .clk        (clk),
     .enable     (walk_issue_last || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (tail_length_clk)
   );
 
@@ -516,7 +516,7 @@ module c1_decoder (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (walk_done || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (header_clk)
     );
 
@@ -536,14 +536,14 @@ module c1_decoder (
     clock_gate u_position_gate (
       .clk        (clk),
       .enable     (walk_done || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (position_clk)
     );
 
     clock_gate u_value_gate (
       .clk        (clk),
       .enable     (walk_done || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (value_clk)
     );
 
@@ -567,14 +567,14 @@ module c1_decoder (
   clock_gate u_verdict_gate (
     .clk        (clk),
     .enable     (walk_done || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (verdict_clk)
   );
 
   clock_gate u_slot_valid_gate (
     .clk        (clk),
     .enable     (walk_done || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (slot_valid_clk)
   );
 
@@ -614,7 +614,7 @@ module c1_decoder (
   clock_gate u_read_index_gate (
     .clk        (clk),
     .enable     (reading || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (read_index_clk)
   );
 
@@ -638,7 +638,7 @@ module c1_decoder (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (read_enable || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (pointer_clk)
     );
 
@@ -715,28 +715,28 @@ module c1_decoder (
   clock_gate u_out_data_gate (
     .clk        (clk),
     .enable     (data_valid || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (out_data_clk)
   );
 
   clock_gate u_out_set_gate (
     .clk        (clk),
     .enable     (data_first || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (out_set_clk)
   );
 
   clock_gate u_out_row_gate (
     .clk        (clk),
     .enable     (data_first || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (out_row_clk)
   );
 
   clock_gate u_out_verdict_gate (
     .clk        (clk),
     .enable     (data_first || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (out_verdict_clk)
   );
 

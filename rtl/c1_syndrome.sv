@@ -3,7 +3,7 @@
 module c1_syndrome (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        first,
   input  logic [7:0]  data,
@@ -35,7 +35,7 @@ module c1_syndrome (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (enable || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (syndrome_clk)
     );
 

@@ -8,7 +8,7 @@
 module c1_writer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic         in_first,
@@ -76,7 +76,7 @@ module c1_writer (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (byte_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (byte_clk[k])
     );
   end
@@ -331,7 +331,7 @@ module c1_writer (
   clock_gate u_newest_gate (
     .clk        (clk),
     .enable     ((|open_now) || in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (newest_clk)
   );
 
@@ -347,7 +347,7 @@ module c1_writer (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (open_now[b] || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (high_clk[b])
     );
 
@@ -382,7 +382,7 @@ module c1_writer (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (map_load[k]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (map_clk[k])
       );
 
@@ -404,7 +404,7 @@ module c1_writer (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (track_load[j]),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (track_clk[j])
       );
 
@@ -480,7 +480,7 @@ module c1_writer (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (close_update),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (close_clk[k])
     );
   end
@@ -571,7 +571,7 @@ module c1_writer (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (slot_load),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (slot_clk[k])
       );
     end
@@ -612,7 +612,7 @@ module c1_writer (
     clock_gate u_gate (
       .clk        (clk),
       .enable     ((word_done && in_last) || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (landing_clk[k])
     );
   end
@@ -670,7 +670,7 @@ module c1_writer (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (land_go || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (land_clk[k])
     );
   end

@@ -8,7 +8,7 @@ module c2_audit #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         close_valid,
   input  logic         close_buffer,
   input  logic [7:0]   close_set,
@@ -249,16 +249,16 @@ module c2_audit #(
   clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (gate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
-  // Hold registers, clocked once per pass. With test_mode high they are clocked in every cycle,
-  // so an audit gives no valid result in test mode.
+  // Hold registers, clocked once per pass. While scan_en is high they are clocked in every
+  // cycle, so an audit gives no valid result during a shift.
   clock_gate u_hold_gate (
     .clk         (gated_clk),
     .enable      (hold_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 

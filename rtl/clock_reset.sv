@@ -9,6 +9,7 @@ module clock_reset (
   input  logic trk_clk,
   input  logic spi_sclk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic test_mode,
   input  logic spi_cs_n,
   input  logic soft_reset,
@@ -107,7 +108,7 @@ module clock_reset (
   clock_gate u_rw_clock_gate (
     .clk        (clk_core),
     .enable     (!rw_divider && core_rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (clk_rw)
   );
 

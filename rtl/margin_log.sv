@@ -10,7 +10,7 @@ module margin_log (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [2:0]  weak_threshold,
 
   // C1 landings
@@ -150,7 +150,7 @@ module margin_log (
   clock_gate u_clear_gate (
     .clk        (clk),
     .enable     (log_clearing),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (clear_clk)
   );
 
@@ -225,7 +225,7 @@ module margin_log (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (spi_read || update_state == UPDATE_HOLD || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (read_clk[k])
     );
 
@@ -273,7 +273,7 @@ module margin_log (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (increment_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (increment_clk[k])
     );
 
@@ -320,7 +320,7 @@ module margin_log (
     clock_gate u_gate (
       .clk        (clk),
       .enable     (land_valid || in_datapath_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (landed_clk[k])
     );
   end
@@ -386,21 +386,21 @@ module margin_log (
   clock_gate u_write_ptr_gate (
     .clk        (clk),
     .enable     (push || in_datapath_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (pointer_clk[0])
   );
 
   clock_gate u_read_ptr_gate (
     .clk        (clk),
     .enable     (pop || in_datapath_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (pointer_clk[1])
   );
 
   clock_gate u_fill_gate (
     .clk        (clk),
     .enable     ((push != pop) || in_datapath_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (pointer_clk[2])
   );
 
@@ -442,7 +442,7 @@ module margin_log (
       clock_gate u_gate (
         .clk        (clk),
         .enable     (entry_load),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (entry_clk[k])
       );
     end

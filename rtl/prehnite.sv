@@ -64,7 +64,7 @@ module prehnite #(
     .test_mode  (test_mode_in)
   );
 
-  // Every pad is kept, since scan_en has no reader until the layout stitches the scan chains
+  // Every pad is kept, so that synthesis leaves the ring whole
 
   // Track input, west side
   (* keep *) sg13g2_IOPadIn u_pad_trk_clk (.pad(trk_clk), .p2c(trk_clk_in));

@@ -12,7 +12,7 @@ module reg_file #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        spi_cs_n,
 
   // SCLK side
@@ -251,7 +251,7 @@ module reg_file #(
     clock_gate u_gate (
       .clk        (clk),
       .enable     (command_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (command_clk[k])
     );
   end
@@ -288,7 +288,7 @@ module reg_file #(
     clock_gate u_gate (
       .clk        (clk),
       .enable     (answer_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (answer_clk[k])
     );
 
@@ -352,7 +352,7 @@ module reg_file #(
   clock_gate u_weak_gate (
     .clk        (clk),
     .enable     (weak_load),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (weak_clk)
   );
 
@@ -368,7 +368,7 @@ module reg_file #(
     clock_gate u_gate (
       .clk        (clk),
       .enable     (timeout_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (timeout_clk[k])
     );
 
@@ -384,7 +384,7 @@ module reg_file #(
   clock_gate u_irq_enable_gate (
     .clk        (clk),
     .enable     (irq_enable_load),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (irq_enable_clk)
   );
 
@@ -406,7 +406,7 @@ module reg_file #(
     clock_gate u_gate (
       .clk        (clk),
       .enable     (bank_data_load),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (bank_data_clk[k])
     );
 
@@ -464,14 +464,14 @@ module reg_file #(
     clock_gate u_stream_gate (
       .clk        (clk),
       .enable     (drops_read || stream_drop || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (stream_drops_clk[k])
     );
 
     clock_gate u_set_gate (
       .clk        (clk),
       .enable     (drops_read || drop_set || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (set_drops_clk[k])
     );
 

@@ -14,7 +14,7 @@ module ribm_solver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode = 1'b0,
+  input  logic        scan_en = 1'b0,
   input  logic        start,
   input  logic [79:0] syndromes,
   output logic        busy,
@@ -90,14 +90,14 @@ module ribm_solver #(
       clock_gate u_delta_gate (
         .clk        (clk),
         .enable     (running || in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (delta_clk[i])
       );
 
       clock_gate u_theta_gate (
         .clk        (clk),
         .enable     (running || in_reset),
-        .test_enable(test_mode),
+        .test_enable(scan_en),
         .gated_clk  (theta_clk[i])
       );
     end
@@ -105,21 +105,21 @@ module ribm_solver #(
     clock_gate u_gamma_gate (
       .clk        (clk),
       .enable     (running || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (gamma_clk)
     );
 
     clock_gate u_k_gate (
       .clk        (clk),
       .enable     (running || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (k_clk)
     );
 
     clock_gate u_iteration_gate (
       .clk        (clk),
       .enable     (running || in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (iteration_clk)
     );
   end else begin : g_free

@@ -15,7 +15,7 @@ module track_fifo (
   input  logic       write_enable,
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
   output logic       out_valid,
   output logic       out_sof,
   output logic [7:0] out_data,
@@ -129,7 +129,7 @@ module track_fifo (
     clock_gate u_gate (
       .clk        (clk_trk),
       .enable     (slot_write || write_in_reset),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
 
@@ -214,7 +214,7 @@ module track_fifo (
   clock_gate u_out_data_gate (
     .clk        (clk),
     .enable     (!empty || read_in_reset),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk  (out_data_clk)
   );
 
