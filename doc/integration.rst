@@ -136,14 +136,26 @@ Test
 With ``test_mode`` and ``scan_en`` high the eight scan chains shift at 25 MHz from ``trk_data``
 to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins.
 
-In test mode every register is clocked from ``core_clk``, through the test clock muxes and with
-every clock gate open, and the
+In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
 shift constraints define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset are forced
 inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and the
-chains shift undisturbed. The 640 clock gates take ``test_mode`` as their test enable, so every
-gate is open in shift and in capture and every register is clocked. A gate whose enable is stuck
-therefore goes unseen by scan patterns (``design_review.rst``, R40). Chain k runs
-in on ``trk_data[k]`` and out on ``rw_data[k]``. A chain shifts in as many cycles as it has
+chains shift undisturbed. The 631 clock gates take ``scan_en`` as their test enable. While
+``scan_en`` is high every gate is open and every register shifts. A capture pulse with ``scan_en``
+low and ``test_mode`` high clocks only the registers whose gate's enable is high, so a pattern
+sees a stuck or wrong enable at a gate.
+
+Each pattern is applied with ``test_mode`` and ``rst_n`` high:
+
+1. ``scan_en`` high and the longest chain's shift cycles at 25 MHz.
+2. ``scan_en`` low, at most 10 ns after the last shift edge.
+3. One capture pulse on ``core_clk``, whose falling edge also loads the falling-edge registers.
+4. ``scan_en`` high, at most 10 ns after the capture edge, and the next shift, which unloads the
+   captured bits.
+
+Every unit has reset flags in the chains that open all the unit's gates while they hold a 1, as
+they do in reset. A pattern that loads a flag with 0 leaves the unit's gates to their enables.
+Each flag loads 0 on the capture pulse's falling edge. Chain k runs in on ``trk_data[k]`` and out
+on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
 within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
 ``spi_mosi`` low while it shifts.

@@ -580,10 +580,17 @@ after ``rst_n`` rises, or 100 ns after edge 56 of the write.
 Test mode
 ---------
 
-With ``test_mode`` high, every register is clocked from ``core_clk``, through the test clock
-muxes and with every clock gate open, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the reset
+With ``test_mode`` high, every register is clocked from ``core_clk`` through the test clock
+muxes, the soft reset and the ``spi_cs_n`` reset are forced inactive, and the reset
 synchronizers are bypassed, so only ``rst_n`` resets a register. The track enable resets
 nothing (it only gates the FIFO's writes), so it needs no forcing. With ``scan_en`` high as
-well, the eight scan chains shift at up to 25 MHz, in on ``trk_data[7:0]`` and out on
-``rw_data[7:0]``. In shift the tester places each edge of ``core_clk`` within 0.5 ns of its
-nominal time (high for 20 ns at 25 MHz), and holds ``spi_mosi`` low, since it is no scan input.
+well, every clock gate is open and the eight scan chains shift at up to 25 MHz, in on
+``trk_data[7:0]`` and out on ``rw_data[7:0]``. In shift the tester places each edge of
+``core_clk`` within 0.5 ns of its nominal time (high for 20 ns at 25 MHz), and holds ``spi_mosi``
+low, since it is no scan input.
+
+With ``scan_en`` low and ``test_mode`` high, a ``core_clk`` pulse is a capture. A register behind
+a clock gate loads its functional input only if the gate's enable is high in the shifted state,
+and otherwise keeps its shifted bit. Every other register loads its functional input, the
+falling-edge registers on the falling edge. ``scan_en`` may change at most 10 ns after a rising
+edge of ``core_clk``, and must have settled before the next one.

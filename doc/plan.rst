@@ -76,6 +76,12 @@ at ``{set[0], row[5:3], word[4:0]}``. Two sets fit in the banks, one in each buf
 keeps, for each buffer, the set number, the map of landed rows and the track of each row. The
 set rules of ``interface.rst`` run on each codeword as its first byte leaves the decoder.
 
+A finished word waits in a single slot until its bank grants the write. One slot is enough,
+because words finish at least 8 core cycles apart and a word waits at most two cycles for the
+reader's slot, and the row lands 2 cycles after its 30th word is granted. A word that finished
+while its codeword's set rules are still pending waits in the slot, undecided, and leaves or is
+dropped when the decision comes.
+
 Each bank has three requesters. The C2 reader has a fixed slot, the writer comes next and SPI
 takes what is left. The reader uses a bank in one cycle of eight, so the writer waits at most two
 cycles and SPI a few more. The two banks of one channel half (0 and 2, 1 and 3, 4 and 6, 5 and 7)
@@ -206,14 +212,16 @@ the chip. The FIFO pointers are reset only by ``rst_n``, on both sides at once. 
 cleared track enable only stops writes into the FIFO, and the C1 input discards bytes until the
 next ``trk_sof``, so no stale or partial entry is delivered.
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1,
-every register is clocked from ``core_clk`` at 25 MHz, through the test clock muxes and with
-every clock gate open, and the shift
-SDC defines ``core_clk`` alone. The eight scan chains run from ``trk_data[7:0]`` to
-``rw_data[7:0]``. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test
-enable tied to ``test_mode``. In test mode the soft reset, the track enable and the ``spi_cs_n``
-reset are forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a
-register and the chains shift undisturbed.
+There are two timed modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
+are 1, every register is clocked from ``core_clk`` at 25 MHz, through the test clock muxes and with
+every clock gate open, and the shift SDC defines ``core_clk`` alone. The eight scan chains run from
+``trk_data[7:0]`` to ``rw_data[7:0]``. ``test_mode`` stays 1 for the whole test and drives the test
+clock muxes, the reset bypass and the scan output muxes. ``scan_en`` selects the scan input of
+every register and is the test enable of every clock gate, so a capture pulse with ``scan_en`` low
+clocks only the registers whose gate's functional enable is high (Clock gating, Scan capture). In
+test mode the soft reset, the track enable and the ``spi_cs_n`` reset are forced inactive and the
+reset synchronizers are bypassed, so only ``rst_n`` resets a register and the chains shift
+undisturbed.
 
 Clock gating
 ------------
@@ -277,6 +285,10 @@ closed clock pin (0.0145 pJ a cycle at typical, 1.67 uW at 115 MHz) and its shar
 The sum is an estimate. It puts release 1.1 at about 47.8 - 28.8 + 2.8 = 22 mW, against the
 target of 32.0 mW, which leaves room for enables that are high more often than estimated.
 
+Release 1.2 keeps one word slot in the writer, where the table counts two (Sets, banks and the
+writer), so the word queue has 76 flops behind 10 gates and the group enables have 628 gates in
+all. With the C2 unit gate and its hold gate and the rewrite port's gate the chip has 631.
+
 Registers that stay ungated are the control state, counters that count every cycle, the
 synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group. The rewrite
 port's clock comes through a gate of its own, but that gate passes every second edge and serves
@@ -309,9 +321,9 @@ tag stage, and the select and requester registers on the valid bits of the stage
 read latency stays 7 cycles for every bank. The C2 lanes and SPI see data only with their valid
 bits, as before.
 
-The gates' test enable is ``test_mode``. In ``shift`` it holds every gate open, so the chains
-shift and capture with every flop clocked. The price is that no scan pattern can see a stuck
-enable at a gate, since the gate is open in every test cycle.
+The gates' test enable is ``scan_en``, the same pin that selects every register's scan input.
+While it is high every gate is open and the chains shift. The capture is described under Scan
+capture below.
 
 ``rst_n`` and the datapath reset are asynchronous, so a flop resets with its gate closed. In
 simulation, though, a flop whose reset net started low and never fell takes its reset only on a
@@ -319,6 +331,42 @@ clock edge, as from a random start. Each unit therefore has a flag that its rese
 first falling edge after the release clears, and it opens every gate of the unit. Clearing it on
 the falling edge closes the gates before the first rising edge out of reset, so no register loads
 on that edge unless its own enable asks for it. The C2 unit gate keeps its own rising-edge flag.
+
+Scan capture
+~~~~~~~~~~~~
+
+Release 1.1 tied the test enable to ``test_mode``, so every gate was open in capture too and every
+register loaded on the capture pulse whatever its enable said. No pattern could then see a stuck
+or wrong enable, and the grant, valid and reset flag logic in front of the gates was untestable.
+With the test enable on ``scan_en`` a capture works like a functional cycle. The tester drives
+each pattern in this order, with ``test_mode`` high and ``rst_n`` high throughout:
+
+1. ``scan_en`` high, and the longest chain's length of shift cycles at 25 MHz.
+2. ``scan_en`` low after the last shift edge, within the tester's input delay of 10 ns, so that
+   it has settled at every gate and register well before the next rising edge.
+3. One capture pulse on ``core_clk``.
+4. ``scan_en`` high after the capture edge, in the same way, and the next shift, which unloads
+   the captured bits while it loads the next pattern.
+
+On the capture pulse's rising edge a register behind a gate loads its functional input if the
+gate's enable, formed from the shifted state, is high, and keeps its shifted bit if the enable is
+low. Ungated registers load their functional input. The falling-edge registers (the units' reset
+flags, the ``rw_clk`` register and the FIFO's falling-edge flags) load on the pulse's falling
+edge. A gate takes its enable and ``scan_en`` while the clock is low, so step 2 must end before
+the capture pulse's rising edge, and the shift constraints time ``scan_en`` to every gate's test
+enable against the gate's clock.
+
+The reset flags are scan registers like any other. A flag shifted to 1 opens every gate of its
+unit for the capture edge, as it does in reset, and a flag shifted to 0 leaves the gates to their
+enables. The flag then loads 0 on the falling edge, since ``rst_n`` is high, so it reads 0 in the
+unload. A pattern can therefore test a unit's enables with its flag at 0 and the flag's own gate
+input with it at 1. A reset pulse on ``rst_n`` in test mode resets every register directly, past
+the bypassed synchronizers, and sets every flag, and the first falling edge after its release
+clears them.
+
+``scan_en`` drives 631 gate test enables and every scan register's select. The layout gives it a
+buffer tree from a strong buffer beside its pad, with at most eight loads a buffer, the Liberty
+fanout limit, and places the gates' test enables in the tree by location with the registers.
 
 Gates in the floorplan and the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
