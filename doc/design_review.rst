@@ -38,6 +38,12 @@ numbered every queue, port and pin event by core edge, the same bench on the net
 timing of the layout. The new tests were reviewed the same way, by trying wrong designs against
 them. Rows R42 to R48 are the faults that this work and those reviews found.
 
+Release 1.2 moves the clock gates' test enable from ``test_mode`` to ``scan_en`` and keeps one
+word slot in the C1 writer. The changed plan was reviewed from the requirements, the plan, the
+specification and the integration notes alone, by working each kind of gate, the switch between
+shift and capture, the reset flags, the enable tree and the writer through by edge and cycle.
+Rows R49 to R55 are its findings.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -373,8 +379,10 @@ them. Rows R42 to R48 are the faults that this work and those reviews found.
      - With the test enable on ``test_mode`` every gate is open in shift and capture, so a stuck
        enable at any of the 638 gates cannot be seen by a scan pattern.
      - low
-     - Kept, since every flop must be clocked in shift and capture. The plan states the loss.
-     - None. Listed in the integration notes.
+     - Kept in releases 1.1 and 1.1.1. Release 1.2 ties the test enable to ``scan_en``, so a
+       capture clocks a gated register only when its enable is high (R49).
+     - ``make scan_capture`` and its bad input, a netlist with the test enables on
+       ``test_mode``.
    * - R41
      - The plan said every enable is at most one gate level from a flop and the gate's delay is
        about 0.15 ns. The bank issue enables wait for the grant (the C2 bank compare, the writer's
@@ -448,3 +456,56 @@ them. Rows R42 to R48 are the faults that this work and those reviews found.
      - The spi run sets every upper bit that can make a register or log address unused. The
        gate check's scope is stated in its README and among the known weaknesses.
      - ``+test=spi``, which fails on a decode without bits 10 and 11; ``make gating``.
+   * - R49
+     - With ``scan_en`` changing up to 10 ns after a rising edge, every falling-edge scan
+       register (the reset flags, the ``rw_clk`` register, the FIFO's falling-edge flags) took its
+       functional input at the falling edge before the capture and a scan bit at the capture
+       pulse's falling edge. No pattern could hold a flag at 1 for a capture, so the flags' input
+       to their gates stayed untested.
+     - high
+     - ``scan_en`` changes only in the clock's low phase, between 5 ns after a falling edge and
+       5 ns before the next rising edge, and the shift constraints give it those input delays
+       against the falling edge. The capture of the rising-edge register just ahead of each
+       falling-edge register in a chain is overwritten in the unload, which the plan and the
+       integration notes state.
+     - ``make scan_capture``, which drives that order on the final netlist.
+   * - R50
+     - ``scan_en`` had a latest change and no earliest, so with a tester edge 0.5 ns late a change
+       could reach a gate or a register before its clock edge.
+     - medium
+     - The low-phase window of R49 keeps every change 5 ns from any edge. The shift constraints
+       time setup and hold from ``scan_en`` to every gate's test enable.
+     - Sign-off timing of the shift mode at both corners.
+   * - R51
+     - The one-slot writer was argued from the grant wait alone, while a word whose set rules are
+       pending also holds the slot, with no bound given for that wait.
+     - medium
+     - The plan gives the bound: the rules are decided at most 2 cycles after a codeword's first
+       byte, before its first word finishes. The writer asserts that no word finishes into a
+       full slot.
+     - Every bench run, through the writer's assertions; release 1.1.1's probe runs (R45).
+   * - R52
+     - The plan still gave 638 gates in Clock gating and Area, against 628 group gates now.
+     - low
+     - The figures say which release they count.
+     - None.
+   * - R53
+     - The plan forced the track enable inactive in test mode, while the specification and the
+       integration notes did not, which changes the expected capture of the FIFO entries.
+     - low
+     - The plan now agrees with the specification: the track enable is not forced.
+     - None.
+   * - R54
+     - A capture is timed in neither mode. Paths that are asynchronous in ``func`` run on one
+       clock through two trees in capture and get no hold check.
+     - low
+     - Listed among what sign-off did not check in the integration notes. It was already so in
+       release 1.1.1.
+     - None.
+   * - R55
+     - No document said when ``rst_n`` may rise in test mode, where it bypasses the
+       synchronizers.
+     - low
+     - It changes only with a rising edge of ``core_clk``, while ``scan_en`` is low, and the
+       shift constraints bound its path at 20 ns.
+     - Sign-off timing of the shift mode (``rst_n`` bound).

@@ -147,14 +147,18 @@ sees a stuck or wrong enable at a gate.
 Each pattern is applied with ``test_mode`` and ``rst_n`` high:
 
 1. ``scan_en`` high and the longest chain's shift cycles at 25 MHz.
-2. ``scan_en`` low, at most 10 ns after the last shift edge.
+2. ``scan_en`` low while ``core_clk`` is low after the last shift cycle's falling edge.
 3. One capture pulse on ``core_clk``, whose falling edge also loads the falling-edge registers.
-4. ``scan_en`` high, at most 10 ns after the capture edge, and the next shift, which unloads the
-   captured bits.
+4. ``scan_en`` high while ``core_clk`` is low after the capture pulse, and the next shift, which
+   unloads the captured bits.
 
-Every unit has reset flags in the chains that open all the unit's gates while they hold a 1, as
-they do in reset. A pattern that loads a flag with 0 leaves the unit's gates to their enables.
-Each flag loads 0 on the capture pulse's falling edge. Chain k runs in on ``trk_data[k]`` and out
+``scan_en`` changes only between 5 ns after a falling edge of ``core_clk`` and 5 ns before the
+next rising edge. Every unit has reset flags in the chains, falling-edge registers that open all
+the unit's gates while they hold a 1, as they do in reset. A pattern that loads a flag with 0
+leaves the unit's gates to their enables. Each flag loads 0 on the capture pulse's falling edge.
+The capture of the rising-edge register just ahead of a falling-edge register in a chain is
+overwritten in the unload and can't be observed. In test mode ``rst_n`` changes only with a
+rising edge of ``core_clk``, while ``scan_en`` is low. Chain k runs in on ``trk_data[k]`` and out
 on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
 within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
@@ -344,6 +348,8 @@ their figures hold only within them:
   uncertainty of 3% of each period.
 - The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are
   listed with a reason and not verified. The shift mode was not searched for crossings.
+- A capture is timed in neither mode. In capture every clock is ``core_clk`` through its test
+  clock mux, and paths that cross clocks in ``func`` get no hold check there.
 - Glitch power is left out, because the activity comes from a run without cell delays.
 - The IR drop leaves out the pads' own current, and ``IOVDD`` and ``IOVSS`` were not analysed,
   since they feed no logic cell or macro.

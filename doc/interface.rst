@@ -592,5 +592,6 @@ low, since it is no scan input.
 With ``scan_en`` low and ``test_mode`` high, a ``core_clk`` pulse is a capture. A register behind
 a clock gate loads its functional input only if the gate's enable is high in the shifted state,
 and otherwise keeps its shifted bit. Every other register loads its functional input, the
-falling-edge registers on the falling edge. ``scan_en`` may change at most 10 ns after a rising
-edge of ``core_clk``, and must have settled before the next one.
+falling-edge registers on the falling edge. ``scan_en`` changes only while ``core_clk`` is low,
+between 5 ns after a falling edge and 5 ns before the next rising edge, and ``rst_n`` changes in
+test mode only with a rising edge of ``core_clk``, while ``scan_en`` is low.

@@ -78,9 +78,12 @@ set rules of ``interface.rst`` run on each codeword as its first byte leaves the
 
 A finished word waits in a single slot until its bank grants the write. One slot is enough,
 because words finish at least 8 core cycles apart and a word waits at most two cycles for the
-reader's slot, and the row lands 2 cycles after its 30th word is granted. A word that finished
-while its codeword's set rules are still pending waits in the slot, undecided, and leaves or is
-dropped when the decision comes.
+reader's slot. The row lands 2 cycles after its 30th word is granted, about 5 cycles after the
+codeword's last byte, and the next codeword's first byte comes at least 12 cycles after that last
+byte. Its set rules are therefore decided at most 2 cycles after its first byte, before its first
+word finishes at the eighth byte. The slot can hold an undecided word, which leaves or is dropped
+when the decision comes, but no bench run has made one. An assertion in the writer fails if a
+word finishes while the slot holds one that is not leaving.
 
 Each bank has three requesters. The C2 reader has a fixed slot, the writer comes next and SPI
 takes what is left. The reader uses a bank in one cycle of eight, so the writer waits at most two
@@ -219,7 +222,7 @@ every clock gate open, and the shift SDC defines ``core_clk`` alone. The eight s
 clock muxes, the reset bypass and the scan output muxes. ``scan_en`` selects the scan input of
 every register and is the test enable of every clock gate, so a capture pulse with ``scan_en`` low
 clocks only the registers whose gate's functional enable is high (Clock gating, Scan capture). In
-test mode the soft reset, the track enable and the ``spi_cs_n`` reset are forced inactive and the
+test mode the soft reset and the ``spi_cs_n`` reset are forced inactive and the
 reset synchronizers are bypassed, so only ``rst_n`` resets a register and the chains shift
 undisturbed.
 
@@ -239,7 +242,8 @@ Every gate is a ``clock_gate`` instance in the RTL, the kit's ``sg13g2_slgcp_1``
 wrapper. Synthesis infers none, because it keeps every register with its enable (the register
 policy that the RTL check needs), and because the inferred gates would have no test enable. A gate
 serves at most eight flops, the Liberty fanout limit, so a register group of n bits has ceil(n / 8)
-gates on one enable, 638 in all. The gate cell is too weak to drive eight clock pins with the
+gates on one enable, 638 in release 1.1 and 628 in release 1.2, whose writer keeps one word
+slot (below). The gate cell is too weak to drive eight clock pins with the
 edge that the tree aims at (about 0.15 ns at typical with the leaf wire, against 84 ps), so the
 tree builder puts one to three small buffers behind each gate. Those buffers are gated too. The
 C2 unit gate and its hold gate stay as they are, with their own trees behind them.
@@ -297,7 +301,7 @@ the port's clock (Clocks), not a register group.
 Area
 ~~~~
 
-The gates cost 638 x 30.8 um2 = 19,700 um2 and the buffers behind them about 1,000 x 10 um2.
+The 638 gates of release 1.1 cost 638 x 30.8 um2 = 19,700 um2 and the buffers behind them about 1,000 x 10 um2.
 Removing the enable multiplexers of the groups that had them saves about 1,800 multiplexer cells
 of 10.8 um2, and the enables' fanout trees shrink, because an enable now drives one gate for
 eight flops. The bank array's pipeline registers had no multiplexer, so they save nothing. The
@@ -342,27 +346,34 @@ With the test enable on ``scan_en`` a capture works like a functional cycle. The
 each pattern in this order, with ``test_mode`` high and ``rst_n`` high throughout:
 
 1. ``scan_en`` high, and the longest chain's length of shift cycles at 25 MHz.
-2. ``scan_en`` low after the last shift edge, within the tester's input delay of 10 ns, so that
-   it has settled at every gate and register well before the next rising edge.
+2. ``scan_en`` low while the clock is low after the last shift cycle's falling edge.
 3. One capture pulse on ``core_clk``.
-4. ``scan_en`` high after the capture edge, in the same way, and the next shift, which unloads
-   the captured bits while it loads the next pattern.
+4. ``scan_en`` high while the clock is low after the capture pulse's falling edge, and the next
+   shift, which unloads the captured bits while it loads the next pattern.
+
+``scan_en`` changes only in the low phase, between 5 ns after a falling edge and 5 ns before the
+next rising edge, so that the falling-edge registers take their last scan bit before the capture
+and their functional input on the capture pulse's falling edge. The shift constraints give
+``scan_en`` those limits as input delays against the falling edge, and time it to every gate's
+test enable against the gate's clock.
 
 On the capture pulse's rising edge a register behind a gate loads its functional input if the
 gate's enable, formed from the shifted state, is high, and keeps its shifted bit if the enable is
 low. Ungated registers load their functional input. The falling-edge registers (the units' reset
 flags, the ``rw_clk`` register and the FIFO's falling-edge flags) load on the pulse's falling
-edge. A gate takes its enable and ``scan_en`` while the clock is low, so step 2 must end before
-the capture pulse's rising edge, and the shift constraints time ``scan_en`` to every gate's test
-enable against the gate's clock.
+edge. A falling-edge register passes its bit within the shift cycle, so in the unload it takes
+the bit of the rising-edge register ahead of it in the chain only after its own captured bit has
+moved on, and that register's captured bit is overwritten. The capture of the register just ahead
+of each falling-edge register in a chain is therefore not observed.
 
 The reset flags are scan registers like any other. A flag shifted to 1 opens every gate of its
 unit for the capture edge, as it does in reset, and a flag shifted to 0 leaves the gates to their
 enables. The flag then loads 0 on the falling edge, since ``rst_n`` is high, so it reads 0 in the
 unload. A pattern can therefore test a unit's enables with its flag at 0 and the flag's own gate
 input with it at 1. A reset pulse on ``rst_n`` in test mode resets every register directly, past
-the bypassed synchronizers, and sets every flag, and the first falling edge after its release
-clears them.
+the bypassed synchronizers, and sets every flag. ``rst_n`` changes in test mode only with a rising
+edge of ``core_clk``, with ``scan_en`` low, and the shift constraints bound its path at 20 ns, so
+the first falling edge after its release clears the flags.
 
 ``scan_en`` drives 631 gate test enables and every scan register's select. The layout gives it a
 buffer tree from a strong buffer beside its pad, with at most eight loads a buffer, the Liberty
