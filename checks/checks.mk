@@ -1,12 +1,12 @@
 # Checks of our own, each with a test that it fails on a bad input
 
 CHECKS := build/checks
-CHECK_TARGETS := fourstate test_fourstate scan_shift test_scan_shift bank_paths test_bank_paths \
-  floorplan_note test_floorplan_note gating test_gating bench_fourstate \
+CHECK_TARGETS := fourstate test_fourstate scan_shift test_scan_shift scan_capture test_scan_capture \
+  bank_paths test_bank_paths floorplan_note test_floorplan_note gating test_gating bench_fourstate \
   test_bench_fourstate
 .PHONY: checks $(CHECK_TARGETS)
 
-checks: fourstate scan_shift bank_paths floorplan_note gating bench_fourstate
+checks: fourstate scan_shift scan_capture bank_paths floorplan_note gating bench_fourstate
 
 # Simulation models of the kit: cells, pads and SRAMs
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -120,6 +120,35 @@ test_scan_shift: $(SCAN_NETLIST)
 	  && ! grep -q "^FAIL chain [0-24-7]:" $(CHECKS)/scan_shift/cut.log; then \
 	  echo "PASS test_scan_shift: the check fails chain 3 alone with one link cut"; \
 	  else echo "FAIL test_scan_shift: the cut link was not found on chain 3 alone"; exit 1; fi
+
+# Scan capture: load, one pulse with scan_en low, unload
+# The generator finds each flop's clock gate in the netlist and writes the bench's include. The
+# bad input gives every gate test_mode as its test enable, as in release 1.1.1, so every gate is
+# open in capture and the flops behind a shut gate must be seen to load.
+SCAN_CAPTURE := $(CHECKS)/scan_capture
+
+define scan_capture_run
+	@mkdir -p $(SCAN_CAPTURE)/$(2)
+	@echo "netlist $(1)"
+	@$(PYTHON) checks/scan_capture.py $(SCAN_CHAINS_CSV) $(1) --include $(SCAN_CAPTURE)/$(2)/scan_capture_flops.svh
+	@$(SIM_NETLIST_RUN) -DFUNCTIONAL --top scan_capture_tb +incdir+$(SCAN_CAPTURE)/$(2) $(KIT_MODELS) $(1) \
+	  checks/scan_capture_tb.sv > $(SCAN_CAPTURE)/$(2).log 2>&1; echo $$? > $(SCAN_CAPTURE)/$(2).status
+	@grep -E "^(PASS|FAIL|NOTE)" $(SCAN_CAPTURE)/$(2).log
+endef
+
+scan_capture: $(SCAN_NETLIST)
+	$(call scan_capture_run,$(SCAN_NETLIST),scan_capture)
+	@test "$$(cat $(SCAN_CAPTURE)/scan_capture.status)" = 0 && grep -qx "PASS scan_capture" $(SCAN_CAPTURE)/scan_capture.log
+
+test_scan_capture: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_CAPTURE)
+	@$(PYTHON) checks/scan_capture.py $(SCAN_CHAINS_CSV) $(SCAN_NETLIST) --test-enable test_mode \
+	  --out $(SCAN_CAPTURE)/test_mode.v
+	$(call scan_capture_run,$(SCAN_CAPTURE)/test_mode.v,test_mode)
+	@if test "$$(cat $(SCAN_CAPTURE)/test_mode.status)" != 0 && grep -q "^FAIL shut gates:" $(SCAN_CAPTURE)/test_mode.log \
+	  && grep -q "^PASS open gates:" $(SCAN_CAPTURE)/test_mode.log; then \
+	  echo "PASS test_scan_capture: the check fails flops that load behind a shut gate when test_mode opens every gate"; \
+	  else echo "FAIL test_scan_capture: the check passed gates that test_mode holds open"; exit 1; fi
 
 # Bank read paths: flat timing of the seven stages and the unit bench's latency
 # Sign-off's slow corner parasitics are used when they were extracted from the final DEF as it is.
