@@ -88,7 +88,7 @@ signoff: gds
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_FULL) -j $(SIGNOFF_THREADS) --record; \
 	echo $$? > build/signoff/full.status
-	$(MAKE) checks test_fourstate test_scan_shift test_bank_paths test_floorplan_note test_gating \
+	$(MAKE) checks test_fourstate test_scan_shift test_scan_capture test_bank_paths test_floorplan_note test_gating \
 	  test_bench_fourstate check_final_floorplan \
 	  test_check_floorplan
 	@exit $$(cat build/signoff/full.status)
