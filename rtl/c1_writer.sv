@@ -1,10 +1,10 @@
 // C1 writer: packs the corrected body bytes into bank words and keeps the state of the two set
 // buffers. A codeword's set rules are applied once every earlier accepted codeword has landed, and
-// its words wait in a two-entry queue for their bank slot, the row landing two cycles after its
+// each word waits in a single slot until its bank takes it, the row landing two cycles after its
 // 30th word is granted. Closes leave one per cycle, oldest first, with the age of the set's last
-// landing. The word assembly is clocked on a track byte, a queue slot on a word done into it, a
-// row map byte and a row track pair on a landing there or an open, and the landing, open and
-// close registers only when they may load.
+// landing. The word assembly is clocked on a track byte, the word slot on a word done, a row map
+// byte and a row track pair on a landing there or an open, and the landing, open and close
+// registers only when they may load.
 module c1_writer (
   input  logic         clk,
   input  logic         rst_n,
@@ -175,40 +175,26 @@ module c1_writer (
   logic       fresh_skip;
   logic [1:0] fresh_catch_up;
 
-  // Write queue
-  // Two entries in a ring: words are written at write_slot and leave from read_slot. The read
-  // pointer is duplicated so that the 73 data and address muxes do not load the grant path.
-  logic [1:0]  q_valid;
-  logic [1:0]  q_decided;
-  logic [1:0]  q_keep;
-  logic [1:0]  q_last;
-  logic [2:0]  q_bank [2];
-  logic [8:0]  q_addr [2];
-  logic [63:0] q_data [2];
-  logic        read_slot;
-  logic        read_slot_data;   // copy of read_slot for the address and data muxes
-  logic        write_slot;
+  // Word slot
+  logic        q_valid;
+  logic        q_decided;
+  logic        q_keep;
+  logic        q_last;
+  logic [2:0]  q_bank;
+  logic [8:0]  q_addr;
+  logic [63:0] q_data;
 
-  logic head_valid;
-  logic head_decided;
-  logic head_keep;
-  logic head_last;
   logic pop;
   logic last_granted;
   logic land_go;      // the row lands at this edge
 
-  assign head_valid = q_valid[read_slot];
-  assign head_decided = q_decided[read_slot];
-  assign head_keep = q_keep[read_slot];
-  assign head_last = q_last[read_slot];
+  assign wr_valid = q_valid && q_decided && q_keep;
+  assign wr_bank = q_bank;
+  assign wr_addr = q_addr;
+  assign wr_data = q_data;
 
-  assign wr_valid = head_valid && head_decided && head_keep;
-  assign wr_bank = q_bank[read_slot];
-  assign wr_addr = q_addr[read_slot_data];
-  assign wr_data = q_data[read_slot_data];
-
-  assign pop = head_valid && head_decided && (!head_keep || wr_ready);
-  assign last_granted = wr_valid && wr_ready && head_last;
+  assign pop = q_valid && q_decided && (!q_keep || wr_ready);
+  assign last_granted = wr_valid && wr_ready && q_last;
 
   // Landing context, taken with the last word
   logic [3:0] landing_track;
@@ -517,9 +503,10 @@ module c1_writer (
     end
   end
 
-  // Queue update
-  // Words that complete before their codeword is decided wait undecided and take the decision
-  // when it comes; the queue never issues an undecided head.
+  // Slot update
+  // A word that completes before its codeword is decided waits undecided and takes the decision
+  // when it comes. An undecided word is never issued. A push in the cycle of a pop refills the
+  // slot at once.
   logic push_decided;
   logic push_keep;
 
@@ -528,80 +515,69 @@ module c1_writer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_slot <= 1'b0;
-      read_slot_data <= 1'b0;
-      write_slot <= 1'b0;
-      q_valid <= '0;
-      q_decided <= '0;
-      q_keep <= '0;
-      q_last <= '0;
+      q_valid <= 1'b0;
+      q_decided <= 1'b0;
+      q_keep <= 1'b0;
+      q_last <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (!q_decided[i]) begin
-          q_decided[i] <= decide_go;
-          q_keep[i] <= fresh_accept;
-        end
-      end
-
-      if (pop) begin
-        q_valid[read_slot] <= 1'b0;
-        read_slot <= !read_slot;
-        read_slot_data <= !read_slot;
+      if (!q_decided) begin
+        q_decided <= decide_go;
+        q_keep <= fresh_accept;
       end
 
       if (word_done) begin
-        q_valid[write_slot] <= 1'b1;
-        q_decided[write_slot] <= push_decided;
-        q_keep[write_slot] <= push_keep;
-        q_last[write_slot] <= in_last;
-        write_slot <= !write_slot;
+        q_valid <= 1'b1;
+        q_decided <= push_decided;
+        q_keep <= push_keep;
+        q_last <= in_last;
+      end else if (pop) begin
+        q_valid <= 1'b0;
       end
     end
   end
 
-  // Queue slots
-  // Ten gates a slot: eight for the data, one for the bank and row, one for the word index.
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic       slot_load;
-    logic [9:0] slot_clk;
+  // Slot registers
+  // Ten gates: eight for the data, one for the bank and row, one for the word index. Their block
+  // keeps the name g_slot, by which the power estimate finds the word slot's group.
+  logic       slot_load;
+  logic [9:0] slot_clk;
 
-    assign slot_load = (word_done && (write_slot == i[0])) || in_reset;
+  assign slot_load = word_done || in_reset;
 
-    for (genvar k = 0; k < 10; k++) begin : g_slot_gate
-      clock_gate u_gate (
-        .clk        (clk),
-        .enable     (slot_load),
-        .test_enable(scan_en),
-        .gated_clk  (slot_clk[k])
-      );
-    end
+  for (genvar k = 0; k < 10; k++) begin : g_slot
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (slot_load),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk[k])
+    );
+  end
 
-    for (genvar k = 0; k < 8; k++) begin : g_data_byte
-      always_ff @(posedge slot_clk[k] or negedge rst_n) begin
-        if (!rst_n) begin
-          q_data[i][8*k +: 8] <= '0;
-        end else begin
-          q_data[i][8*k +: 8] <= word_next[8*k +: 8];
-        end
-      end
-    end
-
-    always_ff @(posedge slot_clk[8] or negedge rst_n) begin
+  for (genvar k = 0; k < 8; k++) begin : g_data_byte
+    always_ff @(posedge slot_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
-        q_bank[i] <= '0;
-        q_addr[i][8:5] <= '0;
+        q_data[8*k +: 8] <= '0;
       end else begin
-        q_bank[i] <= in_row[2:0];
-        q_addr[i][8:5] <= {in_set[0], in_row[5:3]};
+        q_data[8*k +: 8] <= word_next[8*k +: 8];
       end
     end
+  end
 
-    always_ff @(posedge slot_clk[9] or negedge rst_n) begin
-      if (!rst_n) begin
-        q_addr[i][4:0] <= '0;
-      end else begin
-        q_addr[i][4:0] <= byte_count[7:3];
-      end
+  always_ff @(posedge slot_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      q_bank <= '0;
+      q_addr[8:5] <= '0;
+    end else begin
+      q_bank <= in_row[2:0];
+      q_addr[8:5] <= {in_set[0], in_row[5:3]};
+    end
+  end
+
+  always_ff @(posedge slot_clk[9] or negedge rst_n) begin
+    if (!rst_n) begin
+      q_addr[4:0] <= '0;
+    end else begin
+      q_addr[4:0] <= byte_count[7:3];
     end
   end
 
@@ -704,9 +680,9 @@ module c1_writer (
   end
 
   // Invariants
-  // The queue holds two words, which covers a word every eight cycles against a wait of at most
-  // two cycles for the reader's slot.
-  assert property (@(posedge clk) disable iff (!rst_n) !word_done || !q_valid[write_slot] || (pop && (read_slot == write_slot)));
+  // Words complete at least eight cycles apart, and a word waits at most two cycles while the C2
+  // reader has its bank, so a word never completes while the slot holds one that is not leaving.
+  assert property (@(posedge clk) disable iff (!rst_n) !word_done || !q_valid || pop);
   assert property (@(posedge clk) disable iff (!rst_n) !(word_done && in_last && decide_pending && !decide_go));
   assert property (@(posedge clk) disable iff (!rst_n) !land_go || in_flight);
   assert property (@(posedge clk) disable iff (!rst_n) !second_pending || (close_now == 2'b00));
