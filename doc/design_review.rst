@@ -427,10 +427,9 @@ Rows R49 to R55 are its findings.
        its first word completes. Probe runs of the workload, c2, sets and spi runs at 8.695 ns
        and 9.56 ns found no cycle with two words waiting.
      - low
-     - None in this revision, which changes only the rewrite clock. The second slot and its read
-       pointer logic serve no function and can go in the next RTL revision. Its mutants stay
-       listed as survivors.
-     - ``tb/README.rst``, Mutants.
+     - None in release 1.1.1, which changed only the rewrite clock. Release 1.2 removes the
+       second slot and its pointers (R51).
+     - Every bench run, through the writer's one-slot assertion.
    * - R46
      - A clock gate held open, or a unit's reset flag inverted at a gate, changes only power, so
        no run of the testbench sees it, and scan cannot either (R40).

@@ -120,8 +120,6 @@ specification can see (`tb/README.rst`, Mutants). Two hold a clock gate open, wh
 power; `make gating` fails both kinds, but sign-off does not count our own checks. Three remove
 the reset of a register that is loaded before it is read. These are known and not mended:
 
-- The C1 writer's word queue has a second slot that never holds a word while the first waits,
-  so it serves no function; it can go in the next RTL revision (`doc/design_review.rst`, R45).
 - After a record drop the bench cannot set the launch parity from the pins, so it notes, without
   failing, a run in which the drops met only one (R47).
 - The clock gate check reads the RTL hierarchy, so it runs on the RTL only. On the netlists the
