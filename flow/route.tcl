@@ -68,6 +68,10 @@ if {$overflow > 0} {
 }
 
 # Antennas
+# Every net is freed first, since the test trees held from the scan stage on may need diodes too.
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
 repair_antennas [setting ANTENNA_DIODE] -ratio_margin [setting ANTENNA_MARGIN]
 check_placement -verbose
 with_output_to_variable antenna_log {

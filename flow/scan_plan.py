@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain order and scan enable tree from the placed flops."""
+"""Scan chain order from the placed flops, and the scan enable tree over the flops and clock gates."""
 import argparse
 import csv
 import itertools
@@ -40,6 +40,15 @@ def read_flops(path):
         elif fields[0] == "pair":
             pairs.append((fields[1], fields[2]))
     return flops, pairs
+
+
+def read_gates(path):
+    gates = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "gate":
+            gates[fields[1]] = (float(fields[2]), float(fields[3]))
+    return gates
 
 
 def read_points(path):
@@ -159,6 +168,7 @@ def path_order(units, start, seconds):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flops", required=True, help="lines: flop NAME X Y CLOCK EDGE, pair FIRST SECOND")
+    parser.add_argument("--gates", required=True, help="lines: gate NAME X Y, clock gates on the scan enable")
     parser.add_argument("--ports", required=True, help="lines: in|out CHAIN X Y")
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--fanout", type=int, default=8)
@@ -247,10 +257,14 @@ def main():
         for chain, order, instance, clock, edge in rows:
             writer.writerow([chain, order, instance.replace("\\", ""), clock, edge])
 
+    # Scan enable tree over the flops and the clock gates
+    gates = read_gates(args.gates)
     loads = [(name, x, y) for name, (x, y, _clock, _edge) in flops.items()]
+    loads += [(name, x, y) for name, (x, y) in gates.items()]
     buffers, top, levels = buffer_tree(loads, args.fanout, args.enable_root, "scan_enable_buffer")
     write_tree(args.tree, buffers, top)
-    summary.append(f"scan enable: {len(buffers)} buffers in {levels} levels, fanout {args.fanout} at most")
+    summary.append(f"scan enable: {len(flops)} flops and {len(gates)} clock gates, {len(buffers)} buffers "
+                   f"in {levels} levels, fanout {args.fanout} at most")
     print("\n".join(summary))
 
 

@@ -45,6 +45,67 @@ proc pad_pin {port} {
   error "port $port has no pad"
 }
 
+# Row spot in the core nearest a pad, for the root buffer of a tree from that pad
+proc spot_beside {pad} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [centre $pad] pad_x pad_y
+  set x [expr {min(max($pad_x, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}]
+  set y [expr {min(max($pad_y, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]
+  return [lrange [row_spot $x $y] 0 1]
+}
+
+# Pins of a pad's net behind the buffers and inverter pairs on it
+# The cells passed are gathered in removed_cells. A pin behind an odd number of inverters stops
+# the stage, because the tree that takes the net's place does not invert.
+proc leaf_pins {net inverted} {
+  global removed_cells
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master all kind]} {
+      lappend removed_cells $inst
+      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[leaf_pins $out [expr {$kind eq "inv" ? !$inverted : $inverted}]]
+      }
+    } else {
+      if {$inverted} {
+        error "[$net getName]: [$inst getName] takes the inverted net"
+      }
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Strips a pad pin's net back to the pad and returns its leaf pins, disconnected
+proc strip_net {pad_pin} {
+  global removed_cells
+  set removed_cells {}
+  set root_name [[$pad_pin getNet] getName]
+  set loads [leaf_pins [$pad_pin getNet] 0]
+  foreach inst $removed_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+        if {[$net getName] ne $root_name && [llength [$net getITerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  return $loads
+}
+
 # Clock tree of a flop
 # The clock pin is traced back through buffers, inverters and clock gates to its tree's root:
 # the core_clk pad or one of the test clock muxes. Gated clocks belong to their source's tree.
@@ -103,6 +164,19 @@ foreach inst [$block getInsts] {
 close $handle
 puts "scan: [llength $scan_flops] scan flops"
 
+# Clock gates, whose test enable joins the scan enable tree
+set gate_file $reports/gates.txt
+set handle [open $gate_file w]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+    puts $handle "gate [$inst getName] [join [centre $inst]]"
+  }
+}
+close $handle
+puts "scan: [llength $clock_gates] clock gates"
+
 # Chain ports: in on the track data pads, out through a test mode mux on the rewrite data pads
 set chains [setting SCAN_CHAINS]
 set port_file $reports/ports.txt
@@ -115,8 +189,8 @@ close $handle
 
 set enable_pin [pad_pin scan_en]
 set enable_root [centre [$enable_pin getInst]]
-puts [exec $::env(PYTHON) flow/scan_plan.py --flops $flop_file --ports $port_file --chains $chains \
-  --fanout [setting SCAN_FANOUT] --enable-root {*}$enable_root --plan $reports/plan.txt \
+puts [exec $::env(PYTHON) flow/scan_plan.py --flops $flop_file --gates $gate_file --ports $port_file \
+  --chains $chains --fanout [setting SCAN_FANOUT] --enable-root {*}$enable_root --plan $reports/plan.txt \
   --list $reports/chains.csv --tree $reports/enable_tree.txt --seconds [setting SCAN_ORDER_SECONDS]]
 
 # Stitching
@@ -258,7 +332,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Scan enable tree
-# Every scan enable pin is taken off whatever net it had and hung on the tree's leaves.
+# Synthesis hangs the clock gates' SCE pins on the pad's net, and the flop swap adds the flops'.
+# The buffers and inverter pairs that synthesis may have put on that net go, and every one of
+# these pins then hangs on a leaf of the planned tree. Any other pin on the net stops the stage.
+set enable_loads [strip_net $enable_pin]
+set enable_removed [llength $removed_cells]
+foreach iterm $enable_loads {
+  set cell [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "SCE" || ([$cell findITerm SCD] eq "NULL" \
+      && ![string match sg13g2_slgcp* [[$cell getMaster] getName]])} {
+    error "scan enable: [$cell getName]/[[$iterm getMTerm] getName] is no scan flop or clock gate pin"
+  }
+}
+if {[llength $enable_loads] != [llength $scan_flops] + [llength $clock_gates]} {
+  error "scan enable: [llength $enable_loads] pins on the net, against [llength $scan_flops] flops and\
+    [llength $clock_gates] clock gates"
+}
+
 set handle [open $reports/enable_tree.txt]
 set tree [split [read $handle] "\n"]
 close $handle
@@ -277,68 +367,41 @@ foreach line $tree {
       if {[dict exists $nets $load]} {
         [[$block findInst $load] findITerm A] connect $net
       } else {
-        set pin [[$block findInst $load] findITerm SCE]
-        $pin disconnect
-        $pin connect $net
+        [[$block findInst $load] findITerm SCE] connect $net
       }
     }
   } elseif {[lindex $fields 0] eq "root"} {
-    set root_net [$enable_pin getNet]
-    if {$root_net eq "NULL"} {
-      set root_net [odb::dbNet_create $block scan_en_core]
-      $enable_pin connect $root_net
+    # The top buffers stand near the middle of the core, over 2 mm of wire from the pad, whose
+    # core pin may drive only 0.51 pF. A root buffer halfway between splits that wire in two.
+    set loads [lrange $fields 1 end]
+    lassign [spot_beside [$enable_pin getInst]] pad_x pad_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [centre [$block findInst $load]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    foreach load [lrange $fields 1 end] {
-      [[$block findInst $load] findITerm A] connect $root_net
+    set middle [row_spot [expr {($pad_x + $sum_x / [llength $loads]) / 2}] \
+      [expr {($pad_y + $sum_y / [llength $loads]) / 2}]]
+    set enable_root [new_cell [lindex $buffer_cells end] scan_enable_buffer_root {*}[lrange $middle 0 1]]
+    [$enable_root findITerm A] connect [$enable_pin getNet]
+    set enable_core [odb::dbNet_create $block scan_enable_buffer_root_out]
+    [$enable_root findITerm X] connect $enable_core
+    foreach load $loads {
+      [[$block findInst $load] findITerm A] connect $enable_core
     }
   }
 }
+puts "scan enable: [llength $enable_loads] loads, $enable_removed old buffers removed, root at [lrange $middle 0 1]"
 
 # Test mode tree
-# test_mode is held constant in both modes, so timing repair never sees its net, and the pad alone
-# once drove 0.3 pF to loads on three sides of the core. Its loads (clock and reset bypass muxes,
-# clock gate test enables, the scan output muxes) are taken off the buffers and inverter pairs
-# that synthesis and placement left, and get a tree from a strong buffer beside the pad.
-proc constant_loads {net inverted} {
-  global removed_cells
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master all kind] && ![string match scan_enable_buffer* [$inst getName]]} {
-      lappend removed_cells $inst
-      set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-      lappend loads {*}[constant_loads $out [expr {$kind eq "inv" ? !$inverted : $inverted}]]
-    } else {
-      if {$inverted} {
-        error "test mode: [$inst getName] takes the inverted net"
-      }
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-set removed_cells {}
-set test_loads [constant_loads [$test_pin getNet] 0]
-foreach inst $removed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $iterm disconnect
-      if {[$net getName] ne [[$test_pin getNet] getName] && [llength [$net getITerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-  }
-  odb::dbInst_destroy $inst
-}
-foreach iterm $test_loads {
-  $iterm disconnect
-}
+# test_mode is held constant in both modes, and the pad alone once drove 0.3 pF to loads on three
+# sides of the core. Its loads (clock and reset bypass muxes, the scan output muxes) are taken off
+# the buffers and inverter pairs that synthesis and placement left, and get a tree from a strong
+# buffer beside the pad.
+set test_loads [strip_net $test_pin]
+set test_removed [llength $removed_cells]
 
 set sinks [open $reports/test_mode_sinks.txt w]
 set index 0
@@ -349,13 +412,11 @@ foreach iterm $test_loads {
   incr index
 }
 close $sinks
-lassign [centre [$test_pin getInst]] pad_x pad_y
-set root_spot [lrange [row_spot [expr {min(max($pad_x, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}] \
-  [expr {min(max($pad_y, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]] 0 1]
+set root_spot [spot_beside [$test_pin getInst]]
 puts [exec $::env(PYTHON) flow/buffer_tree.py --sinks $reports/test_mode_sinks.txt --root {*}$root_spot \
   --fanout [setting SCAN_FANOUT] --prefix test_mode_buffer --tree $reports/test_mode_tree.txt]
 
-set root_buffer [new_cell [lindex [setting SCAN_ENABLE_BUFFERS] end] test_mode_buffer_root {*}$root_spot]
+set root_buffer [new_cell [lindex $buffer_cells end] test_mode_buffer_root {*}$root_spot]
 [$root_buffer findITerm A] connect [$test_pin getNet]
 set test_core [odb::dbNet_create $block test_mode_core]
 [$root_buffer findITerm X] connect $test_core
@@ -386,7 +447,7 @@ foreach line $tree {
     }
   }
 }
-puts "test mode: [llength $test_loads] loads, [llength $removed_cells] old buffers removed"
+puts "test mode: [llength $test_loads] loads, $test_removed old buffers removed"
 
 # Nets left with no pin by the stitching
 set removed 0
@@ -412,6 +473,21 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Test trees held as built
+# Both trees are constant in functional use, and the functional repair of the clock tree stage
+# rebuilt them at will. On one layout it hung 21 enable pins on one net, and on another it added
+# about 600 inverters. Their nets are held until the antenna repair after global routing.
+set pad_nets [list [[$enable_pin getNet] getName] [[$test_pin getNet] getName]]
+set held 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {$name in $pad_nets || [regexp {^(scan_enable_buffer_\w+|test_mode_buffer_\w+|test_mode_core)$} $name]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "scan: $held test tree nets held"
 
 write_timing $reports/timing.txt
 report_design_area

@@ -5,14 +5,10 @@
 set block [ord::get_db_block]
 
 # Scan enable net: the core side of the pad on port scan_en, made if nothing reads it yet
+# The pin is taken by name, because the pad pin is an inout and counts as an output as well.
 set port [$block findBTerm scan_en]
 set enable_pad [[lindex [[$port getNet] getITerms] 0] getInst]
-set enable_pin "NULL"
-foreach iterm [$enable_pad getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set enable_pin $iterm
-  }
-}
+set enable_pin [$enable_pad findITerm p2c]
 set enable_net [$enable_pin getNet]
 if {$enable_net eq "NULL"} {
   set enable_net [odb::dbNet_create $block scan_en_core]
@@ -61,3 +57,7 @@ puts "scan swap: $swapped flops take their scan twin"
 if {[llength $kept]} {
   puts "scan swap: no twin for [lsort -unique $kept]"
 }
+
+# The placement repair would buffer the net's 7,700 pins only for the scan stage to strip them,
+# so the net is held until the placement frees every net.
+$enable_net setDoNotTouch 1

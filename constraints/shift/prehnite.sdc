@@ -15,10 +15,16 @@ set_clock_latency -source -fall -late 0.5 [get_clocks core_clk]
 
 # Mode
 # Shift holds test_mode high, which selects core_clk at every test clock mux,
-# bypasses the reset synchronizers and opens the clock gates. It holds scan_en
-# high as well, which selects the scan input of every register.
+# bypasses the reset synchronizers and puts the chains on the rw_data pads.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable
+# scan_en is high while the chains shift, and it also opens every clock gate through the gate's
+# test enable. The tester lowers it for capture with core_clk running, so the port stays free and
+# its paths to the gates' SCE pins are timed against each gate's clock. The value 1 is held on the
+# scan registers' own SCE pins instead, which keeps the scan input selected at every register.
+# The gate cell has an SCE pin as well, so the registers are picked by their cell.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == SCE"]
 
 # The clock network check ignores case analysis, so the functional input of each test clock mux is cut here.
 set_disable_timing -from A0 -to X [get_cells {u_core.u_clock_reset.u_*_clock_mux.u_cell}]
@@ -37,7 +43,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Tester budgets
-set tester_inputs [get_ports {trk_clk trk_data[*] trk_sof trk_valid spi_sclk spi_cs_n spi_mosi rw_hold}]
+set tester_inputs [get_ports {trk_clk trk_data[*] trk_sof trk_valid spi_sclk spi_cs_n spi_mosi rw_hold scan_en}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 1.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
