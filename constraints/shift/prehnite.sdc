@@ -43,11 +43,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Tester budgets
-set tester_inputs [get_ports {trk_clk trk_data[*] trk_sof trk_valid spi_sclk spi_cs_n spi_mosi rw_hold scan_en}]
+set tester_inputs [get_ports {trk_clk trk_data[*] trk_sof trk_valid spi_sclk spi_cs_n spi_mosi rw_hold}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs
 set_input_delay -clock core_clk -min 1.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min -2.0 [all_outputs]
+
+# scan_en changes only in the low phase, up to 15 ns after the falling edge, so that the
+# falling-edge registers shift before a capture and capture on its falling edge. Its latest
+# change is 35 ns after the rising edge. The earliest is kept at the tester's 1 ns, which
+# covers the window's own 25 ns.
+set_input_delay -clock core_clk -max 35.0 [get_ports scan_en]
+set_input_delay -clock core_clk -min 1.0 [get_ports scan_en]
 
 # Reset
 # The tester holds rst_n high through the shift, and it reaches every register
