@@ -499,8 +499,11 @@ Rows R49 to R55 are its findings.
        clock through two trees in capture and get no hold check.
      - low
      - Listed among what sign-off did not check in the integration notes. It was already so in
-       release 1.1.1.
-     - None.
+       release 1.1.1. A trial timing of release 1.2's layout in capture (the shift constraints
+       with ``scan_en`` held at 0 and no hold on the scan selects) met setup and hold on every
+       path inside the chip at all three corners. Only ``spi_mosi`` into the SPI side missed
+       hold at the tester's 1 ns, so the tester holds it low through the capture too.
+     - The capture trial in ``runs/27_release_1_2.rst``; not a sign-off mode.
    * - R55
      - No document said when ``rst_n`` may rise in test mode, where it bypasses the
        synchronizers.

@@ -162,7 +162,7 @@ rising edge of ``core_clk``, while ``scan_en`` is low. Chain k runs in on ``trk_
 on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
 within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
-``spi_mosi`` low while it shifts.
+``spi_mosi`` low while it shifts and captures.
 
 .. include:: pad_table.rst
    :start-after: .. part: chains
@@ -348,8 +348,10 @@ their figures hold only within them:
   uncertainty of 3% of each period.
 - The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are
   listed with a reason and not verified. The shift mode was not searched for crossings.
-- A capture is timed in neither mode. In capture every clock is ``core_clk`` through its test
-  clock mux, and paths that cross clocks in ``func`` get no hold check there.
+- A capture is timed in neither sign-off mode. In capture every clock is ``core_clk`` through
+  its test clock mux, and paths that cross clocks in ``func`` get no hold check there. One trial
+  timing of the release layout in capture met setup and hold on every path inside the chip
+  (``runs/27_release_1_2.rst``).
 - Glitch power is left out, because the activity comes from a run without cell delays.
 - The IR drop leaves out the pads' own current, and ``IOVDD`` and ``IOVSS`` were not analysed,
   since they feed no logic cell or macro.

@@ -587,7 +587,7 @@ nothing (it only gates the FIFO's writes), so it needs no forcing. With ``scan_e
 well, every clock gate is open and the eight scan chains shift at up to 25 MHz, in on
 ``trk_data[7:0]`` and out on ``rw_data[7:0]``. In shift the tester places each edge of
 ``core_clk`` within 0.5 ns of its nominal time (high for 20 ns at 25 MHz), and holds ``spi_mosi``
-low, since it is no scan input.
+low through the shift and the capture, since it is no scan input.
 
 With ``scan_en`` low and ``test_mode`` high, a ``core_clk`` pulse is a capture. A register behind
 a clock gate loads its functional input only if the gate's enable is high in the shifted state,
