@@ -10,59 +10,56 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.1.1, commit 41f124e (`runs/24_release_1_1_1.rst`), which follows release 1.1
-(commit 263e0d3).
-Release 1.1 gated the clocks of 638 register groups and took the workload's power from 47.8 mW to
-23.0 mW, but its mutant score was short, and in simulation its rewrite port could launch a record
-two core cycles earlier than the silicon. Release 1.1.1 changes three things:
+This is release 1.2, commit d624bce (`runs/27_release_1_2.rst`), which follows release 1.1.1
+(commit 41f124e). Release 1.1.1 passed every check of sign-off but the mutant score, and two
+findings waited for an RTL revision. Release 1.2 changes the RTL in two places and rebuilds the
+layout:
 
-- The rewrite port's registers are clocked from `core_clk` through a clock gate that opens on the
-  edges where the rewrite divider rises, in place of the divider's own output (`doc/plan.rst`,
-  Clocks). A record or overflow flag set on such an edge used to reach the port in the same
-  simulation step in the RTL and in the zero-delay netlists, while the silicon takes it one
-  `rw_clk` period later. Now simulation and silicon agree, and the specification gives the launch
-  edge of a record and of `rw_overflow` in core edges (`doc/interface.rst`, Rewrite port).
-- The testbench reads and writes every upper-bit alias of the register, log and bank addresses,
-  runs a case in which every row's track shows in the log, times `rw_overflow` in core edges, and
-  starts its resets runs from random values (`tb/README.rst`). Two checks of our own were added:
-  `make gating`, which fails a clock gate that opens while its unit is idle, and `make
-  bench_fourstate`, the resets runs from unknown values in the four-state simulator.
-- The SRAM halo grew from 8 to 12 um, because with the new clock the global route overflowed by
-  one track beside bank 3's pin corner (`flow/settings.mk`).
+- Every clock gate takes `scan_en` as its test enable, in place of `test_mode` (`doc/plan.rst`,
+  Scan capture). With `test_mode`, every gate was open in capture too, so every register loaded
+  on a capture pulse whatever its enable said, and no scan pattern could see a stuck or wrong
+  enable. Now a capture clocks a gated register only when its enable is high. The tester changes
+  `scan_en` only while `core_clk` is low, so that the falling-edge reset flags hold their shifted
+  bit through the capture edge (`doc/interface.rst`, Test mode). The layout gives `scan_en` one
+  buffer tree over the 631 gates and 6,989 scan registers, and the shift constraints time it to
+  every gate. A new check of our own, `make scan_capture`, shifts a pattern in, gives one capture
+  pulse and shifts it out on the final netlist, and fails on release 1.1.1's netlist
+  (`runs/check_scan_capture.rst`).
+- The C1 writer keeps one word slot. The second slot and its pointers never held a word while the
+  first waited, so they served no function (`doc/design_review.rst`, R45 and R51).
 
-The pads keep release 1.0's slots, so the bond list and the drive's board stay the same. The core
-stays the 2,030 um square, now at 51.9%.
+The changed plan was reviewed by working each kind of gate, the switch between shift and capture,
+the reset flags and the writer through by edge and cycle (R49 to R55). With the new RTL the
+mutant draw catches 26 of its 30 mutants, which meets the 85% asked (`runs/26_mutants_1_2.rst`).
+The pads keep release 1.0's slots, so the bond list and the drive's board stay the same.
 
-From a clean checkout of the release commit, `make signoff` rebuilt the layout and every check
-of sign-off passed but the mutant score, and every check of our own passed. Sign-off's DRC with
-the kit's extra rules passed on the same GDS, and `make handoff` and `make read_handoff` passed.
-The chip is not signed off: the mutant check caught 25 of its 30 mutants, one short of the 85%
-that it asks, so `make signoff` gives SIGNOFF OPEN and `signoff run signoff/prehnite.toml
---release` gives SIGNOFF FAIL on that item alone, with 29 checks passed. None of the five
-survivors can be seen at the pins within the specification (`tb/README.rst`, Mutants), so the
-item stays in `signoff/pending` with its figure.
+From a clean checkout of the release commit, `make signoff` rebuilt the layout and gave SIGNOFF
+PASS with 29 checks, and every check of our own passed. `signoff run signoff/prehnite.toml
+--release` gave SIGNOFF PASS with 30 checks. Sign-off's DRC with the kit's extra rules passed on
+the same GDS, and `make handoff` and `make read_handoff` passed. The chip is signed off, and
+nothing stands in `signoff/pending`.
 
-Each release rebuilds from its own commit with `make signoff`: `git checkout 263e0d3` (release
-1.1), `git checkout d76f475` (release 1.0.1, the ECO on release 1.0) or `git checkout 7abe8d6`
-(release 1.0).
+Each release rebuilds from its own commit with `make signoff`: `git checkout 41f124e` (release
+1.1.1), `git checkout 263e0d3` (release 1.1), `git checkout d76f475` (release 1.0.1, the ECO on
+release 1.0) or `git checkout 7abe8d6` (release 1.0).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.483 ns at slow, hold +0.075 ns at fast; shift setup +0.170 ns, hold +0.075 ns | `runs/24_release_1_1_1.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.374 ns at slow, hold +0.059 ns at fast; shift setup +0.150 ns, hold +0.059 ns | `runs/27_release_1_2.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
-| Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,724 with the gates) | `runs/01_synth_lanes.rst`, `runs/21_gating_synthesis.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.284 ns (the DOUT registers of bank 3) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
-| Utilization | square core at 52% | 51.9% on the 2,029.9 um core (0.800 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/24_release_1_1_1.rst` |
+| Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,506 in release 1.2) | `runs/01_synth_lanes.rst`, `runs/25_synthesis_1_2.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.297 ns (the DOUT registers of bank 2) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
+| Utilization | square core at 52% | 51.8% on the 2,029.9 um core (0.794 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/27_release_1_2.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/24_release_1_1_1.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.131% at most, fed at the supply pads' bond edges | `runs/24_release_1_1_1.rst` |
-| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.6 mW (47.8 mW in release 1.0.1) | `runs/24_release_1_1_1.rst` |
-| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.800 mm2 (0.805 mm2 in release 1.0.1) | `runs/24_release_1_1_1.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/24_release_1_1_1.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the mutant score, 25 of 30 (85% asked) | `runs/24_release_1_1_1.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/27_release_1_2.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.128% at most, fed at the supply pads' bond edges | `runs/27_release_1_2.rst` |
+| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.5 mW (22.6 mW in release 1.1.1, 47.8 mW in release 1.0.1) | `runs/27_release_1_2.rst` |
+| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.794 mm2 (0.800 mm2 in release 1.1.1) | `runs/27_release_1_2.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/27_release_1_2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars; mutants 26 of 30 (85% asked) and 20 of 20 | `runs/27_release_1_2.rst` |
 
 ## Use
 
@@ -78,7 +75,8 @@ on 8 cores in the clean-clone test of release 1.1.1, with every bench run in it.
 builds the layout to GDS,
 signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
 the project's own checks on the same layout (`checks/README.rst`): the four-state reset
-simulation, the scan shift through every chain, each bank's read path in flat timing, the
+simulation, the scan shift through every chain, one scan capture through the clock gates, each
+bank's read path in flat timing, the
 floorplan note, the clock gate check, the resets runs in the four-state simulator and the
 floorplan check, each with its test on a bad input. It leaves out the
 kit's extra DRC rules, which run in sign-off's DRC of their own,
@@ -114,19 +112,20 @@ only when the content of its inputs changes.
 
 ## Open items and known weaknesses
 
-One item stands in `signoff/pending`: sign-off's mutant check caught 25 of its 30 mutants in the
-release run, against 26 asked. Each of the five survivors changes nothing that a run within the
-specification can see (`tb/README.rst`, Mutants). Two hold a clock gate open, which changes only
-power; `make gating` fails both kinds, but sign-off does not count our own checks. Three remove
-the reset of a register that is loaded before it is read. These are known and not mended:
+Nothing stands in `signoff/pending`. The mutant score has little margin: sign-off's check
+catches 26 of its 30 mutants, and each of the four survivors changes nothing that a run within
+the specification can see (`tb/README.rst`, Mutants). These are known and not mended:
 
 - After a record drop the bench cannot set the launch parity from the pins, so it notes, without
   failing, a run in which the drops met only one (R47).
 - The clock gate check reads the RTL hierarchy, so it runs on the RTL only. On the netlists the
-  gates' enables are judged by equivalence to the RTL, and no scan pattern can see a stuck
-  enable (R40). It judges the bank array's 288 gates cycle by cycle against their grants, but
-  the other units' gates only while idle, so an enable of theirs that is wider than the plan's
-  while the unit works passes it (R48).
+  gates' enables are judged by equivalence to the RTL, and `make scan_capture` shows with one
+  pattern that each gate obeys its enable in capture. The gate check judges the bank array's 288
+  gates cycle by cycle against their grants, but the other units' gates only while idle, so an
+  enable of theirs that is wider than the plan's while the unit works passes it (R48).
+- A capture is timed in neither sign-off mode. One trial timing of the release layout in capture
+  met every path inside the chip (R54). The capture of the register just ahead of a falling-edge
+  register in a chain can't be observed (R49).
 - The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
   lie at least 2.9 us apart, so no bench run covers it (R28).
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
