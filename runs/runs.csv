@@ -60,3 +60,4 @@ synth_1_2,25_synthesis_1_2.rst,synth,4,31506,0.602,,-0.473,-2.94,,,not run
 mutants_scan_en,26_mutants_1_2.rst,bench,4,,,,,,,,not run
 mutants_1_2,26_mutants_1_2.rst,bench,4,,,,,,,,not run
 release_1_2,27_release_1_2.rst,final,4,41501,0.794,51.8,0.150,0.00,0.059,0,0
+scan_capture_1_2,check_scan_capture.rst,checks,4,41501,0.794,,,,,,not run
