@@ -70,8 +70,9 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the four-state reset
 checks, the clock gate check, the flow through placement with its checks and the equivalence
-proof of the synthesized netlist, and the early sign-off on the placed design. It took 15 minutes
-on 8 cores in the clean-clone test of release 1.1.1, with every bench run in it. `make signoff`
+proof of the synthesized netlist, and the early sign-off on the placed design. It took 11 minutes
+on 8 cores in a clean-clone test of release 1.2's records (commit bd33951), with every bench run
+and the mutant check in it. `make signoff`
 builds the layout to GDS,
 signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
 the project's own checks on the same layout (`checks/README.rst`): the four-state reset
