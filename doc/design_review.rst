@@ -463,10 +463,11 @@ Rows R49 to R55 are its findings.
        to their gates stayed untested.
      - high
      - ``scan_en`` changes only in the clock's low phase, between 5 ns after a falling edge and
-       5 ns before the next rising edge, and the shift constraints give it those input delays
-       against the falling edge. The capture of the rising-edge register just ahead of each
-       falling-edge register in a chain is overwritten in the unload, which the plan and the
-       integration notes state.
+       5 ns before the next rising edge, and the shift constraints give it a latest change of
+       35 ns after the rising edge. The capture of a rising-edge register just ahead of a
+       falling-edge register in a chain would be overwritten in the unload. The scan stage puts
+       the falling-edge registers at the heads of the chains, so none follows a rising-edge
+       register.
      - ``make scan_capture``, which drives that order on the final netlist.
    * - R50
      - ``scan_en`` had a latest change and no earliest, so with a tester edge 0.5 ns late a change

@@ -156,8 +156,8 @@ Each pattern is applied with ``test_mode`` and ``rst_n`` high:
 next rising edge. Every unit has reset flags in the chains, falling-edge registers that open all
 the unit's gates while they hold a 1, as they do in reset. A pattern that loads a flag with 0
 leaves the unit's gates to their enables. Each flag loads 0 on the capture pulse's falling edge.
-The capture of the rising-edge register just ahead of a falling-edge register in a chain is
-overwritten in the unload and can't be observed. In test mode ``rst_n`` changes only with a
+The falling-edge registers stand at the heads of the chains, after the scan input, so no
+capture is overwritten in the unload. In test mode ``rst_n`` changes only with a
 rising edge of ``core_clk``, while ``scan_en`` is low. Chain k runs in on ``trk_data[k]`` and out
 on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit

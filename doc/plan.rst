@@ -354,8 +354,9 @@ each pattern in this order, with ``test_mode`` high and ``rst_n`` high throughou
 ``scan_en`` changes only in the low phase, between 5 ns after a falling edge and 5 ns before the
 next rising edge, so that the falling-edge registers take their last scan bit before the capture
 and their functional input on the capture pulse's falling edge. The shift constraints give
-``scan_en`` those limits as input delays against the falling edge, and time it to every gate's
-test enable against the gate's clock.
+``scan_en`` its latest change as an input delay of 35 ns from the rising edge, keep its earliest
+at the tester's 1 ns, which covers the window, and time it to every gate's test enable against
+the gate's clock.
 
 On the capture pulse's rising edge a register behind a gate loads its functional input if the
 gate's enable, formed from the shifted state, is high, and keeps its shifted bit if the enable is
@@ -363,8 +364,10 @@ low. Ungated registers load their functional input. The falling-edge registers (
 flags, the ``rw_clk`` register and the FIFO's falling-edge flags) load on the pulse's falling
 edge. A falling-edge register passes its bit within the shift cycle, so in the unload it takes
 the bit of the rising-edge register ahead of it in the chain only after its own captured bit has
-moved on, and that register's captured bit is overwritten. The capture of the register just ahead
-of each falling-edge register in a chain is therefore not observed.
+moved on, and that register's captured bit is overwritten. The capture of a rising-edge register
+just ahead of a falling-edge register in a chain would therefore not be observed. The scan stage
+puts the falling-edge registers at the heads of the chains, so in the release layout none follows
+a rising-edge register.
 
 The reset flags are scan registers like any other. A flag shifted to 1 opens every gate of its
 unit for the capture edge, as it does in reset, and a flag shifted to 0 leaves the gates to their

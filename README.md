@@ -125,8 +125,7 @@ the specification can see (`tb/README.rst`, Mutants). These are known and not me
   gates cycle by cycle against their grants, but the other units' gates only while idle, so an
   enable of theirs that is wider than the plan's while the unit works passes it (R48).
 - A capture is timed in neither sign-off mode. One trial timing of the release layout in capture
-  met every path inside the chip (R54). The capture of the register just ahead of a falling-edge
-  register in a chain can't be observed (R49).
+  met every path inside the chip (R54).
 - The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
   lie at least 2.9 us apart, so no bench run covers it (R28).
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
