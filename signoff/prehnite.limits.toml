@@ -45,10 +45,10 @@ modes = ["func"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.50]
 
-# Scan shift at 25 MHz
+# Scan shift and capture at 25 MHz
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
 
@@ -73,10 +73,10 @@ name = ["spi_miso"]
 modes = ["func"]
 output_ns = [0.0, 25.0]
 
-# Tester budgets in shift
+# Tester budgets in shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [1.0, 10.0]
 output_ns = [-2.0, 10.0]
 
