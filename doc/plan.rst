@@ -195,6 +195,73 @@ the falling edge of SCLK, so the chip has the low time less the 20 ns input budg
 and 20 MHz, to sample it on the next rising edge. Nothing may delay that path beyond the pad, so
 it must carry no hold cell.
 
+SRAM clock schedule
+~~~~~~~~~~~~~~~~~~~
+
+Every SRAM of the kit clocks its inputs through a long internal path, so its Liberty gives the
+inputs a large hold and a negative setup. Clocked together with the registers that drive them,
+each input path would have to be about 1 ns long, and up to release 1.2 the hold repair filled
+the buses with about 1,100 delay cells. Instead each SRAM clock pin is clocked a planned lead L
+ahead of its registers, so the clock arrival meets the hold. The figures below are the
+Liberty's at the slews of the layout (timing of the release 1.2 layout), with the 5% derates.
+
+==================  ========  ===========  ===========  ==============  ==========
+SRAM                Inputs    Hold, slow   Setup, slow  Clock to DOUT,  Lead L at
+                              / fast (ns)  (ns)         slow / fast     slow
+==================  ========  ===========  ===========  ==============  ==========
+Bank, 512 x 64      DIN       1.03 / 0.40  -0.8         6.45 / 2.33 ns  1.2 ns
+                    ADDR      0.97 / 0.40  -0.7
+                    controls  0.52 / 0.25  up to 0.38
+Delay, 512 x 16,    ADDR      0.98 / 0.40  -0.7         6.40 / 2.30 ns  1.2 ns
+two ports           DIN       0.70 / 0.27  -0.5
+                    controls  0.48 / 0.22  up to 0.37
+Log, 256 x 32       ADDR      0.87 / 0.34  -0.6         5.18 / 1.85 ns  1.0 ns
+                    DIN       0.77 / 0.30  -0.6
+                    controls  0.41 / 0.19  up to 0.41
+==================  ========  ===========  ===========  ==============  ==========
+
+An input register's clock-to-output is 0.35 to 0.39 ns at slow and 0.15 to 0.16 ns at fast. With
+the 0.05 ns hold uncertainty, the 0.1 ns margin that the hold repair keeps and about 0.1 ns (slow)
+and 0.05 ns (fast) of derate on the two branches that the SRAM and its registers do not share,
+the worst bank input (DIN) needs a lead of 1.03 + 0.05 + 0.1 - 0.37 + 0.1 = 0.91 ns at slow and
+0.40 + 0.05 + 0.1 - 0.15 + 0.05 = 0.45 ns at fast. A lead built of tree buffers shrinks to about
+0.45 of itself at the fast corner, and the wire of a far branch keeps more of its delay there, so
+the fast corner binds and the banks and the delay SRAM take 1.2 ns at slow, about 0.5 ns at fast.
+The log SRAM's worst input (ADDR) needs 0.75 ns and 0.39 ns by the same sum, so 1.0 ns at slow.
+
+The lead costs the SRAM's input setup and the hold of its DOUT registers, and gives the same time
+to the read:
+
+- Input setup. A bank's input registers sit at its pins, so its input paths have 8.695 - 0.261
+  - 0.39 + 0.7 = 8.7 ns less the lead, about 7.5 ns. The log SRAM's inputs come through the margin
+  log's logic, which left 2.3 ns at slow before the lead.
+- DOUT hold at fast. The DOUT register takes the SRAM output 2.33 x 0.95 = 2.2 ns after the
+  SRAM's early edge, against its own hold of about -0.1 ns, so a lead of up to about 2 ns at fast
+  would be safe. The planned 0.5 ns leaves about 1.7 ns (bank) and 1.2 ns (log, with its faster
+  access).
+- Read. The SRAM access to the DOUT register is the longest stage of the bank path (Floorplan),
+  1.3 ns of slack with no lead. The lead adds to it, about 2.5 ns at slow. The return, select
+  and requester stages start at registers and keep their budgets, so the tightest bank stage moves
+  to the DOUT-to-return wire.
+
+The clock tree stage builds the lead. After the tree is built, each SRAM clock pin leaves its
+leaf for a branch of its own: a strong buffer beside a tap on an ungated net of the core_clk tree,
+the wire to the SRAM, and a small buffer at the clock pin, since the SRAM's hold grows with the
+slew at its clock pin (2.5 ns behind a millimetre of unbuffered wire). The tap buffer keeps the
+long wire off the tree above, so no other sink moves. The taps are tried nearest first, and the
+first whose branch puts the SRAM the lead ahead of the earliest register that starts a path to
+it, within 0.15 ns, with 0.15 ns of hold in hand at both corners, is kept. Banks 0 to 3 find taps
+within about 350 um, one or two levels below the root. The banks of the lower half and the delay
+SRAM are about a millimetre from any net early enough, and take the root itself. The lead is
+set once for each SRAM kind in the flow's settings, and the stage reports the lead built and the
+hold at both corners for each clock pin.
+
+In shift and capture every register and SRAM runs on ``core_clk`` through the same tree, so the
+lead and its margins are those of functional use. The pin registers then shift or capture while
+the SRAM is clocked ahead of them, so the SRAM samples the bits that the registers held before
+the edge, as in a functional cycle, and the 40 ns period leaves the setup side wide. What an SRAM
+writes during a shift is not defined, and no scan check judges an SRAM output.
+
 Resets and modes
 ----------------
 
@@ -389,10 +456,9 @@ A gate stands with the flops that it drives. The placement keeps gates of the ba
 registers at the SRAM pins with their registers, and those of the crossbar registers in the
 crossbar region. The tree is built from the root to the gates' clock pins and the ungated flops,
 clusters of at most eight sinks, and from each gate through its buffers to its flops. The tree
-builder balances the gated branches against the rest. Each SRAM's clock pin joins the leaf net
-that clocks the gates of its pin registers, so the SRAM clock comes a gate and a buffer delay
-ahead of its pin and DOUT registers. That delay adds to the hold margin of every SRAM input and
-to the setup margin of the SRAM read, the longest path on the chip.
+builder balances the gated branches against the rest. Each SRAM's clock pin then leaves the tree
+for a branch of its own that clocks it a planned lead ahead of its pin registers (SRAM clock
+schedule).
 
 Floorplan
 ---------
@@ -515,10 +581,10 @@ Metal4 for pin access. Metal5 is the only signal layer over an SRAM.
 The SRAM read is the longest path on the chip. At the slow corner the macro's clock-to-output is
 6.42 to 6.60 ns, and with the 8.695 ns period, 5% derate and 0.261 ns of uncertainty 1.5 ns is
 left, about 1.3 ns once the capture register's setup is taken, for the wire and the clock skew. The
-DOUT registers therefore sit at the pins, and the SRAM clock pins are balanced with them, with no
-early offset. The SRAM inputs need about 1.1 ns of hold at the slow corner, so each address,
-control and data input gets one or two delay cells beside its input register, about 1,200 cells in
-the channels.
+DOUT registers therefore sit at the pins. Up to release 1.2 the SRAM clock pins were balanced with
+them, and the SRAM inputs, which need about 1.1 ns of hold at slow, took one or two delay cells
+each, about 1,100 cells in the channels. Release 1.3 clocks each SRAM ahead of its registers
+(SRAM clock schedule), which gives the read that lead too.
 
 Eleven track signals and five supply pads share the west side, so the track pads take slots 1 to
 11, from the bottom strip up to bank 0's row. On the east side the four slots beside the keep-out
@@ -595,10 +661,11 @@ Solver load         48 of 64 cycles per group    Four columns of 12 cycles
 Root search load    32 of 64 cycles per group    Four columns of 8 cycles
 Rewrite port        one record per 8 core        Four bytes at 57.5 MHz
                     cycles
-SRAM read path      about 1.3 ns of 8.695 ns     Clock-to-output 6.6 ns with 5% derate, 0.261 ns
-                                                 uncertainty, setup of the capture register
-SRAM input hold     1.1 ns at slow               One or two delay cells per input, about 1,200
-                                                 cells
+SRAM read path      about 2.5 ns of 8.695 ns     Clock-to-output 6.6 ns with 5% derate, 0.261 ns
+                                                 uncertainty, setup of the capture register,
+                                                 plus the SRAM clock lead
+SRAM input hold     1.1 ns at slow               The SRAM clock lead, 1.2 ns at slow (1.0 ns for
+                                                 the log SRAM), no delay cells
 Standard-cell area  about 0.85 mm2               About 6,600 scan registers at 63.5 um2, 29,000
                                                  other cells, 15 to 20% for the tree and repair
 ==================  ===========================  ===============================================

@@ -17,6 +17,21 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_SETUP_MARGIN := 0.05
 
+# SRAM clock schedule
+# Each SRAM kind is clocked this far (ns at slow) ahead of the earliest register that starts a
+# path to its inputs (doc/plan.rst, Clocking). Its branch has a strong buffer at the tap, a
+# repeater every so many um and a buffer at the clock pin. Taps are tried nearest first, at most
+# so many, and the first that meets the lead within the tolerance and leaves the hold aim at both
+# corners is kept.
+SRAM_CLOCK_LEAD := RM_IHPSG13_1P_512x64_c2_bm_bist 1.2 RM_IHPSG13_2P_512x16_c2_bm_bist 1.2 \
+  RM_IHPSG13_1P_256x32_c2_bm_bist 1.0
+SRAM_CLOCK_DRIVE_BUFFER := sg13g2_buf_16
+SRAM_CLOCK_BUFFER := sg13g2_buf_4
+SRAM_CLOCK_REPEAT := 1500
+SRAM_CLOCK_LEAD_TOLERANCE := 0.15
+SRAM_CLOCK_HOLD_AIM := 0.15
+SRAM_CLOCK_TRIES := 60
+
 # Hold repair
 # IHP's SRAM inputs need about 0.1 ns in hand after the tree to pass at sign-off.
 HOLD_MARGIN := 0.1

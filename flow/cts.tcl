@@ -58,47 +58,129 @@ clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT
   -sink_clustering_size [setting CTS_CLUSTER_SIZE] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]
 set_propagated_clock [all_clocks]
 
-# SRAM clocks on their pin registers' leaves
-# The tree builder clocks the SRAMs apart from their pin registers, about 0.3 ns late, which
-# costs hold cells on every input. Each SRAM clock pin moves onto the leaf net that clocks most of
-# its pin registers and still has room under the fanout limit. Where a clock gate drives the
-# registers, through the buffers that the tree puts behind it, the leaf is the net on the gate's
-# clock pin, never a gated one.
-proc leaf_of {net} {
-  set leaf $net
-  while {$leaf ne "NULL"} {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_*lgcp* $master]} {
-      return [[$driver findITerm CLK] getNet]
-    }
-    if {![string match sg13g2_buf* $master]} {
-      break
-    }
-    set leaf [[$driver findITerm A] getNet]
-  }
-  return $net
+# SRAM clock schedule
+# Each SRAM takes its inputs on an internal clock path that sets a hold of up to 1.0 ns at slow,
+# so clocked together with its pin registers every input would need a string of delay cells.
+# Each SRAM clock pin therefore gets a branch of its own from an ungated net of the tree that is
+# the planned lead ahead of the earliest register that starts a path to the SRAM. The SRAM's hold
+# also grows with the slew at its clock pin (2.5 ns behind a millimetre of wire), so the branch is
+# buffered: a strong buffer beside the tap net's driver, which adds no wire to the tree above and
+# drives the long wire, a repeater on very long ones, and one at the clock pin. Wire keeps more of its delay at the fast corner than a
+# buffer does, so a far tap gains less lead there. The taps are tried nearest first, and the first
+# whose branch meets the lead at slow and leaves the hold margin at both corners is kept.
+estimate_parasitics -placement
+set lead_of [setting SRAM_CLOCK_LEAD]
+set branch_master [find_master [setting SRAM_CLOCK_BUFFER]]
+set drive_master [find_master [setting SRAM_CLOCK_DRIVE_BUFFER]]
+
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
-proc pin_register_leaves {sram} {
-  set leaves {}
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![string match sg13g2_*lgcp* [[$inst getMaster] getName]]}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Timed inputs of one SRAM port
+proc port_inputs {sram port} {
+  set pins {}
   foreach iterm [$sram getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [string match *CLK* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set flop [$other getInst]
-      if {$flop ne $sram && [$flop findITerm CLK] ne "NULL" && [[$flop findITerm CLK] getNet] ne "NULL"} {
-        dict incr leaves [leaf_of [[$flop findITerm CLK] getNet]]
-      }
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] ne "NULL" && [$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"
+        && [string match ${port}_* [$mterm getName]] && ![string match *CLK [$mterm getName]]} {
+      lappend pins [get_pins [$sram getName]/[$mterm getName]]
     }
   }
-  return $leaves
+  return $pins
 }
+
+# Clock pins of the registers that start a path to the given pins
+proc register_clocks {pins} {
+  set clocks {}
+  foreach pin [get_fanin -to $pins -startpoints_only] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && [is_register $inst] && [get_property $pin name] eq "CLK"} {
+      lappend clocks $pin
+    }
+  }
+  return $clocks
+}
+
+proc worst_hold {pins corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count [llength $pins] \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc place_near {inst x y} {
+  lassign [row_spot [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] spot_x spot_y orient
+  $inst setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+  $inst setOrient $orient
+  $inst setPlacementStatus PLACED
+}
+
+# Buffers from the tap to the clock pin, one every repeat distance on the straight line between
+proc build_branch {name tap clock_pin} {
+  set block [ord::get_db_block]
+  lassign [centre [[$tap getInst] getBBox]] from_x from_y
+  lassign [centre [$clock_pin getBBox]] to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {2 + int($length / [ord::microns_to_dbu [setting SRAM_CLOCK_REPEAT]])}]
+  set net [$tap getNet]
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set master [expr {$index == 0 ? $::drive_master : $::branch_master}]
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set share [expr {double($index) / ($count - 1)}]
+    place_near $buffer [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend buffers $buffer
+  }
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect $net
+  return $buffers
+}
+
+proc remove_branch {buffers} {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Tap candidates: outputs of the tree's buffers that reach the core_clk pad through buffers alone,
+# so that no gate, inverter or test clock mux stands between
+set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]] || [[[$inst findITerm X] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  while {$net ne $pad_net && [set driver [net_driver $net]] ne "NULL" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq $pad_net} {
+    lappend taps [$inst findITerm X]
+  }
+}
+puts "cts: [llength $taps] ungated tree nets of core_clk to tap"
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -106,46 +188,80 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
-set moved 0
+set schedule [open $reports/sram_clock.txt w]
+puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s  %s" sram pin lead registers sram lead hold hold wire buf tap]
+puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s" {} {} set ns ns ns slow fast um {} ]
+set branches 0
 foreach sram $srams {
+  set lead [dict get $lead_of [[$sram getMaster] getName]]
   foreach clock_pin [$sram getITerms] {
-    if {![regexp {^[AB]_CLK$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL"} {
+    if {![regexp {^([AB])_CLK$} [[$clock_pin getMTerm] getName] match port] || [$clock_pin getNet] eq "NULL"} {
       continue
     }
+    set inputs [port_inputs $sram $port]
+    set clocks [register_clocks $inputs]
+    if {![llength $clocks]} {
+      error "no register starts a path to [$sram getName]/${port}_*"
+    }
+    set reference [tcl::mathfunc::min {*}[lmap pin $clocks {get_property $pin arrival_max_rise}]]
     set old_net [$clock_pin getNet]
-    set best "NULL"
-    set best_count 0
-    dict for {leaf count} [pin_register_leaves $sram] {
-      set loads [expr {[llength [$leaf getITerms]] - 1}]
-      if {$leaf ne $old_net && $loads < [setting CTS_CLUSTER_SIZE] && $count > $best_count} {
-        set best $leaf
-        set best_count $count
+    lassign [centre [$clock_pin getBBox]] pin_x pin_y
+    set ranked {}
+    foreach tap $taps {
+      if {[arrival $tap] > $reference - $lead || [llength [[$tap getNet] getITerms]] - 1 >= [setting CTS_CLUSTER_SIZE]} {
+        continue
+      }
+      lassign [centre [[$tap getInst] getBBox]] tap_x tap_y
+      lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
+    }
+
+    # Nearest first; the best so far stands if none meets both aims
+    set best {}
+    incr branches
+    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {[setting SRAM_CLOCK_TRIES] - 1}]] {
+      lassign $entry distance tap
+      set buffers [build_branch sram_clock_$branches $tap $clock_pin]
+      estimate_parasitics -placement
+      set achieved [expr {$reference - [arrival $clock_pin]}]
+      set hold_slow [worst_hold $inputs slow]
+      set hold_fast [worst_hold $inputs fast]
+      set score [expr {min($hold_slow, $hold_fast)}]
+      remove_branch $buffers
+      if {$best eq {} || $score > [lindex $best 0]} {
+        set best [list $score $tap $distance $achieved $hold_slow $hold_fast]
+      }
+      if {abs($achieved - $lead) <= [setting SRAM_CLOCK_LEAD_TOLERANCE] && $score >= [setting SRAM_CLOCK_HOLD_AIM]} {
+        break
       }
     }
-    if {$best eq "NULL"} {
-      puts "cts: [$sram getName]/[[$clock_pin getMTerm] getName] keeps its own leaf"
-      continue
+    if {$best eq {}} {
+      error "no tree net can clock [$sram getName]/${port}_CLK ahead of its registers"
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr moved
+    lassign $best score tap distance achieved hold_slow hold_fast
+    set buffers [build_branch sram_clock_$branches $tap $clock_pin]
 
     # A tree buffer left with no load goes
     set net $old_net
     while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      set buffer [[lindex [$net getITerms] 0] getInst]
-      if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+      set orphan [[lindex [$net getITerms] 0] getInst]
+      if {![string match sg13g2_buf* [[$orphan getMaster] getName]]} {
         break
       }
-      set next [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
+      set next [[$orphan findITerm A] getNet]
+      set taps [lsearch -all -inline -not -exact $taps [$orphan findITerm X]]
+      odb::dbInst_destroy $orphan
       odb::dbNet_destroy $net
       set net $next
     }
+    puts $schedule [format "%-48s %-5s %5.2f %9.3f %7.3f %7.3f %7.3f %7.3f %6.0f %4d  %s" [$sram getName] ${port}_CLK \
+      $lead $reference [expr {$reference - $achieved}] $achieved $hold_slow $hold_fast [expr {$distance / 1000.0}] \
+      [llength $buffers] [[$tap getNet] getName]]
   }
 }
-puts "cts: $moved SRAM clock pins moved onto their pin registers' leaves"
+close $schedule
+connect_supplies
 detailed_placement
+puts "cts: $branches SRAM clock pins on branches of their own"
 
 # Port budgets count from the built tree, so the constraints are read again now
 load_built_constraints
