@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--gcell", type=float, default=7.2)
+    parser.add_argument("--corner-reach", type=float, default=60.0, help="um around each bank pin corner")
     parser.add_argument("--out", required=True, help="path stem of the PNG and the figures")
     args = parser.parse_args()
 
@@ -125,6 +126,27 @@ def main():
                 i = min(int(x / args.gcell), cells - 1)
                 wires = int(demand["Metal3"][j1:j2, i].sum() + demand["Metal5"][j1:j2, i].sum())
                 lines.append(f"{region + ' ' + side:<18} {x:8.1f} {wires:6d} {tracks:6.0f} {wires / tracks:6.2f}")
+    # Bank pin corners: each end of a bank's pin edge, where its pin registers and buses gather
+    if len(rows) == 4:
+        bank_w = sizes[settings["BANK_MACRO"]][0]
+        pin_edge = {rows[0]: rows[0] + bank_h, rows[1]: rows[1], rows[2]: rows[2] + bank_h, rows[3]: rows[3]}
+        reach = args.corner_reach
+        lines.append(f"# Bank pin corners: wires over tracks within {reach:.0f} um of each end of a bank's pin edge")
+        lines.append(f"{'bank':<10} {'corner':<6} {'x_um':>8} {'y_um':>8} {'M2':>6} {'M3':>6} {'M4':>6} {'M5':>6} "
+                     f"{'all':>6} {'over_100%':>9}")
+        for name, (master, x, y, orient) in sorted(design["components"].items()):
+            if master != settings["BANK_MACRO"]:
+                continue
+            edge = pin_edge[round(y, 2)]
+            for corner, cx in (("left", x), ("right", x + bank_w)):
+                i1, i2 = max(int((cx - reach) / args.gcell), 0), int(np.ceil((cx + reach) / args.gcell))
+                j1, j2 = max(int((edge - reach) / args.gcell), 0), int(np.ceil((edge + reach) / args.gcell))
+                peaks = [share[layer][j1:j2, i1:i2].max() for layer in LAYERS]
+                part = total[j1:j2, i1:i2]
+                over = sum(int((share[layer][j1:j2, i1:i2] > 1).sum()) for layer in LAYERS)
+                label = re.sub(r".*g_bank\\?\[(\d+)\\?\].*", r"bank \1", name)
+                lines.append(f"{label:<10} {corner:<6} {cx:8.1f} {edge:8.1f} " + " ".join(f"{v:6.2f}" for v in peaks)
+                             + f" {part.max():6.2f} {over:>9}")
     Path(args.out + ".txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
