@@ -499,12 +499,14 @@ Rows R49 to R55 are its findings.
      - A capture is timed in neither mode. Paths that are asynchronous in ``func`` run on one
        clock through two trees in capture and get no hold check.
      - low
-     - Listed among what sign-off did not check in the integration notes. It was already so in
-       release 1.1.1. A trial timing of release 1.2's layout in capture (the shift constraints
-       with ``scan_en`` held at 0 and no hold on the scan selects) met setup and hold on every
-       path inside the chip at all three corners. Only ``spi_mosi`` into the SPI side missed
-       hold at the tester's 1 ns, so the tester holds it low through the capture too.
-     - The capture trial in ``runs/27_release_1_2.rst``; not a sign-off mode.
+     - Sign-off times ``capture`` as a third mode, with ``scan_en`` at 0 and ``spi_mosi`` held
+       low, and the layout repairs hold in it after shift. Before that, the gap was listed among
+       what sign-off did not check, as in release 1.1.1, and a trial timing of release 1.2's
+       layout in capture (the shift constraints with ``scan_en`` held at 0 and no hold on the
+       scan selects) met setup and hold on every path inside the chip at all three corners. Only
+       ``spi_mosi`` into the SPI side missed hold at the tester's 1 ns, so the tester holds it low
+       through the capture too.
+     - Sign-off timing of the capture mode at all three corners (``runs/28_capture_mode.rst``).
    * - R55
      - No document said when ``rst_n`` may rise in test mode, where it bypasses the
        synchronizers.

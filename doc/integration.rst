@@ -78,7 +78,7 @@ Clock           Dir    Frequency                           Duty cycle      Note
 ==============  =====  ==================================  ==============  ================================
 
 The interface specification ("Clocks") derives these ranges and the lowest frequencies, and gives
-``rw_clk``'s high and low times at both corners. The constraints of both modes, which the layout
+``rw_clk``'s high and low times at both corners. The constraints of every mode, which the layout
 flow and sign-off read alike, put each falling edge at both ends of its range
 (``runs/18_eco_clocks.rst``).
 
@@ -137,12 +137,12 @@ With ``test_mode`` and ``scan_en`` high the eight scan chains shift at 25 MHz fr
 to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins.
 
 In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
-shift constraints define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset are forced
-inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and the
-chains shift undisturbed. The 631 clock gates take ``scan_en`` as their test enable. While
+constraints of the test modes define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset
+are forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register
+and the chains shift undisturbed. The 631 clock gates take ``scan_en`` as their test enable. While
 ``scan_en`` is high every gate is open and every register shifts. A capture pulse with ``scan_en``
-low and ``test_mode`` high clocks only the registers whose gate's enable is high, so a pattern
-sees a stuck or wrong enable at a gate.
+low and ``test_mode`` high clocks only the registers whose gate's enable is high, so a pattern sees
+a stuck or wrong enable at a gate.
 
 Each pattern is applied with ``test_mode`` and ``rst_n`` high:
 
@@ -173,6 +173,23 @@ from, and the table is generated only when the hand-off netlist makes every link
 The BIST tie-off is inside the bank, delay and log SRAM wrappers, where every BIST input of the
 ten SRAMs (clock, enables, address, data and mask) is tied low. The SRAM arrays therefore can't
 be tested from the pins, and scan reaches only the registers around them.
+
+Sign-off times the chip in three modes:
+
+===========  =============  ===========  ============================================================
+Mode         ``test_mode``  ``scan_en``  Timed for
+===========  =============  ===========  ============================================================
+``func``     0              0            Functional use, every clock at its own rate and the
+                                         crossings by their bounds
+``shift``    1              free         The shift, with each change of ``scan_en`` timed to every
+                                         gate's test enable within its window
+``capture``  1              0            A capture pulse, with every gate on its functional enable
+                                         and the crossings of ``func`` on ``core_clk`` alone
+===========  =============  ===========  ============================================================
+
+Both test modes run ``core_clk`` at 40 ns with the tester's budgets at every other port, inputs
+between 1 ns and 10 ns and outputs between -2 ns and 10 ns after its rising edge. ``spi_mosi`` is
+held at 0 in both, and ``rst_n`` is bounded at 20 ns with no hold check.
 
 Keep-out
 --------
@@ -221,23 +238,24 @@ Hand-off views
 
 ``make handoff`` builds the views of the layout that passed sign-off into ``build/handoff``:
 
-=======================  ========================================================================
-File                     Content
-=======================  ========================================================================
-``prehnite.gds``         The die with pad ring, bond pads, seal ring and fill
-``bond_list.csv``        Pad, side, slot, signal, bond pad centre and package lead of every pad
-``prehnite.v``           The routed netlist, filler cells left out
-``prehnite.lef``         Abstract of the die, with the signal pins on the pads' Metal5 shapes and
-                         the supply pins on the pads' bond edges
-``prehnite_slow.spef``   Parasitics at maximum RC, for the slow corner
-``prehnite_fast.spef``   Parasitics at minimum RC, for the fast corner
-``prehnite_slow.lib``    Timing model at slow 1.08 V 125 C with ``IOVDD`` at 3.0 V, without
-                         on-chip variation
-``prehnite_fast.lib``    Timing model at fast 1.32 V -40 C with ``IOVDD`` at 3.6 V, without
-                         on-chip variation
-``prehnite.func.sdc``    Constraints of the functional mode on the built clock tree
-``prehnite.shift.sdc``   Constraints of scan shift on the built clock tree
-=======================  ========================================================================
+========================  ========================================================================
+File                      Content
+========================  ========================================================================
+``prehnite.gds``          The die with pad ring, bond pads, seal ring and fill
+``bond_list.csv``         Pad, side, slot, signal, bond pad centre and package lead of every pad
+``prehnite.v``            The routed netlist, filler cells left out
+``prehnite.lef``          Abstract of the die, with the signal pins on the pads' Metal5 shapes and
+                          the supply pins on the pads' bond edges
+``prehnite_slow.spef``    Parasitics at maximum RC, for the slow corner
+``prehnite_fast.spef``    Parasitics at minimum RC, for the fast corner
+``prehnite_slow.lib``     Timing model at slow 1.08 V 125 C with ``IOVDD`` at 3.0 V, without
+                          on-chip variation
+``prehnite_fast.lib``     Timing model at fast 1.32 V -40 C with ``IOVDD`` at 3.6 V, without
+                          on-chip variation
+``prehnite.func.sdc``     Constraints of the functional mode on the built clock tree
+``prehnite.shift.sdc``    Constraints of scan shift on the built clock tree
+``prehnite.capture.sdc``  Constraints of a scan capture on the built clock tree
+========================  ========================================================================
 
 The bond pads stand 8 um outside the pad cells and join them by exit metal, and their openings
 keep 27.7 um from the seal ring. The timing models carry the board loads and drivers of the
@@ -348,10 +366,6 @@ their figures hold only within them:
   uncertainty of 3% of each period.
 - The crossings of scheme ``other`` (those of ``rst_n`` and ``u_core.u_reg_file.spi_armed``) are
   listed with a reason and not verified. The shift mode was not searched for crossings.
-- A capture is timed in neither sign-off mode. In capture every clock is ``core_clk`` through
-  its test clock mux, and paths that cross clocks in ``func`` get no hold check there. One trial
-  timing of the release layout in capture met setup and hold on every path inside the chip
-  (``runs/27_release_1_2.rst``).
 - Glitch power is left out, because the activity comes from a run without cell delays.
 - The IR drop leaves out the pads' own current, and ``IOVDD`` and ``IOVSS`` were not analysed,
   since they feed no logic cell or macro.

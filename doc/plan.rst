@@ -215,16 +215,23 @@ the chip. The FIFO pointers are reset only by ``rst_n``, on both sides at once. 
 cleared track enable only stops writes into the FIFO, and the C1 input discards bytes until the
 next ``trk_sof``, so no stale or partial entry is delivered.
 
-There are two timed modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
-are 1, every register is clocked from ``core_clk`` at 25 MHz, through the test clock muxes and with
-every clock gate open, and the shift SDC defines ``core_clk`` alone. The eight scan chains run from
-``trk_data[7:0]`` to ``rw_data[7:0]``. ``test_mode`` stays 1 for the whole test and drives the test
-clock muxes, the reset bypass and the scan output muxes. ``scan_en`` selects the scan input of
-every register and is the test enable of every clock gate, so a capture pulse with ``scan_en`` low
-clocks only the registers whose gate's functional enable is high (Clock gating, Scan capture). In
-test mode the soft reset and the ``spi_cs_n`` reset are forced inactive and the
-reset synchronizers are bypassed, so only ``rst_n`` resets a register and the chains shift
-undisturbed.
+There are three timed modes, ``func``, ``shift`` and ``capture``. In both test modes
+``test_mode`` is 1 and every register is clocked from ``core_clk`` at 25 MHz through the test clock
+muxes, so their constraints define ``core_clk`` alone. In ``shift``, ``scan_en`` is 1 as well and
+every clock gate is open. In ``capture``, ``scan_en`` is 0, so every gate follows its functional
+enable and every register takes its functional input. The crossings of ``func`` and the paths
+between the track, SCLK and core sides then run on one clock through two trees, and they are timed
+for setup and hold like any other path. The tester holds ``spi_mosi`` low in both test modes, so
+it is not timed there. The layout repairs hold in each test mode after the functional repair,
+shift first.
+
+The eight scan chains run from ``trk_data[7:0]`` to ``rw_data[7:0]``. ``test_mode`` stays 1 for
+the whole test and drives the test clock muxes, the reset bypass and the scan output muxes.
+``scan_en`` selects the scan input of every register and is the test enable of every clock gate,
+so a capture pulse with ``scan_en`` low clocks only the registers whose gate's functional enable is
+high (Clock gating, Scan capture). In test mode the soft reset and the ``spi_cs_n`` reset are
+forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register and
+the chains shift undisturbed.
 
 Clock gating
 ------------

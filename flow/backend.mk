@@ -19,10 +19,11 @@ scan: place
 # Clock trees, timing and hold repair
 CTS_DB := $(FLOW)/cts/cts.odb
 cts: scan
-	@$(STAGE) cts --dir $(FLOW)/cts --inputs $(FLOW)/scan/stamp $(SDC_INPUTS) $(SHIFT_SDC) flow/cts.tcl \
-	  flow/shift_hold.tcl $(BACKEND_SCRIPTS) --outputs $(CTS_DB) -- STAGE_DIR=$(FLOW)/cts $(PNR_CMD) flow/cts.tcl \
-	  '&&' STAGE_DIR=$(FLOW)/cts $(PNR_CMD) flow/shift_hold.tcl
-	@cat $(FLOW)/cts/timing.txt $(FLOW)/cts/shift_timing.txt
+	@$(STAGE) cts --dir $(FLOW)/cts --inputs $(FLOW)/scan/stamp $(SDC_INPUTS) \
+	  $(foreach mode,$(TEST_MODES),$(wildcard constraints/$(mode)/*.sdc)) flow/cts.tcl flow/test_hold.tcl \
+	  $(BACKEND_SCRIPTS) --outputs $(CTS_DB) -- STAGE_DIR=$(FLOW)/cts $(PNR_CMD) flow/cts.tcl \
+	  $(foreach mode,$(TEST_MODES),'&&' STAGE_DIR=$(FLOW)/cts HOLD_MODE=$(mode) $(PNR_CMD) flow/test_hold.tcl)
+	@cat $(FLOW)/cts/timing.txt $(foreach mode,$(TEST_MODES),$(FLOW)/cts/$(mode)_timing.txt)
 
 # Global route, antenna repair and detailed route
 ROUTED := $(FLOW)/route/routed.odb

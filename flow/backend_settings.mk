@@ -21,17 +21,17 @@ CTS_SETUP_MARGIN := 0.05
 # IHP's SRAM inputs need about 0.1 ns in hand after the tree to pass at sign-off.
 HOLD_MARGIN := 0.1
 HOLD_BUFFER_PERCENT := 30
-# Tester's input hold budget in shift (the shift constraints' minimum input delay), and the extra
-# margin that the shift hold repair keeps on the chain inputs
-SHIFT_TESTER_INPUT_MIN := 1.0
-SHIFT_INPUT_HOLD_MARGIN := 0.35
+# Tester's input hold budget in test mode (the minimum input delay of the shift and capture
+# constraints), and the extra margin that the test modes' hold repair keeps on the chain inputs
+TESTER_INPUT_MIN := 1.0
+TESTER_INPUT_HOLD_MARGIN := 0.35
 
 # A chain's input and lockup paths cross clocks in functional use, where the scan enable is 0.
 # They keep a bound, as every crossing does, of a little more than a core period.
 SCAN_CROSSING_BOUND := 10.0
 
-# The shift mode gets its own hold repair after the functional one
-SHIFT_SDC := constraints/shift/prehnite.sdc
+# The test modes get hold repairs of their own after the functional one, in this order
+TEST_MODES := shift capture
 
 # Routing
 # Global-route adjustments take capacity off the lower layers for pin access. The start of 0.65,

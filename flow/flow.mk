@@ -69,7 +69,7 @@ place: pdn
 	@cat $(FLOW)/place/timing.txt
 
 # Flow check in every mode: constraints complete and matching, legal placement, supplies joined
-MODES := func shift
+MODES := func shift capture
 flow_check: place
 	@$(STAGE) flow_check --dir $(FLOW)/check --inputs $(FLOW)/place/stamp $(foreach m,$(MODES),\
 	  $(wildcard constraints/$(m)/*.sdc)) flow/check.tcl $(LAYOUT_SCRIPTS) --outputs \

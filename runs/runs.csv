@@ -61,3 +61,4 @@ mutants_scan_en,26_mutants_1_2.rst,bench,4,,,,,,,,not run
 mutants_1_2,26_mutants_1_2.rst,bench,4,,,,,,,,not run
 release_1_2,27_release_1_2.rst,final,4,41501,0.794,51.8,0.150,0.00,0.059,0,0
 scan_capture_1_2,check_scan_capture.rst,checks,4,41501,0.794,,,,,,not run
+capture_mode,28_capture_mode.rst,final,4,41501,0.794,51.8,0.150,0.00,0.059,0,not run

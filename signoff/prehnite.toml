@@ -18,6 +18,10 @@ sdc = ["constraints/func/prehnite.sdc"]
 name = "shift"
 sdc = ["constraints/shift/prehnite.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture/prehnite.sdc"]
+
 # Release 1.1's own targets: two thirds of release 1.0.1's 47.8 mW on the same workload, and no
 # more standard-cell area than release 1.0.1's 0.805 mm2
 [[goal]]
@@ -114,8 +118,8 @@ reason = "the chip reset reaches each domain through its own reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so that only rst_n resets a register while the chains shift"
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed, so that only rst_n resets a register, in shift and in capture alike"
 
 [[crossing]]
 scheme = "qualified"

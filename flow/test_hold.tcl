@@ -1,12 +1,14 @@
-# Hold repair in the scan shift mode, on the built trees
-# Shift runs every tree from core_clk, so the tester's inputs reach flops up to a tree's latency
-# before their clock does. The functional repair never sees these paths.
+# Hold repair in a test mode, on the built trees
+# Test mode runs every tree from core_clk, so the tester's inputs reach flops up to a tree's
+# latency before their clock does, and the crossings of functional use become paths of one clock.
+# The functional repair never sees these paths. Each test mode repairs in a session of its own.
 
 source flow/common.tcl
 source flow/backend.tcl
+set mode [setting HOLD_MODE]
 read_db [stage_dir]/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
+read_sdc constraints/$mode/[setting DESIGN].sdc
 set_propagated_clock [all_clocks]
 load_wires
 barred_cells
@@ -16,16 +18,17 @@ pad_cells
 # A chain's first flop may stand behind a clock gate and its buffer, and the pad's input wire to
 # it came out 0.27 ns slower for hold in the extracted layout than in the placement estimate. The
 # repair therefore works against a tester hold budget that much earlier than the constraint's.
-set_input_delay -clock core_clk -min [expr {[setting SHIFT_TESTER_INPUT_MIN] - [setting SHIFT_INPUT_HOLD_MARGIN]}] \
+set_input_delay -clock core_clk -min [expr {[setting TESTER_INPUT_MIN] - [setting TESTER_INPUT_HOLD_MARGIN]}] \
   [get_ports {trk_data[*]}]
 
 estimate_parasitics -placement
+set cells_before [llength [get_cells *]]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_checks -path_delay min -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 \
-  > [stage_dir]/shift_hold_paths.rpt
-write_timing [stage_dir]/shift_timing.txt
+  > [stage_dir]/${mode}_hold_paths.rpt
+write_timing [stage_dir]/${mode}_timing.txt [list hold_cells_added [expr {[llength [get_cells *]] - $cells_before}]]
 save_stage cts

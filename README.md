@@ -47,7 +47,7 @@ release 1.0) or `git checkout 7abe8d6` (release 1.0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.374 ns at slow, hold +0.059 ns at fast; shift setup +0.150 ns, hold +0.059 ns | `runs/27_release_1_2.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.374 ns at slow, hold +0.059 ns at fast; shift setup +0.150 ns, hold +0.059 ns; capture setup +0.150 ns, hold +0.059 ns | `runs/27_release_1_2.rst`, `runs/28_capture_mode.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,506 in release 1.2) | `runs/01_synth_lanes.rst`, `runs/25_synthesis_1_2.rst` |
@@ -101,7 +101,7 @@ make. Only `SIGNOFF PASS` from `signoff run signoff/prehnite.toml` is signed off
 | `rtl/` | SystemVerilog, one module per file; the chip top is `prehnite`, the core `prehnite_core` |
 | `tb/` | The top-level testbench and the bank latency bench (`tb/README.rst`) |
 | `model/` | The Python reference model and the generator of `tests/cases/` |
-| `constraints/` | SDC of the functional and shift modes, by clock and interface |
+| `constraints/` | SDC of the functional, scan shift and scan capture modes, by clock and interface |
 | `flow/` | The layout stages and their Python helpers |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `checks/` | The project's own checks of what sign-off does not judge |
@@ -124,8 +124,6 @@ the specification can see (`tb/README.rst`, Mutants). These are known and not me
   pattern that each gate obeys its enable in capture. The gate check judges the bank array's 288
   gates cycle by cycle against their grants, but the other units' gates only while idle, so an
   enable of theirs that is wider than the plan's while the unit works passes it (R48).
-- A capture is timed in neither sign-off mode. One trial timing of the release layout in capture
-  met every path inside the chip (R54).
 - The soft reset's minimum of 8 core cycles cannot be made from the pins, since its two SPI writes
   lie at least 2.9 us apart, so no bench run covers it (R28).
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
