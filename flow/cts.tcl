@@ -189,8 +189,8 @@ foreach inst [$block getInsts] {
   }
 }
 set schedule [open $reports/sram_clock.txt w]
-puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s  %s" sram pin lead registers sram lead hold hold wire buf tap]
-puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s" {} {} set ns ns ns slow fast um {} ]
+puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s %5s  %s" sram pin lead registers sram lead hold hold wire buf tries tap]
+puts $schedule [format "%-48s %-5s %5s %9s %7s %7s %7s %7s %6s %4s %5s" {} {} set ns ns ns slow fast um {} {}]
 set branches 0
 foreach sram $srams {
   set lead [dict get $lead_of [[$sram getMaster] getName]]
@@ -215,12 +215,14 @@ foreach sram $srams {
       lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
     }
 
-    # Nearest first; the best so far stands if none meets both aims
+    # Nearest first; where none meets both aims, the branch with the most hold in hand stands
     set best {}
+    set tried 0
     incr branches
     foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {[setting SRAM_CLOCK_TRIES] - 1}]] {
       lassign $entry distance tap
       set buffers [build_branch sram_clock_$branches $tap $clock_pin]
+      incr tried
       estimate_parasitics -placement
       set achieved [expr {$reference - [arrival $clock_pin]}]
       set hold_slow [worst_hold $inputs slow]
@@ -253,9 +255,9 @@ foreach sram $srams {
       odb::dbNet_destroy $net
       set net $next
     }
-    puts $schedule [format "%-48s %-5s %5.2f %9.3f %7.3f %7.3f %7.3f %7.3f %6.0f %4d  %s" [$sram getName] ${port}_CLK \
+    puts $schedule [format "%-48s %-5s %5.2f %9.3f %7.3f %7.3f %7.3f %7.3f %6.0f %4d %5d  %s" [$sram getName] ${port}_CLK \
       $lead $reference [expr {$reference - $achieved}] $achieved $hold_slow $hold_fast [expr {$distance / 1000.0}] \
-      [llength $buffers] [[$tap getNet] getName]]
+      [llength $buffers] $tried [[$tap getNet] getName]]
   }
 }
 close $schedule

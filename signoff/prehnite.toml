@@ -22,15 +22,16 @@ sdc = ["constraints/shift/prehnite.sdc"]
 name = "capture"
 sdc = ["constraints/capture/prehnite.sdc"]
 
-# Release 1.1's own targets: two thirds of release 1.0.1's 47.8 mW on the same workload, and no
-# more standard-cell area than release 1.0.1's 0.805 mm2
+# Release 1.3's own targets: no more power on the workload than release 1.2's 22.48 mW, and release
+# 1.2's 0.7937 mm2 of standard cells less most of the 0.0153 mm2 of hold cells on the SRAM inputs
+# that the SRAM clock schedule removes. Release 1.1's were 32.0 mW and 0.805 mm2.
 [[goal]]
 figure = "power_mw"
-max = 32.0
+max = 22.48
 
 [[goal]]
 figure = "cell_area_um2"
-max = 805207
+max = 780000
 
 [[corner]]
 name = "slow_1p08V_125C"
