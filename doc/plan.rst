@@ -226,6 +226,92 @@ test mode the soft reset and the ``spi_cs_n`` reset are forced inactive and the
 reset synchronizers are bypassed, so only ``rst_n`` resets a register and the chains shift
 undisturbed.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Five nets carry the resets to the registers: the core side of the ``rst_n`` pad and the outputs
+of the four bypass muxes. Each net gets a buffer tree of its own, which the placement stage
+builds on the placed registers (``flow/reset_trees.tcl``). A bypass mux then drives one short
+wire into a strong root buffer beside it, and ``rst_n`` gets its root buffer in the first row
+above its pad in the middle of the south side.
+
+==================  ===============================  =========  ======================================
+Net                 Driver                           Registers  Other loads
+==================  ===============================  =========  ======================================
+``rst_n``           pad, south side                  95         test inputs of the core, track and SPI
+                                                                bypass muxes, SPI release gate
+Core reset          bypass mux of the core reset     282        datapath release gate and bypass mux,
+                    synchronizer                                rewrite clock gate's enable, SPI
+                                                                release gate
+Datapath reset      datapath bypass mux              6,377      six gates of the register file's
+                                                                refusal and status logic
+Track reset         bypass mux of the track reset    179        none
+                    synchronizer
+SPI reset           SPI bypass mux                   56         none
+==================  ===============================  =========  ======================================
+
+On ``rst_n`` the registers are those of the rewrite port and the four flops of the two
+synchronizers, and each of the other nets resets the rest of its domain. A tree groups its registers in their Hilbert order by place,
+at most eight to a buffer, the Liberty fanout limit, and groups those buffers again level by level
+up to the root. The leaves are ``sg13g2_buf_2`` and the levels above them ``buf_4``, ``buf_8``
+and ``buf_16``. A group whose loads spread over more than 300 um of half perimeter takes the next
+size, since the Hilbert order now and then joins loads that stand far apart. The datapath reset
+thus has 796 leaves, 100, 13 and 2 buffers above them, and reaches its farthest register through
+the root and four levels.
+
+Half a cycle
+~~~~~~~~~~~~
+
+The units' reset flags and the ``rw_clk`` register are clocked on the falling edge, so they see
+the release of the core reset synchronizer half a cycle after the rising edge that launches it.
+There are 19 of them, 4 on the core reset (``rw_clk``, the margin log, the register file and the
+FIFO's read side) and 15 on the datapath reset, and one more on the track reset. At the slow
+corner the recovery check leaves this much of the half cycle:
+
+===========================================  ==========
+Item                                         ns
+===========================================  ==========
+Half period                                  4.348
+Falling edge early, 45% duty cycle           -0.435
+Setup uncertainty                            -0.261
+Recovery time of the flag's flop             about -0.3
+Left for the path                            about 3.35
+===========================================  ==========
+
+The path to a datapath flag is the synchronizer's clock to output (0.38 ns), the core bypass mux
+(0.32), the datapath release gate (0.25), the datapath bypass mux (0.25), its root buffer (0.20)
+and one branch buffer with its wire (0.3 to 0.6), about 2 ns. The core reset's flags and the
+``rw_clk`` register skip the gate and the second mux. The rest, about 1.4 ns, covers the clock
+skew between the synchronizer and the flag and the wire of the farthest flags. A tree level costs
+0.3 to 0.6 ns with its wire, so the half-cycle loads stay off the tree: the root buffer drives
+them in groups of at most four, each behind one ``buf_8``, beside the tops of the tree. Pins
+that are no register reset (the next reset stage and the logic that reads a reset) take the same
+short branch. On the core reset the datapath release gate and the datapath bypass mux hang on the
+core bypass mux itself, since they stand beside it, and the release gate's output is held like
+the trees.
+
+The synchronizer, its bypass mux, the datapath release register, the release gate and the
+datapath bypass mux are therefore placed together at the centre of the 19 falling-edge registers.
+In the release 1.3 layout that is at (1,159, 975) um in the core, in the crossbar region just
+east of the core's centre. Twelve of the 19 stand within 0.41 mm of it and five more within
+0.8 mm. The farthest are the ``rw_clk`` register, which stands at its pad on the east edge, and
+the margin log's flag in the top strip, both about 1.15 mm away.
+
+Shift mode and repairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+In shift the synchronizers are bypassed, and ``rst_n`` reaches the last datapath register through
+its pad, its root buffer, one branch buffer, both bypass muxes, the datapath root buffer and four
+tree levels: ten cells and about 4.6 ns at the slow corner, against the 20 ns that the shift
+constraints allow.
+
+Each tree's nets and buffers are held (``dont_touch``) from the placement until the route stage
+frees every net for antenna repair, so no repair of the scan, clock tree or route stage adds a
+buffer to a reset net. The drivers are not held, and a repair may size a bypass mux. During the
+placement itself the reset pins are taken off their nets (``flow/reset_nets.tcl``), so that the
+reset nets neither pull cells together nor take the timing-driven placement's weights, and they
+come back on the trees once the output registers stand at their pads.
+
 Clock gating
 ------------
 

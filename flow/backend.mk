@@ -4,7 +4,7 @@ include flow/backend_settings.mk
 
 BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/backend.tcl flow/backend_settings.mk
 
-.PHONY: scan cts route finish gds handoff backend final_picture signoff signoff_timing
+.PHONY: scan cts route finish gds handoff backend final_picture signoff signoff_timing reset_report
 
 backend: gds
 
@@ -96,6 +96,15 @@ signoff: gds
 # The floorplan and layer targets on the finished layout, scan chains stitched
 check_final_floorplan: finish
 	SCAN_STITCHED=1 $(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --lefs $(LEF_FILES)
+
+# Reset trees of the finished layout in both modes, with sign-off's slow parasitics where given as
+# RESET_REPORT_SPEF
+RESET_REPORT_SPEF ?=
+reset_report: finish
+	@$(foreach mode,func shift,SDC=constraints/$(mode)/$(DESIGN).sdc RESET_REPORT_DB=$(FINAL_ODB) \
+	  RESET_REPORT_SPEF=$(RESET_REPORT_SPEF) RESET_REPORT_OUT=$(FLOW)/final/reset_trees_$(mode).txt \
+	  $(PNR_CMD) flow/reset_report.tcl > $(FLOW)/final/reset_report_$(mode).log &&) true
+	@cat $(FLOW)/final/reset_trees_func.txt $(FLOW)/final/reset_trees_shift.txt
 
 # Timing and electrical checks only, for comparing layouts
 signoff_timing: finish

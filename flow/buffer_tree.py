@@ -26,25 +26,27 @@ def hilbert_index(x, y, box, bits=16):
     return index
 
 
-def buffer_tree(loads, fanout, root, prefix):
+def buffer_tree(loads, fanout, root, prefix, root_fanout=None):
     """Loads are (name, x, y). Returns the buffers (name, level, x, y, loads), the loads left for
-    the root and the number of levels."""
+    the root, at most root_fanout of them, and the number of levels."""
     xs = [load[1] for load in loads] + [root[0]]
     ys = [load[2] for load in loads] + [root[1]]
     box = (min(xs), min(ys), max(xs), max(ys))
     loads = list(loads)
     buffers = []
     level = 0
-    while len(loads) > fanout:
+    while len(loads) > (root_fanout or fanout):
         loads.sort(key=lambda load: hilbert_index(load[1], load[2], box))
         drivers = []
-        for index in range(0, len(loads), fanout):
-            group = loads[index:index + fanout]
+        # Groups of even size, so that no buffer is left with a remainder of one or two loads
+        count = -(-len(loads) // fanout)
+        for index in range(count):
+            group = loads[index * len(loads) // count:(index + 1) * len(loads) // count]
             cx = sum(load[1] for load in group) / len(group)
             cy = sum(load[2] for load in group) / len(group)
             # The buffer stands on its nearest load, which lies on a legal spot already
             near = min(group, key=lambda load: distance((cx, cy), (load[1], load[2])))
-            name = f"{prefix}_{level}_{index // fanout}"
+            name = f"{prefix}_{level}_{index}"
             buffers.append((name, level, near[1], near[2], [load[0] for load in group]))
             drivers.append((name, near[1], near[2]))
         loads = drivers
@@ -64,6 +66,7 @@ def main():
     parser.add_argument("--sinks", required=True, help="lines: NAME X Y")
     parser.add_argument("--root", nargs=2, type=float, required=True)
     parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--root-fanout", type=int, help="loads left for the root, the fanout if not given")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tree", required=True)
     args = parser.parse_args()
@@ -74,7 +77,7 @@ def main():
             loads.append((fields[0], float(fields[1]), float(fields[2])))
     if not loads:
         raise SystemExit(f"no sinks in {args.sinks}")
-    buffers, top, levels = buffer_tree(loads, args.fanout, args.root, args.prefix)
+    buffers, top, levels = buffer_tree(loads, args.fanout, args.root, args.prefix, args.root_fanout)
     write_tree(args.tree, buffers, top)
     print(f"{args.prefix}: {len(loads)} sinks, {len(buffers)} buffers in {levels} levels, fanout {args.fanout} at most")
 

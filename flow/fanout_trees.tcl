@@ -1,8 +1,9 @@
-# Buffer trees for the widest nets that are no clocks, such as the datapath resets
+# Buffer trees for the widest nets that are neither clocks nor resets
 # The repair buffers such a net as a chain along the rows of pin registers, dozens of cells deep,
 # so each net of more than FANOUT_TREE_MIN loads gets a tree of its own, built from the placed
 # loads by splitting them in halves across their longer side until a group fits one buffer.
-# The scan enable is left alone, because the scan stage hangs every SCE pin on a tree of its own.
+# Held nets are left alone: the reset nets get trees of their own once the logic is placed, and
+# the scan stage hangs every SCE pin on a tree of its own.
 
 set block [ord::get_db_block]
 set tree_master [find_master [setting FANOUT_TREE_BUFFER]]
@@ -43,12 +44,11 @@ proc split_groups {loads size} {
 proc wide_nets {minimum} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $minimum} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $minimum || [$net isDoNotTouch]} {
       continue
     }
     set driver ""
     set clocked 0
-    set scan_only 1
     foreach iterm [$net getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
@@ -58,11 +58,8 @@ proc wide_nets {minimum} {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin in {CLK GATE}} {
         set clocked 1
       }
-      if {$pin ne "SCE"} {
-        set scan_only 0
-      }
     }
-    if {$driver ne "" && !$clocked && !$scan_only && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && !$clocked && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       lappend nets $net
     }
   }

@@ -64,7 +64,8 @@ PLACED := $(FLOW)/place/placed.odb
 PLACED_DEF := $(FLOW)/place/placed.def
 place: pdn
 	@$(STAGE) place --dir $(FLOW)/place --inputs $(FLOW)/pdn/stamp $(SDC_INPUTS) flow/place.tcl \
-	  flow/scan_swap.tcl flow/pin_registers.tcl flow/crossbar_region.tcl flow/pad_registers.tcl flow/fanout_trees.tcl flow/path_units.py $(LAYOUT_SCRIPTS) \
+	  flow/scan_swap.tcl flow/pin_registers.tcl flow/crossbar_region.tcl flow/pad_registers.tcl flow/fanout_trees.tcl \
+	  flow/reset_nets.tcl flow/reset_trees.tcl flow/buffer_tree.py flow/path_units.py $(LAYOUT_SCRIPTS) \
 	  --outputs $(PLACED) $(PLACED_DEF) -- STAGE_DIR=$(FLOW)/place $(PNR_CMD) flow/place.tcl
 	@cat $(FLOW)/place/timing.txt
 

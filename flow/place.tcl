@@ -13,6 +13,7 @@ load_wires
 
 # Synthesis buffered the wide nets before any cell had a place; they are built again from the placement.
 remove_buffers
+source flow/reset_nets.tcl
 source flow/pin_registers.tcl
 source flow/crossbar_region.tcl
 
@@ -45,12 +46,16 @@ estimate_parasitics -placement
 repair_design
 source flow/pad_registers.tcl
 
+# The wide-net trees and the scan enable are held only until here. The reset trees are built now,
+# on the loads' places, and stay held until the antenna repair.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+source flow/reset_trees.tcl
+
 detailed_placement
 foreach flop [concat $placed_registers $crossbar_registers] {
   $flop setPlacementStatus PLACED
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
 }
 optimize_mirroring
 check_placement -verbose

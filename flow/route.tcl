@@ -68,9 +68,13 @@ if {$overflow > 0} {
 }
 
 # Antennas
-# Every net is freed first, since the test trees held from the scan stage on may need diodes too.
+# Every net is freed first, since the test trees held from the scan stage on and the reset trees
+# held from placement on may need diodes too. The reset trees' buffers are freed with them.
 foreach net [[ord::get_db_block] getNets] {
   $net setDoNotTouch 0
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  $inst setDoNotTouch 0
 }
 repair_antennas [setting ANTENNA_DIODE] -ratio_margin [setting ANTENNA_MARGIN]
 check_placement -verbose

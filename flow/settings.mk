@@ -88,6 +88,15 @@ PIN_REGISTER_SLIDE := 40
 FANOUT_TREE_MIN := 100
 FANOUT_TREE_GROUP := 8
 FANOUT_TREE_BUFFER := sg13g2_buf_8
+# Reset trees: cells by level from the leaves, one larger for a group wider than so many um, the
+# root beside its driver, and the groups of early loads (falling-edge registers, next reset
+# stages) on that root
+RESET_FANOUT := 8
+RESET_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+RESET_WIDE_GROUP := 300
+RESET_ROOT_BUFFER := sg13g2_buf_16
+RESET_EARLY_FANOUT := 4
+RESET_EARLY_BUFFER := sg13g2_buf_8
 DERATE := 0.05
 MIN_LAYER := Metal2
 MAX_LAYER := Metal5

@@ -1,0 +1,292 @@
+# Reset trees on the placed loads that flow/reset_nets.tcl took off
+
+set block [ord::get_db_block]
+set reports [stage_dir]
+set fanout [setting RESET_FANOUT]
+
+set reset_roots [dict keys $reset_pins]
+dict for {name pins} $reset_pins {
+  set net [$block findNet $name]
+  foreach pin $pins {
+    [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]] connect $net
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc falling_edge {inst} {
+  set falling 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set falling [expr {!$falling}]
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $falling
+}
+
+proc register_reset {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "RESET_B" && [[$iterm getInst] findITerm CLK] ne "NULL"}]
+}
+
+# Loads with half a cycle or less
+# A falling-edge register (a unit's reset flag, the rw_clk register) must see the release before
+# the falling edge that follows it. Pins that are no register reset lead to the next reset stage
+# or into logic. Both kinds hang on a short branch at the root, the other registers on the tree.
+proc early_load {iterm} {
+  if {![register_reset $iterm]} {
+    return 1
+  }
+  return [falling_edge [$iterm getInst]]
+}
+
+# Core reset
+# The bypass mux of the widest tree and the cells behind it, back to the first registers and the
+# pad, are the core reset synchronizer with its bypass mux and the datapath release register
+# with its gate. They stand together at the centre of the falling-edge registers of the trees
+# that they drive, and any buffers that the repair put between them go.
+proc fan_in {inst} {
+  global core_cells
+  if {[lsearch -exact $core_cells $inst] >= 0 || [string match PAD* [[$inst getMaster] getType]]} {
+    return
+  }
+  lappend core_cells $inst
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {![$master isSequential]} {
+      if {$pin ne "S"} {
+        fan_in $driver
+      }
+    } elseif {$pin eq "D" && [[$driver getMaster] isSequential]} {
+      # The synchronizer's first stage
+      fan_in $driver
+    }
+  }
+}
+
+set widest "NULL"
+foreach name $reset_roots {
+  set net [$block findNet $name]
+  if {$widest eq "NULL" || [llength [$net getITerms]] > [llength [$widest getITerms]]} {
+    set widest $net
+  }
+}
+set core_cells {}
+fan_in [net_driver $widest]
+set strays {}
+set kept {}
+foreach inst $core_cells {
+  if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+    lappend strays [$inst getName]
+  } else {
+    lappend kept $inst
+  }
+}
+set core_cells $kept
+if {[llength $strays]} {
+  remove_buffers {*}$strays
+}
+
+set xs {}
+set ys {}
+foreach name $reset_roots {
+  set net [$block findNet $name]
+  if {[lsearch -exact $core_cells [net_driver $net]] < 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [register_reset $iterm] && [falling_edge [$iterm getInst]]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
+set core_spot [row_spot [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+foreach inst $core_cells {
+  $inst setLocation [ord::microns_to_dbu [lindex $core_spot 0]] [ord::microns_to_dbu [lindex $core_spot 1]]
+  $inst setOrient [lindex $core_spot 2]
+}
+puts "reset trees: [llength $core_cells] cells of the core reset moved to [lrange $core_spot 0 1], [llength $strays]\
+  buffers between them removed"
+
+# Trees
+# Each root drives one strong buffer beside its driver, or inside the core beside a pad, and the
+# cells of the core reset, which stand beside it. That buffer drives the early loads, in groups of
+# at most RESET_EARLY_FANOUT behind a buffer each, or directly where there is just one, and the
+# tops of the tree over the other registers.
+proc new_buffer {master name spot} {
+  set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
+  $inst setLocation [ord::microns_to_dbu [lindex $spot 0]] [ord::microns_to_dbu [lindex $spot 1]]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+# Hangs the buffers and loads of a tree file below the root buffer; returns the buffer count
+# A buffer takes the cell of its level, or the next larger one where its loads spread wider than
+# RESET_WIDE_GROUP (half the perimeter of their box), as some groups in the Hilbert order do.
+proc hang_tree {file root loads_by_name cells} {
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set made {}
+  set spots {}
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "buffer"} {
+      lassign $fields kind name level x y
+      set loads [lrange $fields 5 end]
+      set xs [list $x]
+      set ys [list $y]
+      foreach load $loads {
+        if {[dict exists $spots $load]} {
+          lassign [dict get $spots $load] load_x load_y
+        } else {
+          lassign [centre [[dict get $loads_by_name $load] getInst]] load_x load_y
+        }
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+        - [tcl::mathfunc::min {*}$ys]}]
+      set size [expr {min($level + ($span > [setting RESET_WIDE_GROUP]), [llength $cells] - 1)}]
+      set buffer [new_buffer [lindex $cells $size] $name [list $x $y]]
+      set net [[$buffer findITerm X] getNet]
+      dict set made $name $buffer
+      dict set spots $name [list $x $y]
+    } elseif {[lindex $fields 0] eq "root"} {
+      set net [[$root findITerm X] getNet]
+      set loads [lrange $fields 1 end]
+    } else {
+      continue
+    }
+    foreach load $loads {
+      if {[dict exists $made $load]} {
+        [[dict get $made $load] findITerm A] connect $net
+      } else {
+        [dict get $loads_by_name $load] connect $net
+      }
+    }
+  }
+  return [dict size $made]
+}
+
+set core [$block getCoreArea]
+set tree_count 0
+set buffer_count 0
+foreach name $reset_roots {
+  set net [$block findNet $name]
+  set driver [net_driver $net]
+  set inside [expr {[lsearch -exact $core_cells $driver] >= 0}]
+  set early {}
+  set late {}
+  set local 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {$inside && [lsearch -exact $core_cells [$iterm getInst]] >= 0 && ![register_reset $iterm]} {
+      incr local
+    } elseif {[early_load $iterm]} {
+      lappend early $iterm
+    } else {
+      lappend late $iterm
+    }
+  }
+  incr tree_count
+  set prefix reset_tree_$tree_count
+  lassign [centre $driver] x y
+  set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}]
+  set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]
+  set root_spot [row_spot $x $y]
+  foreach iterm [concat $early $late] {
+    $iterm disconnect
+  }
+  set root [new_buffer [setting RESET_ROOT_BUFFER] ${prefix}_root $root_spot]
+  [$root findITerm A] connect $net
+
+  set buffers 1
+  set branches [expr {([llength $early] + [setting RESET_EARLY_FANOUT] - 1) / [setting RESET_EARLY_FANOUT]}]
+  if {$branches >= $fanout} {
+    error "reset tree $name: [llength $early] early loads need more than the root buffer's $fanout branches"
+  }
+  foreach {kind loads group cells top} [list early $early [setting RESET_EARLY_FANOUT] [setting RESET_EARLY_BUFFER] \
+      $branches late $late $fanout [setting RESET_TREE_BUFFERS] [expr {$fanout - $branches}]] {
+    if {![llength $loads]} {
+      continue
+    }
+    set sinks $reports/${prefix}_${kind}_sinks.txt
+    set handle [open $sinks w]
+    set loads_by_name {}
+    set index 0
+    foreach iterm $loads {
+      puts $handle "load_$index [join [centre [$iterm getInst]]]"
+      dict set loads_by_name load_$index $iterm
+      incr index
+    }
+    close $handle
+    set tree $reports/${prefix}_${kind}_tree.txt
+    puts [exec $::env(PYTHON) flow/buffer_tree.py --sinks $sinks --root {*}[lrange $root_spot 0 1] --fanout $group \
+      --root-fanout $top --prefix ${prefix}_$kind --tree $tree]
+    incr buffers [hang_tree $tree $root $loads_by_name $cells]
+  }
+
+  # Held as built, nets and buffers
+  $net setDoNotTouch 1
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+  incr buffer_count $buffers
+  puts "reset tree: $name from [$driver getName], [llength $early] early loads, [llength $late] other loads and\
+    $local cells of the core reset, $buffers buffers, root at [lrange $root_spot 0 1]"
+}
+puts "reset trees: $tree_count trees, $buffer_count buffers"
+
+# Gate and muxes of the core reset
+# They take at least their _2 size, and their outputs are held. With the release gate's output
+# free, the repair left an and2_1 with a buffer behind it. The cells themselves stay free, since
+# the scan stage moves the muxes' selects onto the test_mode tree.
+foreach inst $core_cells {
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    continue
+  }
+  if {[regsub {_1$} [$master getName] _2 stronger] && ![catch {find_master $stronger} twin]} {
+    $inst swapMaster $twin
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+connect_supplies

@@ -86,6 +86,10 @@ hour (`runs/19_drc_extra_rules.rst`). `make handoff` writes the hand-off views o
 bond list, netlist, LEF, SPEF, Liberty and SDC) into `build/handoff` (`doc/integration.rst`),
 `make read_handoff` reads them back with OpenROAD and KLayout and times them against sign-off, and
 `make pad_table` and `make output_pads` write the generated tables of the integration notes.
+`make reset_report` lists each reset tree of the finished layout in both modes: its buffers and
+levels, any string of one-load buffers, and the arrival and slew at the register resets, with
+sign-off's slow parasitics when `RESET_REPORT_SPEF` names them (`doc/plan.rst`, Reset
+distribution).
 `make power_estimate` simulates the workload on the netlist of the clock tree stage and estimates
 its power at the typical corner, by register group against the clock gating table of the plan
 (`build/flow/power/groups.txt`). It is an estimate with placement parasitics; sign-off measures
