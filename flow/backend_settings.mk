@@ -32,6 +32,12 @@ SRAM_CLOCK_LEAD_TOLERANCE := 0.15
 SRAM_CLOCK_HOLD_AIM := 0.15
 SRAM_CLOCK_TRIES := 60
 
+# Forwarded clock register
+# The rw_clk register is clocked this far (ns at slow) ahead of its place in the tree, through a
+# branch like an SRAM's that ends in an inverter, for the test modes' output budget at its pad.
+FORWARD_CLOCK_LEAD := 0.5
+FORWARD_CLOCK_INVERTER := sg13g2_inv_8
+
 # Hold repair
 # IHP's SRAM inputs need about 0.1 ns in hand after the tree to pass at sign-off.
 HOLD_MARGIN := 0.1

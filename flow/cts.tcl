@@ -127,7 +127,7 @@ proc place_near {inst x y} {
 }
 
 # Buffers from the tap to the clock pin, one every repeat distance on the straight line between
-proc build_branch {name tap clock_pin} {
+proc build_branch {name tap clock_pin {last_master ""}} {
   set block [ord::get_db_block]
   lassign [centre [[$tap getInst] getBBox]] from_x from_y
   lassign [centre [$clock_pin getBBox]] to_x to_y
@@ -137,13 +137,16 @@ proc build_branch {name tap clock_pin} {
   set buffers {}
   for {set index 0} {$index < $count} {incr index} {
     set master [expr {$index == 0 ? $::drive_master : $::branch_master}]
+    if {$index == $count - 1 && $last_master ne ""} {
+      set master $last_master
+    }
     set buffer [odb::dbInst_create $block $master ${name}_$index]
     set share [expr {double($index) / ($count - 1)}]
     place_near $buffer [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_net_$index]
     $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    [output_of $buffer] connect $net
     lappend buffers $buffer
   }
   if {[$clock_pin getNet] ne "NULL"} {
@@ -153,14 +156,38 @@ proc build_branch {name tap clock_pin} {
   return $buffers
 }
 
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
 proc remove_branch {buffers} {
   foreach buffer $buffers {
-    set net [[$buffer findITerm X] getNet]
+    set net [[output_of $buffer] getNet]
     odb::dbInst_destroy $buffer
     foreach iterm [$net getITerms] {
       $iterm disconnect
     }
     odb::dbNet_destroy $net
+  }
+}
+
+# Tree buffers left with no load go, from a net up
+proc remove_orphans {net} {
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set orphan [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$orphan getMaster] getName]]} {
+      break
+    }
+    set next [[$orphan findITerm A] getNet]
+    set ::taps [lsearch -all -inline -not -exact $::taps [output_of $orphan]]
+    odb::dbInst_destroy $orphan
+    odb::dbNet_destroy $net
+    set net $next
   }
 }
 
@@ -215,25 +242,41 @@ foreach sram $srams {
       lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
     }
 
-    # Nearest first; where none meets both aims, the branch with the most hold in hand stands
+    # Nearest first, until a branch meets the lead within the tolerance with the hold aim in hand at
+    # both corners. Where none does, the branch nearest the lead among those with the hold aim
+    # stands, and failing that the one with the most hold in hand.
+    set tried {}
     set best {}
-    set tried 0
     incr branches
     foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {[setting SRAM_CLOCK_TRIES] - 1}]] {
       lassign $entry distance tap
       set buffers [build_branch sram_clock_$branches $tap $clock_pin]
-      incr tried
       estimate_parasitics -placement
       set achieved [expr {$reference - [arrival $clock_pin]}]
       set hold_slow [worst_hold $inputs slow]
       set hold_fast [worst_hold $inputs fast]
-      set score [expr {min($hold_slow, $hold_fast)}]
       remove_branch $buffers
-      if {$best eq {} || $score > [lindex $best 0]} {
-        set best [list $score $tap $distance $achieved $hold_slow $hold_fast]
-      }
-      if {abs($achieved - $lead) <= [setting SRAM_CLOCK_LEAD_TOLERANCE] && $score >= [setting SRAM_CLOCK_HOLD_AIM]} {
+      set trial [list [expr {min($hold_slow, $hold_fast)}] $tap $distance $achieved $hold_slow $hold_fast]
+      lappend tried $trial
+      if {abs($achieved - $lead) <= [setting SRAM_CLOCK_LEAD_TOLERANCE] && [lindex $trial 0] >= [setting SRAM_CLOCK_HOLD_AIM]} {
+        set best $trial
         break
+      }
+    }
+    if {$best eq {}} {
+      foreach trial $tried {
+        set error [expr {abs([lindex $trial 3] - $lead)}]
+        if {[lindex $trial 0] >= [setting SRAM_CLOCK_HOLD_AIM]
+            && ($best eq {} || $error < abs([lindex $best 3] - $lead))} {
+          set best $trial
+        }
+      }
+    }
+    if {$best eq {}} {
+      foreach trial $tried {
+        if {$best eq {} || [lindex $trial 0] > [lindex $best 0]} {
+          set best $trial
+        }
       }
     }
     if {$best eq {}} {
@@ -242,28 +285,70 @@ foreach sram $srams {
     lassign $best score tap distance achieved hold_slow hold_fast
     set buffers [build_branch sram_clock_$branches $tap $clock_pin]
 
-    # A tree buffer left with no load goes
-    set net $old_net
-    while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
-      set orphan [[lindex [$net getITerms] 0] getInst]
-      if {![string match sg13g2_buf* [[$orphan getMaster] getName]]} {
-        break
-      }
-      set next [[$orphan findITerm A] getNet]
-      set taps [lsearch -all -inline -not -exact $taps [$orphan findITerm X]]
-      odb::dbInst_destroy $orphan
-      odb::dbNet_destroy $net
-      set net $next
-    }
+    remove_orphans $old_net
     puts $schedule [format "%-48s %-5s %5.2f %9.3f %7.3f %7.3f %7.3f %7.3f %6.0f %4d %5d  %s" [$sram getName] ${port}_CLK \
       $lead $reference [expr {$reference - $achieved}] $achieved $hold_slow $hold_fast [expr {$distance / 1000.0}] \
-      [llength $buffers] $tried [[$tap getNet] getName]]
+      [llength $buffers] [llength $tried] [[$tap getNet] getName]]
   }
 }
 close $schedule
 connect_supplies
 detailed_placement
 puts "cts: $branches SRAM clock pins on branches of their own"
+
+# Forwarded clock register
+# The rw_clk register takes the falling edge of core_clk and drives the rw_clk pad. In test mode
+# its output must reach the pad 10 ns before the next rising edge, which a place deep in the tree
+# (3.3 ns at slow) and the pad's 4.5 ns at 10 pF leave no margin for. Its clock pin therefore
+# takes a branch of its own too, with an inverter at its end, set the forwarded clock lead ahead of
+# its place in the tree. The rewrite data are timed against the forwarded clock at the pins and
+# have 3 ns of setup in hand at slow, from which the lead comes.
+estimate_parasitics -placement
+set forward [net_driver [[[$block findInst u_pad_rw_clk] findITerm c2p] getNet]]
+if {$forward eq "NULL" || ![is_register $forward]} {
+  error "no register drives the rw_clk pad"
+}
+set clock_pin [$forward findITerm CLK]
+set old_net [$clock_pin getNet]
+set lead [setting FORWARD_CLOCK_LEAD]
+set reference [arrival $clock_pin]
+lassign [centre [$clock_pin getBBox]] pin_x pin_y
+set ranked {}
+foreach tap $taps {
+  if {[arrival $tap] > $reference - $lead || [llength [[$tap getNet] getITerms]] - 1 >= [setting CTS_CLUSTER_SIZE]} {
+    continue
+  }
+  lassign [centre [[$tap getInst] getBBox]] tap_x tap_y
+  lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
+}
+set inverter [find_master [setting FORWARD_CLOCK_INVERTER]]
+set best {}
+foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {[setting SRAM_CLOCK_TRIES] - 1}]] {
+  lassign $entry distance tap
+  set buffers [build_branch forward_clock $tap $clock_pin $inverter]
+  estimate_parasitics -placement
+  set achieved [expr {$reference - [arrival $clock_pin]}]
+  remove_branch $buffers
+  if {$best eq {} || abs($achieved - $lead) < abs([lindex $best 2] - $lead)} {
+    set best [list $tap $distance $achieved]
+  }
+  if {abs($achieved - $lead) <= [setting SRAM_CLOCK_LEAD_TOLERANCE]} {
+    break
+  }
+}
+if {$best eq {}} {
+  error "no tree net can clock [$forward getName] ahead of its place in the tree"
+}
+lassign $best tap distance achieved
+set buffers [build_branch forward_clock $tap $clock_pin $inverter]
+remove_orphans $old_net
+set report [open $reports/forward_clock.txt w]
+puts $report [format "%-40s %5s %9s %9s %6s  %s" register lead tree_ns branch_ns wire_um tap]
+puts $report [format "%-40s %5.2f %9.3f %9.3f %6.0f  %s" [$forward getName] $lead $reference \
+  [expr {$reference - $achieved}] [expr {$distance / 1000.0}] [[$tap getNet] getName]]
+close $report
+connect_supplies
+detailed_placement
 
 # Port budgets count from the built tree, so the constraints are read again now
 load_built_constraints
