@@ -229,7 +229,22 @@ foreach name $reset_roots {
     $iterm disconnect
   }
   set root [new_buffer [setting RESET_ROOT_BUFFER] ${prefix}_root $root_spot]
-  [$root findITerm A] connect $net
+
+  # Test-mode removal
+  # In test mode the tester may raise rst_n 1 ns after a rising edge of core_clk. The registers on
+  # the pad's own tree (the rewrite port and the synchronizers' flops) then see it about 1.9 ns
+  # later at slow, ahead of that edge's arrival through the clock tree and their removal time, so
+  # delay cells stand between the pad and the root.
+  set feed $net
+  if {!$inside} {
+    set index 0
+    foreach master [setting RESET_PAD_DELAY] {
+      set delay [new_buffer $master ${prefix}_delay_[incr index] $root_spot]
+      [$delay findITerm A] connect $feed
+      set feed [[$delay findITerm X] getNet]
+    }
+  }
+  [$root findITerm A] connect $feed
 
   set buffers 1
   set branches [expr {([llength $early] + [setting RESET_EARLY_FANOUT] - 1) / [setting RESET_EARLY_FANOUT]}]

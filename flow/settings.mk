@@ -97,6 +97,8 @@ RESET_WIDE_GROUP := 300
 RESET_ROOT_BUFFER := sg13g2_buf_16
 RESET_EARLY_FANOUT := 4
 RESET_EARLY_BUFFER := sg13g2_buf_8
+# Delay cells between the rst_n pad and its tree's root, for the test modes' removal check
+RESET_PAD_DELAY := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 DERATE := 0.05
 MIN_LAYER := Metal2
 MAX_LAYER := Metal5

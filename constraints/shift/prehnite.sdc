@@ -57,11 +57,13 @@ set_input_delay -clock core_clk -max 35.0 [get_ports scan_en]
 set_input_delay -clock core_clk -min 1.0 [get_ports scan_en]
 
 # Reset
-# The tester holds rst_n high through the shift, and it reaches every register
-# directly past the bypassed synchronizers, so only a bound is kept.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# The tester holds rst_n high through the shift. In test mode it reaches every register directly
+# past the bypassed synchronizers, and the tester changes it only with scan_en low, 1 to 10 ns
+# after a rising edge of core_clk. Its removal is then checked against that edge and its
+# recovery against the next, the falling edge at 20 ns for the reset flags, which must find them
+# released.
+set_input_delay -clock core_clk -min 1.0 [get_ports rst_n]
+set_input_delay -clock core_clk -max 10.0 [get_ports rst_n]
 
 # MOSI
 # The tester holds spi_mosi low through the shift. It is no scan input, and while scan_en is high
