@@ -96,3 +96,28 @@ proc extract_routed {} {
 proc pad_cells {} {
   set_placement_padding -global -left [setting PLACE_PADDING] -right [setting PLACE_PADDING]
 }
+
+# Hold repair
+# The SRAM clock schedule meets the hold of every SRAM input through the clock and reports it at
+# both corners, and sign-off judges it. The repair therefore keeps off the nets into SRAM inputs,
+# where it would only add delay cells against its own margin.
+proc repair_hold {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isDoNotTouch]
+          && ![string match *CLK [[$iterm getMTerm] getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

@@ -360,7 +360,7 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 # Repair
 repair_design
 repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

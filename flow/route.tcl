@@ -52,7 +52,7 @@ if {$overflow > 0} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+repair_hold
 detailed_placement
 with_output_to_variable route_log {
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

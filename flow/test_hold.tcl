@@ -23,7 +23,7 @@ set_input_delay -clock core_clk -min [expr {[setting TESTER_INPUT_MIN] - [settin
 
 estimate_parasitics -placement
 set cells_before [llength [get_cells *]]
-repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+repair_hold
 detailed_placement
 check_placement -verbose
 
