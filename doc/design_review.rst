@@ -38,6 +38,20 @@ numbered every queue, port and pin event by core edge, the same bench on the net
 timing of the layout. The new tests were reviewed the same way, by trying wrong designs against
 them. Rows R42 to R48 are the faults that this work and those reviews found.
 
+Release 1.3 clocks every SRAM ahead of its registers, gives the resets planned trees and times the
+capture as a third mode (``plan.rst``, SRAM clock schedule, Forwarded clock register, Reset
+distribution, Half a cycle, Shift mode and repairs). These changes were reviewed from the
+requirements, the plan, the specification and the kit's Liberty alone, with the Liberty tables
+interpolated and the clock and reset paths estimated cell by cell, without the layout. The cases
+were a bank write and read at both corners with the lead, the DOUT registers' hold at fast, both
+ports of the delay SRAM, the log SRAM, the pin registers behind their gates, the shift and capture
+modes, the seven bank stages, a release of the core reset into a falling-edge flag at both
+corners, the bypass in shift and ``rst_n`` rising in test mode. The lead held at both corners
+(about 0.2 ns of hold in hand at slow and 0.15 ns at fast on the worst bank input, with ceilings
+of about 2.2 ns from the DOUT hold and 2.3 ns from the log SRAM's input setup), the reset release
+kept 1.2 to 1.7 ns of its half cycle and the bypass about 16 ns of its bound. Rows R56 to R61 are
+the faults that the review found.
+
 Release 1.2 moves the clock gates' test enable from ``test_mode`` to ``scan_en`` and keeps one
 word slot in the C1 writer. The changed plan was reviewed from the requirements, the plan, the
 specification and the integration notes alone, by working each kind of gate, the switch between
@@ -512,5 +526,55 @@ Rows R49 to R55 are its findings.
        synchronizers.
      - low
      - It changes only with a rising edge of ``core_clk``, while ``scan_en`` is low, and the
-       shift constraints bound its path at 20 ns.
+       shift constraints bound its path at 20 ns. Release 1.3 replaces the rule (R56).
      - Sign-off timing of the shift mode (``rst_n`` bound).
+   * - R56
+     - In test mode ``rst_n`` rose with a rising edge of ``core_clk`` and its path had no removal
+       check. At fast the release reached the registers 1.11 to 1.67 ns after the pin while that
+       edge reached them 1.26 to 1.43 ns after it, so some registers left reset on that edge and
+       some on the next, with every gate open.
+     - medium
+     - The tester changes ``rst_n`` only with ``scan_en`` low, 1 to 10 ns after a rising edge, the
+       window of every tester input, and both test modes time it there for recovery and removal.
+       Two delay cells ahead of the ``rst_n`` tree's root keep the removal of the registers on
+       that tree, which missed by 0.39 ns at slow without them (plan, Shift mode and repairs).
+     - Sign-off timing of the shift and capture modes, recovery and removal
+       (``runs/30_reset_tree.rst``).
+   * - R57
+     - The tap rule gave no action where no tap met the lead and the hold aim, and the far banks
+       and the delay SRAM can take only the root, where the estimate left about 0.12 ns of hold
+       at fast, under the aim.
+     - low
+     - The plan states the fallback: the branch nearest the lead with the hold aim in hand, else
+       the one with the most hold. The hold repairs keep off the SRAM inputs, so sign-off judges
+       their hold, and the run record gives every SRAM's worst input hold at both corners.
+     - ``runs/29_sram_clock.rst``, from sign-off's parasitics.
+   * - R58
+     - The plan said that with the lead the tightest bank stage moves to the DOUT-to-return wire.
+       The SRAM read keeps about 2.4 ns and the return stage about 6 ns.
+     - low
+     - The SRAM read stays the tightest register-to-register stage of the read, and the grant into
+       the issue register's gate stays tighter than any.
+     - ``make bank_paths`` on the release layout.
+   * - R59
+     - The log SRAM's row gave its ADDR and DIN hold at different slews, and so a lead of
+       0.75 ns where the Liberty at one slew asks 0.83 ns at slow and 0.42 ns at fast.
+     - low
+     - The row gives both at one clock slew and a sharp data edge, and the lead stays 1.0 ns.
+     - ``runs/29_sram_clock.rst``.
+   * - R60
+     - The ``rw_clk`` register's own branch, 0.4 to 0.5 ns ahead of its place in the tree, was not
+       in the plan, though it moves the forwarded clock in functional use too and takes that much
+       from the half-cycle paths into the register.
+     - low
+     - The plan describes it (Forwarded clock register), with the miss it was sized for, and the
+       specification's Rewrite port gives the 13.04 ns less the chip's own offset.
+     - Sign-off timing of all three modes (``runs/29_sram_clock.rst``).
+   * - R61
+     - Three statements no longer held: the SRAM clocks on the gates' leaves saving hold cells
+       (Area), every register and SRAM on one tree in shift and capture, and a slow-only budget for
+       SRAM input hold.
+     - low
+     - Area drops the claim, the SRAM clock schedule speaks of the core tree and of the test
+       modes' hold uncertainty, and the budget row gives both corners.
+     - None.

@@ -157,8 +157,8 @@ next rising edge. Every unit has reset flags in the chains, falling-edge registe
 the unit's gates while they hold a 1, as they do in reset. A pattern that loads a flag with 0
 leaves the unit's gates to their enables. Each flag loads 0 on the capture pulse's falling edge.
 The falling-edge registers stand at the heads of the chains, after the scan input, so no
-capture is overwritten in the unload. In test mode ``rst_n`` changes only with a
-rising edge of ``core_clk``, while ``scan_en`` is low. Chain k runs in on ``trk_data[k]`` and out
+capture is overwritten in the unload. In test mode ``rst_n`` changes only while ``scan_en`` is
+low, between 1 ns and 10 ns after a rising edge of ``core_clk``. Chain k runs in on ``trk_data[k]`` and out
 on ``rw_data[k]``. A chain shifts in as many cycles as it has
 rising-edge registers, because its lockup latches and a falling-edge register pass their bit
 within the same cycle. The tester places each edge of ``core_clk`` within 0.5 ns and holds
@@ -189,7 +189,9 @@ Mode         ``test_mode``  ``scan_en``  Timed for
 
 Both test modes run ``core_clk`` at 40 ns with the tester's budgets at every other port, inputs
 between 1 ns and 10 ns and outputs between -2 ns and 10 ns after its rising edge. ``spi_mosi`` is
-held at 0 in both, and ``rst_n`` is bounded at 20 ns with no hold check.
+held at 0 in both. ``rst_n`` is timed as an input in the same window, so its release is checked
+for recovery and removal at every register, against the rising edge before it and the falling
+edge after it.
 
 Keep-out
 --------

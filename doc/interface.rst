@@ -278,9 +278,11 @@ queue holds fewer than 8 records, so they never overflow the queue. The audit wa
 Rewrite port
 ------------
 
-The port sends one byte per ``rw_clk`` period. ``rw_data`` and ``rw_valid`` change 13.04 ns
-(1.5 core periods) before each rising edge of ``rw_clk``, and the formatter samples them on
-that edge. The output budget is 7.5 ns of setup and 2.0 ns of hold at the formatter.
+The port sends one byte per ``rw_clk`` period. ``rw_data`` and ``rw_valid`` change 1.5 core
+periods (13.04 ns) before each rising edge of ``rw_clk``, less what the chip's own clock paths
+move the two apart (about 0.4 ns at slow, since the register that forms ``rw_clk`` is clocked
+ahead of the data registers), and the formatter samples them on that edge. The output budget is
+7.5 ns of setup and 2.0 ns of hold at the formatter.
 
 The rewrite outputs are launched on every second rising edge of ``core_clk``, the edge 1.5 core
 periods before a rise of ``rw_clk``. A record queued at a ``core_clk`` edge is launched at the
@@ -593,5 +595,7 @@ With ``scan_en`` low and ``test_mode`` high, a ``core_clk`` pulse is a capture. 
 a clock gate loads its functional input only if the gate's enable is high in the shifted state,
 and otherwise keeps its shifted bit. Every other register loads its functional input, the
 falling-edge registers on the falling edge. ``scan_en`` changes only while ``core_clk`` is low,
-between 5 ns after a falling edge and 5 ns before the next rising edge, and ``rst_n`` changes in
-test mode only with a rising edge of ``core_clk``, while ``scan_en`` is low.
+between 5 ns after a falling edge and 5 ns before the next rising edge. In test mode ``rst_n``
+changes only while ``scan_en`` is low, between 1 ns and 10 ns after a rising edge of ``core_clk``,
+so a reset pulse releases every register before the falling edge that follows and after the
+rising edge that precedes.

@@ -202,8 +202,10 @@ Every SRAM of the kit clocks its inputs through a long internal path, so its Lib
 inputs a large hold and a negative setup. Clocked together with the registers that drive them,
 each input path would have to be about 1 ns long, and up to release 1.2 the hold repair filled
 the buses with about 1,100 delay cells. Instead each SRAM clock pin is clocked a planned lead L
-ahead of its registers, so the clock arrival meets the hold. The figures below are the
-Liberty's at the slews of the layout (timing of the release 1.2 layout), with the 5% derates.
+ahead of its registers, so the clock arrival meets the hold. The bank and delay SRAM figures below
+are the Liberty's at the slews of the release 1.2 layout, with the 5% derates. The log SRAM's
+inputs come through logic with slow edges, so its row gives the Liberty at a clock slew of 0.19 ns
+(slow) and 0.08 ns (fast) and a sharp data edge, which is the worse case for it.
 
 ==================  ========  ===========  ===========  ==============  ==========
 SRAM                Inputs    Hold, slow   Setup, slow  Clock to DOUT,  Lead L at
@@ -215,8 +217,8 @@ Bank, 512 x 64      DIN       1.03 / 0.40  -0.8         6.45 / 2.33 ns  1.2 ns
 Delay, 512 x 16,    ADDR      0.98 / 0.40  -0.7         6.40 / 2.30 ns  1.2 ns
 two ports           DIN       0.70 / 0.27  -0.5
                     controls  0.48 / 0.22  up to 0.37
-Log, 256 x 32       ADDR      0.87 / 0.34  -0.6         5.18 / 1.85 ns  1.0 ns
-                    DIN       0.77 / 0.30  -0.6
+Log, 256 x 32       ADDR      0.95 / 0.37  -0.6         5.18 / 1.85 ns  1.0 ns
+                    DIN       0.90 / 0.34  -0.6
                     controls  0.41 / 0.19  up to 0.41
 ==================  ========  ===========  ===========  ==============  ==========
 
@@ -225,9 +227,12 @@ the 0.05 ns hold uncertainty, the 0.1 ns margin that the hold repair keeps and a
 and 0.05 ns (fast) of derate on the two branches that the SRAM and its registers do not share,
 the worst bank input (DIN) needs a lead of 1.03 + 0.05 + 0.1 - 0.37 + 0.1 = 0.91 ns at slow and
 0.40 + 0.05 + 0.1 - 0.15 + 0.05 = 0.45 ns at fast. A lead built of tree buffers shrinks to about
-0.45 of itself at the fast corner, and the wire of a far branch keeps more of its delay there, so
-the fast corner binds and the banks and the delay SRAM take 1.2 ns at slow, about 0.5 ns at fast.
-The log SRAM's worst input (ADDR) needs 0.75 ns and 0.39 ns by the same sum, so 1.0 ns at slow.
+half of itself at the fast corner (0.50 to 0.54 for the buffers alone, 0.45 for the tree with its
+pad and wires), and the wire of a far branch keeps more of its delay there, so the fast corner
+binds and the banks and the delay SRAM take 1.2 ns at slow, about 0.5 ns at fast. The log SRAM's
+worst input (ADDR) needs 0.83 ns and 0.42 ns by the same sum, so 1.0 ns at slow. Its logic adds
+to the hold side of every path, so the tap search may settle on less lead for it where the hold
+is in hand (below).
 
 The lead costs the SRAM's input setup and the hold of its DOUT registers, and gives the same time
 to the read:
@@ -240,9 +245,10 @@ to the read:
   would be safe. The planned 0.5 ns leaves about 1.7 ns (bank) and 1.2 ns (log, with its faster
   access).
 - Read. The SRAM access to the DOUT register is the longest stage of the bank path (Floorplan),
-  1.3 ns of slack with no lead. The lead adds to it, about 2.5 ns at slow. The return, select
-  and requester stages start at registers and keep their budgets, so the tightest bank stage moves
-  to the DOUT-to-return wire.
+  1.3 ns of slack with no lead. The lead adds to it, about 2.4 ns at slow. It stays the tightest
+  stage of the read, with a slack that varies by bank with the lead built (2.12 to 2.46 ns in
+  the release 1.3 layout, against 1.30 to 1.47 ns in release 1.2). The issue stage comes next
+  (2.14 to 3.69 ns), and the return, select and requester stages keep 5.8 ns and more.
 
 The clock tree stage builds the lead. After the tree is built, each SRAM clock pin leaves its
 leaf for a branch of its own: a strong buffer beside a tap on an ungated net of the core_clk tree,
@@ -250,17 +256,40 @@ the wire to the SRAM, and a small buffer at the clock pin, since the SRAM's hold
 slew at its clock pin (2.5 ns behind a millimetre of unbuffered wire). The tap buffer keeps the
 long wire off the tree above, so no other sink moves. The taps are tried nearest first, and the
 first whose branch puts the SRAM the lead ahead of the earliest register that starts a path to
-it, within 0.15 ns, with 0.15 ns of hold in hand at both corners, is kept. Banks 0 to 3 find taps
-within about 350 um, one or two levels below the root. The banks of the lower half and the delay
-SRAM are about a millimetre from any net early enough, and take the root itself. The lead is
-set once for each SRAM kind in the flow's settings, and the stage reports the lead built and the
-hold at both corners for each clock pin.
+it, within 0.15 ns, with 0.15 ns of hold in hand at both corners, is kept. If none does, the
+branch nearest the lead among those with the hold in hand stands, and failing that the one with
+the most hold in hand. The hold repairs of every stage keep off the nets into SRAM inputs, whose
+hold the lead meets, so sign-off alone judges them; their slacks go into the run record. The nets early enough are the
+root and the one or two levels below it, which stand near the core's centre, so the branches are
+0.5 to 1.3 mm long. The lead is set once for each SRAM kind in the flow's settings, and the stage
+reports the lead built and the hold at both corners for each clock pin
+(``build/flow/cts/sram_clock.txt``).
 
-In shift and capture every register and SRAM runs on ``core_clk`` through the same tree, so the
-lead and its margins are those of functional use. The pin registers then shift or capture while
+In shift and capture every register of the core domain and every SRAM runs on ``core_clk``
+through the same core tree as in functional use, so the lead and its margins are those of
+functional use. That holds because the test constraints keep the 0.05 ns hold uncertainty and
+model the tester's 0.5 ns edge placement as latency of the falling edge only, which moves launch
+and capture of a same-edge check together. The pin registers then shift or capture while
 the SRAM is clocked ahead of them, so the SRAM samples the bits that the registers held before
 the edge, as in a functional cycle, and the 40 ns period leaves the setup side wide. What an SRAM
 writes during a shift is not defined, and no scan check judges an SRAM output.
+
+Forwarded clock register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rw_clk`` register takes the falling edge of ``core_clk`` and drives the ``rw_clk`` pad. In
+the test modes its output is timed like any other output: launched on the falling edge at 20 ns,
+up to 0.5 ns late from the tester, it must reach the pad by 40 - 1.2 - 10 = 28.8 ns. With 0.55 ns
+of clock to output and 4.49 ns through the pad into 10 pF at slow, the register's clock may come
+at most 3.26 ns after the pin's edge. Its place deep in the tree, behind the inverter of the
+falling-edge registers, gave 3.28 ns once the SRAM branches hung on the root, so the clock tree
+stage gives this register a branch of its own as well, built like an SRAM's but ending in an
+inverter, 0.5 ns ahead of its place in the tree (0.41 ns as built).
+
+In functional use the forwarded clock's edges then come 0.4 ns earlier against the rewrite data,
+which are timed against it at the pins. Their output setup had 3.2 ns in hand at slow and their
+hold gains. The two half-cycle paths into the register, its sample of the divider and the core
+reset's release, lose the same 0.4 ns of their 1.6 ns and more (Half a cycle).
 
 Resets and modes
 ----------------
@@ -362,7 +391,13 @@ them in groups of at most four, each behind one ``buf_8``, beside the tops of th
 that are no register reset (the next reset stage and the logic that reads a reset) take the same
 short branch. On the core reset the datapath release gate and the datapath bypass mux hang on the
 core bypass mux itself, since they stand beside it, and the release gate's output is held like
-the trees.
+the trees. The ``rw_clk`` register is clocked 0.4 ns ahead of its place in the tree (Forwarded
+clock register), which takes that much from its rest. In the release 1.3 layout the release
+keeps 1.62 ns or more into every flag at slow.
+
+The flags' own outputs are half-cycle paths the other way, from the falling edge to the rising
+edge at the gates of their units, whose clock pins run a gate delay ahead of the flops. They are
+the chip's worst functional setup paths in the release 1.3 layout, +0.70 ns at slow.
 
 The synchronizer, its bypass mux, the datapath release register, the release gate and the
 datapath bypass mux are therefore placed together at the centre of the 19 falling-edge registers.
@@ -374,10 +409,15 @@ the margin log's flag in the top strip, both about 1.15 mm away.
 Shift mode and repairs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In shift the synchronizers are bypassed, and ``rst_n`` reaches the last datapath register through
-its pad, its root buffer, one branch buffer, both bypass muxes, the datapath root buffer and four
-tree levels: ten cells and about 4.6 ns at the slow corner, against the 20 ns that the shift
-constraints allow.
+In the test modes the synchronizers are bypassed, and ``rst_n`` reaches the last datapath register
+through its pad, two delay cells, its root buffer, one branch buffer, both bypass muxes, the
+datapath root buffer and four tree levels: twelve cells and about 5.8 ns at the slow corner. The
+tester changes ``rst_n`` 1 to 10 ns after a rising edge, so the release must reach the reset
+flags before the falling edge 20 ns after that edge, and must not reach a register before the
+rising edge's own arrival there and the register's removal time. The second bound sets the two
+delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns each at slow) ahead of the ``rst_n`` root:
+without them the rewrite port's registers and the synchronizers' flops, which take ``rst_n``
+from its own tree, saw it 0.39 ns too early at slow, while their clock came 2.6 ns after the pin.
 
 Each tree's nets and buffers are held (``dont_touch``) from the placement until the route stage
 frees every net for antenna repair, so no repair of the scan, clock tree or route stage adds a
@@ -465,9 +505,8 @@ The 638 gates of release 1.1 cost 638 x 30.8 um2 = 19,700 um2 and the buffers be
 Removing the enable multiplexers of the groups that had them saves about 1,800 multiplexer cells
 of 10.8 um2, and the enables' fanout trees shrink, because an enable now drives one gate for
 eight flops. The bank array's pipeline registers had no multiplexer, so they save nothing. The
-trial synthesis came out 9,000 um2 smaller than release 1.0.1's, and the SRAM clocks on the
-gates' leaves (below) save hold cells, which leaves the routed area about 0.80 mm2 against the
-ceiling of 0.805 mm2. The floorplan below is sized from the routed figure.
+trial synthesis came out 9,000 um2 smaller than release 1.0.1's, which left the routed area
+about 0.80 mm2 against the ceiling of 0.805 mm2. The floorplan below is sized from the routed figure.
 
 The enables
 ~~~~~~~~~~~
@@ -534,9 +573,11 @@ unit for the capture edge, as it does in reset, and a flag shifted to 0 leaves t
 enables. The flag then loads 0 on the falling edge, since ``rst_n`` is high, so it reads 0 in the
 unload. A pattern can therefore test a unit's enables with its flag at 0 and the flag's own gate
 input with it at 1. A reset pulse on ``rst_n`` in test mode resets every register directly, past
-the bypassed synchronizers, and sets every flag. ``rst_n`` changes in test mode only with a rising
-edge of ``core_clk``, with ``scan_en`` low, and the shift constraints bound its path at 20 ns, so
-the first falling edge after its release clears the flags.
+the bypassed synchronizers, and sets every flag. ``rst_n`` changes in test mode only with
+``scan_en`` low, between 1 ns and 10 ns after a rising edge of ``core_clk``, the tester's window
+for every input. The test constraints time its release for removal against that rising edge and
+for recovery against the falling edge after it, so the first falling edge after the release
+clears the flags and no register leaves reset on the rising edge itself.
 
 ``scan_en`` drives 631 gate test enables and every scan register's select. The layout gives it a
 buffer tree from a strong buffer beside its pad, with at most eight loads a buffer, the Liberty
@@ -757,8 +798,9 @@ Rewrite port        one record per 8 core        Four bytes at 57.5 MHz
 SRAM read path      about 2.5 ns of 8.695 ns     Clock-to-output 6.6 ns with 5% derate, 0.261 ns
                                                  uncertainty, setup of the capture register,
                                                  plus the SRAM clock lead
-SRAM input hold     1.1 ns at slow               The SRAM clock lead, 1.2 ns at slow (1.0 ns for
-                                                 the log SRAM), no delay cells
+SRAM input hold     1.0 ns at slow, 0.4 ns at    The SRAM clock lead, 1.2 ns at slow and about
+                    fast                         0.5 ns at fast (1.0 ns at slow for the log
+                                                 SRAM), no delay cells
 Standard-cell area  about 0.85 mm2               About 6,600 scan registers at 63.5 um2, 29,000
                                                  other cells, 15 to 20% for the tree and repair
 ==================  ===========================  ===============================================

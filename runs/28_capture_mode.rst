@@ -112,3 +112,6 @@ Only the timing checks and the crossing check ran, so this is no sign-off. ``run
 holds no capture figures until the next ``make signoff``. The flow check of the capture mode was
 run once on a copy of the constraints with a mistyped mux name, and it failed on the constraint
 that matched nothing.
+
+Release 1.3 later replaced the ``rst_n`` bound of both test modes by the tester's input window,
+1 to 10 ns after a rising edge, with recovery and removal checked (R56, ``runs/30_reset_tree.rst``).
