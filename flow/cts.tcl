@@ -209,6 +209,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $taps] ungated tree nets of core_clk to tap"
 
+# Taps early enough for a lead and with room under the fanout limit, with their distance to a point
+proc ranked_taps {reference lead x y} {
+  set ranked {}
+  foreach tap $::taps {
+    if {[arrival $tap] > $reference - $lead || [llength [[$tap getNet] getITerms]] - 1 >= [setting CTS_CLUSTER_SIZE]} {
+      continue
+    }
+    lassign [centre [[$tap getInst] getBBox]] tap_x tap_y
+    lappend ranked [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap]
+  }
+  return $ranked
+}
+
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -233,14 +246,7 @@ foreach sram $srams {
     set reference [tcl::mathfunc::min {*}[lmap pin $clocks {get_property $pin arrival_max_rise}]]
     set old_net [$clock_pin getNet]
     lassign [centre [$clock_pin getBBox]] pin_x pin_y
-    set ranked {}
-    foreach tap $taps {
-      if {[arrival $tap] > $reference - $lead || [llength [[$tap getNet] getITerms]] - 1 >= [setting CTS_CLUSTER_SIZE]} {
-        continue
-      }
-      lassign [centre [[$tap getInst] getBBox]] tap_x tap_y
-      lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
-    }
+    set ranked [ranked_taps $reference $lead $pin_x $pin_y]
 
     # Nearest first, until a branch meets the lead within the tolerance with the hold aim in hand at
     # both corners. Where none does, the branch nearest the lead among those with the hold aim
@@ -313,14 +319,7 @@ set old_net [$clock_pin getNet]
 set lead [setting FORWARD_CLOCK_LEAD]
 set reference [arrival $clock_pin]
 lassign [centre [$clock_pin getBBox]] pin_x pin_y
-set ranked {}
-foreach tap $taps {
-  if {[arrival $tap] > $reference - $lead || [llength [[$tap getNet] getITerms]] - 1 >= [setting CTS_CLUSTER_SIZE]} {
-    continue
-  }
-  lassign [centre [[$tap getInst] getBBox]] tap_x tap_y
-  lappend ranked [list [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}] $tap]
-}
+set ranked [ranked_taps $reference $lead $pin_x $pin_y]
 set inverter [find_master [setting FORWARD_CLOCK_INVERTER]]
 set best {}
 foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {[setting SRAM_CLOCK_TRIES] - 1}]] {
