@@ -236,7 +236,7 @@ foreach name $reset_roots {
   # later at slow, ahead of that edge's arrival through the clock tree and their removal time, so
   # delay cells stand between the pad and the root.
   set feed $net
-  if {!$inside} {
+  if {[string match PAD* [[$driver getMaster] getType]]} {
     set index 0
     foreach master [setting RESET_PAD_DELAY] {
       set delay [new_buffer $master ${prefix}_delay_[incr index] $root_spot]
