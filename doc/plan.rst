@@ -248,7 +248,7 @@ to the read:
   1.3 ns of slack with no lead. The lead adds to it, about 2.4 ns at slow. It stays the tightest
   stage of the read, with a slack that varies by bank with the lead built (2.12 to 2.46 ns in
   the release 1.3 layout, against 1.30 to 1.47 ns in release 1.2). The issue stage comes next
-  (2.14 to 3.69 ns), and the return, select and requester stages keep 5.8 ns and more.
+  (2.71 to 3.60 ns), and the return, select and requester stages keep 5.9 ns and more.
 
 The clock tree stage builds the lead. After the tree is built, each SRAM clock pin leaves its
 leaf for a branch of its own: a strong buffer beside a tap on an ungated net of the core_clk tree,
@@ -393,11 +393,12 @@ short branch. On the core reset the datapath release gate and the datapath bypas
 core bypass mux itself, since they stand beside it, and the release gate's output is held like
 the trees. The ``rw_clk`` register is clocked 0.4 ns ahead of its place in the tree (Forwarded
 clock register), which takes that much from its rest. In the release 1.3 layout the release
-keeps 1.62 ns or more into every flag at slow.
+keeps 1.56 ns or more into every flag at slow.
 
 The flags' own outputs are half-cycle paths the other way, from the falling edge to the rising
-edge at the gates of their units, whose clock pins run a gate delay ahead of the flops. They are
-the chip's worst functional setup paths in the release 1.3 layout, +0.70 ns at slow.
+edge at the gates of their units, whose clock pins run a gate delay ahead of the flops. In the
+release 1.3 layout they keep +0.73 ns at slow, next after ``spi_mosi`` (+0.67 ns), the chip's
+worst functional setup path.
 
 The synchronizer, its bypass mux, the datapath release register, the release gate and the
 datapath bypass mux are therefore placed together at the centre of the 19 falling-edge registers.

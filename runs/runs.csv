@@ -62,3 +62,6 @@ mutants_1_2,26_mutants_1_2.rst,bench,4,,,,,,,,not run
 release_1_2,27_release_1_2.rst,final,4,41501,0.794,51.8,0.150,0.00,0.059,0,0
 scan_capture_1_2,check_scan_capture.rst,checks,4,41501,0.794,,,,,,not run
 capture_mode,28_capture_mode.rst,final,4,41501,0.794,51.8,0.150,0.00,0.059,0,not run
+sram_clock_1_3,29_sram_clock.rst,final,4,39328,0.773,51.2,0.589,0.00,0.054,0,0
+reset_tree_1_3,30_reset_tree.rst,final,4,39328,0.773,51.2,0.589,0.00,0.054,0,0
+release_1_3,31_release_1_3.rst,final,4,39328,0.773,51.2,0.589,0.00,0.054,0,0

@@ -3,19 +3,19 @@ prehnite,audit_lane_cycles,15844
 prehnite,bench_audit_cycles,3961
 prehnite,bench_lanes,4
 prehnite,bench_track_mbytes_per_s,100.5
-prehnite,cell_area_um2,793682
+prehnite,cell_area_um2,772557
 prehnite,core_area_um2,4.12045e+06
 prehnite,die_area_um2,7.92986e+06
-prehnite,excepted_endpoints,15022
-prehnite,exceptions,60
-prehnite,hold_slack_ns,0.059226
-prehnite,max_delays_ns,71
+prehnite,excepted_endpoints,716
+prehnite,exceptions,64
+prehnite,hold_slack_ns,0.053645
+prehnite,max_delays_ns,51
 prehnite,period_ns,8.695
-prehnite,power_mw,22.4838
-prehnite,setup_slack_ns,0.14958
+prehnite,power_mw,23.0357
+prehnite,setup_slack_ns,0.589173
 prehnite,synth_cells,31464
-prehnite,timed_endpoints,45167
-prehnite,wire_length_um,2.9743e+06
+prehnite,timed_endpoints,67431
+prehnite,wire_length_um,2.99095e+06
 prehnite-base,audit_lane_cycles,15844
 prehnite-base,bench_audit_cycles,3961
 prehnite-base,bench_lanes,4
