@@ -10,56 +10,63 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.2, commit d624bce (`runs/27_release_1_2.rst`), which follows release 1.1.1
-(commit 41f124e). Release 1.1.1 passed every check of sign-off but the mutant score, and two
-findings waited for an RTL revision. Release 1.2 changes the RTL in two places and rebuilds the
-layout:
+This is release 1.3, commit 5e66676 (`runs/31_release_1_3.rst`), which follows release 1.2
+(commit d624bce). The RTL and the testbench are release 1.2's. Release 1.3 changes the layout's
+clock and reset distribution and times the scan capture:
 
-- Every clock gate takes `scan_en` as its test enable, in place of `test_mode` (`doc/plan.rst`,
-  Scan capture). With `test_mode`, every gate was open in capture too, so every register loaded
-  on a capture pulse whatever its enable said, and no scan pattern could see a stuck or wrong
-  enable. Now a capture clocks a gated register only when its enable is high. The tester changes
-  `scan_en` only while `core_clk` is low, so that the falling-edge reset flags hold their shifted
-  bit through the capture edge (`doc/interface.rst`, Test mode). The layout gives `scan_en` one
-  buffer tree over the 631 gates and 6,989 scan registers, and the shift constraints time it to
-  every gate. A new check of our own, `make scan_capture`, shifts a pattern in, gives one capture
-  pulse and shifts it out on the final netlist, and fails on release 1.1.1's netlist
-  (`runs/check_scan_capture.rst`).
-- The C1 writer keeps one word slot. The second slot and its pointers never held a word while the
-  first waited, so they served no function (`doc/design_review.rst`, R45 and R51).
+- Every SRAM is clocked ahead of the registers that drive it, 1.2 ns at slow for the banks and the
+  delay SRAM and 1.0 ns for the log SRAM, through a branch of its own from the clock tree
+  (`doc/plan.rst`, SRAM clock schedule). The SRAMs' inputs ask up to 1.03 ns of hold, which release
+  1.2 met with 1,095 delay cells on the SRAM inputs. Now the clock meets it: no hold cell stands on
+  an SRAM input, the hold cells of the whole chip fell from 1,545 to 216, and the first global route
+  passes on the flow's first set of layer adjustments (`runs/29_sram_clock.rst`). The register that
+  forms `rw_clk` takes a branch of its own as well, 0.5 ns ahead, for the test modes' output budget
+  at its pad.
+- The five reset nets get planned buffer trees, held through every repair, with the falling-edge
+  reset flags and the `rw_clk` register on a short branch (`doc/plan.rst`, Reset distribution). The
+  worst reset recovery at slow rose from +0.374 to +1.561 ns and no longer sets the chip's worst
+  setup slack, and no reset net carries a string of one-load buffers (`runs/30_reset_tree.rst`).
+- Sign-off times a scan capture as a third mode, `capture`, at slow and fast with the others, and
+  the hand-off carries its SDC (`runs/28_capture_mode.rst`). In test mode `rst_n` now changes 1 to
+  10 ns after a rising edge of `core_clk` and its removal is checked (`doc/design_review.rst`, R56).
 
-The changed plan was reviewed by working each kind of gate, the switch between shift and capture,
-the reset flags and the writer through by edge and cycle (R49 to R55). With the new RTL the
-mutant draw catches 26 of its 30 mutants, which meets the 85% asked (`runs/26_mutants_1_2.rst`).
-The pads keep release 1.0's slots, so the bond list and the drive's board stay the same.
+The changed plan was reviewed by working bank writes and reads, the DOUT registers' hold, both
+kinds of single SRAM and the two-port one, the gated pin registers, shift and capture, the bank
+stages and the reset releases through it at both corners (R56 to R61). The pads keep release 1.0's
+slots, so the bond list and the drive's board stay the same.
 
 From a clean checkout of the release commit, `make signoff` rebuilt the layout and gave SIGNOFF
-PASS with 29 checks, and every check of our own passed. `signoff run signoff/prehnite.toml
---release` gave SIGNOFF PASS with 30 checks. Sign-off's DRC with the kit's extra rules passed on
-the same GDS, and `make handoff` and `make read_handoff` passed. The chip is signed off, and
-nothing stands in `signoff/pending`.
+OPEN with 28 checks passed and only the goals open, and every check of our own passed. The power
+goal of release 1.3, at most release 1.2's 22.48 mW, is missed: the chip draws 23.04 mW on the
+workload, because the SRAM clock branches toggle every cycle and draw 0.46 mW while the hold cells
+they replace drew almost nothing (`signoff/pending`, `runs/29_sram_clock.rst`). The cell area goal
+of 0.780 mm2 is met at 0.7726 mm2. `signoff run signoff/prehnite.toml --release` gave SIGNOFF FAIL
+on the same goal, with the other 29 checks passed. Sign-off's DRC with the kit's extra rules passed on the release GDS (863 rules). `make handoff` and
+`make read_handoff` passed, with the capture mode's slacks beside the others. The chip is not
+signed off: release 1.2 (commit d624bce) remains the signed-off layout, at 22.48 mW.
 
-Each release rebuilds from its own commit with `make signoff`: `git checkout 41f124e` (release
-1.1.1), `git checkout 263e0d3` (release 1.1), `git checkout d76f475` (release 1.0.1, the ECO on
-release 1.0) or `git checkout 7abe8d6` (release 1.0).
+Each release rebuilds from its own commit with `make signoff`: `git checkout d624bce` (release
+1.2), `git checkout 41f124e` (release 1.1.1), `git checkout 263e0d3` (release 1.1),
+`git checkout d76f475` (release 1.0.1, the ECO on release 1.0) or `git checkout 7abe8d6`
+(release 1.0).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.374 ns at slow, hold +0.059 ns at fast; shift setup +0.150 ns, hold +0.059 ns; capture setup +0.150 ns, hold +0.059 ns | `runs/27_release_1_2.rst`, `runs/28_capture_mode.rst` |
+| Core clock | 115 MHz (8.695 ns) at slow 1.08 V 125 C, hold also at fast | routed, extracted, each falling edge at both ends of its duty cycle: setup +0.670 ns at slow, hold +0.054 ns at fast; shift and capture setup +0.589 ns, hold +0.054 ns | `runs/31_release_1_3.rst` |
 | Track input | at least 100 MB/s | 100.5 MB/s | bench `+test=workload` |
 | Audit | `audit_cycles` x `lanes` at most 19,200 | 3,961 x 4 = 15,844 | bench `+test=workload` |
 | Lanes | 4 to 8, nearest 32,000 cells | 4 (35,563 cells against 45,225 for 8 at the first synthesis; 31,506 in release 1.2) | `runs/01_synth_lanes.rst`, `runs/25_synthesis_1_2.rst` |
-| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 1.297 ns (the DOUT registers of bank 2) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
-| Utilization | square core at 52% | 51.8% on the 2,029.9 um core (0.794 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/27_release_1_2.rst` |
+| Bank read | at most 7 core cycles, equal for all banks | 7 for each of the 8 banks in simulation; every stage meets setup in flat timing on the extracted layout, tightest 2.167 ns (the DOUT registers of bank 4) | `make bank_latency`, `make bank_paths`, `doc/floorplan_note.rst` |
+| Utilization | square core at 52% | 51.2% on the 2,029.9 um core (0.773 mm2 of cells, 1.339 mm2 of SRAMs); die 2,816 um, 7,929,856 um2 | `runs/31_release_1_3.rst` |
 | Keep-out | 400 x 400 um, empty on all layers | empty of cells and grid, blocked on every layer (placed and final DEF) | `make check_floorplan` |
-| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/27_release_1_2.rst` |
-| Static IR drop | at most 3% per core rail, fed from the pads | 0.128% at most, fed at the supply pads' bond edges | `runs/27_release_1_2.rst` |
-| Power | at most 32.0 mW on the workload, typical corner (release 1.1's goal) | 22.5 mW (22.6 mW in release 1.1.1, 47.8 mW in release 1.0.1) | `runs/27_release_1_2.rst` |
-| Standard-cell area | at most 0.805 mm2 (release 1.1's goal) | 0.794 mm2 (0.800 mm2 in release 1.1.1) | `runs/27_release_1_2.rst` |
-| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/27_release_1_2.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars; mutants 26 of 30 (85% asked) and 20 of 20 | `runs/27_release_1_2.rst` |
+| Routing layers | signals on Metal1 to Metal5, only Metal5 over SRAMs | signal wires on Metal2 to Metal5, none below Metal5 over an SRAM | `make check_final_floorplan`, `runs/31_release_1_3.rst` |
+| Static IR drop | at most 3% per core rail, fed from the pads | 0.174% at most, fed at the supply pads' bond edges | `runs/31_release_1_3.rst` |
+| Power | at most 22.48 mW on the workload, typical corner (release 1.3's goal, release 1.2's figure) | 23.04 mW, open (22.48 mW in release 1.2) | `runs/29_sram_clock.rst` |
+| Standard-cell area | at most 0.780 mm2 (release 1.3's goal) | 0.773 mm2 (0.794 mm2 in release 1.2) | `runs/29_sram_clock.rst` |
+| DRC and LVS | no violation | both pass on the filled GDS with seal ring and bond pads; DRC also with the kit's extra rules | `runs/31_release_1_3.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, power goal open; mutants 26 of 30 (85% asked) and 20 of 20 | `runs/31_release_1_3.rst` |
 
 ## Use
 
@@ -70,8 +77,8 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the four-state reset
 checks, the clock gate check, the flow through placement with its checks and the equivalence
-proof of the synthesized netlist, and the early sign-off on the placed design. It took 11 minutes
-on 8 cores in a clean-clone test of release 1.2's records (commit bd33951), with every bench run
+proof of the synthesized netlist, and the early sign-off on the placed design. It took 12 minutes
+on 8 cores in a clean-clone test of release 1.3's records (commit 8e03908), with every bench run
 and the mutant check in it. `make signoff`
 builds the layout to GDS,
 signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
@@ -117,9 +124,10 @@ only when the content of its inputs changes.
 
 ## Open items and known weaknesses
 
-Nothing stands in `signoff/pending`. The mutant score has little margin: sign-off's check
-catches 26 of its 30 mutants, and each of the four survivors changes nothing that a run within
-the specification can see (`tb/README.rst`, Mutants). These are known and not mended:
+`signoff/pending` holds the power goal: 23.04 mW against 22.48 mW, with its cause above. The
+mutant score has little margin: sign-off's check catches 26 of its 30 mutants, and each of the four
+survivors changes nothing that a run within the specification can see (`tb/README.rst`, Mutants).
+These are known and not mended:
 
 - After a record drop the bench cannot set the launch parity from the pins, so it notes, without
   failing, a run in which the drops met only one (R47).
@@ -133,8 +141,18 @@ the specification can see (`tb/README.rst`, Mutants). These are known and not me
 - The duty cycles are checked by timing alone, and jitter only through the 3% uncertainty.
 - The hand-off constraints lose the comments and file structure of `constraints/`, and the timing
   models drop exceptions with `-through` or `-to` (`doc/integration.rst`).
+- The SRAM clock branches' lead is built on the placement estimate, and the hold repairs keep off
+  the SRAM inputs, so sign-off alone judges their hold (+0.156 ns at fast at worst). The log SRAM's
+  branch settled at 0.75 ns of lead against the 1.0 ns planned, with its hold in hand, and no run
+  compared branches routed on Metal4 and Metal5 alone (`runs/29_sram_clock.rst`).
+- The reset placement takes the reset pins off during placement, which lengthened the clock tree's
+  wire by 5% against release 1.2 (`runs/30_reset_tree.rst`).
+- The func hold at fast, +0.054 ns, is on scan paths between bank pin and DOUT registers, 5 ps
+  under release 1.2's.
 - The core was not shrunk: the one smaller core that was tried (536 rows) drew enough repair
   buffers to go to 52.2% (`runs/22_gating_layout.rst`).
 - `duplicates` still finds the gate-and-register blocks of the gated units, kept apart so that
   each register keeps its name in the netlist and the scan chains, and the port-connection lists
-  of the top.
+  of the top. Release 1.3 adds pairs of the same shape only: the settings of the SRAM clock
+  schedule against the reset tree settings, the reset nets' load walk against the scan stage's,
+  and the clock tree stage's output-pin helper against the scan stage's.
