@@ -199,3 +199,30 @@ test_floorplan_note: bank_latency
 
 # Every step of the checks keeps to four threads
 $(CHECK_TARGETS) $(CHECKS)/scan_shift/scanned.v $(BANK_PATHS_STAGES): THREADS := 4
+
+# Clock tree report on the clock tree database
+# The bad input moves registers onto the fullest leaf net of core_clk until it drives one load
+# more than CTS_CLUSTER_SIZE. The fanout rule must fail on it and pass on the unaltered database,
+# and every other verdict must stay as it was, whatever the level settings make of the tree.
+CLOCK_REPORT_CHECK := $(CHECKS)/clock_report
+CLOCK_REPORT_FANOUT := FAIL every tree net drives at most
+.PHONY: test_clock_report
+
+test_clock_report:
+	$(call clock_report_run,$(CTS_DB),,$(POWER)/instances.tsv,$(POWER)/pins.saif,$(CLOCK_REPORT_CHECK)/unaltered.txt)
+	@CLOCK_REPORT_DB=$(CTS_DB) CLOCK_REPORT_BAD=$(CLOCK_REPORT_CHECK)/bad.odb $(PNR_CMD) checks/clock_report_bad.tcl \
+	  > $(CLOCK_REPORT_CHECK)/bad_input.log 2>&1 || { tail -20 $(CLOCK_REPORT_CHECK)/bad_input.log; exit 1; }
+	@grep "^clock report bad input" $(CLOCK_REPORT_CHECK)/bad_input.log
+	$(call clock_report_run,$(CLOCK_REPORT_CHECK)/bad.odb,,$(POWER)/instances.tsv,$(POWER)/pins.saif,$(CLOCK_REPORT_CHECK)/bad.txt)
+	@grep -A1 "^$(CLOCK_REPORT_FANOUT)" $(CLOCK_REPORT_CHECK)/bad.txt || true
+	@cd $(CLOCK_REPORT_CHECK); net=$$(sed -n "s/^clock report bad input: \([^ ]*\) now drives.*/\1/p" bad_input.log); \
+	  grep "^FAIL [^ ]" unaltered.txt | grep -v "^$(CLOCK_REPORT_FANOUT)" > unaltered.fails; \
+	  grep "^FAIL [^ ]" bad.txt | grep -v "^$(CLOCK_REPORT_FANOUT)" > bad.fails; \
+	  if test "$$(cat bad.status)" != 0 && grep -q "^PASS *every tree net drives at most" unaltered.txt \
+	    && grep -q "^$(CLOCK_REPORT_FANOUT) .* loads: most $$(($(CTS_CLUSTER_SIZE) + 1)) on $$net$$" bad.txt \
+	    && cmp -s unaltered.fails bad.fails; then \
+	    echo "PASS test_clock_report: the report fails $$net with a load too many and passes its fanout otherwise"; \
+	  else echo "FAIL test_clock_report: the report did not fail the leaf net with a load too many alone"; exit 1; fi
+
+test_clock_report: power_estimate
+test_clock_report: THREADS := 4

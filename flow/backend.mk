@@ -91,7 +91,7 @@ signoff: gds
 	echo $$? > build/signoff/full.status
 	$(MAKE) checks test_fourstate test_scan_shift test_scan_capture test_bank_paths test_floorplan_note test_gating \
 	  test_bench_fourstate check_final_floorplan \
-	  test_check_floorplan
+	  test_check_floorplan clock_report test_clock_report
 	@exit $$(cat build/signoff/full.status)
 
 # The floorplan and layer targets on the finished layout, scan chains stitched

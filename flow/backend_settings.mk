@@ -16,6 +16,10 @@ CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_SETUP_MARGIN := 0.05
+# Levels that the clock report holds the core_clk tree to, from the root buffer to a gate or an
+# ungated register, and below a gate
+CTS_LEVELS_ABOVE_GATES := 12
+CTS_LEVELS_BELOW_GATES := 4
 
 # SRAM clock schedule
 # Each SRAM kind is clocked this far (ns at slow) ahead of the earliest register that starts a

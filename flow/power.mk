@@ -46,3 +46,42 @@ power_groups_signoff: power_estimate
 	@$(PYTHON) flow/power_groups.py --instances $(SIGNOFF_FULL)/power/instances.tsv \
 	  --clocks-from $(POWER)/instances.tsv --annotation $(POWER)/annotation.txt --netlist $(NETLIST) \
 	  --target-mw $(POWER_TARGET_MW) --out $(SIGNOFF_FULL)/power_groups.txt
+
+# Clock tree report of core_clk in the func mode
+# The final layout is read with sign-off's power table and activity, and with sign-off's
+# parasitics where sign-off extracted them from this very layout. CLOCK_REPORT_STAGE=cts reads the
+# clock tree database with the power estimate's table instead, to judge a tree before routing.
+# The report reads the databases as they stand and never rebuilds a stage, so that a change of
+# the clock tree settings does not start the back end again before the old tree is judged.
+CLOCK_REPORT_STAGE ?= final
+CLOCK_REPORT_SIGNOFF ?= $(SIGNOFF_FULL)
+ifeq ($(CLOCK_REPORT_STAGE),cts)
+CLOCK_REPORT_DB := $(CTS_DB)
+CLOCK_REPORT_POWER := $(POWER)/instances.tsv
+CLOCK_REPORT_ACTIVITY := $(POWER)/pins.saif
+CLOCK_REPORT_SPEF_FROM := true
+else
+CLOCK_REPORT_DB := $(FINAL_ODB)
+CLOCK_REPORT_POWER := $(CLOCK_REPORT_SIGNOFF)/power/instances.tsv
+CLOCK_REPORT_ACTIVITY := $(CLOCK_REPORT_SIGNOFF)/activity/activity.tcl
+CLOCK_REPORT_SPEF_FROM := cmp -s $(FINAL_DEF) $(CLOCK_REPORT_SIGNOFF)/layout/final.def && echo $(CLOCK_REPORT_SIGNOFF)/parasitics
+endif
+CLOCK_REPORT_OUT := $(dir $(CLOCK_REPORT_DB))clock_report.txt
+.PHONY: clock_report
+
+# Arguments: database, folder of sign-off's SPEF or nothing, power table, activity and report. The
+# walk's tables go into a folder named after the report, and the exit code of the report beside it.
+define clock_report_run
+	@mkdir -p $(basename $(5))
+	@CLOCK_REPORT_DB=$(1) CLOCK_REPORT_SPEF=$(2) CLOCK_REPORT_DIR=$(basename $(5)) $(PNR_CMD) flow/clock_report.tcl \
+	  > $(basename $(5))/walk.log 2>&1 || { tail -20 $(basename $(5))/walk.log; exit 1; }
+	@$(PYTHON) flow/clock_report.py --tables $(basename $(5)) --power $(3) --activity $(4) --liberty $(STD_LIB_TYP) \
+	  --out $(5) > $(basename $(5)).log; echo $$? > $(basename $(5)).status
+endef
+
+clock_report:
+	$(call clock_report_run,$(CLOCK_REPORT_DB),$$($(CLOCK_REPORT_SPEF_FROM)),$(CLOCK_REPORT_POWER),$(CLOCK_REPORT_ACTIVITY),$(CLOCK_REPORT_OUT))
+	@cat $(CLOCK_REPORT_OUT)
+	@exit $$(cat $(basename $(CLOCK_REPORT_OUT)).status)
+
+clock_report: THREADS := 4
