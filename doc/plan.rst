@@ -260,8 +260,8 @@ it, within 0.15 ns, with 0.15 ns of hold in hand at both corners, is kept. If no
 branch nearest the lead among those with the hold in hand stands, and failing that the one with
 the most hold in hand. The hold repairs of every stage keep off the nets into SRAM inputs, whose
 hold the lead meets, so sign-off alone judges them; their slacks go into the run record. The nets early enough are the
-root and the one or two levels below it, which stand near the core's centre, so the branches are
-0.5 to 1.3 mm long. The lead is set once for each SRAM kind in the flow's settings, and the stage
+root and the trunk below it, which stand near the core's centre, so the branches are 0.5 to
+1.3 mm long. The lead is set once for each SRAM kind in the flow's settings, and the stage
 reports the lead built and the hold at both corners for each clock pin
 (``build/flow/cts/sram_clock.txt``).
 
@@ -290,6 +290,111 @@ In functional use the forwarded clock's edges then come 0.4 ns earlier against t
 which are timed against it at the pins. Their output setup had 3.2 ns in hand at slow and their
 hold gains. The two half-cycle paths into the register, its sample of the divider and the core
 reset's release, lose the same 0.4 ns of their 1.6 ns and more (Half a cycle).
+
+Clock tree
+~~~~~~~~~~
+
+In functional use ``core_clk`` reaches 6,701 registers, 615 clock gates and 11 SRAM clock pins
+(the other 16 gates and 290 registers are on ``trk_clk`` and ``spi_sclk``). The gates come from
+byte-wide enables, so 506 of them drive exactly eight registers and 105 drive three to seven.
+Only three drive more: the C2 audit's unit gate (989 registers, through the C2 groups' own gates),
+its hold gate (320) and the rewrite port's gate (39). 765 registers are ungated. The tree that
+every cycle pays for is therefore the one above the gates, with about 1,400 sinks. Below them a
+group of eight registers toggles only when its gate is open, which on the workload is a few
+percent of the cycles. The sinks stand as the floorplan puts their units:
+
+=====================  =====  =======  =======  ==============  ==============================
+Region                 Gates  Ungated  Gated    Centre (um)     Place
+=====================  =====  =======  =======  ==============  ==============================
+Each bank pin corner   28     7        146      890 or 1,950,   at the bank's pins, four banks
+                                                1,100 to 1,720  to a column
+Crossbar               64     53       1,024    1,394, 1,406    core centre
+C1 decoder             112    166      814      1,424, 893      south of the crossbar
+C1 writer              111    85       874      1,693, 1,903    north-east
+C2 audit               2      349      1,309    1,317, 1,962    north-west
+Margin log             77     13       523      1,922, 1,752    east, beside its SRAM
+Register file          23     22       176      1,418, 1,461    in the crossbar
+Track port             1      27       8        1,083, 1,134    west of the crossbar
+Rewrite port           0      0        39       2,160, 1,692    east edge
+=====================  =====  =======  =======  ==============  ==============================
+
+Up to release 1.3 the tree builder built this tree with its stock aim. It kept a slew of 84 ps at
+the registers, which it takes from the libraries' pace, so a buf_2 leaf drove three or four
+sinks. It built 2,428 buffers, 549 of them above the gates in up to 14 levels, many of them strings
+that delay near sinks to balance far ones, and about three buffers behind every gate. At sign-off
+the tree above the gates drew 4.89 mW on the workload at typical, the gates 1.14 mW and the trees
+behind them 0.40 mW.
+
+The tree is planned as follows.
+
+- Root. The pad stands at the middle of the north side, 1.1 mm from the core centre, where the
+  crossbar and the bank columns' middle are. One buffer on the pad's net and a ``buf_16`` root at
+  the core centre bring the edge there at 0.84 ns at slow.
+- Trunk. Four ``buf_16`` stages follow the root, 0.1 to 0.16 ns each. They exist for the SRAM
+  branches, which tap the root and the trunk (SRAM clock schedule). The farthest SRAMs, banks 6
+  and 7 and the delay SRAM, are branches of 1.2 to 1.3 mm, about 0.4 ns at slow with a ``buf_8``
+  and a ``buf_4``. A branch must come the lead of 1.2 ns (1.0 ns for the log SRAM) ahead of its
+  registers, within the tap search's 0.15 ns, with 0.15 ns of hold in hand at fast. That puts the
+  registers at 2.5 to 2.6 ns at slow, 1.3 ns below the trunk's end. With three stages the banks of
+  the far corners fell back to 0.11 to 0.14 ns of hold at fast.
+- Leaves. Sign-off allows a clock-pin slew of 150 ps at typical. The slow corner's slews are 1.55
+  times the typical ones (``buf_2`` at 47 fF: 0.161 against 0.104 ns), so 0.23 ns at slow. The
+  aim is 0.2 ns, which keeps 13% for the routed wire against the estimate. A ``buf_2`` gives
+  0.2 ns at about 60 fF. Eight scan flop clock pins take 22 fF of that (2.75 fF each), which leaves
+  38 fF, or 260 um of clock wire at 0.145 fF/um. A Steiner tree over eight pins takes about 1.7
+  times the half perimeter of their box, so a leaf spans at most 150 um. The leaf count is eight,
+  the Liberty fanout limit.
+- Gate leaves. A gate of at most eight registers within 150 um (598 of the 615) drives them
+  through one ``buf_2`` at their centre, and the builder leaves those two nets alone. A gated
+  register is thus a gate and a buffer below the gate's tap, the same depth as an ungated register
+  under a leaf buffer and the buffer above it. The gate stays where the placement put it, next to
+  the logic of its enable. The 29 wider groups and the three large gates get trees from the
+  builder. The C2 unit gate reaches its registers through four levels, the C2 groups' gates
+  among them.
+- Above the gates. The builder joins the 1,400 or so gates and ungated registers into leaves of
+  eight and those into levels of at most eight up to the trunk. Three levels would do for 1,400
+  sinks, and the builder adds one or two where its skew bound asks for delay on near sinks, so a
+  register is at most 12 levels below the root, an inverter for the falling-edge registers
+  included.
+- Skew. The builder spends skew on timing unless bounded. The bound is 0.5 ns, its routing
+  reserve included, about 6% of the period, and the worst setup slack of release 1.3 (0.67 ns)
+  covers it.
+- Layers. Clock nets that reach no register or SRAM clock pin (the trunk, the levels above the
+  leaves and the long part of each SRAM branch) route on Metal4 and Metal5. Their resistance is a
+  quarter to a third of Metal2's, and Metal5's capacitance is half of it. The leaf nets stay on the
+  signal layers for their pins.
+- Sizes. Root and trunk ``buf_16``, gate leaves ``buf_2``, and the builder's choice among
+  ``buf_2`` to ``buf_16`` by load elsewhere.
+
+A gate is clocked ahead of its registers by its own delay and its leaf buffer's, about 0.45 ns at
+slow (2.14 ns against 2.60 ns in the clock report). Its enable must reach the latch by the gate's
+own edge, so every enable path is a register-to-register path less those 0.45 ns and the latch's
+setup. Most enables are short, but those of the bank DOUT and pin write data gates come from the
+crossbar across the bank pin corner. Moving each gate to its leaf, where its registers are, would
+stretch those paths: in a trial it took 43 enables under zero before repair (worst -0.65 ns) for
+0.26 mW less on the estimate, against 7 (worst -0.33 ns) with the gates where the placement puts
+them. The gates therefore stay, and the repair after the tree mends the seven.
+
+The aims, from the plan above, and what the release 1.4 layout reached (clock report, at slow):
+
+===========================================  ===========  =============  ===========
+Figure                                       Release 1.3  Aim            Release 1.4
+===========================================  ===========  =============  ===========
+Levels from the root to a gate or register   11           at most 12     12
+Levels below a gate (C2 unit gate)           6            at most 4      4
+Buffers above the gates                      549          about 300      274
+Buffers below the gates                      1,762        about 900      897
+Register latency, mean at slow               2.73 ns      2.5 to 2.7 ns  2.65 ns
+Spread among registers off the branches      0.53 ns      at most 0.5    0.56 ns
+Tree above the gates, power at typical       4.89 mW      at most 4.3    3.74 mW
+Clock network without registers, power       6.89 mW      at most 6.3    5.65 mW
+===========================================  ===========  =============  ===========
+
+The spread met its aim at the clock tree stage's estimate (0.38 ns) and grew with the routed
+leaves, since the builder's bound covers its own estimate and a reserve for routing. It stays
+within the worst setup slack.
+The power aim is the 0.56 mW that release 1.3 lost to its SRAM branches and its reset placement,
+taken from the tree above the gates, which has about one buffer for every three sinks.
 
 Resets and modes
 ----------------
@@ -589,11 +694,10 @@ Gates in the floorplan and the tree
 
 A gate stands with the flops that it drives. The placement keeps gates of the bank pin and DOUT
 registers at the SRAM pins with their registers, and those of the crossbar registers in the
-crossbar region. The tree is built from the root to the gates' clock pins and the ungated flops,
-clusters of at most eight sinks, and from each gate through its buffers to its flops. The tree
-builder balances the gated branches against the rest. Each SRAM's clock pin then leaves the tree
-for a branch of its own that clocks it a planned lead ahead of its pin registers (SRAM clock
-schedule).
+crossbar region. Each gate of one leaf's registers then drives them through a leaf buffer at their
+centre, and the tree above reaches the gates and the ungated flops (Clock tree). Each SRAM's clock
+pin leaves the tree for a branch of its own that clocks it a planned lead ahead of its pin
+registers (SRAM clock schedule).
 
 Floorplan
 ---------

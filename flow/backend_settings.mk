@@ -10,16 +10,20 @@ SCAN_LOCKUP := sg13g2_dllrq_1
 SCAN_EXCEPTIONS := $(FLOW)/scan/scan_exceptions.sdc
 
 # Clock trees
-# Leaves keep to the kit's fanout limit of 8.
+# The core_clk tree of doc/plan.rst (Clock tree): leaves of the kit's fanout limit within the span
+# that a buf_2 drives at the leaf slew (ns at slow), a leaf buffer for each gate of one leaf's
+# registers, a bound on skew, and the levels that the clock report holds the tree to.
 CTS_ROOT_BUFFER := sg13g2_buf_16
+CTS_TRUNK_STAGES := 4
 CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
-CTS_CLUSTER_DIAMETER := 60
-CTS_SETUP_MARGIN := 0.05
-# Levels that the clock report holds the core_clk tree to, from the root buffer to a gate or an
-# ungated register, and below a gate
+CTS_CLUSTER_DIAMETER := 150
+CTS_LEAF_SLEW := 0.2
+CTS_GATE_LEAF_BUFFER := sg13g2_buf_2
+CTS_MAX_SKEW := 0.5
 CTS_LEVELS_ABOVE_GATES := 12
 CTS_LEVELS_BELOW_GATES := 4
+CTS_SETUP_MARGIN := 0.05
 
 # SRAM clock schedule
 # Each SRAM kind is clocked this far (ns at slow) ahead of the earliest register that starts a
@@ -29,7 +33,7 @@ CTS_LEVELS_BELOW_GATES := 4
 # corners is kept.
 SRAM_CLOCK_LEAD := RM_IHPSG13_1P_512x64_c2_bm_bist 1.2 RM_IHPSG13_2P_512x16_c2_bm_bist 1.2 \
   RM_IHPSG13_1P_256x32_c2_bm_bist 1.0
-SRAM_CLOCK_DRIVE_BUFFER := sg13g2_buf_16
+SRAM_CLOCK_DRIVE_BUFFER := sg13g2_buf_8
 SRAM_CLOCK_BUFFER := sg13g2_buf_4
 SRAM_CLOCK_REPEAT := 1500
 SRAM_CLOCK_LEAD_TOLERANCE := 0.15

@@ -19,7 +19,7 @@ proc stage_dir {} {
 # Wire values and routing layers, once a design is loaded
 proc load_wires {} {
   source $::env(RC_SCRIPT)
-  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
 }
 
 # Constraints and the derates that every report is timed with

@@ -50,12 +50,95 @@ foreach iterm [$pad_net getITerms] {
 }
 [$root findITerm A] connect $pad_net
 [$root findITerm X] connect $root_net
+
+# Trunk
+# The SRAM branches tap the root and the trunk, and the farthest SRAM is a branch of about 1.3 mm.
+# The register tree starts a few strong buffers below the root, late enough for every branch to
+# reach its lead with the hold aim in hand (doc/plan.rst, Clock tree).
+set trunk_net $root_net
+for {set stage 1} {$stage <= [setting CTS_TRUNK_STAGES]} {incr stage} {
+  set trunk [odb::dbInst_create $block [find_master [setting CTS_ROOT_BUFFER]] core_clk_trunk_$stage]
+  $trunk setLocation $centre_x $centre_y
+  $trunk setPlacementStatus PLACED
+  set next_net [odb::dbNet_create $block core_clk_trunk_${stage}_out]
+  $next_net setSigType CLOCK
+  foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $next_net
+    }
+  }
+  [$trunk findITerm A] connect $trunk_net
+  [$trunk findITerm X] connect $next_net
+  set trunk_net $next_net
+}
 connect_supplies
 detailed_placement
 
+# Gate leaves
+# A clock gate of one leaf's registers drives them through one leaf buffer at their centre, and the
+# tree builder leaves both nets alone, so a gated register sits two cells below its gate. The gate
+# stays where placement put it, next to the logic of its enable. Wider groups and larger gates get
+# their trees from the builder.
+set leaf_master [find_master [setting CTS_GATE_LEAF_BUFFER]]
+set span [ord::microns_to_dbu [setting CTS_CLUSTER_DIAMETER]]
+set leaf_nets {}
+set wide 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $loads] || [llength $loads] > [setting CTS_CLUSTER_SIZE]} {
+    continue
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  if {$x_high - $x_low + $y_high - $y_low > $span} {
+    incr wide
+    continue
+  }
+  lassign [row_spot [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]] \
+    [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]]] spot_x spot_y orient
+  set index [expr {[llength $leaf_nets] / 2}]
+  set leaf [odb::dbInst_create $block $leaf_master gate_leaf_$index]
+  $leaf setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+  $leaf setOrient $orient
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block gate_leaf_net_$index]
+  $leaf_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $gated
+  [$leaf findITerm X] connect $leaf_net
+  lappend leaf_nets [$gated getName] [$leaf_net getName]
+}
+connect_supplies
+detailed_placement
+puts "cts: [expr {[llength $leaf_nets] / 2}] clock gates on a leaf buffer, $wide wider than the leaf span"
+
 # Trees
+# Leaves take the kit's fanout limit within the leaf span at the leaf slew, and the skew bound keeps
+# the builder from spending skew on timing.
+set_cts_config -skip_nets $leaf_nets
 clock_tree_synthesis -buf_list [setting CTS_BUFFERS] -root_buf [setting CTS_ROOT_BUFFER] \
-  -sink_clustering_size [setting CTS_CLUSTER_SIZE] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER]
+  -sink_clustering_size [setting CTS_CLUSTER_SIZE] -sink_clustering_max_diameter [setting CTS_CLUSTER_DIAMETER] \
+  -max_slew [setting CTS_LEAF_SLEW] -max_skew [setting CTS_MAX_SKEW]
 set_propagated_clock [all_clocks]
 
 # SRAM clock schedule

@@ -102,6 +102,10 @@ RESET_PAD_DELAY := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 DERATE := 0.05
 MIN_LAYER := Metal2
 MAX_LAYER := Metal5
+# Clock nets that reach no register or SRAM clock pin (the trunk, the tree above the leaves and the
+# long part of each SRAM branch) route on Metal4 and Metal5, whose resistance is a quarter to a
+# third of Metal2's and whose capacitance, on Metal5, half of it.
+CLOCK_TRUNK_LAYERS := Metal4-Metal5
 
 # Trial clock tree and route
 CTS_BUFFER := sg13g2_buf_8
