@@ -38,6 +38,17 @@ numbered every queue, port and pin event by core edge, the same bench on the net
 timing of the layout. The new tests were reviewed the same way, by trying wrong designs against
 them. Rows R42 to R48 are the faults that this work and those reviews found.
 
+Release 1.4 plans the ``core_clk`` tree from the sink map (``plan.rst``, Clock tree, with the SRAM
+clock schedule's taps on the new trunk). The changed plan was reviewed from the requirements, the
+plan, the specification, the integration notes, the kit's Liberty and three reports of the layout
+(the SRAM branches, the ``rw_clk`` branch and the routed clock report), by hand and without a
+timing tool, so its figures are estimates. The cases were a gate's enable at slow with its early
+clock, a bank write and read at both corners with the new taps, the DOUT registers' hold at fast,
+both ports of the delay SRAM, the log SRAM, the branches (which are not gated), the shift and
+capture modes, the ``rw_clk`` output in each mode, the port budgets with the trunk, and the leaf
+derivation. The bank reads kept 2.26 to 2.46 ns at slow, the DOUT hold at fast 1.15 to 1.5 ns,
+and the test modes' ``rw_clk`` output 0.48 ns. Rows R62 to R67 are the faults that it found.
+
 Release 1.3 clocks every SRAM ahead of its registers, gives the resets planned trees and times the
 capture as a third mode (``plan.rst``, SRAM clock schedule, Forwarded clock register, Reset
 distribution, Half a cycle, Shift mode and repairs). These changes were reviewed from the
@@ -578,3 +589,59 @@ Rows R49 to R55 are its findings.
      - Area drops the claim, the SRAM clock schedule speaks of the core tree and of the test
        modes' hold uncertainty, and the budget row gives both corners.
      - None.
+   * - R62
+     - The net from a gate to its leaf buffer has no bound on its length and gets no buffer,
+       while the floorplan section put the bank gates at their registers. A gate 500 um from its
+       leaf gives the leaf buffer's input about 0.49 ns of slew at slow and brings its registers
+       about 0.5 ns late.
+     - medium
+     - Stated, not changed. The two sections now give one rule: the gate stays where the placement
+       puts it. Moving the gates to their leaves took 43 enables under zero before repair, and
+       moving those farther than a leaf span took 35, against 7 (``runs/33_clock_tree_trials.rst``).
+       The nets are 67 um in the median and 891 um at most, sign-off's clock-pin slew and
+       electrical checks pass, and the latest registers (2.99 ns) sit in the 0.56 ns spread that
+       sign-off's setup and hold pass with.
+     - Sign-off timing, clocks and electrical of the release; ``make clock_report``.
+   * - R63
+     - The plan named the bank DOUT and pin write data enables from the crossbar as the tight ones
+       and gave the gates' early clock as a flat 0.45 ns. Those enables keep about 5.6 ns, and the
+       early clock is the launching register's latency over the gate's, up to 0.85 ns for a leaf
+       gate and about 1.1 ns for the C2 unit gate.
+     - low
+     - The plan gives the budget as the launch latency less the gate's, and names the tight
+       enables: the half-cycle paths from each unit's falling-edge reset flag.
+     - The clock tree stage's setup report before repair (7 endpoints, the margin log's increment
+       gates the worst).
+   * - R64
+     - The skew bound was justified by a setup slack on ``spi_sclk``, off this tree, and the routed
+       spread (0.56 ns) passed the bound that was to include routing. A short path between the
+       earliest and latest registers fails hold before repair.
+     - low
+     - The plan justifies the bound against the core_clk paths and says that the hold repair at
+       both corners takes the short paths, and the aims table gives the routed spread beside its
+       aim.
+     - Sign-off hold at both corners of all three modes.
+   * - R65
+     - The specification's rewrite port gave the data 13.04 ns ahead of ``rw_clk`` less about
+       0.4 ns. The register that forms ``rw_clk`` is now 0.6 to 0.7 ns ahead on the rising edge, but
+       it takes the falling edge, which the input pad delays more.
+     - low
+     - The specification gives 13.04 ns give or take about 0.1 ns, marked as an estimate, and
+       leaves the budgets to sign-off.
+     - Sign-off output timing of ``rw_data`` in the func mode.
+   * - R66
+     - The SRAM clock schedule's figures no longer matched: the log SRAM's ADDR hold at its own
+       slews is 1.02 / 0.40 ns, the routed tree shrinks to 0.38 of itself at fast, and the branches
+       are 0.57 to 1.43 mm with the log SRAM's the longest.
+     - low
+     - The table, the fast lead (0.39 to 0.50 ns as built) and the lengths are corrected, and the
+       plan says that the tap search judges each branch by the timer's hold at both corners.
+     - ``build/flow/cts/sram_clock.txt`` of the release; sign-off hold on the SRAM inputs.
+   * - R67
+     - Stale figures: the count of gates with leaves, the arrivals of gates and registers, the
+       ``rw_clk`` lead, the builder's levels below the trunk, the Clock gating section's buffers
+       behind each gate, and the removal margin of ``rst_n`` in test mode with the later rewrite
+       registers (about 0.57 ns by hand).
+     - low
+     - Each is updated from the clock report and the stage reports of the release.
+     - Sign-off removal in the shift and capture modes (+0.97 ns at worst).

@@ -279,9 +279,12 @@ Rewrite port
 ------------
 
 The port sends one byte per ``rw_clk`` period. ``rw_data`` and ``rw_valid`` change 1.5 core
-periods (13.04 ns) before each rising edge of ``rw_clk``, less what the chip's own clock paths
-move the two apart (about 0.4 ns at slow, since the register that forms ``rw_clk`` is clocked
-ahead of the data registers), and the formatter samples them on that edge. The output budget is
+periods (13.04 ns) before each rising edge of ``rw_clk``, give or take what the chip's own clock
+paths move the two apart, and the formatter samples them on that edge. That is a tenth of a
+nanosecond or so at slow, as an estimate by hand from the Liberty: the register that forms
+``rw_clk`` is clocked 0.6 to 0.7 ns ahead of the data registers, but it takes the falling edge,
+which the clock's input pad delays about 0.55 ns more than the rising one. Sign-off times both
+budgets. The output budget is
 7.5 ns of setup and 2.0 ns of hold at the formatter.
 
 The rewrite outputs are launched on every second rising edge of ``core_clk``, the edge 1.5 core

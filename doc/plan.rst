@@ -217,7 +217,7 @@ Bank, 512 x 64      DIN       1.03 / 0.40  -0.8         6.45 / 2.33 ns  1.2 ns
 Delay, 512 x 16,    ADDR      0.98 / 0.40  -0.7         6.40 / 2.30 ns  1.2 ns
 two ports           DIN       0.70 / 0.27  -0.5
                     controls  0.48 / 0.22  up to 0.37
-Log, 256 x 32       ADDR      0.95 / 0.37  -0.6         5.18 / 1.85 ns  1.0 ns
+Log, 256 x 32       ADDR      1.02 / 0.40  -0.6         5.18 / 1.85 ns  1.0 ns
                     DIN       0.90 / 0.34  -0.6
                     controls  0.41 / 0.19  up to 0.41
 ==================  ========  ===========  ===========  ==============  ==========
@@ -226,11 +226,13 @@ An input register's clock-to-output is 0.35 to 0.39 ns at slow and 0.15 to 0.16 
 the 0.05 ns hold uncertainty, the 0.1 ns margin that the hold repair keeps and about 0.1 ns (slow)
 and 0.05 ns (fast) of derate on the two branches that the SRAM and its registers do not share,
 the worst bank input (DIN) needs a lead of 1.03 + 0.05 + 0.1 - 0.37 + 0.1 = 0.91 ns at slow and
-0.40 + 0.05 + 0.1 - 0.15 + 0.05 = 0.45 ns at fast. A lead built of tree buffers shrinks to about
-half of itself at the fast corner (0.50 to 0.54 for the buffers alone, 0.45 for the tree with its
-pad and wires), and the wire of a far branch keeps more of its delay there, so the fast corner
-binds and the banks and the delay SRAM take 1.2 ns at slow, about 0.5 ns at fast. The log SRAM's
-worst input (ADDR) needs 0.83 ns and 0.42 ns by the same sum, so 1.0 ns at slow. Its logic adds
+0.40 + 0.05 + 0.1 - 0.15 + 0.05 = 0.45 ns at fast. A lead built of tree buffers shrinks at the fast corner to 0.38 of itself for the routed tree
+of release 1.4 (mean register arrival 1.01 ns against 2.65 ns), and the wire of a far branch keeps
+more of its delay there, so the fast corner binds and the banks and the delay SRAM take 1.2 ns at
+slow, 0.39 to 0.50 ns at fast as built. That is at or under the 0.45 ns of the sum, which holds
+the repair's 0.1 ns margin as well, so the tap search judges each branch by the timer's hold at
+both corners rather than by the sum, and keeps 0.15 ns in hand. The log SRAM's
+worst input (ADDR) needs 0.90 ns and 0.45 ns by the same sum, so 1.0 ns at slow. Its logic adds
 to the hold side of every path, so the tap search may settle on less lead for it where the hold
 is in hand (below).
 
@@ -260,8 +262,8 @@ it, within 0.15 ns, with 0.15 ns of hold in hand at both corners, is kept. If no
 branch nearest the lead among those with the hold in hand stands, and failing that the one with
 the most hold in hand. The hold repairs of every stage keep off the nets into SRAM inputs, whose
 hold the lead meets, so sign-off alone judges them; their slacks go into the run record. The nets early enough are the
-root and the trunk below it, which stand near the core's centre, so the branches are 0.5 to
-1.3 mm long. The lead is set once for each SRAM kind in the flow's settings, and the stage
+root and the trunk below it, which stand near the core's centre, so the branches are 0.57 to
+1.43 mm long, the log SRAM's the longest. The lead is set once for each SRAM kind in the flow's settings, and the stage
 reports the lead built and the hold at both corners for each clock pin
 (``build/flow/cts/sram_clock.txt``).
 
@@ -284,7 +286,7 @@ of clock to output and 4.49 ns through the pad into 10 pF at slow, the register'
 at most 3.26 ns after the pin's edge. Its place deep in the tree, behind the inverter of the
 falling-edge registers, gave 3.28 ns once the SRAM branches hung on the root, so the clock tree
 stage gives this register a branch of its own as well, built like an SRAM's but ending in an
-inverter, 0.5 ns ahead of its place in the tree (0.41 ns as built).
+inverter, 0.5 ns ahead of its place in the tree (0.44 ns as built in release 1.4).
 
 In functional use the forwarded clock's edges then come 0.4 ns earlier against the rewrite data,
 which are timed against it at the pins. Their output setup had 3.2 ns in hand at slow and their
@@ -332,8 +334,8 @@ The tree is planned as follows.
   the core centre bring the edge there at 0.84 ns at slow.
 - Trunk. Four ``buf_16`` stages follow the root, 0.1 to 0.16 ns each. They exist for the SRAM
   branches, which tap the root and the trunk (SRAM clock schedule). The farthest SRAMs, banks 6
-  and 7 and the delay SRAM, are branches of 1.2 to 1.3 mm, about 0.4 ns at slow with a ``buf_8``
-  and a ``buf_4``. A branch must come the lead of 1.2 ns (1.0 ns for the log SRAM) ahead of its
+  and 6, the delay SRAM and the log SRAM, are branches of 1.1 to 1.4 mm, about 0.4 ns at slow with
+  a ``buf_8`` and a ``buf_4``. A branch must come the lead of 1.2 ns (1.0 ns for the log SRAM) ahead of its
   registers, within the tap search's 0.15 ns, with 0.15 ns of hold in hand at fast. That puts the
   registers at 2.5 to 2.6 ns at slow, 1.3 ns below the trunk's end. With three stages the banks of
   the far corners fell back to 0.11 to 0.14 ns of hold at fast.
@@ -344,21 +346,27 @@ The tree is planned as follows.
   38 fF, or 260 um of clock wire at 0.145 fF/um. A Steiner tree over eight pins takes about 1.7
   times the half perimeter of their box, so a leaf spans at most 150 um. The leaf count is eight,
   the Liberty fanout limit.
-- Gate leaves. A gate of at most eight registers within 150 um (598 of the 615) drives them
-  through one ``buf_2`` at their centre, and the builder leaves those two nets alone. A gated
+- Gate leaves. A gate of at most eight registers within 150 um (584 of the 615 on ``core_clk``,
+  and 14 of the track FIFO's on ``trk_clk``) drives them through one ``buf_2`` at their centre,
+  and the builder leaves those two nets alone. A gated
   register is thus a gate and a buffer below the gate's tap, the same depth as an ungated register
   under a leaf buffer and the buffer above it. The gate stays where the placement put it, next to
-  the logic of its enable. The 29 wider groups and the three large gates get trees from the
-  builder. The C2 unit gate reaches its registers through four levels, the C2 groups' gates
+  the logic of its enable, so the net from the gate to its leaf has no bound: 67 um in the median,
+  292 um at the 90th percentile and 891 um at most. A long one slows the leaf buffer's input and
+  makes its registers late (below). The wider groups and the three large gates get trees from
+  the builder. The C2 unit gate reaches its registers through four levels, the C2 groups' gates
   among them.
 - Above the gates. The builder joins the 1,400 or so gates and ungated registers into leaves of
-  eight and those into levels of at most eight up to the trunk. Three levels would do for 1,400
-  sinks, and the builder adds one or two where its skew bound asks for delay on near sinks, so a
-  register is at most 12 levels below the root, an inverter for the falling-edge registers
-  included.
+  eight and those into levels of at most eight up to the trunk. Four levels would do for 1,400
+  sinks. The builder used up to seven below the trunk, where its skew bound asks for delay on near
+  sinks, so a register is at most 12 levels below the root, an inverter for the falling-edge
+  registers included.
 - Skew. The builder spends skew on timing unless bounded. The bound is 0.5 ns, its routing
-  reserve included, about 6% of the period, and the worst setup slack of release 1.3 (0.67 ns)
-  covers it.
+  reserve included, about 6% of the period. The core_clk paths that skew can hurt are the reset
+  flags' half-cycle paths (Half a cycle) and the worst core setup, the log SRAM's inputs at about
+  0.56 ns. On hold, a scan link or a short path between the earliest and the latest register
+  fails by up to 0.2 ns at slow and 0.07 ns at fast before repair, and the hold repair at both
+  corners takes those, as it does for every short path.
 - Layers. Clock nets that reach no register or SRAM clock pin (the trunk, the levels above the
   leaves and the long part of each SRAM branch) route on Metal4 and Metal5. Their resistance is a
   quarter to a third of Metal2's, and Metal5's capacitance is half of it. The leaf nets stay on the
@@ -366,14 +374,21 @@ The tree is planned as follows.
 - Sizes. Root and trunk ``buf_16``, gate leaves ``buf_2``, and the builder's choice among
   ``buf_2`` to ``buf_16`` by load elsewhere.
 
-A gate is clocked ahead of its registers by its own delay and its leaf buffer's, about 0.45 ns at
-slow (2.14 ns against 2.60 ns in the clock report). Its enable must reach the latch by the gate's
-own edge, so every enable path is a register-to-register path less those 0.45 ns and the latch's
-setup. Most enables are short, but those of the bank DOUT and pin write data gates come from the
-crossbar across the bank pin corner. Moving each gate to its leaf, where its registers are, would
-stretch those paths: in a trial it took 43 enables under zero before repair (worst -0.65 ns) for
-0.26 mW less on the estimate, against 7 (worst -0.33 ns) with the gates where the placement puts
-them. The gates therefore stay, and the repair after the tree mends the seven.
+A gate is clocked ahead of its registers by its own delay and its leaf buffer's, about 0.47 ns at
+slow (2.18 ns against 2.65 ns in the clock report), and more where the gate's net to its leaf is
+long. Its enable must reach the latch by the gate's own edge, so an enable path has the period
+less the latch's setup (0.17 to 0.20 ns at slow) and less the launching register's latency over
+the gate's: 0.45 to 0.85 ns for a leaf gate, and about 1.1 ns for the C2 unit gate, which the
+builder clocks at 1.5 ns. The latch's hold is met at every gate, since every gate is clocked
+ahead of every register at both corners. An enable of one register bit keeps about 5.6 ns of
+setup even from the crossbar to the far bank corners. The tight ones are the half-cycle paths
+from each unit's falling-edge reset flag, which opens every gate of the unit while in reset
+(Half a cycle): 4.35 ns less the flag's clock to output, the wire across the unit, the enable's
+OR gate and the 0.45 to 0.85 ns. Moving each gate to its leaf stretched those across the unit: in
+a trial it took 43 enables under zero before repair (worst -0.65 ns), and moving only the gates
+farther than a leaf span from their leaves took 35, against 7 (worst -0.33 ns, the margin log's
+increment gates) with the gates where the placement puts them. The gates therefore stay, and the
+repair after the tree mends the seven.
 
 The aims, from the plan above, and what the release 1.4 layout reached (clock report, at slow):
 
@@ -391,8 +406,10 @@ Clock network without registers, power       6.89 mW      at most 6.3    5.65 mW
 ===========================================  ===========  =============  ===========
 
 The spread met its aim at the clock tree stage's estimate (0.38 ns) and grew with the routed
-leaves, since the builder's bound covers its own estimate and a reserve for routing. It stays
-within the worst setup slack.
+leaves, since the builder's bound covers its own estimate and a reserve for routing, and the
+registers behind the longest gate nets come latest (2.99 ns). Every setup and hold at sign-off
+still passes.
+
 The power aim is the 0.56 mW that release 1.3 lost to its SRAM branches and its reset placement,
 taken from the tree above the gates, which has about one buffer for every three sinks.
 
@@ -524,6 +541,8 @@ rising edge's own arrival there and the register's removal time. The second boun
 delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns each at slow) ahead of the ``rst_n`` root:
 without them the rewrite port's registers and the synchronizers' flops, which take ``rst_n``
 from its own tree, saw it 0.39 ns too early at slow, while their clock came 2.6 ns after the pin.
+With the planned tree of release 1.4 their clock comes 2.74 to 2.84 ns after the pin, which takes
+about 0.2 ns of the margin, and sign-off's worst removal in the test modes is +0.97 ns.
 
 Each tree's nets and buffers are held (``dont_touch``) from the placement until the route stage
 frees every net for antenna repair, so no repair of the scan, clock tree or route stage adds a
@@ -550,8 +569,8 @@ policy that the RTL check needs), and because the inferred gates would have no t
 serves at most eight flops, the Liberty fanout limit, so a register group of n bits has ceil(n / 8)
 gates on one enable, 638 in release 1.1 and 628 in release 1.2, whose writer keeps one word
 slot (below). The gate cell is too weak to drive eight clock pins with the
-edge that the tree aims at (about 0.15 ns at typical with the leaf wire, against 84 ps), so the
-tree builder puts one to three small buffers behind each gate. Those buffers are gated too. The
+edge that sign-off allows (150 ps at typical), so the clock tree stage puts one ``buf_2`` leaf
+behind each gate of one leaf's registers (Clock tree). Those buffers are gated too. The
 C2 unit gate and its hold gate stay as they are, with their own trees behind them.
 
 A gated register loads on every edge that its gate passes, so its enable multiplexer goes, and a

@@ -74,6 +74,8 @@ D   C with a 4-stage trunk                  +0.157     43       808, 804,   19.1
                                                        (-0.65)  1,372              +0.089
 E   D with the gates where placement put    +0.156     7        606, 689,   19.43  +0.493,
     them                                               (-0.33)  822                +0.030
+F   E with the gates farther than a leaf    +0.156     35       944, 1,336,
+    span from their leaves moved to them               (-0.66)  1,535
 ==  ======================================  =========  =======  ==========  =====  ===========
 
 Release 1.3 had 20 endpoints short before repair (worst -0.49 ns), a repair that removed 805
@@ -94,3 +96,9 @@ buffers, inserted 841 and resized 1,547 cells, and 20.81 mW on the same estimate
   and 0.06 ns of hold at global route, and it kept the repair's changes to the enables out of the
   design. E is the release's tree. A trial sign-off of power, slack, clocks and electrical on it
   passed them all at 21.74 mW, with the tree above the gates at 3.74 mW (4.89 in release 1.3).
+- F. A review of the plan (``doc/design_review.rst``, R62) asked for a bound on the net from a gate
+  to its leaf, 67 um in the median and 891 um at most in E. Moving the 155 gates farther than a
+  leaf span from their leaves brought 35 enables under zero before repair and a repair that
+  inserted 1,336 buffers, so E stands and the nets stay unbounded, as the plan says. The short
+  enables are the half-cycle paths from the units' falling-edge reset flags, which a moved gate
+  stretches across its unit.

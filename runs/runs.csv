@@ -83,3 +83,4 @@ tree_B_trunk_3,33_clock_tree_trials.rst,route,4,,,51,0.510,0.00,0.052,0,not run,
 tree_C_layers_buf_8,33_clock_tree_trials.rst,route,4,,,51,0.367,0.00,0.081,0,not run,B with trunk layers and buf_8 branch drive: three banks under the hold aim
 tree_D_trunk_4,33_clock_tree_trials.rst,route,4,,,51,0.584,0.00,0.089,0,not run,"C with a 4-stage trunk: SRAM hold aim met, 43 enables short before repair"
 tree_E_gates_kept,33_clock_tree_trials.rst,route,4,,,51,0.493,0.00,0.030,0,not run,"D with gates where placement puts them: 7 short, 822 resized; 21.74 mW at a trial sign-off"
+tree_F_far_gates_moved,33_clock_tree_trials.rst,cts,4,,,,0.576,0.00,0.073,,not run,"E with gates beyond a leaf span moved to their leaves: 35 short before repair, 1336 buffers inserted, rejected"
