@@ -74,7 +74,7 @@ D   C with a 4-stage trunk                  +0.157     43       808, 804,   19.1
                                                        (-0.65)  1,372              +0.089
 E   D with the gates where placement put    +0.156     7        606, 689,   19.43  +0.493,
     them                                               (-0.33)  822                +0.030
-F   E with the gates farther than a leaf    +0.156     35       944, 1,336,
+F   E with the gates farther than a leaf    +0.156     35       944, 1336,
     span from their leaves moved to them               (-0.66)  1,535
 ==  ======================================  =========  =======  ==========  =====  ===========
 
