@@ -101,7 +101,7 @@ proc pad_cells {} {
 # The SRAM clock schedule meets the hold of every SRAM input through the clock and reports it at
 # both corners, and sign-off judges it. The repair therefore keeps off the nets into SRAM inputs,
 # where it would only add delay cells against its own margin.
-proc repair_hold {} {
+proc hold_sram_inputs {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -116,8 +116,17 @@ proc repair_hold {} {
       }
     }
   }
-  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
-  foreach net $held {
+  return $held
+}
+
+proc free_nets {nets} {
+  foreach net $nets {
     $net setDoNotTouch 0
   }
+}
+
+proc repair_hold {} {
+  set held [hold_sram_inputs]
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN] -max_buffer_percent [setting HOLD_BUFFER_PERCENT]
+  free_nets $held
 }

@@ -11,22 +11,7 @@ barred_cells
 set block [ord::get_db_block]
 set reports [stage_dir]
 
-# Buffer strings
-# Placement repair, on ideal clocks, strings dozens of buffers along some side paths (the datapath
-# reset among them) and then fails on them. They go before the tree, and repair after it starts
-# again from clean nets. An empty list would strip every buffer, so the list is checked first.
-set strings {}
-foreach inst [$block getInsts] {
-  if {[string match rebuffer* [$inst getName]]} {
-    lappend strings [$inst getName]
-  }
-}
-puts "cts: [llength $strings] buffers of placement repair strings to remove"
-if {[llength $strings]} {
-  remove_buffers {*}$strings
-}
-estimate_parasitics -placement
-repair_design
+# Placement padding
 pad_cells
 detailed_placement
 

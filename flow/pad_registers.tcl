@@ -2,8 +2,11 @@
 # A flop that drives an output pad, with any buffers in between, is moved to the row nearest its pad, and the legalizer finds it
 # a site there. The bank columns reach the core edges, so the placer can leave one hundreds of
 # microns away, and the forwarded rw_clk flop so lost 0.5 ns into its pad in the shift mode.
+# The buffers between them go, since the flop now stands beside its pad, and the clock tree stage
+# needs the rw_clk flop to drive its pad itself.
 set core [$block getCoreArea]
 set count 0
+set between {}
 foreach inst [$block getInsts] {
   if {![string match PAD* [[$inst getMaster] getType]]} {
     continue
@@ -38,10 +41,14 @@ foreach inst [$block getInsts] {
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
   lassign [row_spot [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] spot_x spot_y orient
-  foreach cell [concat $flop $chain] {
-    $cell setOrient $orient
-    $cell setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+  $flop setOrient $orient
+  $flop setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+  foreach cell $chain {
+    lappend between [$cell getName]
   }
   incr count
 }
-puts "pad registers: $count output registers moved to their pads"
+if {[llength $between]} {
+  remove_buffers {*}$between
+}
+puts "pad registers: $count output registers moved to their pads, [llength $between] buffers before them removed"

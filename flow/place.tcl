@@ -39,6 +39,27 @@ foreach group [$block getGroups] {
 puts "crossbar region: [llength $crossbar_registers] registers held"
 
 source flow/fanout_trees.tcl
+
+# Bank SRAM outputs
+# The platform's library of the bank SRAM limits each A_DOUT pin to 6.4e-14 pF (64 fF given in
+# farads), which no net meets, so every repair buffered the 512 nets in vain. They are held until
+# the antenna repair, since each drives only its pin register beside the pin.
+set bank_outputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne [setting BANK_MACRO]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend bank_outputs [$iterm getNet]
+    }
+  }
+}
+foreach net $bank_outputs {
+  $net setDoNotTouch 1
+}
+puts "bank outputs: [llength $bank_outputs] nets held"
+
 connect_supplies
 global_placement -timing_driven -density [setting PLACE_DENSITY]
 
@@ -47,9 +68,12 @@ repair_design
 source flow/pad_registers.tcl
 
 # The wide-net trees and the scan enable are held only until here. The reset trees are built now,
-# on the loads' places, and stay held until the antenna repair.
+# on the loads' places, and stay held until the antenna repair, as the bank outputs do.
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+foreach net $bank_outputs {
+  $net setDoNotTouch 1
 }
 source flow/reset_trees.tcl
 

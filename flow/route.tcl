@@ -51,7 +51,9 @@ if {$overflow > 0} {
 # the margin is repaired, and the routes follow the changes incrementally.
 global_route -start_incremental
 repair_design
+set held [hold_sram_inputs]
 repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN]
+free_nets $held
 repair_hold
 detailed_placement
 with_output_to_variable route_log {
