@@ -17,6 +17,9 @@ SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 # Activity of the nets under one instance, as SAIF: $(call SIM_ACTIVITY,file,instance path)
 SIM_ACTIVITY = --activity $(1) --activity-scope $(2)
 
+# Reset nets that the layout tool's repair warns switching neighbours could flip
+RESET_NOISE_CMD = $(PNR_CMD) tools/reset_noise.tcl
+
 # Equivalence of the synthesized netlist against the RTL (reference, job file and proof)
 EQUIV_RUN = $(PYTHON) tools/equiv.py
 
