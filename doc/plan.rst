@@ -476,13 +476,55 @@ SPI reset           SPI bypass mux                   56         none
 ==================  ===============================  =========  ======================================
 
 On ``rst_n`` the registers are those of the rewrite port and the four flops of the two
-synchronizers, and each of the other nets resets the rest of its domain. A tree groups its registers in their Hilbert order by place,
-at most eight to a buffer, the Liberty fanout limit, and groups those buffers again level by level
-up to the root. The leaves are ``sg13g2_buf_2`` and the levels above them ``buf_4``, ``buf_8``
-and ``buf_16``. A group whose loads spread over more than 300 um of half perimeter takes the next
-size, since the Hilbert order now and then joins loads that stand far apart. The datapath reset
-thus has 796 leaves, 100, 13 and 2 buffers above them, and reaches its farthest register through
-the root and four levels.
+synchronizers, and each of the other nets resets the rest of its domain. A tree groups its
+registers in their Hilbert order by place, seven to a leaf buffer and at most eight to a buffer
+above, and groups those buffers again level by level up to the root. Eight is the Liberty fanout
+limit, so every leaf has room for one more load. The Hilbert order now and then joins loads that
+stand far apart, so on each level a load more than 150 um from its buffer moves to a group with
+room that stands at least 300 um nearer, or trades places with a load of that group where both
+wires get shorter. The leaves are ``sg13g2_buf_2`` and the levels above them ``buf_4``,
+``buf_8`` and ``buf_16``, and a buffer takes one size more for each 300 um that its loads spread
+(half perimeter of their box). The datapath reset thus has 909 leaves, 114, 15 and 2 buffers
+above them, and reaches its farthest register through the root and four levels.
+
+Every tree net that spreads over more than 300 um is routed twice as wide and twice as far from
+its neighbours on Metal3 to Metal5 (the rule ``reset_wide``). This is for crosstalk. The repair
+of the scan, clock tree and route stages judges each net ahead of a set or reset pin against its
+switching neighbours, and warns of the held nets that a neighbour could flip. A glitch on the
+datapath reset resets up to 6,377 registers, and one on ``rst_n`` resets the synchronizers and
+with them the core. The warning gives the share of the supply that the net may move by, which
+grows with the net's length, the share of its capacitance that couples to other nets and the
+resistance behind its far loads, and which adds what the driver passes on from the nets ahead of
+it. The repair names nets from about 0.62 on. In release 1.3 it warned of 32 nets at the clock
+tree stage and 22 at global routing. Apart from the release chain, every one was a tree net with
+1.1 mm or more of route and half or more of its capacitance coupled, and the ``rst_n`` branch into
+the core bypass mux's test input put the datapath bypass mux's output at 1.00. The sizes by
+spread, the moves of far loads, the smaller early groups (Half a cycle) and the wide rule leave
+20 nets at the clock tree stage and 12 at global routing, the worst at 0.75. ``make reset_noise``
+names them, each with its figure (``runs/36_reset_noise.rst``). The rule on Metal2 as well left
+4 at global routing on release 1.3's tree, but with the planned clock tree it took two Metal2
+tracks of each net from the bank 1 and 3 data lines at the crossbar's north-east corner, and the
+global route overflowed.
+
+=================================  =========  ===============================================
+Nets that stay                     Figures    Why they stay
+=================================  =========  ===============================================
+``rst_n`` root (``buf_16``, two    0.75       The pad stands in the middle of the south side,
+loads, 2.0 mm of route)                       0.94 mm below the nearest ``rst_n`` register and
+                                              1.9 mm from the rewrite port at the east edge.
+                                              One net carries that distance, since a one-load
+                                              buffer may not, and the pad's own output is
+                                              weaker than the root.
+Roots and level 1 nets of the      0.63 to    The trees' upper levels join groups that stand
+datapath, core, ``rst_n`` and      0.71       0.5 to 2 mm apart across the core, and the core
+track trees (seven nets,                      reset's root reaches flags in three corners. Each
+``buf_16``, 1.2 to 3.4 mm)                    runs beside the Metal2 and Metal3 data lines over
+                                              most of its length.
+Leaves and an early branch of      0.63 to    A group of six to eight registers that spreads
+the ``rst_n`` and track trees      0.69       over 0.7 to 1.3 mm, such as the rewrite port's
+(four nets, ``buf_16``, 0.8 to                at the east edge, where the nearer groups are
+1.4 mm)                                       full.
+=================================  =========  ===============================================
 
 Half a cycle
 ~~~~~~~~~~~~
@@ -506,16 +548,19 @@ Left for the path                            about 3.35
 The path to a datapath flag is the synchronizer's clock to output (0.38 ns), the core bypass mux
 (0.32), the datapath release gate (0.25), the datapath bypass mux (0.25), its root buffer (0.20)
 and one branch buffer with its wire (0.3 to 0.6), about 2 ns. The core reset's flags and the
-``rw_clk`` register skip the gate and the second mux. The rest, about 1.4 ns, covers the clock
-skew between the synchronizer and the flag and the wire of the farthest flags. A tree level costs
-0.3 to 0.6 ns with its wire, so the half-cycle loads stay off the tree: the root buffer drives
-them in groups of at most four, each behind one ``buf_8``, beside the tops of the tree. Pins
-that are no register reset (the next reset stage and the logic that reads a reset) take the same
-short branch. On the core reset the datapath release gate and the datapath bypass mux hang on the
-core bypass mux itself, since they stand beside it, and the release gate's output is held like
-the trees. The ``rw_clk`` register is clocked 0.4 ns ahead of its place in the tree (Forwarded
-clock register), which takes that much from its rest. In the release 1.3 layout the release
-keeps 1.56 ns or more into every flag at slow.
+``rw_clk`` register skip the gate and the second mux. The rest, about 1.4 ns, covers the clock skew
+between the synchronizer and the flag and the wire of the farthest flags. A tree level costs 0.3 to
+0.6 ns with its wire, so the half-cycle loads stay off the tree: the root buffer drives them in
+groups of at most four, each behind one ``buf_8`` (``buf_16`` where the group spreads over more
+than 300 um), beside the tops of the tree. The flags stand in units across the core, so where the
+root has branches to spare beside the tops of the tree, the groups get smaller, down to two loads.
+Pins that are no register reset (the next reset stage and the logic that reads a reset) take the
+same short branch, except on ``rst_n``. That tree resets no falling-edge register, so its other
+loads join the tree by place. On the core reset the datapath release gate and the datapath bypass
+mux hang on the core bypass mux itself, since they stand beside it, and the release gate's output
+is held like the trees. The ``rw_clk`` register is clocked 0.4 ns ahead of its place in the tree
+(Forwarded clock register), which takes that much from its rest. In the release 1.3 layout the
+release keeps 1.56 ns or more into every flag at slow.
 
 The flags' own outputs are half-cycle paths the other way, from the falling edge to the rising
 edge at the gates of their units, whose clock pins run a gate delay ahead of the flops. In the
@@ -533,23 +578,25 @@ Shift mode and repairs
 ~~~~~~~~~~~~~~~~~~~~~~
 
 In the test modes the synchronizers are bypassed, and ``rst_n`` reaches the last datapath register
-through its pad, two delay cells, its root buffer, one branch buffer, both bypass muxes, the
-datapath root buffer and four tree levels: twelve cells and about 5.8 ns at the slow corner. The
-tester changes ``rst_n`` 1 to 10 ns after a rising edge, so the release must reach the reset
-flags before the falling edge 20 ns after that edge, and must not reach a register before the
-rising edge's own arrival there and the register's removal time. The second bound sets the two
-delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns each at slow) ahead of the ``rst_n`` root:
-without them the rewrite port's registers and the synchronizers' flops, which take ``rst_n``
-from its own tree, saw it 0.39 ns too early at slow, while their clock came 2.6 ns after the pin.
-With the planned tree of release 1.4 their clock comes 2.74 to 2.84 ns after the pin, which takes
-about 0.2 ns of the margin, and sign-off's worst removal in the test modes is +0.97 ns.
+through its pad, two delay cells, its root buffer, two levels of its tree, both bypass muxes, the
+datapath root buffer and four tree levels: thirteen cells and about 5.2 ns at the slow corner in
+the layout's own estimate. The tester changes ``rst_n`` 1 to 10 ns after a rising edge, so the
+release must reach the reset flags before the falling edge 20 ns after that edge, and must not
+reach a register before the rising edge's own arrival there and the register's removal time. The
+second bound sets the two delay cells (``sg13g2_dlygate4sd3_1``, about 0.6 ns each at slow) ahead
+of the ``rst_n`` root: without them the rewrite port's registers and the synchronizers' flops,
+which take ``rst_n`` from its own tree, saw it 0.39 ns too early at slow, while their clock came
+2.6 ns after the pin.
+With the planned clock tree of release 1.4 their clock comes 2.74 to 2.84 ns after the pin, which
+takes about 0.2 ns of the margin.
 
 Each tree's nets and buffers are held (``dont_touch``) from the placement until the route stage
 frees every net for antenna repair, so no repair of the scan, clock tree or route stage adds a
-buffer to a reset net. The drivers are not held, and a repair may size a bypass mux. During the
-placement itself the reset pins are taken off their nets (``flow/reset_nets.tcl``), so that the
-reset nets neither pull cells together nor take the timing-driven placement's weights, and they
-come back on the trees once the output registers stand at their pads.
+buffer to a reset net, neither for its limits nor against crosstalk (Reset distribution). The
+drivers are not held, and a repair may size a bypass mux. During the placement itself the reset
+pins are taken off their nets (``flow/reset_nets.tcl``), so that the reset nets neither pull cells
+together nor take the timing-driven placement's weights, and they come back on the trees once the
+output registers stand at their pads.
 
 Clock gating
 ------------

@@ -4,7 +4,7 @@ include flow/backend_settings.mk
 
 BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/backend.tcl flow/backend_settings.mk
 
-.PHONY: scan cts route finish gds handoff backend final_picture signoff signoff_timing reset_report
+.PHONY: scan cts route finish gds handoff backend final_picture signoff signoff_timing reset_report reset_noise
 
 backend: gds
 
@@ -106,6 +106,17 @@ reset_report: finish
 	  RESET_REPORT_SPEF=$(RESET_REPORT_SPEF) RESET_REPORT_OUT=$(FLOW)/final/reset_trees_$(mode).txt \
 	  $(PNR_CMD) flow/reset_report.tcl > $(FLOW)/final/reset_report_$(mode).log &&) true
 	@cat $(FLOW)/final/reset_trees_func.txt $(FLOW)/final/reset_trees_shift.txt
+
+# Reset nets that switching neighbours could flip, as the repairs of the clock tree stage (placement
+# estimates) and of the route stage (global routes) count them, each with the figure the repair
+# gives. RESET_NOISE_DB takes another clock tree stage database, RESET_NOISE_DIR the reports.
+RESET_NOISE_DB ?= $(CTS_DB)
+RESET_NOISE_DIR ?= $(FLOW)/cts
+reset_noise: cts
+	@$(foreach estimate,placement global_route,RESET_NOISE_DB=$(RESET_NOISE_DB) RESET_NOISE_ESTIMATE=$(estimate) \
+	  RESET_NOISE_OUT=$(RESET_NOISE_DIR)/reset_noise_$(estimate).txt \
+	  $(RESET_NOISE_CMD) > $(RESET_NOISE_DIR)/reset_noise_$(estimate).log &&) true
+	@cat $(RESET_NOISE_DIR)/reset_noise_placement.txt $(RESET_NOISE_DIR)/reset_noise_global_route.txt
 
 # Timing and electrical checks only, for comparing layouts
 signoff_timing: finish

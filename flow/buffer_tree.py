@@ -26,9 +26,10 @@ def hilbert_index(x, y, box, bits=16):
     return index
 
 
-def buffer_tree(loads, fanout, root, prefix, root_fanout=None):
+def buffer_tree(loads, fanout, root, prefix, root_fanout=None, leaf_fanout=None):
     """Loads are (name, x, y). Returns the buffers (name, level, x, y, loads), the loads left for
-    the root, at most root_fanout of them, and the number of levels."""
+    the root, at most root_fanout of them, and the number of levels. The leaves take at most
+    leaf_fanout loads, the fanout if not given."""
     xs = [load[1] for load in loads] + [root[0]]
     ys = [load[2] for load in loads] + [root[1]]
     box = (min(xs), min(ys), max(xs), max(ys))
@@ -39,7 +40,7 @@ def buffer_tree(loads, fanout, root, prefix, root_fanout=None):
         loads.sort(key=lambda load: hilbert_index(load[1], load[2], box))
         drivers = []
         # Groups of even size, so that no buffer is left with a remainder of one or two loads
-        count = -(-len(loads) // fanout)
+        count = -(-len(loads) // ((leaf_fanout or fanout) if level == 0 else fanout))
         for index in range(count):
             group = loads[index * len(loads) // count:(index + 1) * len(loads) // count]
             cx = sum(load[1] for load in group) / len(group)
@@ -67,6 +68,7 @@ def main():
     parser.add_argument("--root", nargs=2, type=float, required=True)
     parser.add_argument("--fanout", type=int, default=8)
     parser.add_argument("--root-fanout", type=int, help="loads left for the root, the fanout if not given")
+    parser.add_argument("--leaf-fanout", type=int, help="loads of a leaf buffer, the fanout if not given")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tree", required=True)
     args = parser.parse_args()
@@ -77,7 +79,7 @@ def main():
             loads.append((fields[0], float(fields[1]), float(fields[2])))
     if not loads:
         raise SystemExit(f"no sinks in {args.sinks}")
-    buffers, top, levels = buffer_tree(loads, args.fanout, args.root, args.prefix, args.root_fanout)
+    buffers, top, levels = buffer_tree(loads, args.fanout, args.root, args.prefix, args.root_fanout, args.leaf_fanout)
     write_tree(args.tree, buffers, top)
     print(f"{args.prefix}: {len(loads)} sinks, {len(buffers)} buffers in {levels} levels, fanout {args.fanout} at most")
 

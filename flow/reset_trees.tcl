@@ -148,9 +148,151 @@ proc new_buffer {master name spot} {
   return $inst
 }
 
+# Wide nets
+# A held reset net that spreads over more than RESET_WIDE_GROUP runs beside a hundred switching
+# wires or more, and repair may not buffer it. Such a net is routed wider and farther from its
+# neighbours, which lowers both its coupling and the resistance behind its far loads.
+create_ndr -name reset_wide -width [list [setting RESET_WIDE_LAYERS] *[setting RESET_WIDE_WIDTH]] \
+  -spacing [list [setting RESET_WIDE_LAYERS] *[setting RESET_WIDE_SPACING]]
+
+proc space_wide {net span} {
+  if {$span > [setting RESET_WIDE_GROUP]} {
+    assign_ndr -ndr reset_wide -net [$net getName]
+  }
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The load of a group nearest to the group's centre, where its buffer stands
+proc group_spot {loads places} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex [dict get $places $load] 0]
+    lappend ys [lindex [dict get $places $load] 1]
+  }
+  set middle [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set best {}
+  foreach load $loads {
+    set gap [distance $middle [dict get $places $load]]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap [dict get $places $load]]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Far loads
+# The Hilbert order now and then puts a load into a group that stands a millimetre away, and the
+# net then runs that far. Level by level from the leaves, a load more than half of
+# RESET_WIDE_GROUP from its group's buffer moves to a group at least RESET_WIDE_GROUP nearer that
+# has room, or trades places with a load of that group where the two wires get shorter by more
+# than the half. No group drops below two loads. Returns the number of moves.
+proc regroup {file places fanout} {
+  set handle [open $file]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  set levels {}
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "buffer"} {
+      dict set levels [lindex $fields 2] [lindex $fields 1] [lrange $fields 5 end]
+    }
+  }
+  set limit [expr {[setting RESET_WIDE_GROUP] / 2.0}]
+  set moves 0
+  set spots {}
+  foreach level [lsort -integer [dict keys $levels]] {
+    set groups [dict get $levels $level]
+    dict for {name loads} $groups {
+      dict set spots $name [group_spot $loads $places]
+    }
+    foreach pass {1 2} {
+      dict for {name loads} $groups {
+        foreach load [dict get $groups $name] {
+          set place [dict get $places $load]
+          set gap [distance $place [dict get $spots $name]]
+          if {$gap <= $limit} {
+            continue
+          }
+          set best {}
+          dict for {other members} $groups {
+            set near [distance $place [dict get $spots $other]]
+            if {$other eq $name || $near > $gap - [setting RESET_WIDE_GROUP]} {
+              continue
+            }
+            set swap {}
+            if {[llength $members] < $fanout && [llength [dict get $groups $name]] > 2} {
+              set gain [expr {$gap - $near}]
+            } else {
+              set gain 0
+              foreach member $members {
+                set trade [expr {$gap - $near + [distance [dict get $places $member] [dict get $spots $other]] \
+                  - [distance [dict get $places $member] [dict get $spots $name]]}]
+                if {$trade > $limit && $trade > $gain} {
+                  set gain $trade
+                  set swap $member
+                }
+              }
+            }
+            if {$gain > 0 && ($best eq {} || $gain > [lindex $best 0])} {
+              set best [list $gain $other $swap]
+            }
+          }
+          if {$best eq {}} {
+            continue
+          }
+          lassign $best gain other swap
+          dict set groups $name [lsearch -all -inline -not -exact [dict get $groups $name] $load]
+          dict lappend groups $other $load
+          if {$swap ne {}} {
+            dict set groups $other [lsearch -all -inline -not -exact [dict get $groups $other] $swap]
+            dict lappend groups $name $swap
+          }
+          incr moves
+        }
+      }
+      dict for {name loads} $groups {
+        dict set spots $name [group_spot $loads $places]
+      }
+    }
+    dict set levels $level $groups
+    dict for {name loads} $groups {
+      dict set places $name [dict get $spots $name]
+    }
+  }
+
+  set handle [open $file w]
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "buffer"} {
+      lassign $fields kind name level
+      lassign [dict get $spots $name] x y
+      set line "buffer $name $level [format %.3f $x] [format %.3f $y] [join [dict get $levels $level $name]]"
+    }
+    puts $handle $line
+  }
+  close $handle
+  return $moves
+}
+
 # Hangs the buffers and loads of a tree file below the root buffer; returns the buffer count
-# A buffer takes the cell of its level, or the next larger one where its loads spread wider than
-# RESET_WIDE_GROUP (half the perimeter of their box), as some groups in the Hilbert order do.
+# A buffer takes the cell of its level, and one size more for each RESET_WIDE_GROUP by which its
+# loads spread (half the perimeter of their box), as some groups in the Hilbert order do.
 proc hang_tree {file root loads_by_name cells} {
   set handle [open $file]
   set lines [split [read $handle] "\n"]
@@ -175,9 +317,10 @@ proc hang_tree {file root loads_by_name cells} {
       }
       set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
         - [tcl::mathfunc::min {*}$ys]}]
-      set size [expr {min($level + ($span > [setting RESET_WIDE_GROUP]), [llength $cells] - 1)}]
+      set size [expr {min($level + int($span / [setting RESET_WIDE_GROUP]), [llength $cells] - 1)}]
       set buffer [new_buffer [lindex $cells $size] $name [list $x $y]]
       set net [[$buffer findITerm X] getNet]
+      space_wide $net $span
       dict set made $name $buffer
       dict set spots $name [list $x $y]
     } elseif {[lindex $fields 0] eq "root"} {
@@ -204,6 +347,7 @@ foreach name $reset_roots {
   set net [$block findNet $name]
   set driver [net_driver $net]
   set inside [expr {[lsearch -exact $core_cells $driver] >= 0}]
+  set pad [string match PAD* [[$driver getMaster] getType]]
   set early {}
   set late {}
   set local 0
@@ -211,9 +355,11 @@ foreach name $reset_roots {
     if {[$iterm isOutputSignal]} {
       continue
     }
+    # The pad's tree resets no falling-edge register, and its other loads (the bypass muxes' test
+    # inputs and the SPI release gate) have a whole cycle or more, so they join the tree by place.
     if {$inside && [lsearch -exact $core_cells [$iterm getInst]] >= 0 && ![register_reset $iterm]} {
       incr local
-    } elseif {[early_load $iterm]} {
+    } elseif {!$pad && [early_load $iterm]} {
       lappend early $iterm
     } else {
       lappend late $iterm
@@ -236,7 +382,7 @@ foreach name $reset_roots {
   # later at slow, ahead of that edge's arrival through the clock tree and their removal time, so
   # delay cells stand between the pad and the root.
   set feed $net
-  if {[string match PAD* [[$driver getMaster] getType]]} {
+  if {$pad} {
     set index 0
     foreach master [setting RESET_PAD_DELAY] {
       set delay [new_buffer $master ${prefix}_delay_[incr index] $root_spot]
@@ -246,31 +392,48 @@ foreach name $reset_roots {
   }
   [$root findITerm A] connect $feed
 
+  # Early branches
+  # The early loads of one tree stand in different units across the core, so a branch of four
+  # runs a millimetre or more. Where the root has branches to spare beside the tops of the tree,
+  # the early loads take them, down to two loads a branch.
   set buffers 1
   set branches [expr {([llength $early] + [setting RESET_EARLY_FANOUT] - 1) / [setting RESET_EARLY_FANOUT]}]
   if {$branches >= $fanout} {
     error "reset tree $name: [llength $early] early loads need more than the root buffer's $fanout branches"
   }
-  foreach {kind loads group cells top} [list early $early [setting RESET_EARLY_FANOUT] [setting RESET_EARLY_BUFFER] \
-      $branches late $late $fanout [setting RESET_TREE_BUFFERS] [expr {$fanout - $branches}]] {
+  set tops [llength $late]
+  set per_buffer [setting RESET_LEAF_FANOUT]
+  while {$tops > $fanout - $branches} {
+    set tops [expr {($tops + $per_buffer - 1) / $per_buffer}]
+    set per_buffer $fanout
+  }
+  set branches [expr {max($branches, min([llength $early] / 2, $fanout - $tops))}]
+  set early_group [expr {$branches ? ([llength $early] + $branches - 1) / $branches : 1}]
+  foreach {kind loads group leaves cells top} [list early $early $early_group $early_group [setting RESET_EARLY_BUFFERS] \
+      $branches late $late $fanout [setting RESET_LEAF_FANOUT] [setting RESET_TREE_BUFFERS] [expr {$fanout - $branches}]] {
     if {![llength $loads]} {
       continue
     }
     set sinks $reports/${prefix}_${kind}_sinks.txt
     set handle [open $sinks w]
     set loads_by_name {}
+    set places {}
     set index 0
     foreach iterm $loads {
       puts $handle "load_$index [join [centre [$iterm getInst]]]"
       dict set loads_by_name load_$index $iterm
+      dict set places load_$index [centre [$iterm getInst]]
       incr index
     }
     close $handle
     set tree $reports/${prefix}_${kind}_tree.txt
     puts [exec $::env(PYTHON) flow/buffer_tree.py --sinks $sinks --root {*}[lrange $root_spot 0 1] --fanout $group \
-      --root-fanout $top --prefix ${prefix}_$kind --tree $tree]
+      --leaf-fanout $leaves --root-fanout $top --prefix ${prefix}_$kind --tree $tree]
+    puts "reset tree: ${prefix}_$kind, [regroup $tree $places $group] far loads moved"
     incr buffers [hang_tree $tree $root $loads_by_name $cells]
   }
+  set root_net [[$root findITerm X] getNet]
+  space_wide $root_net [net_span $root_net]
 
   # Held as built, nets and buffers
   $net setDoNotTouch 1

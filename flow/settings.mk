@@ -88,15 +88,21 @@ PIN_REGISTER_SLIDE := 40
 FANOUT_TREE_MIN := 100
 FANOUT_TREE_GROUP := 8
 FANOUT_TREE_BUFFER := sg13g2_buf_8
-# Reset trees: cells by level from the leaves, one larger for a group wider than so many um, the
-# root beside its driver, and the groups of early loads (falling-edge registers, next reset
-# stages) on that root
+# Reset trees: cells by level from the leaves, one larger for each so many um that a group spreads,
+# the root beside its driver, and the groups of early loads (falling-edge registers, next reset
+# stages) on that root. A leaf is planned with a load fewer than the fanout limit, which leaves
+# room for the far loads of other groups. Nets wider than a group may spread are routed this many
+# times as wide and as far from their neighbours.
 RESET_FANOUT := 8
+RESET_LEAF_FANOUT := 7
 RESET_TREE_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 RESET_WIDE_GROUP := 300
+RESET_WIDE_WIDTH := 2
+RESET_WIDE_SPACING := 2
+RESET_WIDE_LAYERS := Metal3:Metal5
 RESET_ROOT_BUFFER := sg13g2_buf_16
 RESET_EARLY_FANOUT := 4
-RESET_EARLY_BUFFER := sg13g2_buf_8
+RESET_EARLY_BUFFERS := sg13g2_buf_8 sg13g2_buf_16
 # Delay cells between the rst_n pad and its tree's root, for the test modes' removal check
 RESET_PAD_DELAY := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 DERATE := 0.05

@@ -96,7 +96,9 @@ bond list, netlist, LEF, SPEF, Liberty and SDC) into `build/handoff` (`doc/integ
 `make reset_report` lists each reset tree of the finished layout in both modes: its buffers and
 levels, any string of one-load buffers, and the arrival and slew at the register resets, with
 sign-off's slow parasitics when `RESET_REPORT_SPEF` names them (`doc/plan.rst`, Reset
-distribution).
+distribution). `make reset_noise` names the reset nets that the layout tool's repair warns a
+switching neighbour could flip, at the clock tree stage and on global routes, each with the share
+of the supply that it may move by (`tools/README.rst`).
 `make power_estimate` simulates the workload on the netlist of the clock tree stage and estimates
 its power at the typical corner, by register group against the clock gating table of the plan
 (`build/flow/power/groups.txt`). It is an estimate with placement parasitics; sign-off measures
