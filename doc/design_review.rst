@@ -598,8 +598,8 @@ Rows R49 to R55 are its findings.
      - Stated, not changed. The two sections now give one rule: the gate stays where the placement
        puts it. Moving the gates to their leaves took 43 enables under zero before repair, and
        moving those farther than a leaf span took 35, against 7 (``runs/33_clock_tree_trials.rst``).
-       The nets are 67 um in the median and 891 um at most, sign-off's clock-pin slew and
-       electrical checks pass, and the latest registers (2.99 ns) sit in the 0.56 ns spread that
+       The nets are 66 um in the median and 889 um at most, sign-off's clock-pin slew and
+       electrical checks pass, and the latest registers (2.96 ns) sit in the 0.55 ns spread that
        sign-off's setup and hold pass with.
      - Sign-off timing, clocks and electrical of the release; ``make clock_report``.
    * - R63
@@ -614,7 +614,7 @@ Rows R49 to R55 are its findings.
        gates the worst).
    * - R64
      - The skew bound was justified by a setup slack on ``spi_sclk``, off this tree, and the routed
-       spread (0.56 ns) passed the bound that was to include routing. A short path between the
+       spread (0.55 ns) passed the bound that was to include routing. A short path between the
        earliest and latest registers fails hold before repair.
      - low
      - The plan justifies the bound against the core_clk paths and says that the hold repair at

@@ -346,13 +346,13 @@ The tree is planned as follows.
   38 fF, or 260 um of clock wire at 0.145 fF/um. A Steiner tree over eight pins takes about 1.7
   times the half perimeter of their box, so a leaf spans at most 150 um. The leaf count is eight,
   the Liberty fanout limit.
-- Gate leaves. A gate of at most eight registers within 150 um (584 of the 615 on ``core_clk``,
-  and 14 of the track FIFO's on ``trk_clk``) drives them through one ``buf_2`` at their centre,
-  and the builder leaves those two nets alone. A gated
+- Gate leaves. A gate of at most eight registers within 150 um (602 gates, the track FIFO's on
+  ``trk_clk`` among them) drives them through one ``buf_2`` at their centre, and the builder leaves
+  those two nets alone. A gated
   register is thus a gate and a buffer below the gate's tap, the same depth as an ungated register
   under a leaf buffer and the buffer above it. The gate stays where the placement put it, next to
-  the logic of its enable, so the net from the gate to its leaf has no bound: 67 um in the median,
-  292 um at the 90th percentile and 891 um at most. A long one slows the leaf buffer's input and
+  the logic of its enable, so the net from the gate to its leaf has no bound: 66 um in the median,
+  250 um at the 90th percentile and 889 um at most. A long one slows the leaf buffer's input and
   makes its registers late (below). The wider groups and the three large gates get trees from
   the builder. The C2 unit gate reaches its registers through four levels, the C2 groups' gates
   among them.
@@ -364,7 +364,7 @@ The tree is planned as follows.
 - Skew. The builder spends skew on timing unless bounded. The bound is 0.5 ns, its routing
   reserve included, about 6% of the period. The core_clk paths that skew can hurt are the reset
   flags' half-cycle paths (Half a cycle) and the worst core setup, the log SRAM's inputs at about
-  0.56 ns. On hold, a scan link or a short path between the earliest and the latest register
+  0.6 ns. On hold, a scan link or a short path between the earliest and the latest register
   fails by up to 0.2 ns at slow and 0.07 ns at fast before repair, and the hold repair at both
   corners takes those, as it does for every short path.
 - Layers. Clock nets that reach no register or SRAM clock pin (the trunk, the levels above the
@@ -374,8 +374,8 @@ The tree is planned as follows.
 - Sizes. Root and trunk ``buf_16``, gate leaves ``buf_2``, and the builder's choice among
   ``buf_2`` to ``buf_16`` by load elsewhere.
 
-A gate is clocked ahead of its registers by its own delay and its leaf buffer's, about 0.47 ns at
-slow (2.18 ns against 2.65 ns in the clock report), and more where the gate's net to its leaf is
+A gate is clocked ahead of its registers by its own delay and its leaf buffer's, about 0.48 ns at
+slow (2.21 ns against 2.69 ns in the clock report), and more where the gate's net to its leaf is
 long. Its enable must reach the latch by the gate's own edge, so an enable path has the period
 less the latch's setup (0.17 to 0.20 ns at slow) and less the launching register's latency over
 the gate's: 0.45 to 0.85 ns for a leaf gate, and about 1.1 ns for the C2 unit gate, which the
@@ -388,7 +388,11 @@ OR gate and the 0.45 to 0.85 ns. Moving each gate to its leaf stretched those ac
 a trial it took 43 enables under zero before repair (worst -0.65 ns), and moving only the gates
 farther than a leaf span from their leaves took 35, against 7 (worst -0.33 ns, the margin log's
 increment gates) with the gates where the placement puts them. The gates therefore stay, and the
-repair after the tree mends the seven.
+repair after the tree mends those. In the release layout, whose placement keeps its own repair
+buffers (``runs/35_placement_repair.rst``), 42 enables were short before repair, the worst
+-1.66 ns on the margin log's increment gates, which the builder clocks at 1.2 ns, 1.5 ns ahead of
+their registers, to balance their wide groups. The repair mended every one and resized 903 cells,
+against 1,547 in release 1.3.
 
 The aims, from the plan above, and what the release 1.4 layout reached (clock report, at slow):
 
@@ -397,17 +401,17 @@ Figure                                       Release 1.3  Aim            Release
 ===========================================  ===========  =============  ===========
 Levels from the root to a gate or register   11           at most 12     12
 Levels below a gate (C2 unit gate)           6            at most 4      4
-Buffers above the gates                      549          about 300      274
-Buffers below the gates                      1,762        about 900      897
-Register latency, mean at slow               2.73 ns      2.5 to 2.7 ns  2.65 ns
-Spread among registers off the branches      0.53 ns      at most 0.5    0.56 ns
-Tree above the gates, power at typical       4.89 mW      at most 4.3    3.74 mW
-Clock network without registers, power       6.89 mW      at most 6.3    5.65 mW
+Buffers above the gates                      549          about 300      296
+Buffers below the gates                      1,762        about 900      901
+Register latency, mean at slow               2.73 ns      2.5 to 2.7 ns  2.69 ns
+Spread among registers off the branches      0.53 ns      at most 0.5    0.55 ns
+Tree above the gates, power at typical       4.89 mW      at most 4.3    3.49 mW
+Clock network without registers, power       6.89 mW      at most 6.3    5.36 mW
 ===========================================  ===========  =============  ===========
 
 The spread met its aim at the clock tree stage's estimate (0.38 ns) and grew with the routed
 leaves, since the builder's bound covers its own estimate and a reserve for routing, and the
-registers behind the longest gate nets come latest (2.99 ns). Every setup and hold at sign-off
+registers behind the longest gate nets come latest (2.96 ns). Every setup and hold at sign-off
 still passes.
 
 The power aim is the 0.56 mW that release 1.3 lost to its SRAM branches and its reset placement,
