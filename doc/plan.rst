@@ -286,7 +286,7 @@ of clock to output and 4.49 ns through the pad into 10 pF at slow, the register'
 at most 3.26 ns after the pin's edge. Its place deep in the tree, behind the inverter of the
 falling-edge registers, gave 3.28 ns once the SRAM branches hung on the root, so the clock tree
 stage gives this register a branch of its own as well, built like an SRAM's but ending in an
-inverter, 0.5 ns ahead of its place in the tree (0.44 ns as built in release 1.4).
+inverter, 0.5 ns ahead of its place in the tree (0.37 ns as built in release 1.4).
 
 In functional use the forwarded clock's edges then come 0.4 ns earlier against the rewrite data,
 which are timed against it at the pins. Their output setup had 3.2 ns in hand at slow and their

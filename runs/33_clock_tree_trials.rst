@@ -94,7 +94,8 @@ buffers, inserted 841 and resized 1,547 cells, and 20.81 mW on the same estimate
   short before repair. Left where placement puts them, only 7 were short (worst -0.33 ns), and the
   repair resized 822 cells against 1,372. That cost 0.26 mW at the estimate and 0.09 ns of setup
   and 0.06 ns of hold at global route, and it kept the repair's changes to the enables out of the
-  design. E is the release's tree. A trial sign-off of power, slack, clocks and electrical on it
+  design. E is the release's tree, to which the release adds the kept placement repair cells and
+  the reset trees against crosstalk (``runs/35_placement_repair.rst``, ``runs/36_reset_noise.rst``). A trial sign-off of power, slack, clocks and electrical on it
   passed them all at 21.74 mW, with the tree above the gates at 3.74 mW (4.89 in release 1.3).
 - F. A review of the plan (``doc/design_review.rst``, R62) asked for a bound on the net from a gate
   to its leaf, 67 um in the median and 891 um at most in E. Moving the 155 gates farther than a
@@ -102,3 +103,7 @@ buffers, inserted 841 and resized 1,547 cells, and 20.81 mW on the same estimate
   inserted 1,336 buffers, so E stands and the nets stay unbounded, as the plan says. The short
   enables are the half-cycle paths from the units' falling-edge reset flags, which a moved gate
   stretches across its unit.
+
+The release layout of that whole (``runs/37_release_1_4.rst``) drew 21.47 mW at sign-off, with
+3.49 mW in the tree above the gates, and 42 enables were short before its repair, the worst
+-1.66 ns on the margin log's increment gates, whose wide groups the builder clocks 1.5 ns early.

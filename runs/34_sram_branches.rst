@@ -36,22 +36,23 @@ placement estimate, hold at both corners):
 
     sram        pin    lead registers    sram    lead    hold    hold   wire  buf tries  tap
                         set        ns      ns      ns    slow    fast     um
-    g_bank[0]   A_CLK  1.20     2.456   1.234   1.222   0.460   0.200    734    2     1  core_clk_trunk_1_out
-    g_bank[1]   A_CLK  1.20     2.412   1.131   1.281   0.558   0.238    705    2     1  core_clk_root_out
-    g_bank[2]   A_CLK  1.20     2.521   1.429   1.092   0.383   0.163    659    2     1  core_clk_trunk_3_out
-    g_bank[3]   A_CLK  1.20     2.441   1.118   1.323   0.603   0.261    633    2     1  core_clk_root_out
-    g_bank[4]   A_CLK  1.20     2.459   1.338   1.122   0.361   0.156   1090    2     3  core_clk_trunk_1_out
-    g_bank[5]   A_CLK  1.20     2.455   1.226   1.229   0.498   0.232   1046    2     1  core_clk_root_out
-    g_bank[6]   A_CLK  1.20     2.475   1.266   1.209   0.459   0.190   1249    2     4  core_clk_root_out
-    g_bank[7]   A_CLK  1.20     2.465   1.262   1.203   0.435   0.168   1196    2     1  core_clk_root_out
-    u_delay_ram A_CLK  1.20     2.446   1.314   1.132   0.604   0.223   1245    2     4  core_clk_root_out
-    u_delay_ram B_CLK  1.20     2.477   1.323   1.154   0.821   0.299   1274    2     4  core_clk_root_out
-    u_log_ram   A_CLK  1.00     2.452   1.425   1.026   1.059   0.411   1418    2     3  core_clk_trunk_1_out
+    g_bank[0]   A_CLK  1.20     2.508   1.347   1.161   0.419   0.190    782    2     1  core_clk_trunk_2_out
+    g_bank[1]   A_CLK  1.20     2.459   1.238   1.221   0.471   0.203    704    2     1  core_clk_trunk_1_out
+    g_bank[2]   A_CLK  1.20     2.540   1.434   1.106   0.387   0.185    669    2     1  core_clk_trunk_3_out
+    g_bank[3]   A_CLK  1.20     2.497   1.215   1.282   0.544   0.242    580    2     2  core_clk_trunk_1_out
+    g_bank[4]   A_CLK  1.20     2.518   1.224   1.293   0.594   0.246   1086    2     3  core_clk_root_out
+    g_bank[5]   A_CLK  1.20     2.497   1.213   1.285   0.535   0.230    976    2     1  core_clk_root_out
+    g_bank[6]   A_CLK  1.20     2.444   1.261   1.183   0.445   0.177   1236    2     2  core_clk_root_out
+    g_bank[7]   A_CLK  1.20     2.469   1.248   1.222   0.456   0.180   1126    2     1  core_clk_root_out
+    u_delay_ram A_CLK  1.20     2.505   1.309   1.196   0.714   0.272   1232    2     3  core_clk_root_out
+    u_delay_ram B_CLK  1.20     2.484   1.318   1.166   0.754   0.269   1261    2     3  core_clk_root_out
+    u_log_ram   A_CLK  1.00     2.564   1.426   1.137   0.997   0.390   1408    2     2  core_clk_trunk_1_out
 
-Every SRAM met the hold aim of 0.15 ns at both corners. The banks took 1.09 to 1.32 ns of lead
-and the delay SRAM 1.13 and 1.15 ns, within the tolerance or as the nearest with the aim. The log
-SRAM now reaches its planned 1.0 ns (0.75 ns in release 1.3). The ``rw_clk`` register's branch taps a
-leaf below the trunk and comes 0.44 ns ahead of its place in the tree, for 0.5 ns asked.
+Every SRAM met its lead within 0.15 ns and the hold aim of 0.15 ns at both corners, the banks
+with 1.11 to 1.29 ns of lead, the delay SRAM with 1.17 and 1.20 ns and the log SRAM with 1.14 ns
+(0.75 ns in release 1.3). The ``rw_clk`` register's branch taps a leaf below the trunk and came
+0.37 ns ahead of its place in the tree, for 0.5 ns asked, so the test modes' ``rw_clk`` output
+keeps +0.234 ns at slow in sign-off (+0.589 ns in release 1.3), the chip's worst setup slack.
 
 Power of the branches on the workload at typical, from the clock report on sign-off's table:
 
@@ -59,12 +60,12 @@ Power of the branches on the workload at typical, from the clock report on sign-
 Part                     Release 1.3  Release 1.4  Internal     Switching
                          (mW)         (mW)         1.3 / 1.4    1.3 / 1.4
 =======================  ===========  ===========  ===========  ===========
-SRAM branches            0.430        0.390        0.231/0.144  0.199/0.246
-``rw_clk`` branch        0.027        0.028        0.019/0.011  0.008/0.017
-Both                     0.457        0.418
+SRAM branches            0.430        0.394        0.231/0.144  0.199/0.250
+``rw_clk`` branch        0.027        0.022        0.019/0.011  0.008/0.011
+Both                     0.457        0.416
 =======================  ===========  ===========  ===========  ===========
 
 The smaller drive buffer took 0.09 mW of internal power off. The branches' wire grew from 9.1 to
 11.4 mm, since release 1.3's taps included nets one or two levels below the root that stood
 nearer the banks, and its switching power grew with it, so the branches lost only 0.04 mW. The
-tree above the gates, 1.15 mW lighter, carries the power goal (``runs/37_release_1_4.rst``).
+tree above the gates, 1.40 mW lighter, carries the power goal (``runs/37_release_1_4.rst``).
