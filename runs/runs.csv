@@ -84,3 +84,4 @@ tree_C_layers_buf_8,33_clock_tree_trials.rst,route,4,,,51,0.367,0.00,0.081,0,not
 tree_D_trunk_4,33_clock_tree_trials.rst,route,4,,,51,0.584,0.00,0.089,0,not run,"C with a 4-stage trunk: SRAM hold aim met, 43 enables short before repair"
 tree_E_gates_kept,33_clock_tree_trials.rst,route,4,,,51,0.493,0.00,0.030,0,not run,"D with gates where placement puts them: 7 short, 822 resized; 21.74 mW at a trial sign-off"
 tree_F_far_gates_moved,33_clock_tree_trials.rst,cts,4,,,,0.576,0.00,0.073,,not run,"E with gates beyond a leaf span moved to their leaves: 35 short before repair, 1336 buffers inserted, rejected"
+release_1_4,37_release_1_4.rst,final,4,38149,0.760,50.9,0.234,0.00,0.021,0,0,"clean clone of 46d7341: 21.47 mW, tree above the gates 3.49 mW"
