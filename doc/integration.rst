@@ -128,7 +128,8 @@ A typical session:
 The log survives a soft reset but not ``rst_n``. A bank window access is only meaningful on a
 buffer that is free, because neither the stream nor the audit waits for it. The formatter must
 take a record as four consecutive valid bytes and raise ``rw_hold`` for at least three ``rw_clk``
-periods to be sure that no new record starts.
+periods to be sure that no new record starts. A long hold costs records, not sets: the stream
+and the audits go on, and records that find the queue full are dropped (``record_dropped``).
 
 Test
 ----

@@ -120,8 +120,10 @@ whenever the track enable is set again, the bytes ahead of the first ``trk_sof``
 chip, so they are neither dropped nor counted.
 
 The first ``trk_sof`` that is taken after each of these is given in "First access after a
-reset" under "Resets". A codeword lands about 510 core cycles after its last byte at the pins
-(the search of all 240 positions comes before its output), and never more than 600.
+reset" under "Resets". The FIFO writes each byte on the rising edge of ``trk_clk`` that samples
+it, so ``trk_clk`` may stop after the last byte of a stream. A codeword lands about 510 core
+cycles after its last byte at the pins (the search of all 240 positions comes before its output),
+and never more than 600, whatever ``trk_clk`` does after that byte.
 
 A codeword counts once, whatever is wrong with it. A codeword with a bad header still spans 243
 bytes, or up to the next ``trk_sof`` if that comes first, and its bytes are not counted again as
@@ -274,6 +276,10 @@ a record that arrives at that edge or earlier while all 16 entries are taken is 
 ``IRQ_STATUS.record_dropped``. Column records leave in column order as the audit finds them. The
 missing-row records of a set follow its column records in row order, each queued only while the
 queue holds fewer than 8 records, so they never overflow the queue. The audit waits for them.
+While the port is held by ``rw_hold`` (from the second ``rw_clk`` rise that samples it high to the
+second that samples it low), a missing-row record does not wait. It is queued if an entry is free
+and is dropped like any other record if not, so an audit ends and frees its set's buffer however
+long the hold lasts.
 
 Rewrite port
 ------------
@@ -406,7 +412,7 @@ Address      Name              Type  Reset       Content
 0x0007       ``STATUS``        RO*   0           [0] log_clearing, [1] soft_reset active,
                                                  [2] audit_busy, [3] write_refused (W1C)
 0x0008       ``AUDIT_CYCLES``  RO    0           Last set: core cycles from last landing to
-                                                 audit end
+                                                 audit end, held at 0xFFFFFFFF
 0x0009       ``LAST_SET``      RO    0           Last set: [7:0] set, [14:8] rows landed
 0x000A       ``C2_COLUMNS``    RO    0           Last set: [7:0] columns corrected, [15:8]
                                                  columns not cleared, [31:16] roots in the
@@ -486,9 +492,9 @@ First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port takes its first transfer a fixed number of clock edges after the pin event that ends
-the reset. In the table, Cn is the n-th rising edge of ``core_clk`` after that event, and T1 and
-T2 are the first and second rising edges of ``trk_clk`` after the ``core_clk`` edge named with
-them. Edge 24 and edge 56 are rising edges of ``spi_sclk`` in a frame, counted as in "Frames",
+the reset. In the table, Cn is the n-th rising edge of ``core_clk`` after that event, and T1,
+T2 and T3 are the first, second and third rising edges of ``trk_clk`` after the ``core_clk`` edge
+named with them. Edge 24 and edge 56 are rising edges of ``spi_sclk`` in a frame, counted as in "Frames",
 and the request edge of an access is edge 24 of a read or edge 56 of a write. The soft reset and
 the track enable end with edge 56 of the SPI write that clears ``soft_reset`` or sets
 ``track_enable``.
@@ -496,8 +502,8 @@ the track enable end with edge 56 of the SPI write that clears ``soft_reset`` or
 =================  ===============  =================  ======================  ======================  ============
 Reset              Port             Counted from       First accepted          One cycle earlier       Window
 =================  ===============  =================  ======================  ======================  ============
-``rst_n``          Track input      Rise of ``rst_n``  ``trk_sof`` on T2       ``trk_sof`` on T1 is    2,253.2 to
-                                                       after C259              not taken               2,272.0 ns
+``rst_n``          Track input      Rise of ``rst_n``  ``trk_sof`` on T3       ``trk_sof`` on T2 is    2,263.2 to
+                                                       after C259              not taken               2,282.0 ns
 ``rst_n``          SPI register or  Rise of ``rst_n``  Frame whose             ``spi_cs_n`` falls      17.4 to
                    bank access                         ``spi_cs_n`` falls      after C2: the frame is  26.1 ns
                                                        after C3                ignored
@@ -508,8 +514,8 @@ Reset              Port             Counted from       First accepted          O
 ``rst_n``          Rewrite port     Rise of ``rst_n``  First ``rw_clk`` rise   ``rw_clk`` stays low    None
                                                        at the fall of
                                                        ``core_clk`` after C2
-Soft reset         Track input      Edge 56 of the     ``trk_sof`` on T2       ``trk_sof`` on T1 is    44.7 to
-                                    write that ends    after C5                not taken               63.5 ns
+Soft reset         Track input      Edge 56 of the     ``trk_sof`` on T3       ``trk_sof`` on T2 is    54.6 to
+                                    write that ends    after C5                not taken               73.5 ns
                                     it
 ``track_enable``   Track input      Edge 56 of the     As for the soft reset   As for the soft reset   As for the
                                     write that sets                                                    soft reset
@@ -546,15 +552,15 @@ after the clear has ended, which is why a log write is never refused after ``rst
 
 The enable of the track FIFO rises at C259 after ``rst_n``, and at C5 after the write that ends
 a soft reset or sets the track enable. It reaches the ``trk_clk`` domain through a two-flop
-synchronizer, and the first ``trk_sof`` taken is the one sampled on T2. A codeword whose
-``trk_sof`` is sampled on T1 never enters the chip. Its other bytes are ignored too, because the
+synchronizer, and the first ``trk_sof`` taken is the one sampled on T3. A codeword whose
+``trk_sof`` is sampled on T2 or earlier never enters the chip. Its other bytes are ignored too, because the
 FIFO waits for the next ``trk_sof``, and nothing of it is counted in ``DROPS``. When ``trk_clk``
 stands still through ``rst_n`` and starts after C259, the track domain's own reset synchronizer
-decides instead. No ``trk_sof`` before the fourth ``trk_clk`` rise after ``rst_n`` rises is taken,
-and one on the fourth is.
+decides instead. No ``trk_sof`` before the fifth ``trk_clk`` rise after ``rst_n`` rises is taken,
+and one on the fifth is.
 
 Clearing ``track_enable`` or setting ``soft_reset`` stops the FIFO on the same edges. The last byte taken is the one
-sampled on T1 after C5 of the write that clears it. A codeword whose last byte is sampled on T1
+sampled on T2 after C5 of the write that clears it. A codeword whose last byte is sampled on T2
 lands, and one that is cut later is dropped as short at the next ``trk_sof``.
 
 A soft reset refuses a bank or log access whose request edge comes after C2 of the write that

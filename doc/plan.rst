@@ -149,8 +149,11 @@ give. SPI accesses, C1 updates and audit flushes share the port in that order.
 Records wait in a queue of 16 entries. The port sends one record in 8 core cycles. A set where
 every column fails gives one column record per 8 cycles, so the queue fills only while
 ``rw_hold`` holds it or while C1 records arrive on top of such a set. Missing-row records come
-after the column records and only while the queue is less than half full, so a dropout never
-overflows the queue by itself.
+after the column records and, while the port sends, only while the queue is less than half
+full, so a dropout never overflows the queue by itself. While ``rw_hold`` holds the port they do
+not wait. The audit's end is what frees the set's buffer, and a wait as long as the hold would
+make the set after next overrun, so we drop records at a full queue instead, as for every other
+kind.
 
 Clocks
 ------
@@ -186,6 +189,13 @@ simulation would show, so the testbench checks the phase.
 
 ``trk_clk`` is timed at 9.95 ns because the workload runs the track input 0.5% above the
 specified 100 MB/s, and the power check allows no clock faster than its SDC period.
+
+The track FIFO writes each byte into its entry on the ``trk_clk`` edge that samples it, so that the
+last byte of a stream never waits for another edge. The track inputs therefore run from their pads
+into the entries and, through the write decision, into the entries' clock gates, in the
+9.95 - 4.5 - 0.30 = 5.15 ns that the source's output delay and the uncertainty leave. The decision
+takes the enable straight from its two-flop synchronizer, so the first ``trk_sof`` taken after the
+core raises the enable is the one on the third ``trk_clk`` edge.
 
 The duty cycle of each input clock is given in the interface specification, and the constraints
 move every falling edge early and late by its range. Three kinds of path feel it. The ``rw_clk``
