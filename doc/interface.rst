@@ -148,10 +148,12 @@ C1 decoding
 
 The chip computes the syndromes of each body, solves the key equation and searches all 240
 positions before any byte of that codeword leaves the decoder. A codeword is correctable when
-the error locator's degree L is at most 5 and exactly L of the 240 positions are its roots. It
-is then written to its bank with the L bytes corrected, and its error count is L. Otherwise it
-is uncorrectable, and its raw bytes are written to the bank. No byte is ever changed in an
-uncorrectable codeword.
+the locator length L (the Berlekamp-Massey register length, as in the C2 audit) is at most 5
+and exactly L of the 240 positions are roots of the locator. It is then written to its bank with
+the L bytes corrected, and its error count is L. Otherwise it is uncorrectable, and its raw
+bytes are written to the bank. No byte is ever changed in an uncorrectable codeword. For
+example, a body whose polynomial has the roots alpha^1 to alpha^9 but not alpha^0 gives L = 1
+and a locator without roots, so it is uncorrectable.
 
 Sets and buffers
 ----------------

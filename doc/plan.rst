@@ -53,8 +53,10 @@ The Chien search and Forney step then walk the 240 positions, one per cycle, wit
 and the final multiply pipelined. The walk saves up to five positions and error values, which move
 to the output stage's own registers when the walk ends, so the next codeword's walk never changes
 the corrections of one that is still leaving. Only when it has ended do we know whether the number
-of roots equals the locator's degree, so the output of the codeword starts after the walk. A
-codeword whose root count differs from its degree leaves raw. Releasing bytes during the walk would
+of roots equals the locator length (the solver's Berlekamp-Massey register length), so the output
+of the codeword starts after the walk. A codeword whose root count differs from that length leaves
+raw. The length decides and not the locator's degree, because a body that is not a codeword can
+leave the solver with a constant locator and a length of 1. Releasing bytes during the walk would
 send false corrections to the banks for a codeword that later proves uncorrectable.
 
 Raw body bytes wait in the two-port 512 x 16 delay SRAM from arrival until output. At the
