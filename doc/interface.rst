@@ -174,17 +174,18 @@ first rule that applies is taken:
 2. S is closed, or S is not later than the newest set accepted since the last reset (in the
    signed 8-bit difference of set numbers): the codeword is dropped (closed set).
 3. S is later than the newest set, O exists and S - O is 2 or more (signed 8-bit), and the
-   previous codeword out of the C1 decoder did not also satisfy this rule (codewords dropped at
-   the header check never leave the decoder, so they do not count here): the codeword is
-   dropped (skipped set) and nothing else changes. A single damaged set byte therefore costs one
-   codeword.
-4. S - O is 2 or more as in rule 3, and the previous codeword did satisfy rule 3: every open set
-   X with S - X of 2 or more is closed, oldest first, and then the codeword is taken by rule 5
-   or 6. When S - O is exactly 2, S needs the buffer that O has just closed, so the codeword is
-   dropped by rule 6.
+   previous codeword out of the C1 decoder was not dropped by this rule (the bad headers, short
+   codewords and orphan bytes counted in ``DROPS.stream`` never leave the decoder, so they do
+   not count here): the codeword is dropped (skipped set) and nothing else changes. A single
+   damaged set byte therefore costs one codeword.
+4. S - O is 2 or more as in rule 3, and the previous codeword was dropped by rule 3: every open
+   set X with S - X of 2 or more is closed, oldest first, and then the codeword is taken by rule
+   5 or 6. When S - O is exactly 2, S needs the buffer that O has just closed, so the codeword
+   is dropped by rule 6.
 5. S is new and its buffer is free: S is opened in that buffer, with an empty row map, and the
    row is written.
-6. S is new and its buffer is closed: the codeword is dropped (overrun).
+6. S is new and its buffer is not free (open with another set, or closed): the codeword is
+   dropped (overrun).
 
 An open set is also closed when:
 
