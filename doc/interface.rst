@@ -48,7 +48,8 @@ range below, at the pin. The ranges come from the paths that start or end on a f
 Clock           Highest frequency  Duty cycle    Lowest frequency
 ==============  =================  ============  ==============================================
 ``core_clk``    115 MHz            45 to 55%     4 times ``spi_sclk``, and 1.04 times the track
-                                                 byte rate while the track streams
+                                                 byte rate, taken over every 16 consecutive
+                                                 ``trk_clk`` periods, while the track streams
 ``trk_clk``     100 MHz plus 0.5%  40 to 60%     None, and it may stop
 ``spi_sclk``    20 MHz             45 to 55%     None, and it may stop within a frame
 ==============  =================  ============  ==============================================
@@ -79,12 +80,16 @@ clock edges, not time. Two limits on ``core_clk`` come from budgets that are set
 clock. A read with six dummy cycles gives the core four ``spi_sclk`` periods for up to 15 core
 cycles of request crossing, slot wait, bank read and reply (see "Dummy cycles"), so
 ``core_clk`` must run at least 3.75 times faster than ``spi_sclk``, and we specify 4 times. The
-C1 output stage takes 252 core cycles for each 243-byte codeword, so below 1.04 times the track
-byte rate the FIFO fills and overflows (``IRQ_STATUS.fifo_overflow``). ``trk_clk`` may stop at
-any time, and a change of the track enable then takes effect at its next rising edges. Below
-1.04 MHz, two SPI writes at 20 MHz no longer span the 3 ``trk_clk`` periods that a cleared track
-enable needs, so firmware must wait that long between them. The SCLK side holds its state while
-``spi_sclk`` is low, so a frame may pause between edges for any time.
+C1 output stage takes 252 core cycles for each 243-byte codeword and the FIFO holds 16 bytes, so
+below 1.04 times the track byte rate, taken over every 16 consecutive ``trk_clk`` periods, the
+FIFO fills and overflows (``IRQ_STATUS.fifo_overflow``). The average rate is not enough. A stream
+of 40% valid bytes on a 100 MHz ``trk_clk`` (40 MB/s) into a 50 MHz core loses a codeword when
+28 valid bytes come in a row, while at most 9 valid bytes in any 16 periods reach a 60 MHz core
+without loss. ``trk_clk`` may stop at any time, and a change of the track enable then takes
+effect at its next rising edges. Below 1.04 MHz, two SPI writes at 20 MHz no longer span the 3
+``trk_clk`` periods that a cleared track enable needs, so firmware must wait that long between
+them. The SCLK side holds its state while ``spi_sclk`` is low, so a frame may pause between
+edges for any time.
 
 Track input
 -----------
