@@ -399,7 +399,8 @@ Registers
 ~~~~~~~~~
 
 Addresses are register numbers, each holding 32 bits. Bits not listed read as zero and ignore
-writes. A read of an unused address returns zero with status 0x00, and a write to one changes
+writes. A write to an RO or RC register changes nothing, and a write to ``STATUS`` can only
+clear write_refused. A read of an unused address returns zero with status 0x00, and a write to one changes
 nothing and is never refused, also in soft reset. The chip decodes all 16 address bits, so every
 address that the table does not list is unused: 0x000D to 0x00FF, 0x0200 to 0x1FFF and 0x4000 to
 0xFFFF. An address that differs from a register, log or bank address only in its upper bits,
@@ -418,7 +419,12 @@ Address      Name              Type  Reset       Content
                                                  [4] fifo_overflow
 0x0006       ``IRQ_ENABLE``    RW    0           Same bits as IRQ_STATUS
 0x0007       ``STATUS``        RO*   0           [0] log_clearing, [1] soft_reset active,
-                                                 [2] audit_busy, [3] write_refused (W1C)
+                                                 [2] audit_busy, 1 while a set is audited. It
+                                                 rises within two cycles of a close and falls a
+                                                 cycle before set_audited is set. If the next
+                                                 set closed while it was 1, it reads 0 for one
+                                                 cycle between the two audits.
+                                                 [3] write_refused (W1C)
 0x0008       ``AUDIT_CYCLES``  RO    0           Last set: core cycles from last landing to
                                                  audit end, held at 0xFFFFFFFF
 0x0009       ``LAST_SET``      RO    0           Last set: [7:0] set, [14:8] rows landed
