@@ -96,8 +96,10 @@ Reset                 Minimum length       What it clears
 Soft reset            8 core cycles,       The C1 decoder, writer, set state,
                       always met by two    audit, log updates and record queue.
                       SPI writes           The record being sent completes.
-                                           Registers, log, FIFO pointers and
-                                           the SPI side are kept.
+                                           Log, FIFO pointers, SPI side and
+                                           registers are kept, apart from
+                                           ``AUDIT_CYCLES``, ``LAST_SET`` and
+                                           ``C2_COLUMNS``, which read 0.
 Track enable cleared  3 ``trk_clk``        Nothing. The FIFO stops taking
                       periods, always met  bytes, and the codeword cut off is
                       by SPI writes        dropped.

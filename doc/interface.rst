@@ -490,8 +490,10 @@ Reset             What it does alone                               Minimum lengt
 ``soft_reset``    Resets the core datapath: C1 decoder, writer,    8 core cycles. Two SPI writes, one
                   set state, audit, log updates and the record      to set and one to clear it, are
                   queue. The record being sent completes. The       always further apart.
-                  FIFO stops taking bytes. Registers, the log,
-                  the FIFO pointers and the SPI side are kept.
+                  FIFO stops taking bytes. The log, the FIFO
+                  pointers, the SPI side and the registers are
+                  kept, apart from ``AUDIT_CYCLES``,
+                  ``LAST_SET`` and ``C2_COLUMNS``, which read 0.
                   Bank and log accesses are refused.
 ``track_enable``  The FIFO stops taking bytes. Bytes            3   ``trk_clk`` periods, always met
 cleared           already taken are delivered, so the codeword     by SPI writes.

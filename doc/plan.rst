@@ -444,8 +444,9 @@ ignored. In the two core cycles in which the core's reset synchronizer releases,
 reset is lifted briefly, so that its reset net falls again after a start from an unknown state.
 A frame in progress then is still ignored, because the core has not yet seen ``spi_cs_n`` high.
 
-The soft reset bit resets the core datapath but not the SPI side or the registers that configure
-the chip. The FIFO pointers are reset only by ``rst_n``, on both sides at once. A soft reset or a
+The soft reset bit resets the core datapath but not the SPI side or the registers, apart from
+``AUDIT_CYCLES``, ``LAST_SET`` and ``C2_COLUMNS``, which the audit holds and which read 0 after
+it. The FIFO pointers are reset only by ``rst_n``, on both sides at once. A soft reset or a
 cleared track enable only stops writes into the FIFO, and the C1 input discards bytes until the
 next ``trk_sof``, so no stale or partial entry is delivered.
 
