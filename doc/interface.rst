@@ -468,6 +468,12 @@ log                                        a read and a write of one word with n
                                            same word land in an order that is free.
 Two record sources in one cycle            Column records first, then C1, then missing rows.
                                            Each waits at most two cycles for the queue.
+SPI write to ``IRQ_STATUS`` or             The bits written with 1 clear at C4 after the
+``STATUS.write_refused``, and an event     write's edge 56. A bit that the event sets at C4
+that sets the same bit                     stays set.
+SPI read of ``DROPS`` and a drop           The read returns the counts and clears them at
+                                           C4 after its edge 24. A drop counted at C4 is
+                                           left for the next read.
 =========================================  ================================================
 
 Resets
