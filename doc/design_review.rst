@@ -184,7 +184,7 @@ Rows R49 to R55 are its findings.
        the Chien walk sends two false corrections to the bank before the mismatch is known.
      - high
      - The walk covers all 240 positions before the first byte leaves. The codeword leaves
-       corrected only if the root count equals the degree, otherwise raw. The delay SRAM holds
+       corrected only if the root count equals the locator length L, otherwise raw. The delay SRAM holds
        about 465 of 512 entries.
      - ``test=c1``: codewords with 6, 7 and 10 errors read back from the bank over SPI, raw.
    * - R15

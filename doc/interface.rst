@@ -82,7 +82,7 @@ cycles of request crossing, slot wait, bank read and reply (see "Dummy cycles"),
 ``core_clk`` must run at least 3.75 times faster than ``spi_sclk``, and we specify 4 times. The
 C1 output stage takes 252 core cycles for each 243-byte codeword and the FIFO holds 16 bytes, so
 below 1.04 times the track byte rate, taken over every 16 consecutive ``trk_clk`` periods, the
-FIFO fills and overflows (``IRQ_STATUS.fifo_overflow``). The average rate is not enough. A stream
+FIFO fills and overflows (``IRQ_STATUS.fifo_overflow``). A stream
 of 40% valid bytes on a 100 MHz ``trk_clk`` (40 MB/s) into a 50 MHz core loses a codeword when
 28 valid bytes come in a row, while at most 9 valid bytes in any 16 periods reach a 60 MHz core
 without loss. ``trk_clk`` may stop at any time, and a change of the track enable then takes
