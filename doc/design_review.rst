@@ -499,7 +499,8 @@ Rows R49 to R55 are its findings.
        could reach a gate or a register before its clock edge.
      - medium
      - The low-phase window of R49 keeps every change 5 ns from any edge. The shift constraints
-       time setup and hold from ``scan_en`` to every gate's test enable.
+       time setup and hold from ``scan_en`` to every gate's test enable and to every scan
+       register's SCE pin, against the falling edge that opens the window.
      - Sign-off timing of the shift mode at both corners.
    * - R51
      - The one-slot writer was argued from the grant wait alone, while a word whose set rules are

@@ -185,7 +185,8 @@ Mode         ``test_mode``  ``scan_en``  Timed for
 ``func``     0              0            Functional use, every clock at its own rate and the
                                          crossings by their bounds
 ``shift``    1              free         The shift, with each change of ``scan_en`` timed to every
-                                         gate's test enable within its window
+                                         gate's test enable and register's scan
+                                         select within its window
 ``capture``  1              0            A capture pulse, with every gate on its functional enable
                                          and the crossings of ``func`` on ``core_clk`` alone
 ===========  =============  ===========  ============================================================

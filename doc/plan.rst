@@ -438,7 +438,7 @@ shut while the core is in reset, so its first edge comes at C3, one core cycle a
 domain is released at C2. The SCLK side has no synchronizer, since SCLK runs
 only during a frame. Its bit counter and shift register are held in reset while ``spi_cs_n`` is
 high or the core is in reset, and are released when ``spi_cs_n`` falls, which is timed as
-recovery against the first rising edge of SCLK. After a core reset the SCLK side is released only
+recovery against the first rising edge of SCLK, 25 ns after the fall at the pins. After a core reset the SCLK side is released only
 once core_clk has sampled ``spi_cs_n`` high, so a frame in progress at the end of a reset is
 ignored. In the two core cycles in which the core's reset synchronizer releases, the SCLK side's
 reset is lifted briefly, so that its reset net falls again after a start from an unknown state.
@@ -742,9 +742,10 @@ each pattern in this order, with ``test_mode`` high and ``rst_n`` high throughou
 ``scan_en`` changes only in the low phase, between 5 ns after a falling edge and 5 ns before the
 next rising edge, so that the falling-edge registers take their last scan bit before the capture
 and their functional input on the capture pulse's falling edge. The shift constraints give
-``scan_en`` its latest change as an input delay of 35 ns from the rising edge, keep its earliest
-at the tester's 1 ns, which covers the window, and time it to every gate's test enable against
-the gate's clock.
+``scan_en`` its latest change as an input delay of 15 ns from the falling edge, keep its earliest
+at the tester's 1 ns after either edge, which covers the window, and time it to every gate's test
+enable and every scan register's SCE pin against their clocks. A falling-edge register so sees a
+change 25 ns before its edge, and a rising-edge register 5 ns before its own.
 
 On the capture pulse's rising edge a register behind a gate loads its functional input if the
 gate's enable, formed from the shifted state, is high, and keeps its shifted bit if the enable is

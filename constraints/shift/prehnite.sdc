@@ -21,10 +21,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan enable
 # scan_en is high while the chains shift, and it also opens every clock gate through the gate's
 # test enable. The tester lowers it for capture with core_clk running, so the port stays free and
-# its paths to the gates' SCE pins are timed against each gate's clock. The value 1 is held on the
-# scan registers' own SCE pins instead, which keeps the scan input selected at every register.
-# The gate cell has an SCE pin as well, so the registers are picked by their cell.
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "name == SCE"]
+# its paths to the gates' test enables and to every scan register's SCE pin are timed against
+# their clocks.
 
 # The clock network check ignores case analysis, so the functional input of each test clock mux is cut here.
 set_disable_timing -from A0 -to X [get_cells {u_core.u_clock_reset.u_*_clock_mux.u_cell}]
@@ -50,11 +48,13 @@ set_output_delay -clock core_clk -max 10.0 [all_outputs]
 set_output_delay -clock core_clk -min -2.0 [all_outputs]
 
 # scan_en changes only in the low phase, up to 15 ns after the falling edge, so that the
-# falling-edge registers shift before a capture and capture on its falling edge. Its latest
-# change is 35 ns after the rising edge. The earliest is kept at the tester's 1 ns, which
-# covers the window's own 25 ns.
-set_input_delay -clock core_clk -max 35.0 [get_ports scan_en]
-set_input_delay -clock core_clk -min 1.0 [get_ports scan_en]
+# falling-edge registers shift before a capture and capture on its falling edge. The window is
+# set against the falling edge, so a rising-edge register sees the change 5 ns before its next
+# edge and a falling-edge register 25 ns before its own. The earliest change is kept at the
+# tester's 1 ns after either edge, which covers the window's own 5 ns.
+set_input_delay -clock core_clk -clock_fall -max 15.0 [get_ports scan_en]
+set_input_delay -clock core_clk -clock_fall -min 1.0 -add_delay [get_ports scan_en]
+set_input_delay -clock core_clk -min 1.0 -add_delay [get_ports scan_en]
 
 # Reset
 # The tester holds rst_n high through the shift. In test mode it reaches every register directly
