@@ -742,10 +742,10 @@ each pattern in this order, with ``test_mode`` high and ``rst_n`` high throughou
 ``scan_en`` changes only in the low phase, between 5 ns after a falling edge and 5 ns before the
 next rising edge, so that the falling-edge registers take their last scan bit before the capture
 and their functional input on the capture pulse's falling edge. The shift constraints give
-``scan_en`` its latest change as an input delay of 15 ns from the falling edge, keep its earliest
-at the tester's 1 ns after either edge, which covers the window, and time it to every gate's test
-enable and every scan register's SCE pin against their clocks. A falling-edge register so sees a
-change 25 ns before its edge, and a rising-edge register 5 ns before its own.
+``scan_en`` the window itself, 5 to 15 ns after the falling edge, keep the tester's 1 ns after the
+rising edge as well, and time it to every gate's test enable and every scan register's SCE pin
+against their clocks. A falling-edge register so sees a change 25 ns before its edge and 5 ns
+after the one before, and a rising-edge register 5 ns before its own.
 
 On the capture pulse's rising edge a register behind a gate loads its functional input if the
 gate's enable, formed from the shifted state, is high, and keeps its shifted bit if the enable is

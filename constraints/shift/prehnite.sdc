@@ -50,10 +50,11 @@ set_output_delay -clock core_clk -min -2.0 [all_outputs]
 # scan_en changes only in the low phase, up to 15 ns after the falling edge, so that the
 # falling-edge registers shift before a capture and capture on its falling edge. The window is
 # set against the falling edge, so a rising-edge register sees the change 5 ns before its next
-# edge and a falling-edge register 25 ns before its own. The earliest change is kept at the
-# tester's 1 ns after either edge, which covers the window's own 5 ns.
+# edge and a falling-edge register 25 ns before its own. The earliest change is 5 ns after the
+# falling edge, which is what a falling-edge register's hold sees, and the tester's 1 ns after
+# the rising edge is kept for the others.
 set_input_delay -clock core_clk -clock_fall -max 15.0 [get_ports scan_en]
-set_input_delay -clock core_clk -clock_fall -min 1.0 -add_delay [get_ports scan_en]
+set_input_delay -clock core_clk -clock_fall -min 5.0 -add_delay [get_ports scan_en]
 set_input_delay -clock core_clk -min 1.0 -add_delay [get_ports scan_en]
 
 # Reset
