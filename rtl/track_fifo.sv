@@ -27,9 +27,6 @@ module track_fifo (
 
   logic [8:0]  entry [DEPTH];
 
-  logic [7:0]  data_in;
-  logic        sof_in;
-  logic        valid_in;
   logic        enable_core;
   logic        enable_trk;
   logic        taking;
@@ -67,28 +64,17 @@ module track_fifo (
     .q    (enable_trk)
   );
 
-  // Input registers
-  always_ff @(posedge clk_trk or negedge trk_rst_n) begin
-    if (!trk_rst_n) begin
-      data_in <= 8'h00;
-      sof_in <= 1'b0;
-      valid_in <= 1'b0;
-    end else begin
-      data_in <= trk_data;
-      sof_in <= trk_sof;
-      valid_in <= trk_valid;
-    end
-  end
-
   // Start at a codeword boundary
-  assign accept = valid_in && enable_trk && (taking || sof_in);
+  // The pins go straight into the write decision and the entries, so each byte is stored on the
+  // edge that samples it and the last one of a stream never waits for another trk_clk edge.
+  assign accept = trk_valid && enable_trk && (taking || trk_sof);
 
   always_ff @(posedge clk_trk or negedge trk_rst_n) begin
     if (!trk_rst_n) begin
       taking <= 1'b0;
     end else if (!enable_trk) begin
       taking <= 1'b0;
-    end else if (valid_in && sof_in) begin
+    end else if (trk_valid && trk_sof) begin
       taking <= 1'b1;
     end
   end
@@ -137,7 +123,7 @@ module track_fifo (
       if (!trk_rst_n) begin
         entry[i][7:0] <= 8'h00;
       end else begin
-        entry[i][7:0] <= data_in;
+        entry[i][7:0] <= trk_data;
       end
     end
 
@@ -145,7 +131,7 @@ module track_fifo (
       if (!trk_rst_n) begin
         entry[i][8] <= 1'b0;
       end else if (slot_write) begin
-        entry[i][8] <= sof_in;
+        entry[i][8] <= trk_sof;
       end
     end
   end
