@@ -3,9 +3,10 @@
 // then serves SPI first, C1 landings next and audit flushes last. An update is
 // a read, a cycle to register the word, and the write of the sum, with no other
 // access in between. Records from the audit, the landings and the missing rows
-// enter a 16-entry register queue in that order of priority. Each queue entry
-// is clocked on a push into it, and the pointers, the read word, the increment,
-// the landing and the clear address only when they may load.
+// enter a 16-entry register queue in that order of priority, and a record that
+// finds it full is dropped. Each queue entry is clocked on a push into it, and
+// the pointers, the read word, the increment, the landing and the clear address
+// only when they may load.
 module margin_log (
   input  logic        clk,
   input  logic        rst_n,
@@ -51,6 +52,7 @@ module margin_log (
   output logic [31:0] q_record,
   input  logic        q_take,
   input  logic        rw_phase,
+  input  logic        port_held,
   input  logic        overflow_clear,
   output logic        overflow_flag,
   output logic        record_dropped
@@ -354,12 +356,13 @@ module margin_log (
   end
 
   // Record sources
-  // Column records never wait. A landing record waits for them, and missing
-  // rows wait for both and enter only while the queue is less than half full,
-  // so they are never dropped.
+  // Column records never wait, landing records wait for them, and missing rows wait for both.
+  // A missing row also waits while the queue holds 8 or more, unless rw_hold holds the port. The
+  // audit cannot end and free its buffer before its last missing row is taken, so under a hold
+  // a missing row is taken at once and dropped if the queue is full.
   assign rec_ready = 1'b1;
   assign take_landing = landing_record && !rec_valid;
-  assign miss_ready = miss_valid && !rec_valid && !landing_record && fill < 5'd8;
+  assign miss_ready = miss_valid && !rec_valid && !landing_record && (port_held || fill < 5'd8);
 
   always_comb begin
     if (rec_valid) begin
@@ -376,7 +379,7 @@ module margin_log (
   // Record queue
   assign full = fill == 5'(DEPTH);
   assign push = (rec_valid || landing_record || miss_ready) && !full;
-  assign drop = (rec_valid || landing_record) && full;
+  assign drop = (rec_valid || landing_record || miss_ready) && full;
   assign q_valid = fill != 5'd0;
   assign pop = q_take && rw_phase;
 

@@ -156,6 +156,7 @@ module prehnite_core #(
   logic        q_take;
   logic        overflow_flag;
   logic        record_dropped;
+  logic        port_held;
 
   clock_reset u_clock_reset (
     .core_clk  (core_clk),
@@ -368,6 +369,7 @@ module prehnite_core #(
     .q_record          (q_record),
     .q_take            (q_take),
     .rw_phase          (rw_phase),
+    .port_held         (port_held),
     .overflow_clear    (overflow_clear),
     .overflow_flag     (overflow_flag),
     .record_dropped    (record_dropped)
@@ -382,6 +384,7 @@ module prehnite_core #(
     .q_take       (q_take),
     .overflow_flag(overflow_flag),
     .rw_hold      (rw_hold),
+    .hold         (port_held),
     .rw_data      (rw_data),
     .rw_valid     (rw_valid),
     .rw_overflow  (rw_overflow)

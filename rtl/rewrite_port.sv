@@ -3,6 +3,7 @@
 // sends the last byte of the previous one, and its four bytes leave on
 // rw_data, byte 0 first, one per clk_rw period. No new record starts while
 // the synchronized rw_hold is high, but a record that has started completes.
+// The synchronized hold also goes to the record queue.
 module rewrite_port (
   input  logic        clk_rw,
   input  logic        rw_rst_n,
@@ -11,12 +12,12 @@ module rewrite_port (
   output logic        q_take,
   input  logic        overflow_flag,
   input  logic        rw_hold,
+  output logic        hold,
   output logic [7:0]  rw_data,
   output logic        rw_valid,
   output logic        rw_overflow
 );
 
-  logic        hold;
   logic        last_byte;
   logic        start;
   logic [1:0]  byte_count;
