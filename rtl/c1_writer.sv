@@ -38,7 +38,7 @@ module c1_writer (
   output logic         close_valid,
   output logic         close_buffer,
   output logic [7:0]   close_set,
-  output logic [15:0]  close_age,
+  output logic [31:0]  close_age,
   output logic [63:0]  row_map0,
   output logic [63:0]  row_map1,
   output logic [255:0] row_track0,
@@ -119,7 +119,9 @@ module c1_writer (
   logic [23:0] idle_count;
   logic [23:0] idle_count_plus;
   logic        idle_expired;      // idle_count has reached idle_timeout
-  logic [15:0] age [2];
+  logic [31:0] age [2];
+  logic [1:0]  age_carry;         // age[15:0] is all ones
+  logic [1:0]  age_top;           // age has stopped at 0xFFFFFFFF
   logic [63:0] row_map [2];
   logic [255:0] row_track [2];
 
@@ -217,7 +219,7 @@ module c1_writer (
   logic [1:0] open_now;
   logic       newer_landing;
   logic [63:0] landing_map;
-  logic [15:0] age_next [2];
+  logic [31:0] age_next [2];
 
   assign idle_fire = idle_expired && any_open && !in_flight && !second_pending;
   assign decide_go = decide_pending && rules_fresh && !in_flight && !second_pending && !idle_fire;
@@ -238,14 +240,16 @@ module c1_writer (
   assign open_now[0] = decide_go && fresh_opens && !target;
   assign open_now[1] = decide_go && fresh_opens && target;
 
+  // Ages count in two halves and stop at 0xFFFFFFFF. age_carry and age_top are registered a cycle
+  // ahead, so the longest path is a 16-bit increment and no compare sits in front of its select.
   for (genvar b = 0; b < 2; b++) begin : g_age
     always_comb begin
       if (land_go && (landing_buffer == b[0])) begin
         age_next[b] = '0;
-      end else if (age[b] == 16'hffff) begin
+      end else if (age_top[b]) begin
         age_next[b] = age[b];
       end else begin
-        age_next[b] = age[b] + 16'd1;
+        age_next[b] = {age[b][31:16] + 16'(age_carry[b]), age[b][15:0] + 16'd1};
       end
     end
   end
@@ -423,12 +427,23 @@ module c1_writer (
       idle_expired <= 1'b0;
       age[0] <= '0;
       age[1] <= '0;
+      age_carry <= '0;
+      age_top <= '0;
     end else begin
       idle_count <= land_go ? 24'd1 : idle_count_plus;
       idle_expired <= (idle_timeout != 24'd0) && (land_go ? (idle_timeout == 24'd1) : (idle_count_plus >= idle_timeout));
 
       age[0] <= age_next[0];
       age[1] <= age_next[1];
+      for (int b = 0; b < 2; b++) begin
+        if (land_go && (landing_buffer == 1'(b))) begin
+          age_carry[b] <= 1'b0;
+          age_top[b] <= 1'b0;
+        end else if (!age_top[b]) begin
+          age_carry[b] <= age[b][15:0] == 16'hfffe;
+          age_top[b] <= age[b] == 32'hfffffffe;
+        end
+      end
     end
   end
 
@@ -458,11 +473,11 @@ module c1_writer (
   // The gate opens in every cycle that can close a set, rather than on close_now itself, which
   // takes the full row map compare. The registers hold in the other cycles of the gate.
   logic       close_update;
-  logic [3:0] close_clk;
+  logic [5:0] close_clk;
 
   assign close_update = land_go || idle_fire || (rules_fresh && (|fresh_catch_up)) || second_pending || in_reset;
 
-  for (genvar k = 0; k < 4; k++) begin : g_close_gate
+  for (genvar k = 0; k < 6; k++) begin : g_close_gate
     clock_gate u_gate (
       .clk        (clk),
       .enable     (close_update),
@@ -481,7 +496,7 @@ module c1_writer (
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_close_age
+  for (genvar k = 0; k < 4; k++) begin : g_close_age
     always_ff @(posedge close_clk[k + 1] or negedge rst_n) begin
       if (!rst_n) begin
         close_age[8*k +: 8] <= '0;
@@ -493,7 +508,7 @@ module c1_writer (
     end
   end
 
-  always_ff @(posedge close_clk[3] or negedge rst_n) begin
+  always_ff @(posedge close_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
       newer_landings <= '0;
     end else if (|close_now) begin

@@ -12,7 +12,7 @@ module c2_audit #(
   input  logic         close_valid,
   input  logic         close_buffer,
   input  logic [7:0]   close_set,
-  input  logic [15:0]  close_age,
+  input  logic [31:0]  close_age,
   input  logic [63:0]  row_map0,
   input  logic [63:0]  row_map1,
   input  logic [255:0] row_track0,
@@ -64,8 +64,9 @@ module c2_audit #(
   logic [15:0] age_low [2];
   logic [15:0] age_high [2];
   logic [1:0]  age_carry;
+  logic [1:0]  age_top;
   logic [31:0] age_next [2];
-  logic [16:0] close_age_next;
+  logic [15:0] close_low_next;
   logic        start;
   logic        audit_buffer_next;
   logic [7:0]   audit_set;
@@ -121,12 +122,17 @@ module c2_audit #(
   // Closed sets
   // Each buffer holds at most one closed set, so the buffer number is the slot. The age counts
   // from the set's last landing, so audit_cycles is close_age plus the cycles from close to done.
-  assign close_age_next = 17'(close_age) + 17'd1;
+  // The close adds its own cycle to close_age. Where that carries out of the low half, the high
+  // half is loaded as it is and takes the carry with the first count through age_carry, so the
+  // path from c1_writer is one 16-bit increment.
+  assign close_low_next = (&close_age) ? 16'hffff : close_age[15:0] + 16'd1;
 
-  // The age counter has two halves, and age_carry says one cycle ahead that the low half is all
-  // ones. Its longest path is then a 16-bit increment.
+  // The age counter has two halves, and age_carry says one cycle ahead that the next count carries
+  // into the high half. Its longest path is then a 16-bit increment. age_top says one cycle ahead
+  // that the count has reached 0xFFFFFFFF, where it stops.
   for (genvar b = 0; b < 2; b++) begin : g_slot
-    assign age_next[b] = {age_high[b] + 16'(age_carry[b]), age_low[b] + 16'd1};
+    assign age_next[b] = age_top[b] ? {age_high[b], age_low[b]}
+                                    : {age_high[b] + 16'(age_carry[b]), age_low[b] + 16'd1};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -135,6 +141,7 @@ module c2_audit #(
         age_low[b] <= 16'd0;
         age_high[b] <= 16'd0;
         age_carry[b] <= 1'b0;
+        age_top[b] <= 1'b0;
       end else begin
         if (close_valid && close_buffer == 1'(b)) begin
           pending[b] <= 1'b1;
@@ -143,13 +150,15 @@ module c2_audit #(
           pending[b] <= 1'b0;
         end
         if (close_valid && close_buffer == 1'(b)) begin
-          age_low[b] <= close_age_next[15:0];
-          age_high[b] <= 16'(close_age_next[16]);
-          age_carry[b] <= close_age_next[15:0] == 16'hffff;
+          age_low[b] <= close_low_next;
+          age_high[b] <= close_age[31:16];
+          age_carry[b] <= &close_age[15:1];
+          age_top[b] <= &close_age[31:1];
         end else if (pending[b] || audit_busy && audit_buffer == 1'(b)) begin
           age_low[b] <= age_next[b][15:0];
           age_high[b] <= age_next[b][31:16];
           age_carry[b] <= age_low[b] == 16'hfffe;
+          age_top[b] <= age_top[b] || {age_high[b], age_low[b]} == 32'hfffffffe;
         end
       end
     end

@@ -82,7 +82,7 @@ module prehnite_core #(
   logic         close_valid;
   logic         close_buffer;
   logic [7:0]   close_set;
-  logic [15:0]  close_age;
+  logic [31:0]  close_age;
   logic [63:0]  row_map0;
   logic [63:0]  row_map1;
   logic [255:0] row_track0;
