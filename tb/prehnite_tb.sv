@@ -2155,7 +2155,7 @@ module prehnite_tb;
     return allowed;
   endfunction
 
-  // A trk_sof is taken from T2 after core edge n of the event on
+  // A trk_sof is taken from T3 after core edge n of the event on
   function automatic bit [1:0] track_rule(input real event_time, input int n, input real sof_edge);
     bit [1:0] allowed;
     real named;
@@ -2164,7 +2164,7 @@ module prehnite_tb;
     for (int a = -1; a <= 1; a += 2)
       for (int b = -1; b <= 1; b += 2) begin
         named = edge_after(CORE, event_time + real'(a) * EDGE_TIE_NS, n);
-        first = edge_after(TRACK, named + real'(b) * EDGE_TIE_NS, 1);
+        first = edge_after(TRACK, named + real'(b) * EDGE_TIE_NS, 2);
         if (named < 0.0 || first < 0.0)
           allowed = 2'b11;
         else if (sof_edge > first)
@@ -2242,9 +2242,9 @@ module prehnite_tb;
       track_queue.push_back({1'b1, 6'd0, 1'b0, 8'(random_word())});
   endtask
 
-  // The first trk_sof after the event, on T1 or T2: a codeword sampled on T1 never enters and
-  // the next one lands, one sampled on T2 lands with the next. With a trk_clk that starts late
-  // the codeword enters from its fourth rise after the event on.
+  // The first trk_sof after the event, on T2 or T3: a codeword sampled on T2 never enters and
+  // the next one lands, one sampled on T3 lands with the next. With a trk_clk that starts late
+  // the codeword enters from its fifth rise after the event on.
   task automatic judge_first_codeword(input string what, input real event_time, input int n,
                                       input real sof_target, input int track, input int bin_first,
                                       input int bin_next, input bit [31:0] record_first,
@@ -2270,7 +2270,7 @@ module prehnite_tb;
     allowed = track_rule(event_time, n, sof_edge);
     named = edge_after(CORE, event_time, n);
     if (late_start)
-      allowed = edges_between(TRACK, event_time, sof_edge) >= 4 ? 2'b10 : 2'b01;
+      allowed = edges_between(TRACK, event_time, sof_edge) >= 5 ? 2'b10 : 2'b01;
 
     read_drops(stream_drops, set_drops);
     for (int bin = 0; bin < 7; bin++)
@@ -2327,12 +2327,12 @@ module prehnite_tb;
   endtask
 
   // rst_n for 100 ns, at a swept phase and in mid-traffic, then at once: a frame whose spi_cs_n
-  // falls around C3 (or a log read whose edge 24 comes around C255), a trk_sof on T1 or T2
+  // falls around C3 (or a log read whose edge 24 comes around C255), a trk_sof on T2 or T3
   // after C259 and the first rise of rw_clk. Together with the others, the soft reset is on,
   // the track enable off and a write is cut by spi_cs_n as rst_n falls. With hold, rw_hold is
   // high from before the reset until the codewords have landed. With trk_late, trk_clk stands
-  // still from 5 ns into the reset until after C259, and the trk_sof comes on its third or
-  // fourth rise.
+  // still from 5 ns into the reset until after C259, and the trk_sof comes on its fourth or
+  // fifth rise.
   task automatic first_access_chip(input bit power_up, input bit together, input bit log_read,
                                    input int side, input int kind, input bit sof_late,
                                    input bit hold, input bit trk_late = 0);
@@ -2456,12 +2456,12 @@ module prehnite_tb;
       wait_until(reset_time + 5.0);
       trk_stopped = 1;
       restart = edge_ahead(TRACK, edge_ahead(CORE, release_time, 259) + 100.0, 1) - trk_rise_period / 2.0;
-      sof_target = edge_ahead(TRACK, restart, sof_late ? 4 : 3);
+      sof_target = edge_ahead(TRACK, restart, sof_late ? 5 : 4);
       fork
         begin
           wait_until(restart - 50.0);
           track_queue.delete();
-          repeat (sof_late ? 2 : 1)
+          repeat (sof_late ? 3 : 2)
             track_queue.push_back({1'b1, 6'd0, 1'b0, 8'(random_word())});
           push_codeword(track, 8'h80, row, add_errors(random_codeword(), 4));
           push_codeword(track, 8'h80, row + 1, add_errors(random_codeword(), 5));
@@ -2472,7 +2472,7 @@ module prehnite_tb;
     end else begin
       wait_until(reset_time + 20.0);
       @(posedge trk_clk_drive);
-      sof_target = edge_ahead(TRACK, edge_ahead(CORE, release_time, 259), sof_late ? 2 : 1);
+      sof_target = edge_ahead(TRACK, edge_ahead(CORE, release_time, 259), sof_late ? 3 : 2);
       fill_to_edge(sof_target);
       push_codeword(track, 8'h80, row, add_errors(random_codeword(), 4));
       push_codeword(track, 8'h80, row + 1, add_errors(random_codeword(), 5));
@@ -2590,7 +2590,7 @@ module prehnite_tb;
   endtask
 
   // Soft reset (mode 0), track enable (1) or both (2) for two writes back to back, at a swept
-  // phase and with filler bytes on the track. Then at once a trk_sof on T1 or T2 after C5 of
+  // phase and with filler bytes on the track. Then at once a trk_sof on T2 or T3 after C5 of
   // the second write and the earliest bank or log access. With both, spi_sclk also rises with
   // spi_cs_n high before the second write and the access.
   task automatic first_access_core(input int i, input int mode, input bit sof_late, input int kind);
@@ -2671,7 +2671,7 @@ module prehnite_tb;
 
     wait_until(setting_fall + frame_edge_offset(56) + 200.0);
     @(posedge trk_clk_drive);
-    sof_target = edge_ahead(TRACK, edge_ahead(CORE, edge_target, 5), sof_late ? 2 : 1);
+    sof_target = edge_ahead(TRACK, edge_ahead(CORE, edge_target, 5), sof_late ? 3 : 2);
     records_seen.delete();
     fill_to_edge(sof_target);
     push_codeword(track, 8'h90, row, add_errors(random_codeword(), 2));
