@@ -74,6 +74,7 @@
       "+test=sets",
       "+test=spi",
       "+test=rewrite",
+      "+test=track_stop",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]

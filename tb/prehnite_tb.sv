@@ -1721,6 +1721,87 @@ module prehnite_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // trk_clk stopped or slow after the last byte
+  //--------------------------------------------------------------------------
+  // A record is queued as its row lands, launched one or two core cycles later and sampled on
+  // rw_clk 1.5 cycles after that. Two more cover a wait for the queue.
+  localparam int RECORD_START_CYCLES = 6;
+
+  // Codewords of one set with one C1 error each, from the next trk_clk edge on. Gives the edge
+  // that samples the last byte.
+  task automatic stream_weak_rows(input int track, input int set_number, input int first_row,
+                                  input int rows, output real last_byte);
+    track_drain();
+    @(posedge trk_clk_drive);
+    for (int r = first_row; r < first_row + rows; r++)
+      push_landing(track, set_number, r, random_codeword(), 1);
+    repeat (rows * CODEWORD_BYTES)
+      @(posedge trk_clk_drive);
+    last_byte = $realtime;
+  endtask
+
+  // The record of record_index must start within the landing bound of the last byte
+  task automatic check_landing_time(input real last_byte, input int record_index, input string what);
+    real delay;
+    if (record_start_times.size() <= record_index) begin
+      fail($sformatf("%s: no record %0.1f core cycles after its last byte, expected within %0d", what,
+                     ($realtime - last_byte) / core_period, LANDING_LATENCY_MAX + RECORD_START_CYCLES));
+      return;
+    end
+    delay = (record_start_times[record_index] - last_byte) / core_period;
+    $display("%s: record %0.1f core cycles after its last byte", what, delay);
+    if (delay > real'(LANDING_LATENCY_MAX + RECORD_START_CYCLES))
+      fail($sformatf("%s: record %0.1f core cycles after its last byte, expected within %0d", what,
+                     delay, LANDING_LATENCY_MAX + RECORD_START_CYCLES));
+  endtask
+
+  task automatic test_track_stop();
+    real last_byte;
+    real period_before;
+    real high_before;
+    int stream_drops;
+    int set_drops;
+    int set_number;
+    int track;
+
+    set_number = 8'h24 + seed;
+    track = 5;
+    spi_write(REG_WEAK, 32'h1);
+    spi_write(REG_IDLE_TIMEOUT, 32'h0);
+    records_seen.delete();
+    record_start_times.delete();
+
+    // Two codewords, then trk_clk falls after the edge that samples the last byte and stays low
+    stream_weak_rows(track, set_number, 0, 2, last_byte);
+    trk_stopped = 1;
+    wait_records(2, real'(2 * LANDING_LATENCY_MAX) * core_period);
+    if (trk_rise_last != last_byte)
+      fail("bench: trk_clk rose while it was meant to stand still");
+    check_landing_time(last_byte, 1, "last codeword before trk_clk stopped");
+    trk_stopped = 0;
+    wait_records(2, 4000.0 * core_period);
+
+    // 1 MHz at the same duty cycle
+    period_before = trk_period;
+    high_before = trk_high;
+    @(posedge trk_clk_drive);
+    trk_high = trk_high * 1000.0 / trk_period;
+    trk_period = 1000.0;
+    stream_weak_rows(track, set_number, 2, 1, last_byte);
+    wait_records(3, real'(2 * LANDING_LATENCY_MAX) * core_period);
+    check_landing_time(last_byte, 2, "codeword at 1 MHz");
+    @(posedge trk_clk_drive);
+    trk_period = period_before;
+    trk_high = high_before;
+
+    compare_records('{weak_record(track, set_number, 0, 1), weak_record(track, set_number, 1, 1),
+                      weak_record(track, set_number, 2, 1)}, "trk_clk stopped and slow");
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS after trk_clk stopped and slow", {set_drops[15:0], stream_drops[15:0]}, 0);
+    check_log_bins(track, 0, 7, "after trk_clk stopped and slow");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -2989,7 +3070,7 @@ module prehnite_tb;
       "c1": cases = '{"c1_errors", "records"};
       "c2": cases = '{"c2_columns", "track_pairs"};
       "sets": cases = '{"headers", "missing_rows"};
-      "spi", "rewrite", "resets": ;
+      "spi", "rewrite", "resets", "track_stop": ;
       default: fail($sformatf("no test named %s", name));
     endcase
 
@@ -3044,6 +3125,11 @@ module prehnite_tb;
     if (name == "resets") begin
       fork
         test_resets();
+      join
+    end
+    if (name == "track_stop") begin
+      fork
+        test_track_stop();
       join
     end
   endtask
