@@ -75,6 +75,7 @@
       "+test=spi",
       "+test=rewrite",
       "+test=track_stop",
+      "+test=long_hold",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]

@@ -557,12 +557,13 @@ module prehnite_tb;
   //--------------------------------------------------------------------------
   byte_t set_rows [64][240];
 
-  // A set whose rows are C1 codewords and whose columns are C2 codewords
-  task automatic build_set();
+  // A set whose rows are C1 codewords and whose columns are C2 codewords. Data rows marked in
+  // blank are zero, so the audit reads a set that lacks them as clean.
+  task automatic build_set(input bit [63:0] blank = '0);
     word_t column;
     for (int r = 0; r < 54; r++)
       for (int c = 0; c < 230; c++)
-        set_rows[r][c] = byte_t'(random_word());
+        set_rows[r][c] = blank[r] ? 8'h00 : byte_t'(random_word());
     for (int c = 0; c < 230; c++) begin
       for (int r = 0; r < 64; r++)
         column[r] = set_rows[r][c];
@@ -1799,6 +1800,109 @@ module prehnite_tb;
     read_drops(stream_drops, set_drops);
     expect_equal("DROPS after trk_clk stopped and slow", {set_drops[15:0], stream_drops[15:0]}, 0);
     check_log_bins(track, 0, 7, "after trk_clk stopped and slow");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Audits under a long rw_hold
+  //--------------------------------------------------------------------------
+  localparam real LONG_HOLD_NS = 523000.0;
+
+  // Set S lacks 24 rows and closes by the idle rule while rw_hold holds the port, and S + 1 and
+  // S + 2 follow complete at full rate. S + 2 needs the buffer of S, so S's audit must end
+  // although its missing-row records cannot leave.
+  task automatic test_long_hold();
+    audit_t audit;
+    int row_track [64];
+    bit [63:0] missing;
+    bit [31:0] expected [$];
+    bit [31:0] expected_set [3];
+    logic [31:0] data;
+    int stream_drops;
+    int set_drops;
+    int set_number;
+    real hold_rise;
+    real limit;
+
+    set_number = 8'h34 + seed;
+    spi_write(REG_IDLE_TIMEOUT, 32'd3000);
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    records_seen.delete();
+    start_irq_service();
+
+    @(posedge core_clk_drive);
+    rw_hold_drive = 1;
+    hold_rise = $realtime;
+    core_cycles(8);
+    rw_hold_checking = 1;
+
+    // Set S: the odd rows below 48 are missing and zero, so its columns are clean
+    missing = '0;
+    for (int r = 1; r < 48; r += 2)
+      missing[r] = 1;
+    build_set(missing);
+    for (int r = 0; r < 64; r++) begin
+      row_track[r] = (r + 7) % 16;
+      if (!missing[r])
+        push_landing(row_track[r], set_number, r, set_row(r));
+    end
+    predict_audit(set_number, ~missing, row_track, audit);
+    track_drain();
+
+    // S + 1 starts once S has closed by the idle rule
+    core_cycles(LANDING_LATENCY_MAX + 3000 + 200);
+    build_set();
+    for (int s = 1; s <= 2; s++)
+      for (int r = 0; r < 64; r++)
+        push_landing(row_track[r], set_number + s, r, set_row(r));
+    track_drain();
+
+    // All three audits end with rw_hold still high
+    limit = hold_rise + LONG_HOLD_NS - 20000.0;
+    while (audits_seen.size() < 3 && $realtime < limit)
+      core_cycles(64);
+    irq_service_stop = 1;
+    while (irq_service_running)
+      core_cycles(4);
+    expected_set = '{{17'd40, 8'(set_number)}, {17'd64, 8'(set_number + 1)}, {17'd64, 8'(set_number + 2)}};
+    if (audits_seen.size() != 3)
+      fail($sformatf("%0d audits %0.1f us into a hold of the rewrite port, expected 3 (sets 0x%02x to 0x%02x)",
+                     audits_seen.size(), ($realtime - hold_rise) / 1000.0, set_number, 8'(set_number + 2)));
+    else
+      $display("audit of set 0x%02x ended %0.1f us into a hold of the rewrite port of %0.1f us",
+               audits_seen[2].last_set[7:0], (audits_seen[2].irq_time - hold_rise) / 1000.0,
+               LONG_HOLD_NS / 1000.0);
+    for (int i = 0; i < audits_seen.size() && i < 3; i++) begin
+      expect_equal($sformatf("LAST_SET of audit %0d with rw_hold high", i), audits_seen[i].last_set,
+                   expected_set[i]);
+      expect_equal($sformatf("C2_COLUMNS of audit %0d with rw_hold high", i), audits_seen[i].c2_columns,
+                   i == 0 ? expected_c2_columns(audit) : 32'h0);
+    end
+    read_drops(stream_drops, set_drops);
+    expect_equal("DROPS.set with rw_hold high", set_drops, 0);
+    expect_equal("DROPS.stream with rw_hold high", stream_drops, 0);
+    read_register(REG_IRQ_STATUS, data);
+    if (data[IRQ_SET_OVERRUN] !== 1'b0)
+      fail("IRQ_STATUS.set_overrun set with rw_hold high");
+    if (data[IRQ_RECORD_DROPPED] !== 1'b1)
+      fail("IRQ_STATUS.record_dropped not set by the missing-row records that found the queue full");
+    if (rw_overflow !== 1'b1)
+      fail("rw_overflow low after missing-row records found the queue full");
+    if ($realtime > hold_rise + LONG_HOLD_NS)
+      fail("bench: the checks with rw_hold high ran past the hold");
+    wait_until(hold_rise + LONG_HOLD_NS);
+    if (records_seen.size() != 0)
+      fail($sformatf("%0d records sent while rw_hold was high", records_seen.size()));
+
+    // The queue holds the first 16 missing-row records of S
+    rw_hold_drive = 0;
+    for (int r = 0; r < 64 && expected.size() < 16; r++)
+      if (missing[r])
+        expected.push_back(missing_record(set_number, r));
+    wait_records(16, 5000.0);
+    rw_hold_checking = 0;
+    compare_records(expected, "records after a long rw_hold");
+    for (int track = 0; track < 16; track++)
+      check_log_bins(track, 0, 0, "after a long rw_hold");
   endtask
 
   //--------------------------------------------------------------------------
@@ -3070,7 +3174,7 @@ module prehnite_tb;
       "c1": cases = '{"c1_errors", "records"};
       "c2": cases = '{"c2_columns", "track_pairs"};
       "sets": cases = '{"headers", "missing_rows"};
-      "spi", "rewrite", "resets", "track_stop": ;
+      "spi", "rewrite", "resets", "track_stop", "long_hold": ;
       default: fail($sformatf("no test named %s", name));
     endcase
 
@@ -3130,6 +3234,11 @@ module prehnite_tb;
     if (name == "track_stop") begin
       fork
         test_track_stop();
+      join
+    end
+    if (name == "long_hold") begin
+      fork
+        test_long_hold();
       join
     end
   endtask
