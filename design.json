@@ -76,6 +76,7 @@
       "+test=rewrite",
       "+test=track_stop",
       "+test=long_hold",
+      "+test=audit_wait",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+23"
     ]

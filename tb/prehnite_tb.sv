@@ -1906,6 +1906,75 @@ module prehnite_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // AUDIT_CYCLES after a long idle wait
+  //--------------------------------------------------------------------------
+  localparam int LONG_IDLE_TIMEOUT = 75887;
+  // The record trails its landing, and spi_irq the audit's end, by a few core cycles each
+  localparam int AUDIT_PIN_SLACK = 16;
+
+  // Three rows of a set, then no traffic: the set waits longer than 16 bits count before the
+  // idle rule closes it
+  task automatic test_audit_wait();
+    audit_t audit;
+    int row_track [64];
+    bit [63:0] landed;
+    bit [31:0] expected [$];
+    logic [31:0] audit_cycles;
+    real pin_cycles;
+    int set_number;
+
+    set_number = 8'hC8 + seed;
+    spi_write(REG_WEAK, 32'h1);
+    spi_write(REG_IDLE_TIMEOUT, LONG_IDLE_TIMEOUT);
+    spi_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SET_AUDITED);
+    records_seen.delete();
+    record_start_times.delete();
+    irq_rise_times.delete();
+
+    build_set();
+    landed = '0;
+    for (int r = 0; r < 3; r++) begin
+      row_track[r] = 4 + r;
+      push_landing(row_track[r], set_number, r, set_row(r), 1);
+      landed[r] = 1;
+      expected.push_back(weak_record(row_track[r], set_number, r, 1));
+    end
+    predict_audit(set_number, landed, row_track, audit);
+    track_drain();
+    wait_irq(real'(LONG_IDLE_TIMEOUT + 20000) * core_period);
+
+    // From the record of the last landing to the rise of spi_irq
+    read_register(REG_AUDIT_CYCLES, audit_cycles);
+    if (irq_rise_times.size() != 1 || record_start_times.size() < 3 || records_seen[2] != expected[2]) begin
+      fail($sformatf("no audit or no record of row 2 after a wait of %0d cycles (%0d spi_irq rises, %0d records)",
+                     LONG_IDLE_TIMEOUT, irq_rise_times.size(), records_seen.size()));
+    end else begin
+      pin_cycles = (irq_rise_times[0] - record_start_times[2]) / core_period;
+      $display("audit of set %0d after an idle wait of %0d cycles: AUDIT_CYCLES %0d, %0.1f cycles from the record of its last landing to spi_irq",
+               set_number, LONG_IDLE_TIMEOUT, audit_cycles, pin_cycles);
+      if (real'(audit_cycles) > pin_cycles + real'(AUDIT_PIN_SLACK) ||
+          real'(audit_cycles) < pin_cycles - real'(AUDIT_PIN_SLACK))
+        fail($sformatf("AUDIT_CYCLES %0d after an idle wait of %0d cycles, against %0.1f cycles at the pins",
+                       audit_cycles, LONG_IDLE_TIMEOUT, pin_cycles));
+    end
+    check_register(REG_LAST_SET, {17'd3, 8'(set_number)}, "after a long idle wait");
+    check_register(REG_C2_COLUMNS, expected_c2_columns(audit), "after a long idle wait");
+
+    foreach (audit.column_records[i])
+      expected.push_back(audit.column_records[i]);
+    for (int r = 3; r < 64; r++)
+      expected.push_back(missing_record(set_number, r));
+    wait_records(expected.size(), 20000.0);
+    compare_records(expected, "set closed after a long idle wait");
+    if (rw_overflow !== 1'b0)
+      fail("rw_overflow set by the records of a set closed after a long idle wait");
+    for (int track = 4; track < 7; track++) begin
+      check_log_bins(track, 1, 1, "after a long idle wait");
+      check_log_bins(track, 7, 7, "after a long idle wait");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
 
@@ -3174,7 +3243,7 @@ module prehnite_tb;
       "c1": cases = '{"c1_errors", "records"};
       "c2": cases = '{"c2_columns", "track_pairs"};
       "sets": cases = '{"headers", "missing_rows"};
-      "spi", "rewrite", "resets", "track_stop", "long_hold": ;
+      "spi", "rewrite", "resets", "track_stop", "long_hold", "audit_wait": ;
       default: fail($sformatf("no test named %s", name));
     endcase
 
@@ -3239,6 +3308,11 @@ module prehnite_tb;
     if (name == "long_hold") begin
       fork
         test_long_hold();
+      join
+    end
+    if (name == "audit_wait") begin
+      fork
+        test_audit_wait();
       join
     end
   endtask
