@@ -49,6 +49,11 @@ capture modes, the ``rw_clk`` output in each mode, the port budgets with the tru
 derivation. The bank reads kept 2.26 to 2.46 ns at slow, the DOUT hold at fast 1.15 to 1.5 ns,
 and the test modes' ``rw_clk`` output 0.48 ns. Rows R62 to R67 are the faults that it found.
 
+Rows R68 to R72 were found in release 1.4 by working its pins against the specification, the
+integration notes and the requirements: a stopped ``trk_clk``, a long ``rw_hold``, a long idle
+wait, and the timing of ``scan_en`` and ``spi_cs_n``. Release 1.4.1 mends them, and each fault of
+the RTL has a bench run that fails on release 1.4.
+
 Release 1.3 clocks every SRAM ahead of its registers, gives the resets planned trees and times the
 capture as a third mode (``plan.rst``, SRAM clock schedule, Forwarded clock register, Reset
 distribution, Half a cycle, Shift mode and repairs). These changes were reviewed from the
@@ -646,3 +651,41 @@ Rows R49 to R55 are its findings.
      - low
      - Each is updated from the clock report and the stage reports of the release.
      - Sign-off removal in the shift and capture modes (+0.97 ns at worst).
+   * - R68
+     - The track FIFO wrote a byte into its entry one ``trk_clk`` edge after the edge that
+       sampled it, so the last codeword before ``trk_clk`` stopped stayed in the chip until the
+       clock ran again, and at 1 MHz a codeword landed 624 core cycles after its last byte.
+     - high
+     - The FIFO writes each byte and moves its pointer on the edge that samples it, from the pins.
+       The track rows of the first-access table move one ``trk_clk`` edge later (T3).
+     - ``test=track_stop``; ``test=resets`` for the new edges; sign-off setup and hold of the
+       track inputs into the entries and their gates.
+   * - R69
+     - A missing-row record waited for the queue to hold fewer than 8 records, and the audit for
+       it, so under a long ``rw_hold`` an incomplete set's audit never ended, its buffer stayed
+       closed and the set after next was dropped whole as overrun.
+     - high
+     - While ``rw_hold`` holds the port, a missing-row record is queued if an entry is free and
+       is dropped like any other record if not. With the port free it still waits.
+     - ``test=long_hold``; ``test=sets`` for no drop with ``rw_hold`` low.
+   * - R70
+     - The writer's age of each buffer had 16 bits and stopped at 0xFFFF, so ``AUDIT_CYCLES`` read
+       low for every set that waited more than 65,535 cycles, as at the reset value of
+       ``IDLE_TIMEOUT``.
+     - medium
+     - The age and ``close_age`` have 32 bits, and the count stops at 0xFFFFFFFF.
+     - ``test=audit_wait``.
+   * - R71
+     - The shift constraints held every scan register's SCE pin at 1, so ``scan_en`` was timed to
+       the 631 gates' test enables only, and not to about 7,000 registers.
+     - medium
+     - The case analysis is gone, and ``scan_en`` is constrained to its window against the
+       falling edge, so every SCE pin is timed for setup and hold at both corners.
+     - Sign-off timing of the shift mode.
+   * - R72
+     - The recovery of the SCLK side's reset from the fall of ``spi_cs_n`` was timed for 30 ns,
+       the SCLK period less the 20 ns input budget, while the specification promises 25 ns.
+     - low
+     - A bound from ``spi_cs_n`` to the SCLK registers of 20 + 25 ns gives the recovery check the
+       specification's 25 ns.
+     - Sign-off timing of the functional mode.
