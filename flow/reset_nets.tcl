@@ -45,7 +45,24 @@ dict for {name root} $reset_roots {
 
 # Loads
 # The buffers and inverter pairs of synthesis go, so that each root drives its loads directly. A
-# load behind an odd number of inverters stops the stage, since a tree does not invert.
+# load behind an odd number of inverters stops the stage, since a tree does not invert. Logic
+# that reads the reset through an inverter keeps that inverter as its load.
+proc inverted_logic {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] all kind]} {
+      return 1
+    }
+    if {$kind eq "buf" && [inverted_logic [[$inst findITerm X] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc reset_loads {net inverted} {
   global stripped
   set loads {}
@@ -54,7 +71,10 @@ proc reset_loads {net inverted} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] all kind]} {
+    if {!$inverted && [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]] \
+      && [inverted_logic [[$inst findITerm Y] getNet]]} {
+      lappend loads $iterm
+    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] all kind]} {
       lappend stripped $inst
       set out [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
       if {$out ne "NULL"} {
