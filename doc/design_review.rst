@@ -686,6 +686,6 @@ Rows R49 to R55 are its findings.
      - The recovery of the SCLK side's reset from the fall of ``spi_cs_n`` was timed for 30 ns,
        the SCLK period less the 20 ns input budget, while the specification promises 25 ns.
      - low
-     - A bound from ``spi_cs_n`` to the SCLK registers of 20 + 25 ns gives the recovery check the
-       specification's 25 ns.
+     - ``spi_cs_n`` takes an input delay of 25 ns against SCLK, so the recovery check gets the
+       specification's 25 ns and the port's other paths the same.
      - Sign-off timing of the functional mode.

@@ -23,9 +23,26 @@ set_input_delay -clock core_clk -min [expr {[setting TESTER_INPUT_MIN] - [settin
 
 estimate_parasitics -placement
 set cells_before [llength [get_cells *]]
+set names_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set names_before [$inst getName] 1
+}
 repair_hold
 detailed_placement
 check_placement -verbose
+
+# Held cells
+# The route stage sizes every cell for area before detailed routing, on paths that met too, and
+# so turned the delay cells on the tester inputs back into plain buffers, which the functional
+# timing cannot see. The cells added here are held until antenna repair frees every cell.
+set held_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+puts "test hold: $held_cells cells added in $mode mode held"
 
 estimate_parasitics -placement
 report_checks -path_delay min -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 \

@@ -60,8 +60,8 @@ set_false_path -hold \
   -to [get_clocks core_clk]
 
 # Chip select is sampled in the core to arm the SCLK side after a reset. Its
-# bound adds the 20 ns input delay, which the path counts from the SCLK edge.
-set_max_delay 28.0 -ignore_clock_latency -from [get_ports spi_cs_n] \
+# bound adds the 25 ns input delay, which the path counts from the SCLK edge.
+set_max_delay 33.0 -ignore_clock_latency -from [get_ports spi_cs_n] \
   -to [get_pins {u_core.u_reg_file.u_cs_sync.meta*/D}]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_pins {u_core.u_reg_file.u_cs_sync.meta*/D}]
 

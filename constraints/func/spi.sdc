@@ -8,12 +8,10 @@ set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports spi_mosi]
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
 
 # Chip select against the rising SCLK edge that samples it
-set_input_delay -clock spi_sclk -max 20.0 [get_ports spi_cs_n]
-set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
-
 # The fall of chip select releases the SCLK side's reset, and the first SCLK rise may come 25 ns
-# later. The bound counts the 20 ns input delay as well, so the recovery check gets 25 ns.
-set_max_delay 45.0 -from [get_ports spi_cs_n] -to [get_clocks spi_sclk]
+# later, so the recovery check gets 25 ns of the 50 ns period.
+set_input_delay -clock spi_sclk -max 25.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 
 # MISO leaves on a rising edge and the master samples it on the next one
 set_output_delay -clock spi_sclk -max 25.0 [get_ports spi_miso]
