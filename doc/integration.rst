@@ -142,7 +142,7 @@ to ``rw_data``. The SRAM BIST ports are tied off and not reachable from the pins
 In test mode every register is clocked from ``core_clk`` through the test clock muxes, and the
 constraints of the test modes define ``core_clk`` alone. The soft reset and the ``spi_cs_n`` reset
 are forced inactive and the reset synchronizers are bypassed, so only ``rst_n`` resets a register
-and the chains shift undisturbed. The 631 clock gates take ``scan_en`` as their test enable. While
+and the chains shift undisturbed. The 633 clock gates take ``scan_en`` as their test enable. While
 ``scan_en`` is high every gate is open and every register shifts. A capture pulse with ``scan_en``
 low and ``test_mode`` high clocks only the registers whose gate's enable is high, so a pattern sees
 a stuck or wrong enable at a gate.

@@ -679,8 +679,9 @@ The sum is an estimate. It puts release 1.1 at about 47.8 - 28.8 + 2.8 = 22 mW, 
 target of 32.0 mW, which leaves room for enables that are high more often than estimated.
 
 Release 1.2 keeps one word slot in the writer, where the table counts two (Sets, banks and the
-writer), so the word queue has 76 flops behind 10 gates and the group enables have 628 gates in
-all. With the C2 unit gate and its hold gate and the rewrite port's gate the chip has 631.
+writer), so the word queue has 76 flops behind 10 gates. The writer's close registers carry a
+32-bit set age and take two gates more than the table counts. The group enables have 630 gates in
+all, and with the C2 unit gate and its hold gate and the rewrite port's gate the chip has 633.
 
 Registers that stay ungated are the control state, counters that count every cycle, the
 synchronizers, the rewrite port and the SCLK side, none above 0.2 mW as a group. The rewrite
@@ -769,7 +770,7 @@ for every input. The test constraints time its release for removal against that 
 for recovery against the falling edge after it, so the first falling edge after the release
 clears the flags and no register leaves reset on the rising edge itself.
 
-``scan_en`` drives 631 gate test enables and every scan register's select. The layout gives it a
+``scan_en`` drives 633 gate test enables and every scan register's select. The layout gives it a
 buffer tree from a strong buffer beside its pad, with at most eight loads a buffer, the Liberty
 fanout limit, and places the gates' test enables in the tree by location with the registers.
 
