@@ -68,9 +68,12 @@ test_bench_fourstate:
 	  else echo "FAIL test_bench_fourstate: the resets run passed a design without the reset of rw_overflow"; exit 1; fi
 
 # Clock gates, idle and with one bank busy
-# The bench reads the gates of the RTL hierarchy, so it runs on the RTL only. The bad input holds
-# bank 4's issue gates open, which must fail on a bank 4 issue gate.
+# The bench reads the gates of the RTL hierarchy, so it runs on the RTL only. The bad inputs hold
+# bank 4's issue gates open, which must fail on a bank 4 issue gate, and the value gate of the Chien
+# walk's fifth root slot open after reset, which must fail on that gate. Both are survivors of
+# sign-off's mutant check, which the top-level bench cannot see at the pins.
 GATING_BAD := $(CHECKS)/gating/bad_rtl
+GATING_WALK_BAD := $(CHECKS)/gating/bad_walk_rtl
 define gating_run
 	@mkdir -p $(CHECKS)/gating
 	@$(SIM_RUN) -DFUNCTIONAL --top gating_tb $(KIT_MODELS) $(1) checks/gating_tb.sv \
@@ -89,6 +92,11 @@ test_gating:
 	@if test "$$(cat $(CHECKS)/gating/bad.status)" != 0 && grep -q "^FAIL .*g_bank\[4\]\.g_issue_addr\[[01]\]\.u_gate " \
 	  $(CHECKS)/gating/bad.log; then echo "PASS test_gating: the check fails on bank 4's issue gates held open"; \
 	  else echo "FAIL test_gating: the check passed bank 4's issue gates held open"; exit 1; fi
+	@$(PYTHON) checks/bad_rtl.py --file rtl/c1_chien_forney.sv --open-value-gate 4 --out $(GATING_WALK_BAD)
+	$(call gating_run,$(patsubst rtl/c1_chien_forney.sv,$(GATING_WALK_BAD)/c1_chien_forney.sv,$(RTL_FILES)),bad_walk)
+	@if test "$$(cat $(CHECKS)/gating/bad_walk.status)" != 0 && grep -q "^FAIL .*u_walk\.g_root\[4\]\.u_value_gate " \
+	  $(CHECKS)/gating/bad_walk.log; then echo "PASS test_gating: the check fails on the fifth root slot's value gate held open"; \
+	  else echo "FAIL test_gating: the check passed the fifth root slot's value gate held open"; exit 1; fi
 
 # Scan shift through every chain
 # The final netlist once the layout is finished, else one written from the stitched database.
