@@ -85,3 +85,5 @@ tree_D_trunk_4,33_clock_tree_trials.rst,route,4,,,51,0.584,0.00,0.089,0,not run,
 tree_E_gates_kept,33_clock_tree_trials.rst,route,4,,,51,0.493,0.00,0.030,0,not run,"D with gates where placement puts them: 7 short, 822 resized; 21.74 mW at a trial sign-off"
 tree_F_far_gates_moved,33_clock_tree_trials.rst,cts,4,,,,0.576,0.00,0.073,,not run,"E with gates beyond a leaf span moved to their leaves: 35 short before repair, 1336 buffers inserted, rejected"
 release_1_4,37_release_1_4.rst,final,4,38149,0.760,50.9,0.234,0.00,0.021,0,0,"clean clone of 46d7341: 21.47 mW, tree above the gates 3.49 mW"
+mend_1_4_1_first,38_release_1_4_1.rst,final,4,,,,0.651,0.00,0.082,0,0,"new RTL and constraints: sign-off missed shift and capture hold by 0.227 ns on trk_data[0] into six FIFO entries, the route stage's sizing having undone the test-mode delay cells"
+release_1_4_1,38_release_1_4_1.rst,final,4,38734,0.769,51.2,0.231,0.00,0.026,0,0,"test-mode hold cells held through routing, spi_cs_n input delay 25 ns: 21.86 mW, sign-off open on mutants 25/30"
