@@ -282,12 +282,12 @@ Type 1 records are made only when ``WEAK_THRESHOLD`` is not zero. Records wait i
 16 entries. A record's entry is freed at the core edge after the launch of its first byte, so
 a record that arrives at that edge or earlier while all 16 entries are taken is dropped. A record that finds the queue full is dropped, which sets ``rw_overflow`` and
 ``IRQ_STATUS.record_dropped``. Column records leave in column order as the audit finds them. The
-missing-row records of a set follow its column records in row order, each queued only while the
-queue holds fewer than 8 records, so they never overflow the queue. The audit waits for them.
-While the port is held by ``rw_hold`` (from the second ``rw_clk`` rise that samples it high to the
-second that samples it low), a missing-row record does not wait. It is queued if an entry is free
-and is dropped like any other record if not, so an audit ends and frees its set's buffer however
-long the hold lasts.
+missing-row records of a set follow its column records in row order. While the port is free, each
+is queued only once the queue holds fewer than 8 records, so they never overflow the queue, and
+the audit waits for them. While the port is held by ``rw_hold`` (from the second ``rw_clk`` rise
+that samples it high to the second that samples it low), a missing-row record does not wait. It
+is queued if an entry is free and is dropped like any other record if not, so an audit ends and
+frees its set's buffer however long the hold lasts.
 
 Rewrite port
 ------------
