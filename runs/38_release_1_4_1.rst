@@ -60,7 +60,47 @@ sign-off). The cells that the test-mode repair adds are now held until antenna r
 Verdicts
 --------
 
-``make signoff`` in the working tree, on the layout of this release's inputs:
+We cloned the release commit cb38405 into an empty folder with an empty home and the locked
+limits beside it, and ran there, at the flow's 8 threads:
+
+::
+
+    make signoff
+    signoff run signoff/prehnite.toml --release --out build/signoff/release -j 4
+
+Its final DEF was byte for byte the working tree's, and the files that ``make signoff`` writes
+(``runs/signoff.csv``, the floorplan note) came out equal to the committed ones:
+
+::
+
+    OPEN  mutants      1 of 2 items passed, 2277 s
+    SIGNOFF OPEN prehnite (not signed off): 28 passed; open: mutants; not applicable: frozen,
+      rebuilt, levels, faults, record
+    PASS fourstate, scan_shift, scan_capture, bank_paths, floorplan_note, gating, bench_fourstate
+    PASS test_fourstate, test_scan_shift, test_scan_capture, test_bank_paths, test_floorplan_note,
+         test_gating (both bad inputs), test_bench_fourstate, check_final_floorplan,
+         test_check_floorplan
+    CLOCK REPORT PASS
+    PASS test_clock_report: the report fails clknet_0__00875_ with a load too many and passes its
+         fanout otherwise
+
+The release bars failed on the mutant check alone, since a release allows nothing open, and the
+record check found the run's figures within 2% of ``runs/signoff.csv``:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL prehnite (not signed off): 29 passed; failed: mutants; not applicable: frozen,
+      rebuilt, levels, faults
+
+In the working tree, on the same layout (its GDS and the clean clone's are equal to ``strmcmp``),
+sign-off's DRC with the kit's extra rules passed (863 rules and the density checks, 0 markers, in
+6,439 s beside the other runs), and ``make handoff`` and ``make read_handoff`` read back all 12
+worst slacks of func, shift and capture equal to sign-off's. ``make pad_table`` kept every pad in
+its slot and changed only the chains' lengths, and ``make output_pads`` wrote the output pad table
+anew.
+
+The first ``make signoff`` in the working tree, on the same layout:
 
 ::
 
@@ -77,9 +117,9 @@ with its test on a bad input, ``test_gating`` now with survivor 10 as its second
 The full draw's survivors are 2, 7, 16 and 25, as in release 1.4, and 10. Mutant 10 is release
 1.4's mutant 9, the same mutation on unchanged lines, which sign-off's analysis set aside there in
 3.8 s of its model checker (``spread9.log``, "Property proved"). On this RTL the analysis ends at
-the command's CPU limit of 22 s without a verdict, at frame 21, in four runs: two ``make signoff``
-runs, one mutant check of the RTL alone and one with ``patience = 3``, whose command line still
-reads ``prlimit --cpu=22``. A run of the mended RTL with fault 1's mend alone still set it aside;
+the command's CPU limit of 22 s without a verdict, at frame 21, in seven runs: three ``make signoff``
+runs and the release run (the clean clone's among them), the CI test, one mutant check of the RTL alone and one with
+``patience = 3``, whose command line still reads ``prlimit --cpu=22``. A run of the mended RTL with fault 1's mend alone still set it aside;
 the cone around the gate grew with fault 2's, which brings the rewrite port's hold into the record
 queue. No run at the pins can see the mutant, so the row in ``signoff/pending`` is a tool item, and
 the clock gate check stands in. A copy of the analysis' circuit that we took while the check ran

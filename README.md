@@ -10,7 +10,7 @@ reads over SPI. It is built in IHP SG13G2 at 115 MHz, with about 32,000 cells, t
 
 <img src="runs/routed.png" width="360" alt="Routed chip: eight banks on the core edges mirrored about the spine, the delay SRAM in the bottom strip, the log SRAM top right, the keep-out at the southeast corner">
 
-This is release 1.4.1 (`runs/38_release_1_4_1.rst`), which mends three
+This is release 1.4.1, commit cb38405 (`runs/38_release_1_4_1.rst`), which mends three
 faults of release 1.4 (commit 46d7341) and two gaps in its timing constraints. Release 1.4's
 clock tree, SRAM branches and reset trees are kept as they were, and the layout is built anew.
 
@@ -42,8 +42,10 @@ length, set rules 3, 4 and 6, the span of the lowest `core_clk`, writes to read-
 `STATUS.audit_busy`, the registers that a soft reset clears, and the edges at which a W1C write or
 an RC read meets an event.
 
-`make signoff` on this layout passed every timing, layout and power check and every goal, and
-every check of our own passed with its test on a bad input. The mutant check is the one open
+From a clean checkout of the release commit, `make signoff` rebuilt the layout and passed every
+timing, layout and power check and every goal, and every check of our own passed with its test on
+a bad input. Sign-off's DRC with the kit's extra rules passed (863 rules), and `make handoff` and
+`make read_handoff` read back all 12 worst slacks of the three modes equal to sign-off's. The mutant check is the one open
 item: it catches 25 of its 30 mutants, one under its bar, because sign-off's analysis no longer
 decides in its time limit the mutant that it set aside in release 1.4 (`signoff/pending`,
 `tb/README.rst`, Mutants). So the verdict is SIGNOFF OPEN, release 1.4.1 is not signed off, and
@@ -95,8 +97,8 @@ The test command, which CI runs, is
 It runs the reference model's self test, the sign-off checks of the RTL and the testbench
 (lock, design, bench, coverage and mutants), the bank latency bench, the four-state reset
 checks, the clock gate check, the flow through placement with its checks and the equivalence
-proof of the synthesized netlist, and the early sign-off on the placed design. It took 12 minutes
-on 8 cores in a clean-clone test of commit 445f5e7 of release 1.4, with every bench run
+proof of the synthesized netlist, and the early sign-off on the placed design. It took 14 minutes
+on 8 cores in a clean-clone test of commit 90d57c0 of release 1.4.1, with every bench run
 and the mutant check in it. `make signoff`
 builds the layout to GDS,
 signs it off into `build/signoff/full`, records its figures in `runs/signoff.csv`, and then runs
@@ -151,7 +153,7 @@ only when the content of its inputs changes.
 25 of its 30 mutants, one under its bar. Survivor 10, which holds the Chien walk's value gate of the
 fifth root slot open after reset, was set aside by sign-off's own analysis in release 1.4 as acting
 only like the gate's test enable. On this RTL the analysis stops at the command's CPU limit
-without a verdict, in four runs, and the configuration's `patience` leaves that limit as it is.
+without a verdict, in seven runs, and the configuration's `patience` leaves that limit as it is.
 No run at the pins can see that mutant, nor the other four survivors (`tb/README.rst`, Mutants).
 Our own clock gate check stands in: `make test_gating` builds survivor 10 and survivor 7 with
 `checks/bad_rtl.py`, and the check fails each on its gate. These are known and not mended:
